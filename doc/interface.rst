@@ -1,0 +1,310 @@
+Read planner interface
+======================
+
+The read planner takes host read commands on one 128-bit port, turns each into die reads for eight flash channels, and releases every command to the host once all of its die reads have completed, in order within its stream. This page gives what you see at the ports: every port, every descriptor field, and the rules that hold wherever requests meet on one address or resource. It is the specification that the testbench and the reference model are written from.
+
+All ports are synchronous to ``clk``. Every transfer uses a valid and ready pair. A transfer takes place on a rising edge of ``clk`` at which both are high. A source that raises valid keeps it high and keeps its data unchanged until the transfer takes place. The planner follows this rule on its outputs and expects it on its inputs. A ready may rise and fall freely.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - reset, active low, asynchronous at the pin
+   * - ``cmd_valid``, ``cmd_ready``
+     - 1, 1
+     - in, out
+     - command handshake
+   * - ``cmd_data``
+     - 128
+     - in
+     - command or configuration packet
+   * - ``rel_valid``, ``rel_ready``
+     - 1, 1
+     - out, in
+     - release handshake
+   * - ``rel_data``
+     - 48
+     - out
+     - release word
+   * - ``ch<c>_rd_valid``, ``ch<c>_rd_ready``
+     - 1, 1
+     - out, in
+     - die read handshake of channel c (0 to 7)
+   * - ``ch<c>_rd_data``
+     - 64
+     - out
+     - die read word
+   * - ``ch<c>_cpl_valid``, ``ch<c>_cpl_ready``
+     - 1, 1
+     - in, out
+     - completion handshake of channel c
+   * - ``ch<c>_cpl_data``
+     - 32
+     - in
+     - completion word
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - scan shift enable and test mode, both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - 20, 20
+     - in, out
+     - scan chains, four for each channel group and four for the top
+
+Bit 0 is the least significant bit of every field. Reserved bits must be written as zero and are ignored.
+
+Dies and channels
+-----------------
+
+The planner addresses 64 dies, numbered 0 to 63. Die ``d`` sits on channel ``d[5:3]`` and is die ``d[2:0]`` of that channel. Channels 2g and 2g+1 belong to channel group g (``u_group<g>``), which numbers its 16 dies 0 to 15 as ``d[3:0]``.
+
+Command port
+------------
+
+A packet is taken on each transfer at ``cmd_*``. Its kind is in bits [1:0].
+
+.. list-table:: Command word, every kind
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - kind: 0 read, 1 layout write, 2 weight write, 3 reserved
+   * - [12:8]
+     - stream (0 to 31)
+
+.. list-table:: Read command
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:16]
+     - command identifier (CID), returned in the release
+   * - [47:32]
+     - page
+   * - [53:48]
+     - first slot of the stream's layout (0 to 63)
+   * - [62:56]
+     - slot count (1 to 64)
+   * - [63]
+     - class (1 marks a latency-critical read)
+
+.. list-table:: Layout write
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [53:48]
+     - slot (0 to 63)
+   * - [95:64]
+     - layout entry
+
+.. list-table:: Weight write
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63]
+     - class of the weight (0 normal, 1 critical)
+   * - [71:64]
+     - weight (0 counts as 1)
+
+A packet of kind 3 is accepted and discarded.
+
+Layout entry
+~~~~~~~~~~~~
+
+Each stream has a layout of 64 slots. Slot ``s`` of stream ``t`` tells where the data of slot ``s`` lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - valid
+   * - [6:1]
+     - die (0 to 63)
+   * - [8:7]
+     - plane (0 to 3)
+   * - [20:9]
+     - block
+   * - [31:21]
+     - reserved
+
+After reset every entry is not valid.
+
+Reads
+-----
+
+A read of stream ``t`` with first slot ``f`` and slot count ``n`` covers slots ``f`` to ``f+n-1`` of the layout of ``t``. Each covered slot with a valid entry is read once, at the command's page, on the entry's die, plane and block.
+
+Tags
+~~~~
+
+Each accepted read, malformed ones included, gets the tag ``{t, q}`` (9 bits), where ``q`` is a 4-bit sequence number that counts the stream's reads from 0 after reset and wraps at 16. The tag is carried in every die read and completion of the command and in its release.
+
+Slots, groups and die reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planner walks a command in windows of four slots, ``f`` to ``f+3``, then ``f+4`` to ``f+7``, and so on, cut at the command's last slot. Within a window it forms groups from the first slot not yet taken:
+
+* a run of valid slots that are consecutive, name the same die and the same block, and name different planes, as long as possible, forms one group and becomes one die read with a plane mask,
+* a run of consecutive slots that are not valid forms one group and completes at once with status unmapped, without a die read.
+
+A die read waiting for a busy die can later be merged with another die read of the same command on the same die, block and page whose planes differ. You will therefore see at the channel port die reads that carry the planes of one or more groups of one command. Each valid slot of a command is read exactly once, in exactly one die read. When a command's valid slots in one window name one die and block and different planes, and that die is idle, they leave as one die read.
+
+Die read port
+~~~~~~~~~~~~~
+
+.. list-table:: Die read word (``ch<c>_rd_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - tag
+   * - [12:9]
+     - die within the channel group (``d[3:0]``)
+   * - [16:13]
+     - plane mask, bit p for plane p
+   * - [28:17]
+     - block
+   * - [44:29]
+     - page
+   * - [51:45]
+     - slot count of the command
+   * - [52]
+     - class of the command
+   * - [63:53]
+     - reserved, zero
+
+The planner sends a die read to a die only while the die is idle. A die is busy from the transfer of a die read to it until the transfer of a completion with the same die and tag on its channel. The order in which the dies of one channel, or the die reads waiting for one die, are served is free. Every die read needs one of the die's 32 credits, which keeps at most 32 reads waiting for any die inside the planner.
+
+Completion port
+~~~~~~~~~~~~~~~
+
+The channel sequencer answers each die read with one completion on the same channel. It echoes the tag, the slot count and the class of the die read.
+
+.. list-table:: Completion word (``ch<c>_cpl_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - tag
+   * - [11:9]
+     - die within the channel (``d[2:0]``)
+   * - [14:12]
+     - slots done, the number of planes in the plane mask (1 to 4)
+   * - [16:15]
+     - status: 0 ok, 1 media error
+   * - [23:17]
+     - slot count
+   * - [24]
+     - class
+   * - [31:25]
+     - reserved, zero
+
+A completion for a die that is idle, or that carries another tag than the die's read, is accepted and dropped. This covers completions of die reads issued before a reset. ``ch<c>_cpl_ready`` can be low for a few cycles while the completions of both channels of a group queue for release. Completions never wait for ``rel_ready``.
+
+Release port
+~~~~~~~~~~~~
+
+.. list-table:: Release word (``rel_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - CID
+   * - [20:16]
+     - stream
+   * - [29:21]
+     - tag
+   * - [36:30]
+     - slots done
+   * - [38:37]
+     - status
+   * - [39]
+     - class
+   * - [47:40]
+     - reserved, zero
+
+A command is released once every one of its slots has completed. Slots done is the sum of the slots done of its completions, unmapped groups included, so it equals the slot count. Status is the most severe status seen, in the order ok, media error, unmapped, malformed. The commands of one stream are released in the order in which they were accepted. Releases of different streams are taken round-robin, one per cycle, and their order is free.
+
+Malformed reads
+~~~~~~~~~~~~~~~
+
+A read is malformed when its slot count is 0 or above 64, or when ``f+n-1`` is above 63. It takes a tag, issues no die read and is released in its turn with slots done 0 and status malformed.
+
+Stream scheduling
+-----------------
+
+Accepted reads wait in a pool of 32 entries shared by all streams. A deficit round-robin scheduler picks the stream whose oldest read is walked next. Each stream has a weight (reset value 16, and a weight of 0 counts as 1) and a signed deficit (reset value 0).
+
+* A stream is eligible when it has a read in the pool and is not waiting for a die credit.
+* The scheduler grants the first eligible stream with a positive deficit, searching in stream order from the stream granted last, that one included.
+* When no eligible stream has a positive deficit, every eligible stream has 64 times its weight added to its deficit, and the first eligible stream after the one granted last is granted in the same cycle.
+* A grant charges the slot count of the stream's oldest read, once per read.
+* When a stream has no read left in the pool, a positive deficit is cleared and a negative one is kept.
+
+Over a long run with every stream backlogged, streams are therefore served slots in proportion to their weights. A weight write takes effect at the stream's next refill. In the base revision a weight write with class 1 is accepted and has no effect.
+
+When a die has no credit, the walker leaves the command in the pool at its next slot, marks its stream as waiting for that die, and serves other streams. The stream becomes eligible again when a credit of that die returns. Die reads to free dies go on at one per cycle meanwhile.
+
+Ordering and flow control
+-------------------------
+
+Packets are taken in port order, one per cycle at most. A packet that cannot be taken holds the port, so the packets behind it wait too.
+
+* A read waits at the port while the pool is full.
+* A read waits at the port while its stream has 16 commands that are not yet released. The host must therefore keep at most 16 unreleased reads per stream if other streams are not to wait behind it.
+* A layout write for stream ``t`` waits at the port until no read of ``t`` is in the pool or still being walked. A read is therefore always walked with the layout that was in force when it was accepted. A layout write to a stream with reads in flight stalls the port until those reads have issued their last die read.
+* A weight write is taken at once.
+
+One stream of one-slot reads cannot keep one die read per cycle on its 16 tags, because a tag is free only after its release. A steady rate of one die read per cycle needs at least four streams.
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die reads to idle dies, at least four streams active
+     - one per cycle, whatever the command length
+   * - command accepted to its first die read accepted, planner otherwise empty, die idle, channel ready
+     - at most 12 cycles (11 by design)
+   * - completions taken
+     - one per cycle over all channels
+   * - releases
+     - one per cycle
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin. It is synchronized by two flip-flops and passes two more registers before it reaches the logic, so the whole planner enters reset on the fourth rising edge of ``clk`` at which ``rst_n`` is low, and leaves it on the fourth rising edge after ``rst_n`` has risen. ``rst_n`` must stay low for at least 8 cycles. In ``test_mode`` the synchronizer is bypassed.
+
+Reset returns every register to its reset value: the pool is empty, every tag sequence restarts at 0, deficits are 0, weights are 16, every die is idle with 32 credits, and no command is in flight. The layout table is then cleared to not valid, which takes 256 cycles after the logic leaves reset.
+
+While the logic is in reset, every valid and every ready output is low, so no port takes a transfer. ``cmd_ready`` stays low until the layout clear has ended. The completion ports are ready from the first cycle after reset. A die read or completion that was in flight at the channel when reset began is lost to the planner, and a completion that arrives afterwards is dropped as stale, because the die is idle. The channel sequencers share ``rst_n``. The host and the channels must not offer a transfer from the cycle in which ``rst_n`` falls until the planner leaves reset, and they must ignore the planner's outputs in that time.
+
+Test mode
+---------
+
+``scan_en`` and ``test_mode`` must be low in functional use. ``scan_out`` is low until the chains are inserted.

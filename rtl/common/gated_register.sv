@@ -1,0 +1,40 @@
+// Clock-gated register
+
+module gated_register #(
+  parameter int WIDTH = 16
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             enable,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // One gate for every 16 flops, to hold the clock slew limit
+  localparam int GATES = (WIDTH + 15) / 16;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
+    localparam int LOW = gate * 16;
+    localparam int HIGH = (LOW + 16 < WIDTH) ? LOW + 15 : WIDTH - 1;
+
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (enable),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        q[HIGH:LOW] <= '0;
+      end else begin
+        q[HIGH:LOW] <= d[HIGH:LOW];
+      end
+    end
+  end
+
+endmodule
