@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and again later by reading the plan and the requirements with concrete cases. Each fault found is listed below with its failing case, its severity, the fix in the design or the reason for none, and the test or run that covers it. Serious faults are R1 to R11, minor ones M1 to M8, and the cases of the second reading N1 to N5. Testbench runs are named by their ``+test`` argument (see the testbench README).
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 25 35
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - The platform's SRAM models OR a write into the old word, and its register file model has pins that the Liberty lacks. A slot moved from die 5 to die 2 reads back die 7, and the layout clear leaves X.
+     - Each SRAM wrapper has its own model with the Liberty's pins, plain overwrite, ``wmask_in`` and X at start.
+     - bench run ``layout`` (die 5 to die 2 rewrites in mid-traffic), gate simulation from random starts in sign-off
+   * - R2
+     - A weight of 0 left a stream's deficit negative for ever, and a read of slot count 0 never completed, so its stream stopped and later blocked the port.
+     - Weights reset to 16, a weight of 0 counts as 1, malformed reads complete at once with status malformed.
+     - bench run ``zero_values``
+   * - R3
+     - A register behind a clock gate whose enable is low in reset kept its power-up value, so a credit counter could start at 0 or 63.
+     - Every clock gate's enable is ORed with its level's reset.
+     - gate simulation from random starts and all ones in sign-off; the four-state simulation is not built yet
+   * - R4
+     - After a reset in mid-traffic, a completion of a read issued before the reset landed on the same tag given to a new command and released it early.
+     - The top and the partitions enter and leave reset on one edge, each die keeps the tag it is busy with, and a completion for an idle die or another tag is dropped. Minimum reset length 8 cycles.
+     - bench run ``reset`` (mid-traffic reset, stale completions, access in the first cycle after reset, minimum length, random start)
+   * - R5
+     - Intake read, merged and wrote the CID word, taking two reads of one port per command and writing stale CIDs into neighbouring lanes.
+     - Intake writes its 16-bit lane under the write mask with no read.
+     - bench runs ``workload`` (rate) and ``same_stream`` (every CID of back-to-back reads of one stream)
+   * - R6
+     - A die without credit stopped the walker for every stream.
+     - The walker parks the read in its pool entry, marks the stream as waiting and serves other streams.
+     - bench run ``credit_wait``
+   * - R7
+     - Deficit debt of a weight-1 stream held its next one-slot read for 64 rounds on an idle planner.
+     - The scheduler is work-conserving.
+     - bench run ``first_read`` (assertion on 12 cycles) and the first-read figure of ``workload``
+   * - R8
+     - Four slots of one command on four planes of an idle die left one at a time, so the die took plane 0 alone.
+     - Four consecutive slots are read in one cycle and grouped by the walker. The lookahead merges reads waiting for a busy die.
+     - bench run ``merge``
+   * - R9
+     - Release could not read status, class or slots done.
+     - The count lane holds slots done, status and class, and the completion echoes the class.
+     - release checks of every bench run
+   * - R10
+     - The partition's clock latency budget could not be met.
+     - Top at most 250 ps, partition at most 300 ps, LVT clock buffers, ICGx2 or larger with at most 16 flops.
+     - insertion delay script after the clock tree, not built yet
+   * - R11
+     - The port register skew budget admitted layouts that fail sign-off.
+     - Every port register within 45 ps of the mean at SS and FF.
+     - sign-off clocks check at each level and the flat skew script, not built yet
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 25 35
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - A layout write could miss a command held between the pool read and the walker.
+     - A read counts as in flight from intake until its last slot is issued.
+     - bench run ``layout`` (a layout write in each cycle of a walk)
+   * - M2
+     - The completion ready crosses the boundary registered on both sides, a four-cycle loop.
+     - The top holds four entries for each partition.
+     - bench run ``ports``
+   * - M3
+     - Request writes could starve lookahead refills on the single-port queue SRAM.
+     - A refill of an empty lookahead has priority, and a two-entry request buffer absorbs the cycle.
+     - bench run ``queue_fill``
+   * - M4
+     - One stream of one-slot reads cannot reach one read per cycle on 16 tags.
+     - The 16-command rule is stated for the host, and the sustained run uses at least four streams.
+     - bench run ``workload``
+   * - M5
+     - A newly given tag and a forwarded count could disagree.
+     - A forwarded lane overrides the newly-given flag.
+     - release pipeline model, bench run ``same_tag``
+   * - M6
+     - The outline arithmetic rested on an area guess.
+     - The partition is sized from the trial synthesis.
+     - floorplan check in CI
+   * - M7
+     - The insertion delay margin is 22 ps once the late derate is applied.
+     - Budgets are stated with the derate.
+     - insertion delay script, not built yet
+   * - M8
+     - In the final revision a critical read that always wins ties could starve a normal die.
+     - A normal read that has lost a set number of ties wins the next.
+     - final revision bench case, not built yet
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 25 35
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - Forwarding a whole count word to the next completion gave a new tag the stale count of its lane's previous command, so the tag was marked done two completions early.
+     - Only the written lane is forwarded, and only to a completion with the same tag. Otherwise the newly-given flag decides.
+     - release pipeline model (counterexample with the old rule), bench run ``same_tag``
+   * - N2
+     - Refills of three emptied lookaheads took the queue SRAM port while requests arrived every cycle, and the two-entry request buffer overflowed and lost a die read.
+     - While the request buffer is full, a request write has priority over every refill.
+     - bench run ``queue_fill``, overflow assertion in the partition
+   * - N3
+     - With 64-slot reads, a refill of one weight could not cover a command, so streams of weights 8 and 24 were served 1:1 and deficits fell without limit. Clearing an emptied stream's deficit also cancelled its debt.
+     - A refill adds 64 times the weight. An emptied stream loses only a positive deficit.
+     - reference model tests, bench run ``weights``
+   * - N4
+     - A stream waiting for a die credit kept a positive deficit, which blocked the refill, so no stream could be granted.
+     - Waiting streams are left out of the positive-deficit test and the refill.
+     - reference model tests, bench run ``credit_wait``
+   * - N5
+     - Release reads with priority on the count macro displaced completion reads, so 64-slot reads retired about 985 completions per 1000 cycles.
+     - Completion reads have priority. Release reads in the free cycle that each command's first completion leaves.
+     - bench run ``long_reads``
