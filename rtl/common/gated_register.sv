@@ -19,6 +19,7 @@ module gated_register #(
     localparam int HIGH = (LOW + 16 < WIDTH) ? LOW + 15 : WIDTH - 1;
 
     logic gated_clk;
+    logic [HIGH:LOW] bits;
 
     clock_gate u_gate (
       .clk      (clk),
@@ -30,11 +31,13 @@ module gated_register #(
 
     always_ff @(posedge gated_clk) begin
       if (reset) begin
-        q[HIGH:LOW] <= '0;
+        bits <= '0;
       end else begin
-        q[HIGH:LOW] <= d[HIGH:LOW];
+        bits <= d[HIGH:LOW];
       end
     end
+
+    assign q[HIGH:LOW] = bits;
   end
 
 endmodule

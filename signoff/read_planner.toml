@@ -1,0 +1,45 @@
+# Read planner top level
+
+include = "signoff/read_planner.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/read_planner/synth.v"
+odb = "build/read_planner/final.odb"
+gds = "build/read_planner/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/read_planner.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/read_planner.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# hardened partition
+[[macro]]
+name = "channel_group"
+lef = "build/channel_group/views/channel_group.lef"
+gds = "build/channel_group/final.gds"
+lib = { slow = "build/channel_group/views/channel_group_SS.lib", typical = "build/channel_group/views/channel_group_TT.lib", fast = "build/channel_group/views/channel_group_FF.lib" }
+
+# reset pin
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset pin, taken by the two-flop reset synchronizer"
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after placement"
