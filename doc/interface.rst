@@ -219,7 +219,7 @@ The channel sequencer answers each die read with one completion on the same chan
    * - [31:25]
      - reserved, zero
 
-A completion for a die that is idle, or that carries another tag than the die's read, is accepted and dropped. This covers completions of die reads issued before a reset. ``ch<c>_cpl_ready`` can be low for a few cycles while the completions of both channels of a group queue for release. Completions never wait for ``rel_ready``.
+A completion for a die that is idle, or that carries another tag than the die's read, is accepted and dropped. Completions of one command can arrive in any order, on any of its channels, and on consecutive cycles, and their slots are added up in the release. This covers completions of die reads issued before a reset. ``ch<c>_cpl_ready`` can be low for a few cycles while the completions of both channels of a group queue for release. Completions never wait for ``rel_ready``.
 
 Release port
 ~~~~~~~~~~~~
@@ -264,7 +264,7 @@ Accepted reads wait in a pool of 32 entries shared by all streams. A deficit rou
 
 Over a long run with every stream backlogged, streams are therefore served slots in proportion to their weights. A weight write takes effect at the stream's next refill. In the base revision a weight write with class 1 is accepted and has no effect.
 
-When a die has no credit, the walker leaves the command in the pool at its next slot, marks its stream as waiting for that die, and serves other streams. The stream becomes eligible again when a credit of that die returns. Die reads to free dies go on at one per cycle meanwhile.
+When a die has no credit, the walker leaves the command in the pool at its next slot, marks its stream as waiting for that die, and serves other streams. The stream is eligible again as soon as that die has a credit, including a credit that returned while the walker was parking the read. Die reads to free dies go on at one per cycle meanwhile.
 
 Ordering and flow control
 -------------------------
@@ -302,7 +302,7 @@ Reset
 
 Reset returns every register to its reset value: the pool is empty, every tag sequence restarts at 0, deficits are 0, weights are 16, every die is idle with 32 credits, and no command is in flight. The layout table is then cleared to not valid, which takes 256 cycles after the logic leaves reset.
 
-While the logic is in reset, every valid and every ready output is low, so no port takes a transfer. ``cmd_ready`` stays low until the layout clear has ended. The completion ports are ready from the first cycle after reset. A die read or completion that was in flight at the channel when reset began is lost to the planner, and a completion that arrives afterwards is dropped as stale, because the die is idle. The channel sequencers share ``rst_n``. The host and the channels must not offer a transfer from the cycle in which ``rst_n`` falls until the planner leaves reset, and they must ignore the planner's outputs in that time.
+While the logic is in reset, every valid and every ready output is low, so no port takes a transfer. ``cmd_ready`` stays low until the layout clear has ended. The completion ports are ready from the first cycle after reset. A die read or completion that was in flight at the channel when reset began is lost to the planner, and a completion that arrives afterwards is dropped as stale, because the die is idle. A channel must present such a completion before ``cmd_ready`` rises again after the layout clear, because a new read can then take the same tag on the same die and would take the stale completion as its own. The channel sequencers share ``rst_n``. The host and the channels must not offer a transfer from the cycle in which ``rst_n`` falls until the planner leaves reset, and they must ignore the planner's outputs in that time.
 
 Test mode
 ---------
