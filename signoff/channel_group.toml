@@ -26,3 +26,65 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after placement"
+
+# request, credit and completion ports, half the period on each side
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "crd_*"
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rsp_*"
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# reset from the top's stage 3 register
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# channel ports, the top's budgets and 20 ps of wire to the north edge
+[[timing.port]]
+name = "ch*"
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.660]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan data
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,151 @@
+# Read planner build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+B := build
+export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all partition top ci early-channel_group early-read_planner check-floorplan test-floorplan \
+	check-floorplan-channel_group check-floorplan-read_planner \
+	model model-test bench-channel_group bench-read_planner test clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: partition top
+
+# Levels
+LEVELS := channel_group read_planner
+COMMON_SOURCES := rtl/common/planner_pkg.sv $(filter-out rtl/common/planner_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+channel_group_SOURCES := $(COMMON_SOURCES) $(sort $(wildcard rtl/channel_group/*.sv))
+read_planner_SOURCES := $(channel_group_SOURCES) $(sort $(wildcard rtl/read_planner/*.sv))
+channel_group_BLACK_BOXES :=
+read_planner_BLACK_BOXES := channel_group
+ABSTRACT := $(B)/channel_group/views
+read_planner_BLOCK_LEFS := $(ABSTRACT)/channel_group.lef
+read_planner_BLOCK_LIBS := $(ABSTRACT)/channel_group_SS.lib
+read_planner_BLOCK_STAMP := $(B)/channel_group/abstract.stamp
+PERIOD_PS := 1176
+
+# Stages after synthesis, each reading the database of the one before
+STAGES := floorplan macros pins taps pdn scan global_place repair detail_place report
+previous_floorplan := synth
+previous_macros := floorplan
+previous_pins := macros
+previous_taps := pins
+previous_pdn := taps
+previous_scan := pdn
+previous_global_place := scan
+previous_repair := global_place
+previous_detail_place := repair
+previous_report := detail_place
+
+output = $(B)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter report,$(2)),placed.odb,$(2).odb))
+script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+FLOW_COMMON := flow/kit.tcl flow/load.tcl flow/strict_sdc.tcl flow/run.sh
+
+# ASAP7 Liberty, unpacked for ABC
+KIT_LIBS := $(notdir $(basename $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*VT_[SFT][SFT]_nldm_2*.lib.gz)))
+$(B)/kit/unpacked:
+	@mkdir -p $(B)/kit
+	@for lib in $(KIT_LIBS); do zcat $(KIT)/lib/NLDM/$$lib.gz > $(B)/kit/$$lib; done
+	@touch $@
+
+# Synthesis and the stages of one level. Each stage reruns when the content of its inputs changes,
+# which its stamp records, and not when their dates do.
+define level_rules
+$(B)/$(1)/synth.stamp: FORCE
+	@mkdir -p $(B)/$(1)
+	@$(PYTHON) flow/stamp.py $$@ flow/synth.tcl flow/kit.tcl flow/run.sh $$($(1)_SOURCES) \
+	  -s "$$($(1)_BLACK_BOXES) $(PERIOD_PS)"
+
+$(B)/$(1)/synth.v: $(B)/$(1)/synth.stamp | $(B)/kit/unpacked
+	@DESIGN=$(1) OUT=$(B)/$(1) SOURCES="$$($(1)_SOURCES)" BLACK_BOXES="$$($(1)_BLACK_BOXES)" \
+	  PERIOD_PS=$(PERIOD_PS) flow/run.sh $(1) synth $(YOSYS) -c flow/synth.tcl
+	@grep -A3 "Number of cells" $(B)/$(1)/synth_stat.txt | head -n 1
+endef
+
+define stage_rules
+$(B)/$(1)/$(2).stamp: $(B)/$(1)/$(previous_$(2)).stamp $$($(1)_BLOCK_STAMP) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(B)/$(1)/$(previous_$(2)).stamp $$($(1)_BLOCK_STAMP) \
+	  $(call script,$(1),$(2)) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc
+
+$(call output,$(1),$(2)): $(B)/$(1)/$(2).stamp | $(call output,$(1),$(previous_$(2))) $$($(1)_BLOCK_LEFS)
+	@DESIGN=$(1) BUILD=$(B)/$(1) INPUT=$(if $(filter floorplan,$(2)),,$(call output,$(1),$(previous_$(2)))) \
+	  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
+	  flow/run.sh $(1) $(2) $(OPENROAD) -exit -no_init -no_splash $(call script,$(1),$(2))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Trial abstract of the placed partition for the top: the LEF, then the timing views one corner a session
+$(B)/channel_group/abstract.stamp: $(B)/channel_group/report.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ $(B)/channel_group/report.stamp flow/abstract.tcl $(FLOW_COMMON) \
+	  constraints/channel_group.func.sdc
+
+$(ABSTRACT)/channel_group.lef $(ABSTRACT)/channel_group_SS.lib &: $(B)/channel_group/abstract.stamp | $(B)/channel_group/placed.odb
+	@mkdir -p $(ABSTRACT)
+	@for corner in SS FF TT; do \
+	  DESIGN=channel_group BUILD=$(B)/channel_group INPUT=$(B)/channel_group/placed.odb CORNER=$$corner \
+	    BLOCK_LEFS= BLOCK_LIBS= flow/run.sh channel_group abstract_$$corner \
+	    $(OPENROAD) -exit -no_init -no_splash flow/abstract.tcl || exit 1; \
+	done
+
+partition: $(B)/channel_group/placed.odb $(ABSTRACT)/channel_group.lef
+top: $(B)/read_planner/placed.odb
+
+# The CI flow: the partition through placement, then the checks that stop a landing
+ci: $(B)/channel_group/placed.odb
+	@for mode in func shift; do \
+	  MODE=$$mode DESIGN=channel_group BUILD=$(B)/channel_group INPUT=$(B)/channel_group/placed.odb \
+	    BLOCK_LEFS= BLOCK_LIBS= flow/run.sh channel_group check_$$mode \
+	    $(OPENROAD) -exit -no_init -no_splash flow/check.tcl || { cat $(B)/channel_group/reports/check_$$mode.txt; exit 1; }; \
+	  cat $(B)/channel_group/reports/check_$$mode.txt; \
+	done
+	$(PYTHON) scripts/check_floorplan.py channel_group $(B)/channel_group/placed.def
+	@$(MAKE) --no-print-directory test-floorplan
+
+# Early sign-off of constraints and taps, on the placed database or, with EARLY_INPUT=synth.v, the netlist
+EARLY_INPUT ?= placed.odb
+early-channel_group early-read_planner: early-%: $(B)/%/$(EARLY_INPUT)
+	$(SIGNOFF) run signoff/$*.toml --early $(B)/$*/$(EARLY_INPUT) --out $(B)/flow_early/$*
+
+# Floorplan and scan targets on the placed levels, and a bad case that the check must refuse
+check-floorplan: check-floorplan-channel_group check-floorplan-read_planner
+
+check-floorplan-channel_group check-floorplan-read_planner: check-floorplan-%: $(B)/%/placed.odb
+	$(PYTHON) scripts/check_floorplan.py $* $(B)/$*/placed.def
+
+test-floorplan:
+	@for case in tests/cases/floorplan/*.def; do \
+	  output=$$($(PYTHON) scripts/check_floorplan.py channel_group $$case) && \
+	    { echo "$$output"; echo "$$case: the check passed a bad floorplan"; exit 1; }; \
+	  grep '^# expect: ' $$case | sed 's/^# expect: //' | while read -r item; do \
+	    echo "$$output" | grep -q "^FAIL $$item" || { echo "$$output"; echo "$$case: $$item was not refused"; exit 1; }; \
+	  done || exit 1; \
+	  echo "$$case: refused as expected"; \
+	done
+
+# Model checks, outside CI
+model:
+	$(MAKE) -C model
+
+# Reference model tests
+model-test:
+	$(PYTHON) -m pytest model -q
+
+# Testbench and its sign-off checks at each level
+bench-channel_group bench-read_planner: bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(B)/signoff/bench_$*
+
+# The test command of the README, run by CI
+test: model-test bench-read_planner bench-channel_group ci early-channel_group
+	$(MAKE) --no-print-directory early-read_planner EARLY_INPUT=synth.v
+
+clean-flow:
+	rm -rf $(B)/channel_group $(B)/read_planner $(B)/flow_early
+
+FORCE:

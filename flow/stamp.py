@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+# Content stamp for make
+
+import hashlib
+import sys
+
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit("usage: stamp.py STAMP [-s TEXT | FILE]...")
+    stamp = sys.argv[1]
+    digest = hashlib.sha256()
+    arguments = iter(sys.argv[2:])
+    for argument in arguments:
+        if argument == "-s":
+            digest.update(b"text\0" + next(arguments).encode() + b"\0")
+            continue
+        digest.update(b"file\0" + argument.encode() + b"\0")
+        with open(argument, "rb") as source:
+            digest.update(source.read())
+    value = digest.hexdigest() + "\n"
+
+    # Rewrite the stamp only when the inputs changed, so that its date moves only then
+    try:
+        with open(stamp) as old:
+            if old.read() == value:
+                return
+    except FileNotFoundError:
+        pass
+    with open(stamp, "w") as new:
+        new.write(value)
+    print(f"{stamp}: inputs changed")
+
+
+main()
