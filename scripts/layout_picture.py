@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+# Layout picture
+
+import argparse
+import glob
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("png")
+parser.add_argument("--lef", action="append", default=[])
+parser.add_argument("--width", type=int, default=800)
+args = parser.parse_args()
+
+# Read the placed design with the kit's and the blocks' LEF views
+kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+options = db.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.macro_resolution_mode = 1
+lefdef.lef_files = sorted(glob.glob(os.path.join(kit, "*.lef"))) + [os.path.abspath(lef) for lef in args.lef]
+lefdef.read_lef_with_def = False
+print(f"picture: reading {args.def_file}")
+
+# Draw every layer, scaled to the requested width
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.load_layout(args.def_file, options, True)
+view.max_hier()
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box)
+height = max(1, int(args.width * box.height() / box.width()))
+view.save_image(args.png, args.width, height)
+print(f"picture: wrote {args.png} ({args.width} x {height})")
