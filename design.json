@@ -61,7 +61,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=layout",
+      "+test=malformed",
+      "+test=reset +seed=3",
+      "+test=saturate",
+      "+test=backpressure",
+      "+test=drain",
+      "+test=fairness",
+      "+test=fullrate"
     ]
   },
   "spec": "doc/interface.rst",

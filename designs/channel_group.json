@@ -62,7 +62,16 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=layout",
+      "+test=malformed",
+      "+test=reset +seed=3",
+      "+test=saturate",
+      "+test=backpressure",
+      "+test=drain",
+      "+test=fairness",
+      "+test=fullrate"
     ]
   },
   "spec": "doc/interface.rst",

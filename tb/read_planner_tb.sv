@@ -1,0 +1,1198 @@
+// Read planner testbench
+
+module read_planner_tb;
+  import read_planner_tb_pkg::*;
+
+  // Run settings
+  real   period_ns = 1.176;
+  string test = "workload";
+  int    seed = 1;
+
+  // Clock
+  logic clk = 1'b0;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Planner ports
+  logic         rst_n = 1'b1;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [127:0] cmd_data;
+  logic         rel_valid;
+  logic         rel_ready;
+  logic [47:0]  rel_data;
+  logic [7:0]   rd_valid;
+  logic [7:0]   rd_ready;
+  logic [63:0]  rd_data [CHANNELS];
+  logic [7:0]   cpl_valid;
+  logic [7:0]   cpl_ready;
+  logic [31:0]  cpl_data [CHANNELS];
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  // Bench state, with live changed only on a clock edge
+  logic   live = 1'b0;
+  logic   live_request = 1'b0;
+  logic   scramble = 1'b1;
+  longint cycle = 0;
+  longint cycle_limit = 60000;
+  int     errors = 0;
+
+  // Channel settings
+  int          ready_percent [CHANNELS];
+  logic [7:0]  block_reads = '0;
+  int          busy_low = 8;
+  int          busy_high = 8;
+  int          error_percent = 0;
+  int          stray_percent = 0;
+  logic [63:0] hold_die = '0;
+  logic [7:0]  die_busy [CHANNELS];
+  int          channel_errors [CHANNELS];
+
+  initial begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ready_percent[channel] = 100;
+    end
+  end
+
+  // Bench drivers and random inputs
+  logic         host_cmd_valid;
+  logic [127:0] host_cmd_data;
+  logic         host_rel_ready;
+  logic [7:0]   model_rd_ready;
+  logic [7:0]   model_cpl_valid;
+  logic [31:0]  model_cpl_data [CHANNELS];
+  logic         noise_cmd_valid = 1'b0;
+  logic [127:0] noise_cmd_data = '0;
+  logic         noise_rel_ready = 1'b0;
+  logic [7:0]   noise_rd_ready = '0;
+  logic [7:0]   noise_cpl_valid = '0;
+  logic [31:0]  noise_cpl_data [CHANNELS];
+  logic [19:0]  noise_scan_in = '0;
+
+  // Drive random inputs before a reset
+  always @(negedge clk) begin
+    if (scramble) begin
+      noise_cmd_valid <= 1'($urandom);
+      noise_cmd_data <= {$urandom, $urandom, $urandom, $urandom};
+      noise_rel_ready <= 1'($urandom);
+      noise_rd_ready <= 8'($urandom);
+      noise_cpl_valid <= 8'($urandom);
+      noise_scan_in <= 20'($urandom);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        noise_cpl_data[channel] <= $urandom;
+      end
+    end
+  end
+
+  assign cmd_valid = scramble ? noise_cmd_valid : host_cmd_valid;
+  assign cmd_data = scramble ? noise_cmd_data : host_cmd_data;
+  assign rel_ready = scramble ? noise_rel_ready : host_rel_ready;
+  assign rd_ready = scramble ? noise_rd_ready : model_rd_ready;
+  assign cpl_valid = scramble ? noise_cpl_valid : model_cpl_valid;
+  assign scan_in = scramble ? noise_scan_in : '0;
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_completion_data
+    assign cpl_data[channel] = scramble ? noise_cpl_data[channel] : model_cpl_data[channel];
+  end
+
+  read_planner dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .rel_valid     (rel_valid),
+    .rel_ready     (rel_ready),
+    .rel_data      (rel_data),
+    .ch0_rd_valid  (rd_valid[0]),
+    .ch0_rd_ready  (rd_ready[0]),
+    .ch0_rd_data   (rd_data[0]),
+    .ch0_cpl_valid (cpl_valid[0]),
+    .ch0_cpl_ready (cpl_ready[0]),
+    .ch0_cpl_data  (cpl_data[0]),
+    .ch1_rd_valid  (rd_valid[1]),
+    .ch1_rd_ready  (rd_ready[1]),
+    .ch1_rd_data   (rd_data[1]),
+    .ch1_cpl_valid (cpl_valid[1]),
+    .ch1_cpl_ready (cpl_ready[1]),
+    .ch1_cpl_data  (cpl_data[1]),
+    .ch2_rd_valid  (rd_valid[2]),
+    .ch2_rd_ready  (rd_ready[2]),
+    .ch2_rd_data   (rd_data[2]),
+    .ch2_cpl_valid (cpl_valid[2]),
+    .ch2_cpl_ready (cpl_ready[2]),
+    .ch2_cpl_data  (cpl_data[2]),
+    .ch3_rd_valid  (rd_valid[3]),
+    .ch3_rd_ready  (rd_ready[3]),
+    .ch3_rd_data   (rd_data[3]),
+    .ch3_cpl_valid (cpl_valid[3]),
+    .ch3_cpl_ready (cpl_ready[3]),
+    .ch3_cpl_data  (cpl_data[3]),
+    .ch4_rd_valid  (rd_valid[4]),
+    .ch4_rd_ready  (rd_ready[4]),
+    .ch4_rd_data   (rd_data[4]),
+    .ch4_cpl_valid (cpl_valid[4]),
+    .ch4_cpl_ready (cpl_ready[4]),
+    .ch4_cpl_data  (cpl_data[4]),
+    .ch5_rd_valid  (rd_valid[5]),
+    .ch5_rd_ready  (rd_ready[5]),
+    .ch5_rd_data   (rd_data[5]),
+    .ch5_cpl_valid (cpl_valid[5]),
+    .ch5_cpl_ready (cpl_ready[5]),
+    .ch5_cpl_data  (cpl_data[5]),
+    .ch6_rd_valid  (rd_valid[6]),
+    .ch6_rd_ready  (rd_ready[6]),
+    .ch6_rd_data   (rd_data[6]),
+    .ch6_cpl_valid (cpl_valid[6]),
+    .ch6_cpl_ready (cpl_ready[6]),
+    .ch6_cpl_data  (cpl_data[6]),
+    .ch7_rd_valid  (rd_valid[7]),
+    .ch7_rd_ready  (rd_ready[7]),
+    .ch7_rd_data   (rd_data[7]),
+    .ch7_cpl_valid (cpl_valid[7]),
+    .ch7_cpl_ready (cpl_ready[7]),
+    .ch7_cpl_data  (cpl_data[7]),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  host_driver u_host (
+    .clk       (clk),
+    .live      (live),
+    .cmd_valid (host_cmd_valid),
+    .cmd_data  (host_cmd_data),
+    .cmd_ready (cmd_ready),
+    .rel_valid (rel_valid),
+    .rel_ready (host_rel_ready),
+    .rel_data  (rel_data)
+  );
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_channel
+    channel_model #(
+      .CHANNEL (channel)
+    ) u_channel (
+      .clk           (clk),
+      .live          (live),
+      .rd_valid      (rd_valid[channel]),
+      .rd_data       (rd_data[channel]),
+      .rd_ready      (model_rd_ready[channel]),
+      .cpl_valid     (model_cpl_valid[channel]),
+      .cpl_data      (model_cpl_data[channel]),
+      .cpl_ready     (cpl_ready[channel]),
+      .ready_percent (ready_percent[channel]),
+      .block_reads   (block_reads[channel]),
+      .busy_low      (busy_low),
+      .busy_high     (busy_high),
+      .error_percent (error_percent),
+      .stray_percent (stray_percent),
+      .hold          (hold_die[channel * 8 +: 8]),
+      .die_busy      (die_busy[channel]),
+      .errors        (channel_errors[channel])
+    );
+  end
+
+  scoreboard u_scoreboard (
+    .clk       (clk),
+    .live      (live),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data),
+    .rel_valid (rel_valid),
+    .rel_ready (rel_ready),
+    .rel_data  (rel_data),
+    .rd_valid  (rd_valid),
+    .rd_ready  (rd_ready),
+    .rd_data   (rd_data),
+    .cpl_valid (cpl_valid),
+    .cpl_ready (cpl_ready),
+    .cpl_data  (cpl_data)
+  );
+
+  // Messages
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0d] %s: %s", cycle, test, text);
+  endfunction
+
+  // Watchdog
+  always @(posedge clk) begin
+    live <= live_request;
+    cycle <= cycle + 1;
+    if (cycle == cycle_limit) begin
+      $display("ERROR cycle %0d: watchdog, the run did not end", cycle);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // Completion wait monitor
+  int completion_wait [CHANNELS];
+  int completion_wait_limit = 256;
+  int longest_completion_wait = 0;
+
+  initial begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      completion_wait[channel] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (live && cpl_valid[channel] && !cpl_ready[channel]) begin
+        completion_wait[channel]++;
+        if (completion_wait[channel] > longest_completion_wait) begin
+          longest_completion_wait = completion_wait[channel];
+        end
+        if (completion_wait[channel] == completion_wait_limit) begin
+          fail($sformatf("completion on channel %0d waited %0d cycles for ch%0d_cpl_ready", channel,
+                         completion_wait_limit, channel));
+        end
+      end
+      else begin
+        completion_wait[channel] = 0;
+      end
+    end
+  end
+
+  // Idle die monitor: a watched die must not stay idle while reads for it wait
+  logic [63:0] watch_dies = '0;
+  int          idle_streak [DIES];
+  int          idle_limit = 32;
+
+  initial begin
+    for (int die = 0; die < DIES; die++) begin
+      idle_streak[die] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int die = 0; die < DIES; die++) begin
+      if (live && watch_dies[die] && !die_busy[die / 8][die % 8] && u_scoreboard.unread[die] > 0 && rd_ready[die / 8]) begin
+        idle_streak[die]++;
+        if (idle_streak[die] == idle_limit) begin
+          fail($sformatf("die %0d idle for %0d cycles with %0d slots waiting for it", die, idle_limit,
+                         u_scoreboard.unread[die]));
+        end
+      end
+      else begin
+        idle_streak[die] = 0;
+      end
+    end
+  end
+
+  // Step to the middle of a later cycle
+  task automatic tick(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic bit outputs_quiet();
+    return !cmd_ready && !rel_valid && rd_valid == '0 && cpl_ready == '0;
+  endfunction
+
+  // Reset the planner, checking its outputs while it is in reset
+  task automatic reset_planner(input int length, input bit early_read);
+    live_request = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    scramble = 1'b0;
+    for (int edge_count = 1; edge_count <= length; edge_count++) begin
+      @(negedge clk);
+      if (edge_count >= 4 && !outputs_quiet()) begin
+        fail($sformatf("a valid or ready output is high %0d cycles into reset", edge_count));
+      end
+
+      // Queue a read to be offered in the first cycle after reset
+      if (edge_count == 2 && early_read) begin
+        u_host.send(read_command(1, $urandom, $urandom, 2, 3, 1'b0));
+      end
+    end
+    rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(negedge clk);
+      if (!outputs_quiet()) begin
+        fail($sformatf("a valid or ready output is high %0d cycles after rst_n rose", edge_count));
+      end
+    end
+    live_request = 1'b1;
+    @(negedge clk);
+    if (cpl_ready != 8'hff) begin
+      fail($sformatf("completion ports not ready in the first cycle after reset (cpl_ready %02h)", cpl_ready));
+    end
+  endtask
+
+  // Start from random inputs, then reset
+  task automatic start_run(input int reset_length);
+    tick(12);
+    reset_planner(reset_length, 1'b0);
+    note($sformatf("planner out of a %0d-cycle reset", reset_length));
+  endtask
+
+  // Wait until every command is released and every die is idle
+  task automatic wait_quiet(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(u_host.idle() && u_scoreboard.open_commands == 0 && die_busy_all() == '0)) begin
+      tick(1);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%s: planner not empty after %0d cycles (%0d commands open)", what, limit,
+                       u_scoreboard.open_commands));
+        u_scoreboard.check_empty(what);
+        return;
+      end
+    end
+    tick(4);
+  endtask
+
+  function automatic logic [63:0] die_busy_all();
+    logic [63:0] busy;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      busy[channel * 8 +: 8] = die_busy[channel];
+    end
+    return busy;
+  endfunction
+
+  // Wait until the planner has taken every scripted packet
+  task automatic wait_sent(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!u_host.script_done()) begin
+      tick(1);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%s: packet not taken after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Packets
+  function automatic void set_slot(input int stream, input int slot, input logic [31:0] entry);
+    u_host.send(layout_command(stream, slot, entry));
+  endfunction
+
+  function automatic int next_tag(input int stream);
+    return stream * RING + (u_scoreboard.next_sequence[stream] + u_host.queued_reads(stream)) % RING;
+  endfunction
+
+  function automatic int send_read(input int stream, input int first, input int count, input bit critical);
+    int tag;
+    tag = next_tag(stream);
+    u_host.send(read_command(stream, $urandom, $urandom, first, count, critical));
+    return tag;
+  endfunction
+
+  // Spread a stream's slots over all 64 dies, one slot to a die
+  function automatic void map_spread(input int stream, input int offset);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_slot(stream, slot, layout_entry(1'b1, (9 * slot + offset) % DIES, $urandom_range(3), stream * SLOTS + slot));
+    end
+  endfunction
+
+  // Wait for a command's first die read and give its latency
+  task automatic first_read(input int tag, output int latency);
+    int waited;
+    waited = 0;
+    latency = 1000;
+    wait_sent(400, "first-read command");
+    while (!u_scoreboard.first_read_seen[tag]) begin
+      tick(1);
+      waited++;
+      if (waited == 400) begin
+        fail($sformatf("tag %0d has no die read after 400 cycles", tag));
+        return;
+      end
+    end
+    latency = int'(u_scoreboard.first_read_cycle[tag] - u_scoreboard.accept_cycle[tag]);
+  endtask
+
+  // Send one read into an empty planner and time its first die read
+  task automatic probe(input int stream, input int first, input int count, input bit bound, inout int worst);
+    int tag;
+    int latency;
+    wait_quiet(3000, "probe");
+    tag = send_read(stream, first, count, 1'b0);
+    first_read(tag, latency);
+    if (latency > worst) begin
+      worst = latency;
+    end
+    note($sformatf("stream %0d slots %0d+%0d: first die read %0d cycles after acceptance", stream, first, count, latency));
+    if (bound) begin
+      assert (latency <= 12)
+      else fail($sformatf("first die read of tag %0d came %0d cycles after acceptance, over 12", tag, latency));
+    end
+  endtask
+
+  // Count die reads on a set of dies
+  function automatic longint reads_on(input logic [63:0] dies);
+    longint total;
+    total = 0;
+    for (int die = 0; die < DIES; die++) begin
+      if (dies[die]) begin
+        total += u_scoreboard.reads_by_die[die];
+      end
+    end
+    return total;
+  endfunction
+
+  // Measure die reads per 1000 cycles on a set of dies
+  task automatic measure_rate(input int length, input logic [63:0] dies, output int rate);
+    longint earlier;
+    earlier = reads_on(dies);
+    tick(length);
+    rate = int'(((reads_on(dies) - earlier) * 1000 + length / 2) / length);
+  endtask
+
+  function automatic void traffic_streams(input int low, input int high, input int low_count, input int high_count,
+                                          input bit mixed);
+    for (int stream = low; stream <= high; stream++) begin
+      u_host.set_stream(stream, 1'b1, 0, SLOTS - 1, low_count, high_count, mixed);
+    end
+  endfunction
+
+  function automatic void traffic_off();
+    u_host.traffic = 1'b0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      u_host.stream_on[stream] = 1'b0;
+    end
+  endfunction
+
+  // Sustained workload, with the throughput and first-read figures
+  task automatic run_workload();
+    int worst;
+    int rate;
+    real window_start;
+    real window_end;
+    worst = 0;
+    note("mapping streams 0 to 7, one die per slot");
+    for (int stream = 0; stream < 8; stream++) begin
+      map_spread(stream, 8 * stream);
+    end
+    wait_sent(4000, "layout");
+
+    // Keep every die busy for a set time, like a page read
+    busy_low = 16;
+    busy_high = 16;
+    note("first-read probes on an empty planner");
+    probe(0, 0, 1, 1'b0, worst);
+    probe(3, 17, 4, 1'b0, worst);
+    probe(5, 0, 64, 1'b0, worst);
+    probe(7, 63, 1, 1'b0, worst);
+    probe(1, 30, 9, 1'b0, worst);
+    probe(6, 2, 33, 1'b0, worst);
+
+    note("sustained traffic on streams 0 to 7, mixed lengths");
+    error_percent = 1;
+    traffic_streams(0, 7, 1, SLOTS, 1'b1);
+    u_host.traffic = 1'b1;
+    tick(1500);
+    window_start = $realtime;
+    measure_rate(6000, '1, rate);
+    window_end = $realtime;
+    note($sformatf("%0d die reads per 1000 cycles over 6000 cycles, %0d completions, %0d releases so far", rate,
+                   u_scoreboard.completions, u_scoreboard.releases));
+    traffic_off();
+    wait_quiet(6000, "workload drain");
+    error_percent = 0;
+
+    note("first-read probes after the traffic");
+    probe(2, 5, 1, 1'b0, worst);
+    probe(4, 40, 24, 1'b0, worst);
+    probe(0, 60, 4, 1'b0, worst);
+    $display("FIGURE die_reads_per_kcycle %0d", rate);
+    $display("FIGURE first_read_cycles %0d", worst);
+    $display("FIGURE steady_start_ns %0d", longint'(window_start));
+    $display("FIGURE steady_end_ns %0d", longint'(window_end));
+  endtask
+
+  // Back-to-back reads, reuse of a tag word, the first-read bound and plane merges
+  task automatic run_ordering();
+    int worst;
+    int tag;
+    int tags [4];
+    int order [3][8];
+    int merged;
+    worst = 0;
+    note("mapping streams 1 to 4");
+    for (int stream = 1; stream <= 4; stream++) begin
+      map_spread(stream, 3 * stream);
+    end
+    wait_sent(2000, "layout");
+
+    // Back-to-back reads of one stream
+    note("16 back-to-back reads of stream 1, twice");
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < RING; index++) begin
+        void'(send_read(1, index * 3, 1 + (index % 3), 1'(index % 2)));
+      end
+      wait_quiet(2000, "back-to-back reads");
+    end
+    note("back-to-back reads of streams 1 to 4 in turn");
+    for (int index = 0; index < 48; index++) begin
+      void'(send_read(1 + index % 4, $urandom_range(60), 1 + $urandom_range(3), 1'($urandom)));
+    end
+    wait_quiet(3000, "interleaved reads");
+
+    // Tag word reuse: tags 0 to 3 of stream 6 share a word of the count table
+    note("stream 6: completions of tags 0 to 3 on consecutive cycles after reuse");
+    set_slot(6, 0, layout_entry(1'b1, 4, 0, 10));
+    set_slot(6, 1, layout_entry(1'b1, 5, 0, 11));
+    for (int die = 0; die < 4; die++) begin
+      set_slot(6, 2 + die, layout_entry(1'b1, die, 0, 20 + die));
+    end
+    set_slot(6, 6, layout_entry(1'b1, 6, 0, 30));
+    set_slot(6, 7, layout_entry(1'b1, 7, 0, 31));
+    set_slot(6, 8, layout_entry(1'b1, 16, 1, 40));
+    set_slot(6, 9, layout_entry(1'b1, 17, 2, 41));
+    for (int slot = 10; slot < SLOTS; slot++) begin
+      set_slot(6, slot, layout_entry(1'b1, 24 + slot % 40, 0, 100 + slot));
+    end
+    order = '{'{0, 4, 1, 5, 2, 6, 3, 7}, '{4, 0, 5, 1, 6, 2, 7, 3}, '{4, 5, 0, 1, 6, 7, 2, 3}};
+    wait_quiet(2000, "stream 6 layout");
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      // Give tag 1 a two-completion command, then wrap the ring
+      while (next_tag(6) % RING != 0) begin
+        void'(send_read(6, 10 + $urandom_range(50), 1, 1'b0));
+      end
+      void'(send_read(6, 10, 1, 1'b0));
+      void'(send_read(6, 8, 2, 1'b1));
+      for (int index = 2; index < RING; index++) begin
+        void'(send_read(6, 10 + index, 1, 1'b0));
+      end
+      wait_quiet(2000, "stream 6 fill");
+
+      // Hold channel 0 and issue tags 0 to 3 again
+      hold_die[7:0] = 8'hff;
+      tags[0] = send_read(6, 0, 2, 1'b0);
+      tags[1] = send_read(6, 2, 4, 1'b1);
+      tags[2] = send_read(6, 6, 1, 1'b0);
+      tags[3] = send_read(6, 7, 1, 1'b1);
+      wait_sent(400, "tag reuse reads");
+      for (int waited = 0; waited < 400 && die_busy[0] != 8'hff; waited++) begin
+        tick(1);
+      end
+      if (die_busy[0] != 8'hff) begin
+        fail($sformatf("channel 0 dies not all busy with tags %0d to %0d (busy %02h)", tags[0], tags[3], die_busy[0]));
+      end
+      tick(8);
+      for (int step = 0; step < 8; step++) begin
+        hold_die[order[pattern][step]] = 1'b0;
+        tick(1);
+      end
+      wait_quiet(2000, "tag reuse");
+      if (u_scoreboard.release_cycle[tags[1]] <= u_scoreboard.release_cycle[tags[0]]) begin
+        fail($sformatf("tag %0d released before tag %0d", tags[1], tags[0]));
+      end
+      note($sformatf("pattern %0d: tag %0d released with 4 slots, after its four completions", pattern, tags[1]));
+    end
+
+    // First read after a 64-slot read of a weight-1 stream
+    note("streams 9 and 10 of weight 1 and 0: 64-slot read, then a one-slot read");
+    map_spread(9, 5);
+    map_spread(10, 21);
+    u_host.send(weight_command(9, 1, 1'b0));
+    u_host.send(weight_command(10, 0, 1'b0));
+    wait_sent(2000, "layout");
+    busy_low = 4;
+    busy_high = 12;
+    for (int stream = 9; stream <= 10; stream++) begin
+      void'(send_read(stream, 0, 1, 1'b0));
+      void'(send_read(stream, 0, 64, 1'b0));
+      wait_quiet(2000, "64-slot read");
+      probe(stream, 7, 1, 1'b1, worst);
+      void'(send_read(stream, 0, 64, 1'b0));
+      void'(send_read(stream, 0, 64, 1'b1));
+      probe(stream, 33, 1, 1'b1, worst);
+    end
+    probe(2, 0, 64, 1'b1, worst);
+    probe(3, 61, 3, 1'b1, worst);
+    probe(4, 12, 4, 1'b1, worst);
+
+    // Four planes of an idle die leave as one die read
+    note("stream 12: four-plane groups on idle dies");
+    for (int plane = 0; plane < 4; plane++) begin
+      set_slot(12, 8 + plane, layout_entry(1'b1, 9, plane, 100));
+      set_slot(12, 21 + plane, layout_entry(1'b1, 41, 3 - plane, 200));
+    end
+    for (int plane = 0; plane < 3; plane++) begin
+      set_slot(12, 30 + plane, layout_entry(1'b1, 50, plane, 300));
+    end
+    set_slot(12, 40, layout_entry(1'b1, 20, 0, 5));
+    set_slot(12, 41, layout_entry(1'b1, 20, 1, 5));
+    set_slot(12, 42, layout_entry(1'b1, 20, 2, 6));
+    set_slot(12, 43, layout_entry(1'b1, 20, 3, 6));
+    check_reads(12, 8, 4, 1, 4'hf);
+    check_reads(12, 21, 4, 1, 4'hf);
+    check_reads(12, 30, 3, 1, 4'h7);
+    check_reads(12, 40, 4, 2, 4'hc);
+
+    // Reads waiting for a busy die are merged
+    note("stream 13: reads waiting for busy die 9 are merged");
+    set_slot(13, 0, layout_entry(1'b1, 9, 0, 7));
+    set_slot(13, 1, layout_entry(1'b1, 10, 0, 7));
+    set_slot(13, 2, layout_entry(1'b1, 9, 1, 7));
+    set_slot(13, 3, layout_entry(1'b1, 9, 3, 7));
+    set_slot(14, 0, layout_entry(1'b1, 9, 2, 900));
+    wait_quiet(2000, "merge layout");
+    hold_die[9] = 1'b1;
+    void'(send_read(14, 0, 1, 1'b0));
+    for (int waited = 0; waited < 400 && !die_busy[1][1]; waited++) begin
+      tick(1);
+    end
+    tag = send_read(13, 0, 4, 1'b0);
+    tick(60);
+    hold_die[9] = 1'b0;
+    wait_quiet(2000, "merge");
+    merged = u_scoreboard.die_reads[tag];
+    if (merged != 2 || u_scoreboard.last_mask[tag] != 4'b1011) begin
+      fail($sformatf("tag %0d: %0d die reads, last plane mask %04b; expected die 10 alone and one merged read 1011 on die 9",
+                     tag, merged, u_scoreboard.last_mask[tag]));
+    end
+    else begin
+      note("die 9 got one merged read with planes 0, 1 and 3");
+    end
+    $display("FIGURE first_read_cycles %0d", worst);
+  endtask
+
+  // Send a read on an empty planner and check its die read count and last plane mask
+  task automatic check_reads(input int stream, input int first, input int count, input int reads, input logic [3:0] mask);
+    int tag;
+    wait_quiet(2000, "plane groups");
+    tag = send_read(stream, first, count, 1'b0);
+    wait_quiet(2000, "plane groups");
+    if (u_scoreboard.die_reads[tag] != reads || u_scoreboard.last_mask[tag] != mask) begin
+      fail($sformatf("tag %0d slots %0d+%0d: %0d die reads, last mask %04b; expected %0d, last mask %04b", tag, first,
+                     count, u_scoreboard.die_reads[tag], u_scoreboard.last_mask[tag], reads, mask));
+    end
+  endtask
+
+  // Layout writes in mid-traffic and in every cycle of a walk
+  task automatic run_layout();
+    int tag;
+    int stream;
+    int slot;
+    int offsets [4];
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    note("mapping streams 0 to 5, with four-plane groups on die 5");
+    for (stream = 0; stream < 6; stream++) begin
+      map_spread(stream, 7 * stream);
+    end
+    for (int plane = 0; plane < 4; plane++) begin
+      set_slot(2, 12 + plane, layout_entry(1'b1, 5, plane, 2572));
+    end
+    set_slot(3, 40, layout_entry(1'b1, 5, 1, 2600));
+    set_slot(4, 3, layout_entry(1'b1, 5, 2, 2610));
+    wait_sent(3000, "layout");
+
+    note("traffic with layout, weight and reserved packets in between");
+    busy_low = 2;
+    busy_high = 30;
+    traffic_streams(0, 5, 1, 32, 1'b1);
+    u_host.traffic = 1'b1;
+    for (int step = 0; step < 60; step++) begin
+      tick(20 + $urandom_range(30));
+      case (step % 6)
+        0: begin
+          // Move the die 5 slots to die 2, and back
+          for (int plane = 0; plane < 4; plane++) begin
+            set_slot(2, 12 + plane, layout_entry(1'b1, (step % 12 == 0) ? 2 : 5, plane, 2572));
+          end
+          set_slot(3, 40, layout_entry(1'b1, (step % 12 == 0) ? 2 : 5, 1, 2600));
+        end
+        1: begin
+          stream = $urandom_range(5);
+          slot = $urandom_range(63);
+          set_slot(stream, slot, layout_entry($urandom_range(6) != 0, $urandom_range(63), $urandom_range(3),
+                                              {6'($urandom_range(31)), 6'(slot)}));
+        end
+        2: u_host.send(reserved_command($urandom_range(31)));
+        3: u_host.send(weight_command($urandom_range(5), $urandom_range(3) == 0 ? 0 : $urandom_range(40), 1'($urandom)));
+        4: set_slot(4, 3, layout_entry(1'b1, (step % 12 == 4) ? 2 : 5, 2, 2610));
+        default: begin
+          stream = $urandom_range(5);
+          for (int index = 0; index < 4; index++) begin
+            slot = $urandom_range(63);
+            set_slot(stream, slot, layout_entry(1'b1, $urandom_range(63), $urandom_range(3), {6'($urandom_range(31)), 6'(slot)}));
+          end
+        end
+      endcase
+    end
+    traffic_off();
+    wait_quiet(4000, "mid-traffic layout writes");
+
+    // A layout write offered in each cycle of a walk
+    note("stream 20: a layout write in each cycle of a 12-slot walk");
+    busy_low = 6;
+    busy_high = 6;
+    for (slot = 0; slot < 12; slot++) begin
+      set_slot(20, slot, layout_entry(1'b1, 8 + 5 * slot, slot % 4, 400 + slot));
+    end
+    wait_sent(400, "layout");
+    offsets = '{11, 0, 5, 8};
+    for (int pass = 0; pass < 4; pass++) begin
+      slot = offsets[pass];
+      for (int delay = 1; delay <= ((pass == 0) ? 24 : 12); delay++) begin
+        wait_quiet(2000, "walk");
+        old_entry = u_scoreboard.layout[20][slot];
+        new_entry = (old_entry[6:1] == 6'd5) ? layout_entry(1'b1, 2, old_entry[8:7], old_entry[20:9])
+                  : (old_entry[6:1] == 6'd2) ? layout_entry(1'b1, 5, old_entry[8:7], old_entry[20:9])
+                  : layout_entry(1'b1, (delay % 2 == 0) ? 5 : 2, $urandom_range(3), 600 + slot);
+        tag = send_read(20, 0, 12, 1'b0);
+        if (delay > 1) begin
+          wait_sent(400, "walk read");
+          tick(delay - 2);
+        end
+        set_slot(20, slot, new_entry);
+        void'(send_read(20, 0, 12, 1'b0));
+      end
+    end
+    wait_quiet(2000, "walk");
+  endtask
+
+  // Zero weights, malformed reads, reserved packets and unmapped slots
+  task automatic run_malformed();
+    int tag;
+    note("mapping streams 0 to 5 with a quarter of the slots unmapped, stream 3 at weight 0");
+    for (int stream = 0; stream < 6; stream++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        set_slot(stream, slot, layout_entry($urandom_range(3) != 0, (9 * slot + 5 * stream) % DIES, $urandom_range(3),
+                                            stream * SLOTS + slot));
+      end
+    end
+    u_host.send(weight_command(3, 0, 1'b0));
+    wait_sent(3000, "layout");
+
+    note("traffic with malformed reads, reserved packets and weight writes of 0");
+    busy_low = 2;
+    busy_high = 24;
+    error_percent = 10;
+    traffic_streams(0, 5, 1, SLOTS, 1'b1);
+    u_host.odd_percent = 15;
+    u_host.traffic = 1'b1;
+    tick(1000);
+    note("layout writes to the weight-0 stream in mid-traffic");
+    for (int slot = 0; slot < 8; slot++) begin
+      set_slot(3, slot, layout_entry(1'b1, 40 + slot, slot % 4, 700 + slot));
+    end
+    u_host.send(weight_command(3, 0, 1'b0));
+    wait_sent(3000, "layout write behind malformed reads");
+    tick(1000);
+    traffic_off();
+    u_host.odd_percent = 0;
+    wait_quiet(4000, "malformed traffic");
+
+    // A full ring of malformed reads, then normal reads
+    note("stream 7: 20 malformed reads in a row, a layout write, then normal reads");
+    for (int index = 0; index < 20; index++) begin
+      case (index % 3)
+        0: void'(send_read(7, index, 0, 1'b0));
+        1: void'(send_read(7, 3, 65 + index, 1'b1));
+        default: void'(send_read(7, 63 - index, 2 + index, 1'b0));
+      endcase
+    end
+    set_slot(7, 0, layout_entry(1'b1, 33, 1, 5));
+    set_slot(7, 1, layout_entry(1'b1, 34, 2, 6));
+    tag = send_read(7, 0, 2, 1'b0);
+    void'(send_read(7, 0, 64, 1'b0));
+    void'(send_read(7, 1, 1, 1'b0));
+    wait_quiet(3000, "after malformed reads");
+    if (!u_scoreboard.released[tag]) begin
+      fail($sformatf("read tag %0d after malformed reads was not released", tag));
+    end
+
+    // Reads of a stream with no layout at all
+    note("stream 9: reads of unmapped slots only");
+    for (int index = 0; index < 18; index++) begin
+      void'(send_read(9, $urandom_range(32), 1 + $urandom_range(31), 1'($urandom)));
+    end
+    u_host.send(reserved_command(9));
+    wait_quiet(3000, "unmapped reads");
+    error_percent = 0;
+  endtask
+
+  // Resets in mid-traffic, with stale completions after them
+  task automatic run_reset();
+    int length;
+    for (int round = 0; round < 6; round++) begin
+      note($sformatf("round %0d: mapping streams 0 to 3, slots 0 to 23", round));
+      for (int stream = 0; stream < 4; stream++) begin
+        for (int slot = 0; slot < 24; slot++) begin
+          set_slot(stream, slot, layout_entry(1'b1, (9 * slot + 16 * stream + round) % DIES, $urandom_range(3),
+                                              stream * SLOTS + slot));
+        end
+      end
+      busy_low = 4;
+      busy_high = 40;
+      error_percent = 5;
+      stray_percent = 3;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        ready_percent[channel] = 60 + $urandom_range(40);
+      end
+      u_host.release_percent = 80;
+      for (int stream = 0; stream < 4; stream++) begin
+        u_host.set_stream(stream, 1'b1, 0, 28, 1, 8, 1'b0);
+      end
+      u_host.traffic = 1'b1;
+      tick(150 + $urandom_range(350));
+
+      // Reset in mid-traffic, from random inputs in one round
+      length = (round % 2 == 0) ? 8 : 8 + $urandom_range(16);
+      if (round == 3) begin
+        note("random inputs, then reset");
+        live_request = 1'b0;
+        @(posedge clk);
+        @(negedge clk);
+        scramble = 1'b1;
+        tick(10);
+      end
+      note($sformatf("reset for %0d cycles with %0d commands open", length, u_scoreboard.open_commands));
+      reset_planner(length, 1'b1);
+      note("out of reset, stale completions on the channels");
+    end
+    traffic_off();
+    stray_percent = 0;
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int slot = 0; slot < 24; slot++) begin
+        set_slot(stream, slot, layout_entry(1'b1, (9 * slot + 16 * stream) % DIES, $urandom_range(3), stream * SLOTS + slot));
+      end
+    end
+    for (int index = 0; index < 40; index++) begin
+      void'(send_read(index % 4, $urandom_range(20), 1 + $urandom_range(6), 1'($urandom)));
+    end
+    wait_quiet(4000, "after the last reset");
+    error_percent = 0;
+  endtask
+
+  // One stream holding a die without credit while others read free dies
+  task automatic run_saturate();
+    int rate;
+    note("stream 0 on die 5 alone, streams 1 to 4 on channels 1 to 7");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_slot(0, slot, layout_entry(1'b1, 5, 0, 1000 + slot));
+    end
+    for (int stream = 1; stream <= 4; stream++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        set_slot(stream, slot, layout_entry(1'b1, 8 + (9 * slot + 8 * stream) % 56, $urandom_range(3), stream * SLOTS + slot));
+      end
+    end
+    wait_sent(3000, "layout");
+    busy_low = 8;
+    busy_high = 8;
+
+    // Die 5 held busy: 64 reads of stream 0 use its credits
+    note("die 5 held busy, stream 0 sends a 64-slot read and 15 one-slot reads to it");
+    hold_die[5] = 1'b1;
+    void'(send_read(0, 0, 64, 1'b0));
+    for (int index = 0; index < 15; index++) begin
+      void'(send_read(0, index, 1, 1'b0));
+    end
+    traffic_streams(1, 4, 1, SLOTS, 1'b1);
+    u_host.traffic = 1'b1;
+    tick(1000);
+    measure_rate(2000, ~64'h20, rate);
+    note($sformatf("%0d die reads per 1000 cycles to dies other than 5", rate));
+    if (rate < 990) begin
+      fail($sformatf("die reads to free dies fell to %0d per 1000 cycles while die 5 had no credit", rate));
+    end
+    traffic_off();
+    hold_die[5] = 1'b0;
+    wait_quiet(4000, "die 5 release");
+
+    // Channel 0 stops taking reads, stream 0 keeps reads for die 5 pending
+    note("all weights 16, channel 0 not ready, one-slot reads of streams 1 to 4 to free dies");
+    for (int stream = 0; stream <= 4; stream++) begin
+      u_host.send(weight_command(stream, 16, 1'b0));
+    end
+    busy_low = 2;
+    busy_high = 2;
+    block_reads[0] = 1'b1;
+    void'(send_read(0, 0, 64, 1'b0));
+    for (int index = 0; index < 15; index++) begin
+      void'(send_read(0, 63 - index, 1, 1'b0));
+    end
+    traffic_streams(1, 4, 1, 1, 1'b0);
+    u_host.traffic = 1'b1;
+    tick(800);
+    measure_rate(2000, ~64'hff, rate);
+    note($sformatf("%0d die reads per 1000 cycles on channels 1 to 7", rate));
+    if (rate < 990) begin
+      fail($sformatf("die reads to free dies fell to %0d per 1000 cycles while channel 0 was stopped", rate));
+    end
+    traffic_off();
+    block_reads[0] = 1'b0;
+    wait_quiet(4000, "channel 0 release");
+  endtask
+
+  // Back-pressure on every port, full rings and completion bursts
+  task automatic run_backpressure();
+    note("mapping streams 0 to 5");
+    for (int stream = 0; stream < 6; stream++) begin
+      map_spread(stream, 11 * stream);
+    end
+    wait_sent(3000, "layout");
+    error_percent = 2;
+    traffic_streams(0, 5, 1, SLOTS, 1'b1);
+
+    note("completions and releases at full rate");
+    busy_low = 0;
+    busy_high = 2;
+    u_host.traffic = 1'b1;
+    tick(1500);
+
+    note("rel_ready low for long stretches, a 17th read of stream 0 offered");
+    busy_low = 2;
+    busy_high = 20;
+    completion_wait_limit = 64;
+    traffic_streams(0, 5, 1, 6, 1'b0);
+    u_host.stream_limit[0] = 17;
+    for (int stretch = 0; stretch < 3; stretch++) begin
+      u_host.release_hold = 1'b1;
+      tick(400 + 100 * stretch);
+      note($sformatf("release stall: %0d commands unreleased, %0d of them on stream 0", u_scoreboard.open_commands,
+                     u_scoreboard.unreleased[0]));
+      u_host.release_hold = 1'b0;
+      tick(100);
+    end
+    u_host.stream_limit[0] = RING;
+    traffic_streams(0, 5, 1, SLOTS, 1'b1);
+    note($sformatf("longest completion wait %0d cycles", longest_completion_wait));
+
+    note("random ready on every port, completion bursts");
+    completion_wait_limit = 256;
+    u_host.release_percent = 50;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ready_percent[channel] = 30 + $urandom_range(60);
+    end
+    for (int burst = 0; burst < 5; burst++) begin
+      hold_die = '1;
+      tick(60);
+      hold_die = '0;
+      tick(100 + $urandom_range(100));
+    end
+    traffic_off();
+    wait_quiet(4000, "back-pressure");
+    u_host.release_percent = 100;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ready_percent[channel] = 100;
+    end
+    error_percent = 0;
+  endtask
+
+  // Fill channel 0 while its dies free up
+  task automatic run_drain();
+    note("layouts on channel 0: mergeable reads for dies 0 to 2, single reads for dies 3 to 7");
+    for (int slot = 0; slot < 12; slot++) begin
+      set_slot(1, slot, layout_entry(1'b1, slot % 3, slot / 3, 40 + slot % 3));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_slot(2, slot, layout_entry(1'b1, 3 + slot % 5, 0, 100 + slot));
+      set_slot(3, slot, layout_entry(1'b1, 3 + slot % 5, 0, 300 + slot));
+    end
+    for (int die = 0; die < 8; die++) begin
+      set_slot(5, die, layout_entry(1'b1, die, 0, 900 + die));
+    end
+    wait_sent(3000, "layout");
+    busy_low = 4;
+    busy_high = 4;
+
+    note("every die of channel 0 held busy, then 36 mergeable reads queued for dies 0 to 2");
+    hold_die[7:0] = 8'hff;
+    void'(send_read(5, 0, 8, 1'b0));
+    for (int waited = 0; waited < 400 && die_busy[0] != 8'hff; waited++) begin
+      tick(1);
+    end
+    for (int index = 0; index < 3; index++) begin
+      void'(send_read(1, 0, 12, 1'b0));
+    end
+    wait_sent(400, "mergeable reads");
+    tick(80);
+
+    note("a request to channel 0 every cycle, dies 0 to 2 complete in successive cycles");
+    void'(send_read(2, 0, 40, 1'b0));
+    void'(send_read(3, 0, 64, 1'b0));
+    watch_dies = 64'h7;
+    tick(30);
+    for (int die = 0; die < 3; die++) begin
+      hold_die[die] = 1'b0;
+      tick(1);
+    end
+    tick(150);
+    hold_die[7:3] = '0;
+    watch_dies = 64'hff;
+    wait_quiet(3000, "channel 0 drain");
+    watch_dies = '0;
+    note($sformatf("die reads per stream 1 command: %0d, %0d, %0d", u_scoreboard.die_reads[RING],
+                   u_scoreboard.die_reads[RING + 1], u_scoreboard.die_reads[RING + 2]));
+
+    note("the same with random readiness on channel 0");
+    ready_percent[0] = 50;
+    hold_die[7:0] = 8'hff;
+    void'(send_read(5, 0, 8, 1'b0));
+    for (int waited = 0; waited < 400 && die_busy[0] != 8'hff; waited++) begin
+      tick(1);
+    end
+    for (int index = 0; index < 3; index++) begin
+      void'(send_read(1, 0, 12, 1'b1));
+    end
+    tick(120);
+    void'(send_read(3, 0, 64, 1'b0));
+    tick(20);
+    hold_die[7:0] = '0;
+    wait_quiet(3000, "channel 0 drain");
+    ready_percent[0] = 100;
+  endtask
+
+  // Slot service in proportion to the weights
+  task automatic run_fairness();
+    longint earlier [STREAMS];
+    longint slots [STREAMS];
+    real ratio;
+    note("streams 4 and 5 at weights 8 and 24, 64-slot reads of 16 four-plane groups");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_slot(4, slot, layout_entry(1'b1, slot / 4, slot % 4, 500 + slot / 4));
+      set_slot(5, slot, layout_entry(1'b1, 32 + slot / 4, slot % 4, 600 + slot / 4));
+      set_slot(6, slot, layout_entry(1'b1, 16 + slot / 4, slot % 4, 700 + slot / 4));
+      set_slot(7, slot, layout_entry(1'b1, 48 + slot % 16, slot / 16, 800 + slot));
+    end
+    u_host.send(weight_command(4, 8, 1'b0));
+    u_host.send(weight_command(5, 24, 1'b0));
+    u_host.send(weight_command(6, 1, 1'b0));
+    u_host.send(weight_command(7, 16, 1'b0));
+    wait_sent(2000, "layout");
+    busy_low = 6;
+    busy_high = 6;
+    u_host.set_stream(4, 1'b1, 0, 0, SLOTS, SLOTS, 1'b0);
+    u_host.set_stream(5, 1'b1, 0, 0, SLOTS, SLOTS, 1'b0);
+    u_host.traffic = 1'b1;
+    tick(1000);
+
+    // A round of the scheduler is 32 reads of 16 die reads, so 512 cycles; the window holds four rounds
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      earlier[stream] = u_scoreboard.slots_by_stream[stream];
+    end
+    tick(2048);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      slots[stream] = u_scoreboard.slots_by_stream[stream] - earlier[stream];
+    end
+    ratio = (slots[4] == 0) ? 0.0 : real'(slots[5]) / real'(slots[4]);
+    note($sformatf("slots served in 2048 cycles: stream 4 %0d, stream 5 %0d, ratio %.2f", slots[4], slots[5], ratio));
+    if (ratio < 2.7 || ratio > 3.3) begin
+      fail($sformatf("weights 8 and 24 served slots in the ratio %.2f, outside 2.7 to 3.3", ratio));
+    end
+    traffic_off();
+    wait_quiet(3000, "weights 8 and 24");
+
+    note("stream 6 at weight 1 with single 64-slot reads, stream 7 at weight 16 with one-slot reads");
+    u_host.set_stream(6, 1'b1, 0, 0, SLOTS, SLOTS, 1'b0);
+    u_host.stream_limit[6] = 1;
+    u_host.set_stream(7, 1'b1, 0, SLOTS - 1, 1, 1, 1'b0);
+    u_host.traffic = 1'b1;
+    tick(500);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      earlier[stream] = u_scoreboard.slots_by_stream[stream];
+    end
+    tick(3000);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      slots[stream] = u_scoreboard.slots_by_stream[stream] - earlier[stream];
+    end
+    note($sformatf("slots served in 3000 cycles: stream 6 %0d, stream 7 %0d", slots[6], slots[7]));
+    if (slots[6] * 17 * 10 < (slots[6] + slots[7]) * 9) begin
+      fail($sformatf("weight-1 stream got %0d of %0d slots, under 0.9 of its 1/17 share", slots[6], slots[6] + slots[7]));
+    end
+    traffic_off();
+    u_host.stream_limit[6] = RING;
+    wait_quiet(3000, "weights 1 and 16");
+  endtask
+
+  // Four streams of 64-slot reads, one die per slot
+  task automatic run_fullrate();
+    int rate;
+    longint completions_before;
+    longint releases_before;
+    note("streams 0 to 3, 64-slot reads, each slot on its own die");
+    for (int stream = 0; stream < 4; stream++) begin
+      map_spread(stream, 8 * stream);
+    end
+    wait_sent(2000, "layout");
+    busy_low = 16;
+    busy_high = 16;
+    for (int stream = 0; stream < 4; stream++) begin
+      u_host.set_stream(stream, 1'b1, 0, 0, SLOTS, SLOTS, 1'b0);
+    end
+    u_host.traffic = 1'b1;
+    tick(1000);
+    longest_completion_wait = 0;
+    completions_before = u_scoreboard.completions;
+    releases_before = u_scoreboard.releases;
+    measure_rate(3000, '1, rate);
+    note($sformatf("%0d die reads per 1000 cycles, %0d completions and %0d releases in 3000 cycles, longest completion wait %0d",
+                   rate, u_scoreboard.completions - completions_before, u_scoreboard.releases - releases_before,
+                   longest_completion_wait));
+    if (rate < 1000) begin
+      fail($sformatf("four streams of 64-slot reads to idle dies gave %0d die reads per 1000 cycles", rate));
+    end
+    if (longest_completion_wait > 32) begin
+      fail($sformatf("a completion waited %0d cycles at its port at full rate", longest_completion_wait));
+    end
+    traffic_off();
+    wait_quiet(3000, "full rate");
+  endtask
+
+  // Run sequence
+  initial begin
+    int total;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    start_run(test == "reset" ? 8 : 8 + $urandom_range(8));
+    note($sformatf("seed %0d, clock period %.3f ns", seed, period_ns));
+    case (test)
+      "workload": run_workload();
+      "ordering": run_ordering();
+      "layout": run_layout();
+      "malformed": run_malformed();
+      "reset": run_reset();
+      "saturate": run_saturate();
+      "backpressure": run_backpressure();
+      "drain": run_drain();
+      "fairness": run_fairness();
+      "fullrate": run_fullrate();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+
+    // Drain and look for stray outputs
+    traffic_off();
+    hold_die = '0;
+    block_reads = '0;
+    wait_quiet(6000, "end of run");
+    tick(50);
+    u_scoreboard.check_empty("end of run");
+    total = errors + u_scoreboard.errors;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      total += channel_errors[channel];
+    end
+    note($sformatf("%0d packets, %0d die reads, %0d completions, %0d dropped, %0d releases in %0d cycles",
+                   u_scoreboard.commands, u_scoreboard.reads_total, u_scoreboard.completions, u_scoreboard.dropped,
+                   u_scoreboard.releases, cycle));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors", total);
+    end
+    $finish;
+  end
+
+endmodule
