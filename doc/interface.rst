@@ -269,11 +269,11 @@ When a die has no credit, the walker leaves the command in the pool at its next 
 Ordering and flow control
 -------------------------
 
-Packets are taken in port order, one per cycle at most. A packet that cannot be taken holds the port, so the packets behind it wait too.
+Packets are taken in port order, one per cycle at most. Every packet is first taken into the intake register. A packet that cannot go on from there is held in it with ``cmd_ready`` low, so the packets behind it wait at the port. At most one packet is therefore held inside the planner while the port is stalled.
 
-* A read waits at the port while the pool is full.
-* A read waits at the port while its stream has 16 commands that are not yet released. The host must therefore keep at most 16 unreleased reads per stream if other streams are not to wait behind it.
-* A layout write for stream ``t`` waits at the port until no read of ``t`` is in the pool or still being walked. A read is therefore always walked with the layout that was in force when it was accepted. A layout write to a stream with reads in flight stalls the port until those reads have issued their last die read.
+* A read is held while the pool is full.
+* A read is held while its stream has 16 commands that are not yet released. It gets its tag only when one of them has been released, so no two unreleased commands ever share a tag. The host must keep at most 16 unreleased reads per stream if other streams are not to wait behind it.
+* A layout write for stream ``t`` is held until no read of ``t`` is in the pool or still being walked. A read is therefore always walked with the layout that was in force when it was accepted. A layout write to a stream with reads in flight stalls the port until those reads have issued their last die read.
 * A weight write is taken at once.
 
 One stream of one-slot reads cannot keep one die read per cycle on its 16 tags, because a tag is free only after its release. A steady rate of one die read per cycle needs at least four streams.

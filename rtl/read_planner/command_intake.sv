@@ -5,6 +5,7 @@ module command_intake
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_clear,
   input  logic         scan_en,
 
   // command port
@@ -49,8 +50,8 @@ module command_intake
   input  logic [4:0]   released_stream
 );
 
-  // Packet fields kept: kind, stream, read fields and the layout entry
-  localparam int PACKET_WIDTH = 2 + 5 + 38 + 7 + 1 + 21;
+  // Packet fields kept: kind, stream, read fields, the layout entry and the tag sequence
+  localparam int PACKET_WIDTH = 2 + 5 + 38 + 7 + 1 + 21 + 4;
 
   logic [PACKET_WIDTH-1:0] incoming;
   logic [PACKET_WIDTH-1:0] head;
@@ -69,6 +70,7 @@ module command_intake
   logic [6:0]  count;
   logic        read_class;
   logic [20:0] entry;
+  logic [3:0]  sequence_number;
   logic [7:0]  range_end;
   logic        malformed;
   logic        is_read;
@@ -77,15 +79,22 @@ module command_intake
   logic        read_open;
   logic        layout_open;
 
-  logic [4:0] given [32];
-  logic [4:0] released [32];
-  logic [4:0] given_here;
-  logic [4:0] released_here;
-  logic       stream_full;
-  logic       malformed_armed;
+  logic [4:0]  incoming_stream;
+  logic        incoming_read;
+  logic        held;
+  logic        ready_next;
+  logic [3:0]  given [32];
+  logic [4:0]  unreleased [32];
+  logic [31:0] full;
+  logic [31:0] nearly_full;
+  logic        malformed_armed;
 
-  // Keep the fields that any kind uses
-  assign incoming = {cmd_data[CMD_ENTRY_LSB +: 21],
+  assign incoming_stream = cmd_data[CMD_STREAM_LSB +: 5];
+  assign incoming_read = cmd_data[CMD_KIND_LSB +: 2] == KIND_READ;
+
+  // Keep the fields that any kind uses, and give a read its tag as the port takes it
+  assign incoming = {given[incoming_stream],
+                     cmd_data[CMD_ENTRY_LSB +: 21],
                      cmd_data[CMD_CLASS_BIT],
                      cmd_data[CMD_COUNT_LSB +: 7],
                      cmd_data[CMD_FIRST_LSB +: 6],
@@ -94,7 +103,7 @@ module command_intake
                      cmd_data[CMD_STREAM_LSB +: 5],
                      cmd_data[CMD_KIND_LSB +: 2]};
 
-  assign {entry, read_class, count, first, page, cid, stream, kind} = head;
+  assign {sequence_number, entry, read_class, count, first, page, cid, stream, kind} = head;
 
   // Decode the packet at the head
   assign is_read = kind == KIND_READ;
@@ -103,12 +112,8 @@ module command_intake
   assign range_end = 8'(first) + 8'(count);
   assign malformed = count == 7'd0 || range_end > 8'd64;
 
-  // Hold a read while its stream has 16 unreleased commands. The counts of tags given and
-  // released run modulo 32, and the low four bits of the first are the next sequence number.
-  assign given_here = given[stream];
-  assign released_here = released[stream];
-  assign stream_full = given_here[4] != released_here[4] && given_here[3:0] == released_here[3:0];
-  assign read_open = !stream_full && (malformed ? !malformed_armed : !pool_full);
+  // Hold a read while the pool or the malformed register is full
+  assign read_open = malformed ? !malformed_armed : !pool_full;
 
   // Hold a layout write while a read of its stream is in flight
   assign layout_open = !stream_busy[stream] && writer_idle;
@@ -127,17 +132,61 @@ module command_intake
   assign take = cmd_valid && cmd_ready;
   assign skid_valid_next = !consume && (skid_valid || (take && head_valid));
 
+  // Count unreleased reads per stream from the port on, and flag the streams that are full,
+  // or will be once a read of theirs is taken, after this cycle's release
+  for (genvar index = 0; index < 32; index++) begin : g_stream
+    logic taken;
+    logic released;
+
+    assign taken = take && incoming_read && incoming_stream == 5'(index);
+    assign released = released_valid && released_stream == 5'(index);
+    assign full[index] = unreleased[index] == 5'd16 && !released;
+    assign nearly_full[index] = unreleased[index] == 5'd15 && !released;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        given[index] <= 4'd0;
+        unreleased[index] <= 5'd0;
+      end else begin
+        if (taken) begin
+          given[index] <= given[index] + 4'd1;
+        end
+        unreleased[index] <= unreleased[index] + 5'(taken) - 5'(released);
+      end
+    end
+  end
+
+  // Keep a read of a full stream out of the port. The ready comes from a flop, so it can only
+  // judge a packet already on the port: one that waits is judged exactly, and while any stream
+  // is full, a new packet waits one cycle to be seen.
+  assign held = cmd_valid && !take;
+
+  always_comb begin
+    if (held) begin
+      ready_next = !(incoming_read && full[incoming_stream]);
+    end else begin
+      ready_next = full == 32'd0 && !(take && incoming_read && nearly_full[incoming_stream]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      cmd_ready <= 1'b0;
     end else begin
       if (!head_valid || consume) begin
         head_valid <= skid_valid || take;
       end
       skid_valid <= skid_valid_next;
-      cmd_ready <= clear_done && !skid_valid_next;
+    end
+  end
+
+  // Drop the ready from reset stage 3, so that it is low from the edge at which the logic enters reset
+  always_ff @(posedge clk) begin
+    if (reset || port_clear) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= clear_done && !skid_valid_next && ready_next;
     end
   end
 
@@ -160,7 +209,7 @@ module command_intake
   // Write a well-formed read into the pool
   assign push_valid = consume && is_read && !malformed;
   assign push_stream = stream;
-  assign push_sequence = given_here[3:0];
+  assign push_sequence = sequence_number;
   assign push_page = page;
   assign push_first = first;
   assign push_last = 6'(range_end - 8'd1);
@@ -178,23 +227,6 @@ module command_intake
   assign weight_stream = stream;
   assign weight_value = entry[7:0];
 
-  // Count tags given and commands released per stream
-  for (genvar index = 0; index < 32; index++) begin : g_stream
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        given[index] <= 5'd0;
-        released[index] <= 5'd0;
-      end else begin
-        if (consume && is_read && stream == 5'(index)) begin
-          given[index] <= given[index] + 5'd1;
-        end
-        if (released_valid && released_stream == 5'(index)) begin
-          released[index] <= released[index] + 5'd1;
-        end
-      end
-    end
-  end
-
   // Announce every tag to release
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -206,7 +238,7 @@ module command_intake
 
   always_ff @(posedge clk) begin
     if (consume && is_read) begin
-      tag_id <= {stream, given_here[3:0]};
+      tag_id <= {stream, sequence_number};
       tag_cid <= cid;
       tag_class <= read_class;
     end
@@ -232,7 +264,7 @@ module command_intake
   always_ff @(posedge clk) begin
     if (consume && is_read && malformed) begin
       malformed_data <= '0;
-      malformed_data[CPL_TAG_LSB +: 9] <= {stream, given_here[3:0]};
+      malformed_data[CPL_TAG_LSB +: 9] <= {stream, sequence_number};
       malformed_data[CPL_STATUS_LSB +: 2] <= STATUS_MALFORMED;
       malformed_data[CPL_CLASS_BIT] <= read_class;
     end

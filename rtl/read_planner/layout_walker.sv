@@ -101,6 +101,9 @@ module layout_walker
   logic [5:0]  first_die;
   logic [11:0] first_block;
   logic        first_credit;
+  logic [3:0]  group_member [4];
+  logic [2:0]  group_done [4];
+  logic [3:0]  group_mask [4];
   logic [3:0]  member;
   logic [2:0]  slots_done;
   logic [3:0]  plane_mask;
@@ -201,43 +204,51 @@ module layout_walker
   assign first_block = block[start_slot];
   assign first_credit = slot_credit[start_slot];
 
-  // Grow the group from its first slot
-  always_comb begin
-    logic joins;
-    logic plane_free;
-    joins = 1'b0;
-    plane_free = 1'b0;
-    member = 4'd0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (2'(slot) == start_slot) begin
-        member[slot] = 1'b1;
-      end else if (slot > 0 && 2'(slot) > start_slot && 2'(slot) <= head.last && member[slot-1]) begin
-        plane_free = 1'b1;
-        for (int other = 0; other < slot; other++) begin
-          if (member[other] && plane[other] == plane[slot]) begin
-            plane_free = 1'b0;
+  // Grow a group from each slot the window could start at, so that the start slot only
+  // selects among finished groups instead of sitting in front of the comparisons
+  for (genvar start = 0; start < 4; start++) begin : g_group
+    logic [3:0] grown;
+    logic [2:0] grown_done;
+    logic [3:0] grown_mask;
+
+    always_comb begin
+      logic joins;
+      grown = 4'd0;
+      grown[start] = 1'b1;
+      for (int slot = start + 1; slot < 4; slot++) begin
+        if (mapped_slot[start]) begin
+          joins = mapped_slot[slot] && die[slot] == die[start] && block[slot] == block[start];
+          for (int other = start; other < slot; other++) begin
+            if (plane[other] == plane[slot]) begin
+              joins = 1'b0;
+            end
           end
-        end
-        if (mapped) begin
-          joins = mapped_slot[slot] && die[slot] == first_die && block[slot] == first_block && plane_free;
         end else begin
           joins = !mapped_slot[slot];
         end
-        member[slot] = joins;
+        grown[slot] = grown[slot-1] && joins && 2'(slot) <= head.last;
       end
     end
+
+    always_comb begin
+      grown_done = 3'd0;
+      grown_mask = 4'd0;
+      for (int slot = start; slot < 4; slot++) begin
+        grown_done = grown_done + 3'(grown[slot]);
+        if (grown[slot]) begin
+          grown_mask[plane[slot]] = 1'b1;
+        end
+      end
+    end
+
+    assign group_member[start] = grown;
+    assign group_done[start] = grown_done;
+    assign group_mask[start] = grown_mask;
   end
 
-  always_comb begin
-    slots_done = 3'd0;
-    plane_mask = 4'd0;
-    for (int slot = 0; slot < 4; slot++) begin
-      slots_done = slots_done + 3'(member[slot]);
-      if (member[slot]) begin
-        plane_mask[plane[slot]] = 1'b1;
-      end
-    end
-  end
+  assign member = group_member[start_slot];
+  assign slots_done = group_done[start_slot];
+  assign plane_mask = group_mask[start_slot];
 
   assign at_end = member[head.last];
 

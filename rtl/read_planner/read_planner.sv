@@ -196,6 +196,7 @@ module read_planner (
   command_intake u_intake (
     .clk            (clk),
     .reset          (reset),
+    .port_clear     (!reset_stage3_n),
     .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_data       (cmd_data),

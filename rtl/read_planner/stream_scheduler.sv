@@ -144,7 +144,7 @@ module stream_scheduler (
   assign held_weight = weight[held_stream];
   assign held_charge = stream_charge[held_stream];
   assign charged = held_deficit - $signed({9'd0, held_charge});
-  assign charged_refilled = charged + $signed({2'd0, held_weight, 6'd0});
+  assign charged_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0}) - $signed({9'd0, held_charge});
 
   // Clear a positive deficit when the stream has nothing left to grant
   assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
