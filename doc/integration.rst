@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+The read planner sits between the host interface and the eight flash channel sequencers. It is delivered as one hard block, ``read_planner``, which contains four instances of the hardened partition ``channel_group``. You connect its ports as the Read planner interface specification gives them. This page lists what the surrounding design must provide and what you receive.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Ports
+     - What it must do
+   * - host interface
+     - ``cmd_*``, ``rel_*``
+     - keep valid and data stable until the transfer, keep at most 16 unreleased reads per stream, and expect releases of different streams in any order
+   * - channel sequencer c
+     - ``ch<c>_rd_*``, ``ch<c>_cpl_*``
+     - answer each die read with exactly one completion that echoes the tag, the slot count and the class, reset with ``rst_n``, and deliver completions of reads issued before a reset before ``cmd_ready`` rises again
+   * - clock root
+     - ``clk``
+     - drive the clock into the south-west corner
+   * - reset
+     - ``rst_n``
+     - hold it low for at least 8 clock cycles
+   * - tester
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - hold ``scan_en`` and ``test_mode`` low in functional use
+
+Timing at the boundary
+----------------------
+
+The block is timed at SS (0.63 V, 100 C) with 5% OCV, and for hold also at FF. The budgets below are the specification's and count from the mean clock arrival at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+   * - ``cmd_valid``, ``cmd_data``, ``rel_ready`` in
+     - 530 ps
+   * - ``cmd_ready``, ``rel_valid``, ``rel_data`` out
+     - 470 ps
+   * - ``ch<c>_rd_ready``, ``ch<c>_cpl_valid``, ``ch<c>_cpl_data`` in
+     - 590 ps
+   * - ``ch<c>_rd_valid``, ``ch<c>_rd_data``, ``ch<c>_cpl_ready`` out
+     - 640 ps
+   * - scan data in ``shift`` mode
+     - 3.0 ns
+
+The clock insertion delay of the block is at most 600 ps, to balance with the host interface and the flash channels, and the skew between its port registers at most 100 ps.
+
+Floorplan and pins
+------------------
+
+The four partitions abut the north edge of the block, ``u_group0`` in the west. The die read and completion ports of channels 2g and 2g+1 are on the north edge on M7, above partition g. The host command and release ports are on the south edge in the west half, and the clock and reset at the south-west corner. The scan ports are on the west edge. The block routes on M1 to M7, and M8 and M9 carry its power mesh, which you drop onto from the chip's grid.
+
+Hand-off views
+--------------
+
+Each revision is handed over with its GDS, LEF, Liberty for SS, TT and FF, the netlist, SPEF, the SDC for both modes, the partition abstracts and the run record in ``runs/``. The Makefile builds them. The current state of each level, and what is not signed off yet, is given in the README.
