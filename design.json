@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/read_planner/settings.tcl",
     "sdc": [
-      "constraints/read_planner.func.sdc",
-      "constraints/read_planner.shift.sdc"
+      "constraints/read_planner.func.sdc"
     ]
   },
   "goal": {

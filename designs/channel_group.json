@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/channel_group/settings.tcl",
     "sdc": [
-      "constraints/channel_group.func.sdc",
-      "constraints/channel_group.shift.sdc"
+      "constraints/channel_group.func.sdc"
     ]
   },
   "goal": {
