@@ -48,14 +48,27 @@ set channel_ports 0
 foreach name [ports ch*] {
   set net [[$block findBTerm $name] getNet]
   set x ""
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "channel_group"} {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "channel_group"} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  # Put a port that the top drives by itself (constant die bit, reserved bits) over the partition pin of the same name
+  if {$x eq "" && [regexp {^ch(\d+)_(.*)$} $name -> channel rest]} {
+    set inst [$block findInst "u_group[expr {$channel / 2}]"]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm "ch[expr {$channel % 2}]_$rest"]
+      if {$iterm ne "NULL"} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
     }
   }
   if {$x eq ""} {
-    error "$name joins no partition pin"
+    error "$name lies over no partition pin"
   }
   place_pin -pin_name $name -layer $pin_layer -location [list [snap $x $offset $pitch] $die_height] \
     -pin_size {0.032 0.24} -force_to_die_boundary

@@ -6,18 +6,21 @@ module command_intake
   input  logic         clk,
   input  logic         reset,
   input  logic         port_clear,
-  input  logic         scan_en,
 
   // command port
   input  logic         cmd_valid,
   input  logic [127:0] cmd_data,
   output logic         cmd_ready,
 
-  // state that can hold a packet
+  // state that can hold a packet, now and after this edge
   input  logic         clear_done,
   input  logic         pool_full,
+  input  logic         pool_full_after,
+  input  logic         pool_full_on_push,
   input  logic [31:0]  stream_busy,
+  input  logic [31:0]  stream_busy_after,
   input  logic         writer_idle,
+  input  logic         writer_idle_next,
 
   // read into the pending pool
   output logic         push_valid,
@@ -50,17 +53,15 @@ module command_intake
   input  logic [4:0]   released_stream
 );
 
-  // Packet fields kept: kind, stream, read fields, the layout entry and the tag sequence
-  localparam int PACKET_WIDTH = 2 + 5 + 38 + 7 + 1 + 21 + 4;
+  // Packet fields kept: kind, stream, read fields and the layout entry
+  localparam int PACKET_WIDTH = 2 + 5 + 38 + 7 + 1 + 21;
 
   logic [PACKET_WIDTH-1:0] incoming;
   logic [PACKET_WIDTH-1:0] head;
-  logic [PACKET_WIDTH-1:0] skid;
   logic                    head_valid;
-  logic                    skid_valid;
-  logic                    skid_valid_next;
   logic                    take;
   logic                    consume;
+  logic                    tag_given;
 
   logic [1:0]  kind;
   logic [4:0]  stream;
@@ -73,28 +74,27 @@ module command_intake
   logic [3:0]  sequence_number;
   logic [7:0]  range_end;
   logic        malformed;
-  logic        is_read;
-  logic        is_layout;
-  logic        is_weight;
-  logic        read_open;
-  logic        layout_open;
+  logic        blocked;
 
+  logic [1:0]  incoming_kind;
   logic [4:0]  incoming_stream;
-  logic        incoming_read;
-  logic        held;
+  logic [7:0]  incoming_end;
+  logic        incoming_malformed;
+  logic        incoming_blocked;
+  logic        head_blocked_next;
   logic        ready_next;
+  logic        malformed_armed;
+  logic        malformed_armed_next;
   logic [3:0]  given [32];
   logic [4:0]  unreleased [32];
   logic [31:0] full;
-  logic [31:0] nearly_full;
-  logic        malformed_armed;
+  logic [31:0] rising;
+  logic        incoming_full;
+  logic        head_full;
+  logic        head_full_now;
+  logic        pushed_next;
 
-  assign incoming_stream = cmd_data[CMD_STREAM_LSB +: 5];
-  assign incoming_read = cmd_data[CMD_KIND_LSB +: 2] == KIND_READ;
-
-  // Keep the fields that any kind uses, and give a read its tag as the port takes it
-  assign incoming = {given[incoming_stream],
-                     cmd_data[CMD_ENTRY_LSB +: 21],
+  assign incoming = {cmd_data[CMD_ENTRY_LSB +: 21],
                      cmd_data[CMD_CLASS_BIT],
                      cmd_data[CMD_COUNT_LSB +: 7],
                      cmd_data[CMD_FIRST_LSB +: 6],
@@ -103,81 +103,126 @@ module command_intake
                      cmd_data[CMD_STREAM_LSB +: 5],
                      cmd_data[CMD_KIND_LSB +: 2]};
 
-  assign {sequence_number, entry, read_class, count, first, page, cid, stream, kind} = head;
+  assign {entry, read_class, count, first, page, cid, stream, kind} = head;
 
-  // Decode the packet at the head
-  assign is_read = kind == KIND_READ;
-  assign is_layout = kind == KIND_LAYOUT;
-  assign is_weight = kind == KIND_WEIGHT;
+  // Decode the packet in the intake register
   assign range_end = 8'(first) + 8'(count);
   assign malformed = count == 7'd0 || range_end > 8'd64;
 
-  // Hold a read while the pool or the malformed register is full
-  assign read_open = malformed ? !malformed_armed : !pool_full;
-
-  // Hold a layout write while a read of its stream is in flight
-  assign layout_open = !stream_busy[stream] && writer_idle;
-
+  // Hold a read while the pool is full or its stream has 16 unreleased, a malformed one also
+  // while the malformed register is taken, and a layout write while its stream is busy
   always_comb begin
-    if (is_read) begin
-      consume = head_valid && read_open;
-    end else if (is_layout) begin
-      consume = head_valid && layout_open;
-    end else begin
-      consume = head_valid;
-    end
+    case (kind)
+      KIND_READ: blocked = pool_full || head_full_now || malformed && malformed_armed;
+      KIND_LAYOUT: blocked = stream_busy[stream] || !writer_idle;
+      default: blocked = 1'b0;
+    endcase
   end
 
-  // Move packets through the head and skid registers
-  assign take = cmd_valid && cmd_ready;
-  assign skid_valid_next = !consume && (skid_valid || (take && head_valid));
+  // Keep whether the held packet's stream is full in a flop, which spares the consume a lookup
+  assign head_full_now = head_full && !(released_valid && released_stream == stream);
 
-  // Count unreleased reads per stream from the port on, and flag the streams that are full,
-  // or will be once a read of theirs is taken, after this cycle's release
+  assign take = cmd_valid && cmd_ready;
+  assign consume = head_valid && !blocked;
+  assign tag_given = consume && kind == KIND_READ;
+  assign sequence_number = given[stream];
+
+  // Count the tags given and not yet released per stream. A release of this cycle frees its
+  // stream at once, so that the held read goes on in the same cycle.
   for (genvar index = 0; index < 32; index++) begin : g_stream
-    logic taken;
+    logic given_here;
     logic released;
 
-    assign taken = take && incoming_read && incoming_stream == 5'(index);
+    assign given_here = tag_given && stream == 5'(index);
     assign released = released_valid && released_stream == 5'(index);
     assign full[index] = unreleased[index] == 5'd16 && !released;
-    assign nearly_full[index] = unreleased[index] == 5'd15 && !released;
+
+    // Flag a stream that is full after this edge if it is given a tag in this cycle
+    assign rising[index] = unreleased[index] == 5'd16 && released || unreleased[index] == 5'd15 && !released;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         given[index] <= 4'd0;
         unreleased[index] <= 5'd0;
       end else begin
-        if (taken) begin
+        if (given_here) begin
           given[index] <= given[index] + 4'd1;
         end
-        unreleased[index] <= unreleased[index] + 5'(taken) - 5'(released);
+        unreleased[index] <= unreleased[index] + 5'(given_here) - 5'(released);
       end
     end
   end
 
-  // Keep a read of a full stream out of the port. The ready comes from a flop, so it can only
-  // judge a packet already on the port: one that waits is judged exactly, and while any stream
-  // is full, a new packet waits one cycle to be seen.
-  assign held = cmd_valid && !take;
+  // Judge the packet that the intake register holds next cycle against the state after this
+  // edge, so that the ready can come from a flop. A release in the next cycle is not known
+  // yet, so a read freed by it leaves the port stalled for one more cycle. The tag given in
+  // this cycle arrives late, so it comes in last.
+  assign pushed_next = tag_given && !malformed;
+  assign incoming_full = full[incoming_stream]
+                       || tag_given && stream == incoming_stream && rising[incoming_stream];
+
+  assign incoming_kind = cmd_data[CMD_KIND_LSB +: 2];
+  assign incoming_stream = cmd_data[CMD_STREAM_LSB +: 5];
+  assign incoming_end = 8'(cmd_data[CMD_FIRST_LSB +: 6]) + 8'(cmd_data[CMD_COUNT_LSB +: 7]);
+  assign incoming_malformed = cmd_data[CMD_COUNT_LSB +: 7] == 7'd0 || incoming_end > 8'd64;
 
   always_comb begin
-    if (held) begin
-      ready_next = !(incoming_read && full[incoming_stream]);
+    case (incoming_kind)
+      KIND_READ: incoming_blocked = pool_full_after || incoming_full || pushed_next && pool_full_on_push
+                                 || incoming_malformed && malformed_armed_next;
+      KIND_LAYOUT: incoming_blocked = stream_busy_after[incoming_stream] || !writer_idle_next
+                                   || pushed_next && stream == incoming_stream;
+      default: incoming_blocked = 1'b0;
+    endcase
+  end
+
+  // The held packet took no tag and pushed nothing in this cycle
+  always_comb begin
+    case (kind)
+      KIND_READ: head_blocked_next = pool_full_after || head_full_now || malformed && malformed_armed_next;
+      KIND_LAYOUT: head_blocked_next = stream_busy_after[stream] || !writer_idle_next;
+      default: head_blocked_next = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    if (take) begin
+      ready_next = !incoming_blocked;
+    end else if (head_valid && !consume) begin
+      ready_next = !head_blocked_next;
     end else begin
-      ready_next = full == 32'd0 && !(take && incoming_read && nearly_full[incoming_stream]);
+      ready_next = 1'b1;
+    end
+  end
+
+  // Take one packet into the intake register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (take || consume) begin
+      head_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      head <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      head_full <= 1'b0;
     end else begin
-      if (!head_valid || consume) begin
-        head_valid <= skid_valid || take;
-      end
-      skid_valid <= skid_valid_next;
+      head_full <= take ? incoming_full : head_full_now;
+    end
+  end
+
+  // Check that the port never takes a packet onto a held one
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!take || !head_valid || consume);
+      assert (!head_valid || head_full_now == full[stream]);
     end
   end
 
@@ -186,28 +231,12 @@ module command_intake
     if (reset || port_clear) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= clear_done && !skid_valid_next && ready_next;
+      cmd_ready <= clear_done && ready_next;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (!head_valid || consume) begin
-      head <= skid_valid ? skid : incoming;
-    end
-  end
-
-  store_register #(
-    .WIDTH(PACKET_WIDTH)
-  ) u_skid (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .enable (take && head_valid && !consume),
-    .d      (incoming),
-    .q      (skid)
-  );
 
   // Write a well-formed read into the pool
-  assign push_valid = consume && is_read && !malformed;
+  assign push_valid = tag_given && !malformed;
   assign push_stream = stream;
   assign push_sequence = sequence_number;
   assign push_page = page;
@@ -217,13 +246,13 @@ module command_intake
   assign push_class = read_class;
 
   // Pass layout and weight writes on
-  assign layout_valid = consume && is_layout;
+  assign layout_valid = consume && kind == KIND_LAYOUT;
   assign layout_stream = stream;
   assign layout_slot = first;
   assign layout_entry = entry;
 
   // Class 1 weights belong to the two-class revision and are dropped here
-  assign weight_valid = consume && is_weight && !read_class;
+  assign weight_valid = consume && kind == KIND_WEIGHT && !read_class;
   assign weight_stream = stream;
   assign weight_value = entry[7:0];
 
@@ -232,12 +261,12 @@ module command_intake
     if (reset) begin
       tag_valid <= 1'b0;
     end else begin
-      tag_valid <= consume && is_read;
+      tag_valid <= tag_given;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (consume && is_read) begin
+    if (tag_given) begin
       tag_id <= {stream, sequence_number};
       tag_cid <= cid;
       tag_class <= read_class;
@@ -246,23 +275,29 @@ module command_intake
 
   // Offer a malformed read one cycle after its tag, as release expects.
   // The armed flag covers that cycle too, so a second malformed read waits.
+  always_comb begin
+    if (tag_given && malformed) begin
+      malformed_armed_next = 1'b1;
+    end else if (malformed_valid && malformed_ready) begin
+      malformed_armed_next = 1'b0;
+    end else begin
+      malformed_armed_next = malformed_armed;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       malformed_armed <= 1'b0;
       malformed_valid <= 1'b0;
     end else begin
-      if (consume && is_read && malformed) begin
-        malformed_armed <= 1'b1;
-      end else if (malformed_valid && malformed_ready) begin
-        malformed_armed <= 1'b0;
-      end
+      malformed_armed <= malformed_armed_next;
       malformed_valid <= malformed_armed && !(malformed_valid && malformed_ready);
     end
   end
 
   // Report no slots done and a slot count of 0, so that release takes it as complete
   always_ff @(posedge clk) begin
-    if (consume && is_read && malformed) begin
+    if (tag_given && malformed) begin
       malformed_data <= '0;
       malformed_data[CPL_TAG_LSB +: 9] <= {stream, sequence_number};
       malformed_data[CPL_STATUS_LSB +: 2] <= STATUS_MALFORMED;

@@ -11,6 +11,12 @@ module completion_pipeline #(
   input  logic [WIDTH-1:0] candidate_word,
   output logic             take,
 
+  // tags in stages 0 and 1, for the pick of the next completion
+  output logic             stage0_valid,
+  output logic [8:0]       stage0_tag,
+  output logic             stage1_valid,
+  output logic [8:0]       stage1_tag,
+
   // tags given by intake
   input  logic             tag_valid,
   input  logic [8:0]       tag_id,
@@ -79,6 +85,10 @@ module completion_pipeline #(
   assign held_tag = held_word[TAG_LSB +: 9];
   assign first_tag = first_word[TAG_LSB +: 9];
   assign second_tag = second_word[TAG_LSB +: 9];
+  assign stage0_valid = held_valid;
+  assign stage0_tag = held_tag;
+  assign stage1_valid = first_valid;
+  assign stage1_tag = first_tag;
 
   // Read the count unless the tag is newly given or one of the two
   // completions ahead has the same tag, whose write is then forwarded
@@ -87,11 +97,12 @@ module completion_pipeline #(
 
   // A read of the word that the second stage writes in this cycle returns
   // unknown data, so the completion waits here for one cycle.
-  assign held_back = needs_read && second_valid && second_tag[8:2] == held_tag[8:2];
+  assign held_back = needs_read && second_valid
+                  && {second_tag[8:4], second_tag[1:0]} == {held_tag[8:4], held_tag[1:0]};
   assign advance = held_valid && !held_back;
   assign take = !held_back;
   assign read_enable = needs_read && !held_back;
-  assign read_address = held_tag[8:2];
+  assign read_address = {held_tag[8:4], held_tag[1:0]};
 
   // Look up the newly-given flag as the completion is picked. A completion
   // reaches the pick two cycles after its tag_valid at the earliest, so only
@@ -146,7 +157,7 @@ module completion_pipeline #(
 
   // Pick the base lane. The write two cycles back is forwarded here and the
   // write one cycle back in the second stage, both ahead of the newly-given flag.
-  assign read_lane = read_data[{first_tag[1:0], 4'd0} +: BASE_BITS];
+  assign read_lane = read_data[{first_tag[3:2], 4'd0} +: BASE_BITS];
 
   always_comb begin
     if (last_valid && last_tag == first_tag) begin
@@ -181,9 +192,9 @@ module completion_pipeline #(
   assign lane = {second_word[CLASS_BIT], status, sum};
 
   assign write_enable = second_valid;
-  assign write_address = second_tag[8:2];
+  assign write_address = {second_tag[8:4], second_tag[1:0]};
   assign write_data = {4{6'd0, lane}};
-  assign write_mask = 64'hffff << {second_tag[1:0], 4'd0};
+  assign write_mask = 64'hffff << {second_tag[3:2], 4'd0};
 
   assign done_valid = second_valid && sum == second_word[ECHO_LSB +: 7];
   assign done_tag = second_tag;

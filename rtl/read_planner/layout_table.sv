@@ -16,6 +16,7 @@ module layout_table (
   input  logic [5:0]       write_slot,
   input  logic [20:0]      write_entry,
   output logic             writer_idle,
+  output logic             writer_idle_next,
 
   output logic             clear_done
 );
@@ -65,6 +66,7 @@ module layout_table (
   end
 
   assign writer_idle = !writer_read && !writer_write;
+  assign writer_idle_next = !write_valid && !writer_read;
   assign writer_address = {writer_stream, writer_slot[5:3]};
   assign writer_macro = writer_slot[2:1];
 

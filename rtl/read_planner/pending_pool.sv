@@ -15,7 +15,10 @@ module pending_pool (
   input  logic [6:0]       push_count,
   input  logic             push_class,
   output logic             pool_full,
+  output logic             pool_full_after,
+  output logic             pool_full_on_push,
   output logic [31:0]      stream_busy,
+  output logic [31:0]      stream_busy_after,
 
   // scheduler
   output logic [31:0]      stream_pending,
@@ -50,6 +53,7 @@ module pending_pool (
   localparam int FIELDS_WIDTH = 4 + 16 + 7 + 1 + 6;
 
   logic [31:0] free;
+  logic        one_free;
   logic [31:0] allocate;
   logic [4:0]  new_entry;
   logic        link_write;
@@ -90,6 +94,11 @@ module pending_pool (
       free <= (free & ~(push_valid ? allocate : 32'd0)) | (finish_valid ? 32'd1 << finish_entry : 32'd0);
     end
   end
+
+  // Tell intake whether the pool is full after this edge, without and with a push in this cycle
+  assign one_free = free != 32'd0 && (free & (free - 32'd1)) == 32'd0;
+  assign pool_full_after = pool_full && !finish_valid;
+  assign pool_full_on_push = one_free && !finish_valid;
 
   // Link a new read behind the tail of its stream
   assign link_write = push_valid && stored[push_stream] != 5'd0;
@@ -213,6 +222,7 @@ module pending_pool (
     end
 
     assign stream_busy[index] = stored[index] != 5'd0;
+    assign stream_busy_after[index] = stored[index] != 5'd0 && !(stored[index] == 5'd1 && finished);
     assign stream_pending[index] = pending[index] != 5'd0;
     assign stream_charge[index] = charge[index];
   end

@@ -92,8 +92,12 @@ module read_planner (
   // intake
   logic        clear_done;
   logic        pool_full;
+  logic        pool_full_after;
+  logic        pool_full_on_push;
   logic [31:0] stream_busy;
+  logic [31:0] stream_busy_after;
   logic        writer_idle;
+  logic        writer_idle_next;
   logic        push_valid;
   logic [4:0]  push_stream;
   logic [3:0]  push_sequence;
@@ -117,6 +121,7 @@ module read_planner (
   logic [31:0] malformed_data;
   logic        malformed_ready;
   logic        released_valid;
+  logic        release_valid;
   logic [4:0]  released_stream;
 
   // scheduler and pool
@@ -174,7 +179,11 @@ module read_planner (
   logic [3:0]        rsp_valid;
   logic [3:0][31:0]  rsp_data;
   logic [3:0]        rsp_ready;
+  logic [7:0][63:0]  channel_rd_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The partitions' chains reach the top's pins only at scan insertion
   logic [3:0][3:0]   group_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Synchronize the reset pin
   reset_sync u_reset_sync (
@@ -194,82 +203,88 @@ module read_planner (
 
   // Take commands
   command_intake u_intake (
-    .clk            (clk),
-    .reset          (reset),
-    .port_clear     (!reset_stage3_n),
-    .scan_en        (scan_en),
-    .cmd_valid      (cmd_valid),
-    .cmd_data       (cmd_data),
-    .cmd_ready      (cmd_ready),
-    .clear_done     (clear_done),
-    .pool_full      (pool_full),
-    .stream_busy    (stream_busy),
-    .writer_idle    (writer_idle),
-    .push_valid     (push_valid),
-    .push_stream    (push_stream),
-    .push_sequence  (push_sequence),
-    .push_page      (push_page),
-    .push_first     (push_first),
-    .push_last      (push_last),
-    .push_count     (push_count),
-    .push_class     (push_class),
-    .layout_valid   (layout_valid),
-    .layout_stream  (layout_stream),
-    .layout_slot    (layout_slot),
-    .layout_entry   (layout_entry),
-    .weight_valid   (weight_valid),
-    .weight_stream  (weight_stream),
-    .weight_value   (weight_value),
-    .tag_valid      (tag_valid),
-    .tag_id         (tag_id),
-    .tag_cid        (tag_cid),
-    .tag_class      (tag_class),
-    .malformed_valid(malformed_valid),
-    .malformed_data (malformed_data),
-    .malformed_ready(malformed_ready),
-    .released_valid (released_valid),
-    .released_stream(released_stream)
+    .clk              (clk),
+    .reset            (reset),
+    .port_clear       (!reset_stage3_n),
+    .cmd_valid        (cmd_valid),
+    .cmd_data         (cmd_data),
+    .cmd_ready        (cmd_ready),
+    .clear_done       (clear_done),
+    .pool_full        (pool_full),
+    .pool_full_after  (pool_full_after),
+    .pool_full_on_push(pool_full_on_push),
+    .stream_busy      (stream_busy),
+    .stream_busy_after(stream_busy_after),
+    .writer_idle      (writer_idle),
+    .writer_idle_next (writer_idle_next),
+    .push_valid       (push_valid),
+    .push_stream      (push_stream),
+    .push_sequence    (push_sequence),
+    .push_page        (push_page),
+    .push_first       (push_first),
+    .push_last        (push_last),
+    .push_count       (push_count),
+    .push_class       (push_class),
+    .layout_valid     (layout_valid),
+    .layout_stream    (layout_stream),
+    .layout_slot      (layout_slot),
+    .layout_entry     (layout_entry),
+    .weight_valid     (weight_valid),
+    .weight_stream    (weight_stream),
+    .weight_value     (weight_value),
+    .tag_valid        (tag_valid),
+    .tag_id           (tag_id),
+    .tag_cid          (tag_cid),
+    .tag_class        (tag_class),
+    .malformed_valid  (malformed_valid),
+    .malformed_data   (malformed_data),
+    .malformed_ready  (malformed_ready),
+    .released_valid   (released_valid),
+    .released_stream  (released_stream)
   );
 
   // Hold reads until they are walked
   pending_pool u_pool (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .push_valid    (push_valid),
-    .push_stream   (push_stream),
-    .push_sequence (push_sequence),
-    .push_page     (push_page),
-    .push_first    (push_first),
-    .push_last     (push_last),
-    .push_count    (push_count),
-    .push_class    (push_class),
-    .pool_full     (pool_full),
-    .stream_busy   (stream_busy),
-    .stream_pending(stream_pending),
-    .stream_charge (stream_charge),
-    .grant_valid   (grant_valid),
-    .grant_select  (grant_select),
-    .held_select   (held_select),
-    .start_valid   (start_valid),
-    .start_stream  (start_stream),
-    .start_entry   (start_entry),
-    .start_window  (start_window),
-    .start_offset  (start_offset),
-    .start_last    (start_last),
-    .issue_entry   (issue_entry),
-    .issue_sequence(issue_sequence),
-    .issue_page    (issue_page),
-    .issue_count   (issue_count),
-    .issue_class   (issue_class),
-    .park_valid    (park_valid),
-    .park_stream   (park_stream),
-    .park_entry    (park_entry),
-    .park_window   (park_window),
-    .park_offset   (park_offset),
-    .finish_valid  (finish_valid),
-    .finish_stream (finish_stream),
-    .finish_entry  (finish_entry)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .push_valid       (push_valid),
+    .push_stream      (push_stream),
+    .push_sequence    (push_sequence),
+    .push_page        (push_page),
+    .push_first       (push_first),
+    .push_last        (push_last),
+    .push_count       (push_count),
+    .push_class       (push_class),
+    .pool_full        (pool_full),
+    .pool_full_after  (pool_full_after),
+    .pool_full_on_push(pool_full_on_push),
+    .stream_busy      (stream_busy),
+    .stream_busy_after(stream_busy_after),
+    .stream_pending   (stream_pending),
+    .stream_charge    (stream_charge),
+    .grant_valid      (grant_valid),
+    .grant_select     (grant_select),
+    .held_select      (held_select),
+    .start_valid      (start_valid),
+    .start_stream     (start_stream),
+    .start_entry      (start_entry),
+    .start_window     (start_window),
+    .start_offset     (start_offset),
+    .start_last       (start_last),
+    .issue_entry      (issue_entry),
+    .issue_sequence   (issue_sequence),
+    .issue_page       (issue_page),
+    .issue_count      (issue_count),
+    .issue_class      (issue_class),
+    .park_valid       (park_valid),
+    .park_stream      (park_stream),
+    .park_entry       (park_entry),
+    .park_window      (park_window),
+    .park_offset      (park_offset),
+    .finish_valid     (finish_valid),
+    .finish_stream    (finish_stream),
+    .finish_entry     (finish_entry)
   );
 
   // Pick the stream walked next
@@ -299,18 +314,19 @@ module read_planner (
 
   // Store the stream layouts
   layout_table u_layout (
-    .clk          (clk),
-    .reset        (reset),
-    .fetch_valid  (fetch_valid),
-    .fetch_address(fetch_address),
-    .fetch_data   (fetch_data),
-    .fetch_allowed(fetch_allowed),
-    .write_valid  (layout_valid),
-    .write_stream (layout_stream),
-    .write_slot   (layout_slot),
-    .write_entry  (layout_entry),
-    .writer_idle  (writer_idle),
-    .clear_done   (clear_done)
+    .clk             (clk),
+    .reset           (reset),
+    .fetch_valid     (fetch_valid),
+    .fetch_address   (fetch_address),
+    .fetch_data      (fetch_data),
+    .fetch_allowed   (fetch_allowed),
+    .write_valid     (layout_valid),
+    .write_stream    (layout_stream),
+    .write_slot      (layout_slot),
+    .write_entry     (layout_entry),
+    .writer_idle     (writer_idle),
+    .writer_idle_next(writer_idle_next),
+    .clear_done      (clear_done)
   );
 
   // Turn reads into die reads
@@ -389,12 +405,16 @@ module read_planner (
     .group_rsp_valid(rsp_valid),
     .group_rsp_data (rsp_data),
     .group_rsp_ready(rsp_ready),
-    .rel_valid      (rel_valid),
+    .rel_valid      (release_valid),
     .rel_data       (rel_data),
     .rel_ready      (rel_ready),
     .released_valid (released_valid),
     .released_stream(released_stream)
   );
+
+  // Mask the release from the edge at which the logic enters reset. The release unit clears its
+  // own flop one edge later, and no port may take a transfer in that cycle.
+  assign rel_valid = release_valid && reset_stage4_n;
 
   // Channel group 0, channels 0 and 1
   group_boundary u_boundary0 (
@@ -426,13 +446,13 @@ module read_planner (
     .rsp_data     (rsp_data[0]),
     .rsp_ready    (rsp_ready[0]),
     .ch0_rd_valid (ch0_rd_valid),
-    .ch0_rd_data  (ch0_rd_data),
+    .ch0_rd_data  (channel_rd_data[0]),
     .ch0_rd_ready (ch0_rd_ready),
     .ch0_cpl_valid(ch0_cpl_valid),
     .ch0_cpl_data (ch0_cpl_data),
     .ch0_cpl_ready(ch0_cpl_ready),
     .ch1_rd_valid (ch1_rd_valid),
-    .ch1_rd_data  (ch1_rd_data),
+    .ch1_rd_data  (channel_rd_data[1]),
     .ch1_rd_ready (ch1_rd_ready),
     .ch1_cpl_valid(ch1_cpl_valid),
     .ch1_cpl_data (ch1_cpl_data),
@@ -469,13 +489,13 @@ module read_planner (
     .rsp_data     (rsp_data[1]),
     .rsp_ready    (rsp_ready[1]),
     .ch0_rd_valid (ch2_rd_valid),
-    .ch0_rd_data  (ch2_rd_data),
+    .ch0_rd_data  (channel_rd_data[2]),
     .ch0_rd_ready (ch2_rd_ready),
     .ch0_cpl_valid(ch2_cpl_valid),
     .ch0_cpl_data (ch2_cpl_data),
     .ch0_cpl_ready(ch2_cpl_ready),
     .ch1_rd_valid (ch3_rd_valid),
-    .ch1_rd_data  (ch3_rd_data),
+    .ch1_rd_data  (channel_rd_data[3]),
     .ch1_rd_ready (ch3_rd_ready),
     .ch1_cpl_valid(ch3_cpl_valid),
     .ch1_cpl_data (ch3_cpl_data),
@@ -512,13 +532,13 @@ module read_planner (
     .rsp_data     (rsp_data[2]),
     .rsp_ready    (rsp_ready[2]),
     .ch0_rd_valid (ch4_rd_valid),
-    .ch0_rd_data  (ch4_rd_data),
+    .ch0_rd_data  (channel_rd_data[4]),
     .ch0_rd_ready (ch4_rd_ready),
     .ch0_cpl_valid(ch4_cpl_valid),
     .ch0_cpl_data (ch4_cpl_data),
     .ch0_cpl_ready(ch4_cpl_ready),
     .ch1_rd_valid (ch5_rd_valid),
-    .ch1_rd_data  (ch5_rd_data),
+    .ch1_rd_data  (channel_rd_data[5]),
     .ch1_rd_ready (ch5_rd_ready),
     .ch1_cpl_valid(ch5_cpl_valid),
     .ch1_cpl_data (ch5_cpl_data),
@@ -555,20 +575,31 @@ module read_planner (
     .rsp_data     (rsp_data[3]),
     .rsp_ready    (rsp_ready[3]),
     .ch0_rd_valid (ch6_rd_valid),
-    .ch0_rd_data  (ch6_rd_data),
+    .ch0_rd_data  (channel_rd_data[6]),
     .ch0_rd_ready (ch6_rd_ready),
     .ch0_cpl_valid(ch6_cpl_valid),
     .ch0_cpl_data (ch6_cpl_data),
     .ch0_cpl_ready(ch6_cpl_ready),
     .ch1_rd_valid (ch7_rd_valid),
-    .ch1_rd_data  (ch7_rd_data),
+    .ch1_rd_data  (channel_rd_data[7]),
     .ch1_rd_ready (ch7_rd_ready),
     .ch1_cpl_valid(ch7_cpl_valid),
     .ch1_cpl_data (ch7_cpl_data),
     .ch1_cpl_ready(ch7_cpl_ready)
   );
 
-  // Pass the partitions' chains out. The top's own chains are tied low until scan insertion.
-  assign scan_out = {4'd0, group_scan_out[3], group_scan_out[2], group_scan_out[1], group_scan_out[0]};
+  // Drive the constant bits of the die read words here, since the partition's timing model has
+  // no arcs for its constant outputs. Bit 12 is the channel within the group, bits 63 to 53 are reserved.
+  assign ch0_rd_data = {11'd0, channel_rd_data[0][52:13], 1'b0, channel_rd_data[0][11:0]};
+  assign ch1_rd_data = {11'd0, channel_rd_data[1][52:13], 1'b1, channel_rd_data[1][11:0]};
+  assign ch2_rd_data = {11'd0, channel_rd_data[2][52:13], 1'b0, channel_rd_data[2][11:0]};
+  assign ch3_rd_data = {11'd0, channel_rd_data[3][52:13], 1'b1, channel_rd_data[3][11:0]};
+  assign ch4_rd_data = {11'd0, channel_rd_data[4][52:13], 1'b0, channel_rd_data[4][11:0]};
+  assign ch5_rd_data = {11'd0, channel_rd_data[5][52:13], 1'b1, channel_rd_data[5][11:0]};
+  assign ch6_rd_data = {11'd0, channel_rd_data[6][52:13], 1'b0, channel_rd_data[6][11:0]};
+  assign ch7_rd_data = {11'd0, channel_rd_data[7][52:13], 1'b1, channel_rd_data[7][11:0]};
+
+  // Tie the chains low until scan insertion
+  assign scan_out = '0;
 
 endmodule

@@ -128,8 +128,8 @@ module release_select (
 
   // Read in a cycle that the completions leave free. The read waits while
   // either macro writes the word of its tag, because it would be unknown.
-  assign blocked = count_write && count_write_address == pending_tag[8:2]
-                || tag_valid && tag_id[8:2] == pending_tag[8:2];
+  assign blocked = count_write && count_write_address == {pending_tag[8:4], pending_tag[1:0]}
+                || tag_valid && {tag_id[8:4], tag_id[1:0]} == {pending_tag[8:4], pending_tag[1:0]};
   assign grant_valid = pending_valid && read_free && space && !blocked;
   assign grant_tag = pending_tag;
 

@@ -56,6 +56,13 @@ module tag_release
   logic [SOURCES-1:0]                source_valid;
   logic [SOURCES-1:0][WORD_BITS-1:0] source_word;
   logic [SOURCES-1:0]                source_grant;
+  logic [SOURCES-1:0]                source_collide;
+  logic [SOURCES-1:0]                source_clear;
+  logic [SOURCES-1:0]                source_after;
+  logic                              stage0_valid;
+  logic [8:0]                        stage0_tag;
+  logic                              stage1_valid;
+  logic [8:0]                        stage1_tag;
   logic [SOURCES-1:0]                source_pop;
   logic [WORD_BITS-1:0]              candidate_word;
   logic                              take;
@@ -72,6 +79,7 @@ module tag_release
 
   logic                              grant_valid;
   logic [8:0]                        grant_tag;
+  logic [6:0]                        grant_word;
   logic                              space;
   logic [63:0]                       cid_read_data;
   logic                              release_read;
@@ -123,16 +131,51 @@ module tag_release
     .pop       (source_pop[MALFORMED_SOURCE])
   );
 
-  // Take one completion per cycle, round-robin over the sources
-  release_round_robin #(
-    .WIDTH(SOURCES)
-  ) u_source_arbiter (
-    .clk    (clk),
-    .reset  (reset),
-    .request(source_valid),
-    .advance(take && (|source_valid)),
-    .grant  (source_grant)
-  );
+  // Pass over a completion that would read its word while stage 2 writes another tag of that
+  // word, as long as another source has one. It would wait a cycle in stage 0 and cost the
+  // pipeline a cycle, and the sources may be taken in any order. A completion that brings
+  // every slot of its command is its first, so it reads nothing.
+  for (genvar source = 0; source < SOURCES; source++) begin : g_collide
+    logic [8:0] tag;
+    logic       whole;
+
+    assign tag = source_word[source][8:0];
+    assign whole = 7'(source_word[source][11:9]) == source_word[source][20:14];
+    assign source_collide[source] = !whole && stage1_valid
+                                 && {stage1_tag[8:4], stage1_tag[1:0]} == {tag[8:4], tag[1:0]}
+                                 && stage1_tag != tag && !(stage0_valid && stage0_tag == tag);
+  end
+
+  assign source_clear = source_valid & ~source_collide;
+
+  // Take one completion per cycle, round-robin over the sources. Both picks are made at once
+  // and the clear one wins, which keeps the collision check off the round-robin logic.
+  function automatic logic [SOURCES-1:0] above(input logic [SOURCES-1:0] bits);
+    logic [SOURCES-1:0] spread;
+    spread = bits << 1;
+    for (int shift = 1; shift < SOURCES; shift = shift * 2) begin
+      spread = spread | (spread << shift);
+    end
+    return spread;
+  endfunction
+
+  function automatic logic [SOURCES-1:0] first_after(input logic [SOURCES-1:0] request,
+                                                     input logic [SOURCES-1:0] after);
+    logic [SOURCES-1:0] masked;
+    masked = request & after;
+    return (|masked) ? masked & ~above(masked) : request & ~above(request);
+  endfunction
+
+  assign source_grant = (|source_clear) ? first_after(source_clear, source_after)
+                                        : first_after(source_valid, source_after);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      source_after <= '0;
+    end else if (take && (|source_valid)) begin
+      source_after <= above(source_grant);
+    end
+  end
 
   assign source_pop = take ? source_grant : '0;
 
@@ -151,6 +194,10 @@ module tag_release
     .candidate_valid(|source_valid),
     .candidate_word (candidate_word),
     .take           (take),
+    .stage0_valid   (stage0_valid),
+    .stage0_tag     (stage0_tag),
+    .stage1_valid   (stage1_valid),
+    .stage1_tag     (stage1_tag),
     .tag_valid      (tag_valid),
     .tag_id         (tag_id),
     .read_enable    (completion_read),
@@ -180,11 +227,15 @@ module tag_release
     .grant_tag          (grant_tag)
   );
 
+  // Put tags four apart into one word of the count and CID macros, lane seq[3:2]. Consecutive
+  // tags of a stream complete close together, and in one word they would stall each other's reads.
+  assign grant_word = {grant_tag[8:4], grant_tag[1:0]};
+
   // Count macro, completions ahead of release on the read port
   regfile_128x64 u_count (
     .clk          (clk),
     .read_enable  (completion_read || grant_valid),
-    .read_address (completion_read ? completion_address : grant_tag[8:2]),
+    .read_address (completion_read ? completion_address : grant_word),
     .read_data    (count_read_data),
     .write_enable (count_write),
     .write_address(count_write_address),
@@ -196,12 +247,12 @@ module tag_release
   regfile_128x64 u_cid (
     .clk          (clk),
     .read_enable  (grant_valid),
-    .read_address (grant_tag[8:2]),
+    .read_address (grant_word),
     .read_data    (cid_read_data),
     .write_enable (tag_valid),
-    .write_address(tag_id[8:2]),
+    .write_address({tag_id[8:4], tag_id[1:0]}),
     .write_data   ({4{tag_cid}}),
-    .write_mask   (64'hffff << {tag_id[1:0], 4'd0})
+    .write_mask   (64'hffff << {tag_id[3:2], 4'd0})
   );
 
   // Track the release read to its data
@@ -225,8 +276,8 @@ module tag_release
     .scan_en        (scan_en),
     .read_valid     (release_read),
     .read_tag       (release_tag),
-    .read_cid       (cid_read_data[{release_tag[1:0], 4'd0} +: 16]),
-    .read_lane      (count_read_data[{release_tag[1:0], 4'd0} +: 10]),
+    .read_cid       (cid_read_data[{release_tag[3:2], 4'd0} +: 16]),
+    .read_lane      (count_read_data[{release_tag[3:2], 4'd0} +: 10]),
     .space          (space),
     .rel_valid      (rel_valid),
     .rel_data       (rel_data),
@@ -239,8 +290,8 @@ module tag_release
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(completion_read && count_write && completion_address == count_write_address));
-      assert (!(grant_valid && count_write && grant_tag[8:2] == count_write_address));
-      assert (!(grant_valid && tag_valid && grant_tag[8:2] == tag_id[8:2]));
+      assert (!(grant_valid && count_write && grant_word == count_write_address));
+      assert (!(grant_valid && tag_valid && grant_word == {tag_id[8:4], tag_id[1:0]}));
     end
   end
 
