@@ -173,17 +173,17 @@ Memories
    * - tag table, CID
      - fakeregfile_128x64
      - 1, top
-     - 512 tags of 16 bits, four lanes to a word, written by intake under the mask, read by release
+     - 512 tags of 16 bits, four lanes to a word, written by intake under the mask, read by release. Word ``{stream, seq[1:0]}``, lane ``seq[3:2]``, so the tags that share a word are four apart in their stream
    * - tag table, count
      - fakeregfile_128x64
      - 1, top
-     - slots done 7, status 2 and class 1 in each 16-bit lane, read and written by the completion pipeline, read by release
+     - slots done in bits [6:0], status in [8:7] and class in [9] of each 16-bit lane, with the CID macro's word and lane, read and written by the completion pipeline, read by release
    * - die queues
      - fakeram_256x64
      - 2 in each partition
      - one macro per channel, 8 dies x 32 reads x 64 bits
 
-A tag's count needs no initial write. A flop per tag marks the tag as newly given, and its first completion takes its count as zero without a read. The completion pipeline forwards the lane of its own last two writes to a completion of the same tag. Completion reads have priority on the count macro's read port, and release reads in cycles that the completion pipeline leaves free. A command with c completions needs c - 1 completion reads and one release read, so one completion per cycle fits the port. No unit relies on a read and a write of one word in the same cycle.
+A tag's count needs no initial write. A flop per tag marks the tag as newly given, and its first completion takes its count as zero without a read. The completion pipeline forwards the lane of its own last two writes to a completion of the same tag. Completion reads have priority on the count macro's read port, and release reads in cycles that the completion pipeline leaves free. A command with c completions needs c - 1 completion reads and one release read, so one completion per cycle fits the port. No unit relies on a read and a write of one word in the same cycle. A completion whose read would meet the pipeline's own write of that word waits in the first stage for up to two cycles, and the completion arbiter passes over it while another source has a completion ready. Consecutive tags of a stream lie in different words, which keeps such waits rare.
 
 Each SRAM wrapper has its own simulation model with the Liberty's pins, which overwrites a word plainly, honours ``wmask_in`` and starts unknown. The models of the platform are not used, because they OR a write into the old word and the two-port one has pins that the Liberty does not have.
 
