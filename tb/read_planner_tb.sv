@@ -299,6 +299,10 @@ module read_planner_tb;
     return !cmd_ready && !rel_valid && rd_valid == '0 && cpl_ready == '0;
   endfunction
 
+  function automatic string output_levels();
+    return $sformatf("cmd_ready %0d, rel_valid %0d, rd_valid %02h, cpl_ready %02h", cmd_ready, rel_valid, rd_valid, cpl_ready);
+  endfunction
+
   // Reset the planner, checking its outputs while it is in reset
   task automatic reset_planner(input int length, input bit early_read);
     live_request = 1'b0;
@@ -309,7 +313,7 @@ module read_planner_tb;
     for (int edge_count = 1; edge_count <= length; edge_count++) begin
       @(negedge clk);
       if (edge_count >= 4 && !outputs_quiet()) begin
-        fail($sformatf("a valid or ready output is high %0d cycles into reset", edge_count));
+        fail($sformatf("%0d cycles into reset: %s", edge_count, output_levels()));
       end
 
       // Queue a read to be offered in the first cycle after reset
@@ -321,7 +325,7 @@ module read_planner_tb;
     for (int edge_count = 1; edge_count <= 3; edge_count++) begin
       @(negedge clk);
       if (!outputs_quiet()) begin
-        fail($sformatf("a valid or ready output is high %0d cycles after rst_n rose", edge_count));
+        fail($sformatf("%0d cycles after rst_n rose: %s", edge_count, output_levels()));
       end
     end
     live_request = 1'b1;
@@ -342,7 +346,7 @@ module read_planner_tb;
   task automatic wait_quiet(input int limit, input string what);
     int waited;
     waited = 0;
-    while (!(u_host.idle() && u_scoreboard.open_commands == 0 && die_busy_all() == '0)) begin
+    while (!(u_host.idle() && u_scoreboard.open_commands == 0 && !u_scoreboard.held_valid && die_busy_all() == '0)) begin
       tick(1);
       waited++;
       if (waited == limit) begin
@@ -383,7 +387,7 @@ module read_planner_tb;
   endfunction
 
   function automatic int next_tag(input int stream);
-    return stream * RING + (u_scoreboard.next_sequence[stream] + u_host.queued_reads(stream)) % RING;
+    return stream * RING + (u_scoreboard.next_sequence[stream] + u_scoreboard.held_reads(stream) + u_host.queued_reads(stream)) % RING;
   endfunction
 
   function automatic int send_read(input int stream, input int first, input int count, input bit critical);
@@ -449,9 +453,15 @@ module read_planner_tb;
   // Measure die reads per 1000 cycles on a set of dies
   task automatic measure_rate(input int length, input logic [63:0] dies, output int rate);
     longint earlier;
+    longint stalled;
+    longint empty;
     earlier = reads_on(dies);
+    stalled = u_scoreboard.port_stalled;
+    empty = u_scoreboard.port_empty;
     tick(length);
     rate = int'(((reads_on(dies) - earlier) * 1000 + length / 2) / length);
+    note($sformatf("window of %0d cycles: command port stalled %0d cycles and empty %0d cycles", length,
+                   u_scoreboard.port_stalled - stalled, u_scoreboard.port_empty - empty));
   endtask
 
   function automatic void traffic_streams(input int low, input int high, input int low_count, input int high_count,
@@ -472,6 +482,8 @@ module read_planner_tb;
   task automatic run_workload();
     int worst;
     int rate;
+    int window = 6000;
+    int read_cycles = 16;
     real window_start;
     real window_end;
     worst = 0;
@@ -482,8 +494,10 @@ module read_planner_tb;
     wait_sent(4000, "layout");
 
     // Keep every die busy for a set time, like a page read
-    busy_low = 16;
-    busy_high = 16;
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("read_cycles=%d", read_cycles));
+    busy_low = read_cycles;
+    busy_high = read_cycles;
     note("first-read probes on an empty planner");
     probe(0, 0, 1, 1'b0, worst);
     probe(3, 17, 4, 1'b0, worst);
@@ -498,9 +512,9 @@ module read_planner_tb;
     u_host.traffic = 1'b1;
     tick(1500);
     window_start = $realtime;
-    measure_rate(6000, '1, rate);
+    measure_rate(window, '1, rate);
     window_end = $realtime;
-    note($sformatf("%0d die reads per 1000 cycles over 6000 cycles, %0d completions, %0d releases so far", rate,
+    note($sformatf("%0d die reads per 1000 cycles over %0d cycles, %0d completions, %0d releases so far", rate, window,
                    u_scoreboard.completions, u_scoreboard.releases));
     traffic_off();
     wait_quiet(6000, "workload drain");
@@ -878,11 +892,11 @@ module read_planner_tb;
   // One stream holding a die without credit while others read free dies
   task automatic run_saturate();
     int rate;
-    note("stream 0 on die 5 alone, streams 1 to 4 on channels 1 to 7");
+    note("stream 0 on die 5 alone, streams 1 to 8 on channels 1 to 7");
     for (int slot = 0; slot < SLOTS; slot++) begin
       set_slot(0, slot, layout_entry(1'b1, 5, 0, 1000 + slot));
     end
-    for (int stream = 1; stream <= 4; stream++) begin
+    for (int stream = 1; stream <= 8; stream++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         set_slot(stream, slot, layout_entry(1'b1, 8 + (9 * slot + 8 * stream) % 56, $urandom_range(3), stream * SLOTS + slot));
       end
@@ -911,8 +925,8 @@ module read_planner_tb;
     wait_quiet(4000, "die 5 release");
 
     // Channel 0 stops taking reads, stream 0 keeps reads for die 5 pending
-    note("all weights 16, channel 0 not ready, one-slot reads of streams 1 to 4 to free dies");
-    for (int stream = 0; stream <= 4; stream++) begin
+    note("all weights 16, channel 0 not ready, one-slot reads of streams 1 to 8 to free dies");
+    for (int stream = 0; stream <= 8; stream++) begin
       u_host.send(weight_command(stream, 16, 1'b0));
     end
     busy_low = 2;
@@ -922,7 +936,7 @@ module read_planner_tb;
     for (int index = 0; index < 15; index++) begin
       void'(send_read(0, 63 - index, 1, 1'b0));
     end
-    traffic_streams(1, 4, 1, 1, 1'b0);
+    traffic_streams(1, 8, 1, 1, 1'b0);
     u_host.traffic = 1'b1;
     tick(800);
     measure_rate(2000, ~64'hff, rate);
@@ -1078,7 +1092,7 @@ module read_planner_tb;
     u_host.traffic = 1'b1;
     tick(1000);
 
-    // A round of the scheduler is 32 reads of 16 die reads, so 512 cycles; the window holds four rounds
+    // A scheduler round is 32 reads of 16 die reads, or 512 cycles, so the window holds four rounds
     for (int stream = 0; stream < STREAMS; stream++) begin
       earlier[stream] = u_scoreboard.slots_by_stream[stream];
     end
@@ -1119,10 +1133,11 @@ module read_planner_tb;
   // Four streams of 64-slot reads, one die per slot
   task automatic run_fullrate();
     int rate;
+    int lengths [3] = '{1, 4, 16};
     longint completions_before;
     longint releases_before;
     note("streams 0 to 3, 64-slot reads, each slot on its own die");
-    for (int stream = 0; stream < 4; stream++) begin
+    for (int stream = 0; stream < 8; stream++) begin
       map_spread(stream, 8 * stream);
     end
     wait_sent(2000, "layout");
@@ -1148,6 +1163,25 @@ module read_planner_tb;
     end
     traffic_off();
     wait_quiet(3000, "full rate");
+
+    // Shorter reads to dies picked at random, so a read can wait a cycle behind another on its die
+    busy_low = 4;
+    busy_high = 4;
+    foreach (lengths[index]) begin
+      note($sformatf("streams 0 to 7, %0d-slot reads", lengths[index]));
+      for (int stream = 0; stream < 8; stream++) begin
+        u_host.set_stream(stream, 1'b1, 0, SLOTS - 1, lengths[index], lengths[index], 1'b0);
+      end
+      u_host.traffic = 1'b1;
+      tick(500);
+      measure_rate(1500, '1, rate);
+      note($sformatf("%0d die reads per 1000 cycles with %0d-slot reads", rate, lengths[index]));
+      if (rate < 990) begin
+        fail($sformatf("%0d-slot reads of eight streams gave %0d die reads per 1000 cycles", lengths[index], rate));
+      end
+      traffic_off();
+      wait_quiet(3000, "full rate");
+    end
   endtask
 
   // Run sequence

@@ -64,8 +64,15 @@ module scoreboard
   longint      completions;
   longint      dropped;
   longint      releases;
+  longint      port_stalled;
+  longint      port_empty;
   int          open_commands;
   int          errors;
+
+  // A read taken while its stream has 16 unreleased commands waits for a tag
+  logic         held_valid;
+  logic [127:0] held_word;
+  longint       held_cycle;
 
   // Handshake hold checks
   logic        rel_waiting;
@@ -81,6 +88,8 @@ module scoreboard
     completions = 0;
     dropped = 0;
     releases = 0;
+    port_stalled = 0;
+    port_empty = 0;
     errors = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
       reads_by_stream[stream] = 0;
@@ -121,6 +130,9 @@ module scoreboard
       unread[die] = 0;
     end
     open_commands = 0;
+    held_valid = 1'b0;
+    held_word = '0;
+    held_cycle = 0;
     live_cycles = 0;
     rel_waiting = 1'b0;
     rd_waiting = '0;
@@ -171,57 +183,74 @@ module scoreboard
     end
   endfunction
 
-  // Take a packet from the command port
-  function automatic void take_command(input logic [127:0] word);
+  // Give a read its tag and its expected slots
+  function automatic void open_read(input logic [127:0] word, input longint accepted);
     int stream;
     int tag;
     int first;
     int count;
     stream = int'(word[12:8]);
+    tag = stream * RING + next_sequence[stream];
+    if (open_tag[tag]) begin
+      fail($sformatf("read of stream %0d given tag %0d, which is not released", stream, tag));
+    end
+    next_sequence[stream] = (next_sequence[stream] + 1) % RING;
+    unreleased[stream]++;
+    open_commands++;
+    first = int'(word[53:48]);
+    count = int'(word[62:56]);
+    open_tag[tag] = 1'b1;
+    released[tag] = 1'b0;
+    cid[tag] = word[31:16];
+    page[tag] = word[47:32];
+    first_slot[tag] = first;
+    slot_count[tag] = count;
+    critical[tag] = word[63];
+    malformed[tag] = (count == 0 || count > SLOTS || first + count - 1 > SLOTS - 1);
+    unmapped[tag] = 1'b0;
+    media[tag] = 1'b0;
+    read_slots[tag] = '0;
+    valid_slots[tag] = '0;
+    open_reads[tag] = 0;
+    die_reads[tag] = 0;
+    last_mask[tag] = '0;
+    accept_cycle[tag] = accepted;
+    first_read_seen[tag] = 1'b0;
+    if (!malformed[tag]) begin
+      for (int slot = first; slot < first + count; slot++) begin
+        snapshot[tag][slot] = layout[stream][slot];
+        if (entry_valid(layout[stream][slot])) begin
+          valid_slots[tag][slot] = 1'b1;
+          unread[layout[stream][slot][6:1]]++;
+        end
+        else begin
+          unmapped[tag] = 1'b1;
+        end
+      end
+      form_groups(tag);
+    end
+  endfunction
+
+  // Take a packet from the command port
+  function automatic void take_command(input logic [127:0] word);
+    int stream;
+    stream = int'(word[12:8]);
     commands++;
     if (live_cycles < 256) begin
       fail($sformatf("packet taken %0d cycles after reset, before the layout clear can have ended", live_cycles));
     end
+    if (held_valid) begin
+      fail($sformatf("packet taken while a read of stream %0d waits in the intake for a tag", held_word[12:8]));
+    end
     case (word[1:0])
       KIND_READ: begin
-        tag = stream * RING + next_sequence[stream];
-        if (unreleased[stream] >= RING || open_tag[tag]) begin
-          fail($sformatf("read of stream %0d taken with %0d commands unreleased", stream, unreleased[stream]));
+        if (unreleased[stream] >= RING) begin
+          held_valid = 1'b1;
+          held_word = word;
+          held_cycle = cycle;
         end
-        next_sequence[stream] = (next_sequence[stream] + 1) % RING;
-        unreleased[stream]++;
-        open_commands++;
-        first = int'(word[53:48]);
-        count = int'(word[62:56]);
-        open_tag[tag] = 1'b1;
-        released[tag] = 1'b0;
-        cid[tag] = word[31:16];
-        page[tag] = word[47:32];
-        first_slot[tag] = first;
-        slot_count[tag] = count;
-        critical[tag] = word[63];
-        malformed[tag] = (count == 0 || count > SLOTS || first + count - 1 > SLOTS - 1);
-        unmapped[tag] = 1'b0;
-        media[tag] = 1'b0;
-        read_slots[tag] = '0;
-        valid_slots[tag] = '0;
-        open_reads[tag] = 0;
-        die_reads[tag] = 0;
-        last_mask[tag] = '0;
-        accept_cycle[tag] = cycle;
-        first_read_seen[tag] = 1'b0;
-        if (!malformed[tag]) begin
-          for (int slot = first; slot < first + count; slot++) begin
-            snapshot[tag][slot] = layout[stream][slot];
-            if (entry_valid(layout[stream][slot])) begin
-              valid_slots[tag][slot] = 1'b1;
-              unread[layout[stream][slot][6:1]]++;
-            end
-            else begin
-              unmapped[tag] = 1'b1;
-            end
-          end
-          form_groups(tag);
+        else begin
+          open_read(word, cycle);
         end
       end
       KIND_LAYOUT: begin
@@ -235,6 +264,11 @@ module scoreboard
       default: begin
       end
     endcase
+  endfunction
+
+  // Count reads of a stream taken but still waiting for a tag
+  function automatic int held_reads(input int stream);
+    return (held_valid && int'(held_word[12:8]) == stream) ? 1 : 0;
   endfunction
 
   // Check a die read against the layout of its command
@@ -384,6 +418,12 @@ module scoreboard
     release_cycle[tag] = cycle;
     unreleased[tag / RING]--;
     open_commands--;
+
+    // Let a held read of this stream take the freed tag
+    if (held_valid && int'(held_word[12:8]) == tag / RING) begin
+      held_valid = 1'b0;
+      open_read(held_word, held_cycle);
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -395,6 +435,12 @@ module scoreboard
     end
     else begin
       live_cycles++;
+      if (cmd_valid && !cmd_ready) begin
+        port_stalled++;
+      end
+      if (!cmd_valid) begin
+        port_empty++;
+      end
 
       // Check that held outputs stay put
       if (rel_waiting && (!rel_valid || rel_data != rel_held)) begin
@@ -412,10 +458,7 @@ module scoreboard
         rd_held[channel] = rd_data[channel];
       end
 
-      // Take this edge's transfers in data-flow order
-      if (cmd_valid && cmd_ready) begin
-        take_command(cmd_data);
-      end
+      // Take the releases of this edge ahead of its packet, because a release frees the tag that a held read takes
       for (int channel = 0; channel < CHANNELS; channel++) begin
         if (rd_valid[channel] && rd_ready[channel]) begin
           take_die_read(channel, rd_data[channel]);
@@ -429,11 +472,17 @@ module scoreboard
       if (rel_valid && rel_ready) begin
         take_release(rel_data);
       end
+      if (cmd_valid && cmd_ready) begin
+        take_command(cmd_data);
+      end
     end
   end
 
   // Check that every command has been released and every die is idle
   function automatic void check_empty(input string when);
+    if (held_valid) begin
+      fail($sformatf("%s: a read of stream %0d still waits for a tag", when, held_word[12:8]));
+    end
     if (open_commands != 0) begin
       for (int tag = 0; tag < TAGS; tag++) begin
         if (open_tag[tag]) begin
