@@ -77,7 +77,8 @@
   "spec": "doc/interface.rst",
   "model": "model/read_planner_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,6 +20,11 @@ sdc = ["constraints/channel_group.shift.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# the top's tag tables, for the top-level testbench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
 # scan chains
 [[inserted]]
 hold = { scan_en = 0 }
