@@ -142,7 +142,7 @@ bench-channel_group bench-read_planner: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(B)/signoff/bench_$*
 
 # The test command of the README, run by CI
-test: model-test bench-read_planner bench-channel_group ci early-channel_group
+test: model-test bench-read_planner bench-channel_group ci partition early-channel_group
 	$(MAKE) --no-print-directory early-read_planner EARLY_INPUT=synth.v
 
 clean-flow:
