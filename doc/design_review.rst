@@ -21,7 +21,7 @@ Serious findings
    * - R2
      - A weight of 0 left a stream's deficit negative for ever, and a read of slot count 0 never completed, so its stream stopped and later blocked the port.
      - Weights reset to 16, a weight of 0 counts as 1, malformed reads complete at once with status malformed.
-     - bench run ``zero_values``
+     - bench run ``malformed`` (weights of 0, malformed reads, later commands released)
    * - R3
      - A register behind a clock gate whose enable is low in reset kept its power-up value, so a credit counter could start at 0 or 63.
      - Every clock gate's enable is ORed with its level's reset.
@@ -33,19 +33,19 @@ Serious findings
    * - R5
      - Intake read, merged and wrote the CID word, taking two reads of one port per command and writing stale CIDs into neighbouring lanes.
      - Intake writes its 16-bit lane under the write mask with no read.
-     - bench runs ``workload`` (rate) and ``same_stream`` (every CID of back-to-back reads of one stream)
+     - bench runs ``workload`` (rate) and ``ordering`` (every CID of back-to-back reads of one stream)
    * - R6
      - A die without credit stopped the walker for every stream.
      - The walker parks the read in its pool entry, marks the stream as waiting and serves other streams.
-     - bench run ``credit_wait``
+     - bench run ``saturate`` (part 1)
    * - R7
      - Deficit debt of a weight-1 stream held its next one-slot read for 64 rounds on an idle planner.
      - The scheduler is work-conserving.
-     - bench run ``first_read`` (assertion on 12 cycles) and the first-read figure of ``workload``
+     - bench run ``ordering`` (assertion on 12 cycles) and the first-read figure of ``workload``
    * - R8
      - Four slots of one command on four planes of an idle die left one at a time, so the die took plane 0 alone.
      - Four consecutive slots are read in one cycle and grouped by the walker. The lookahead merges reads waiting for a busy die.
-     - bench run ``merge``
+     - bench run ``ordering`` (four-plane groups on idle dies, merges behind a busy die)
    * - R9
      - Release could not read status, class or slots done.
      - The count lane holds slots done, status and class, and the completion echoes the class.
@@ -77,11 +77,11 @@ Minor findings
    * - M2
      - The completion ready crosses the boundary registered on both sides, a four-cycle loop.
      - The top holds four entries for each partition.
-     - bench run ``ports``
+     - bench run ``backpressure``
    * - M3
      - Request writes could starve lookahead refills on the single-port queue SRAM.
      - A refill of an empty lookahead has priority, and a two-entry request buffer absorbs the cycle.
-     - bench run ``queue_fill``
+     - bench run ``drain``
    * - M4
      - One stream of one-slot reads cannot reach one read per cycle on 16 tags.
      - The 16-command rule is stated for the host, and the sustained run uses at least four streams.
@@ -89,7 +89,7 @@ Minor findings
    * - M5
      - A newly given tag and a forwarded count could disagree.
      - A forwarded lane overrides the newly-given flag.
-     - release pipeline model, bench run ``same_tag``
+     - release pipeline model, bench run ``ordering``
    * - M6
      - The outline arithmetic rested on an area guess.
      - The partition is sized from the trial synthesis.
@@ -117,20 +117,20 @@ Second reading
    * - N1
      - Forwarding a whole count word to the next completion gave a new tag the stale count of its lane's previous command, so the tag was marked done two completions early.
      - Only the written lane is forwarded, and only to a completion with the same tag. Otherwise the newly-given flag decides.
-     - release pipeline model (counterexample with the old rule), bench run ``same_tag``
+     - release pipeline model (counterexample with the old rule), bench run ``ordering``. After the count words were changed to hold tags four apart, that case (tags 0 to 3) no longer shares a word, so it needs tags 0 and 4 to exercise the rule again
    * - N2
      - Refills of three emptied lookaheads took the queue SRAM port while requests arrived every cycle, and the two-entry request buffer overflowed and lost a die read.
      - While the request buffer is full, a request write has priority over every refill.
-     - bench run ``queue_fill``, overflow assertion in the partition
+     - bench run ``drain``, overflow assertion in the partition
    * - N3
      - With 64-slot reads, a refill of one weight could not cover a command, so streams of weights 8 and 24 were served 1:1 and deficits fell without limit. Clearing an emptied stream's deficit also cancelled its debt.
      - A refill adds 64 times the weight. An emptied stream loses only a positive deficit.
-     - reference model tests, bench run ``weights``
+     - reference model tests, bench run ``fairness``
    * - N4
      - A stream waiting for a die credit kept a positive deficit, which blocked the refill, so no stream could be granted.
      - Waiting streams are left out of the positive-deficit test and the refill.
-     - reference model tests, bench run ``credit_wait``
+     - reference model tests, bench run ``saturate``
    * - N5
      - Release reads with priority on the count macro displaced completion reads, so 64-slot reads retired about 985 completions per 1000 cycles.
      - Completion reads have priority. Release reads in the free cycle that each command's first completion leaves.
-     - bench run ``long_reads``
+     - bench run ``fullrate`` (four streams of 64-slot reads at 1000 die reads per 1000 cycles)
