@@ -29,7 +29,7 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 23,016, utilization 49.2%
      - ``partition_trial.rst``
    * - T1
-     - 7201954
+     - before 7201954
      - read_planner
      - detailed placement
      - +2.0

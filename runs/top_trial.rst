@@ -3,7 +3,7 @@ Top level trial placement
 
 Runs T1 and T2 placed ``read_planner`` with four instances of the partition's trial abstract, written from the placed partition of run P1 (LEF, and Liberty for SS, TT and FF, each in an OpenROAD session of its own from an SDC without a driving cell on the clock port). The four layout SRAMs, the two tag table register files and the four partitions are the top's macros.
 
-T1 ran the first complete top RTL (commit 7201954). T2 ran the RTL after the testbench fixes (commit 689e04b), in which intake computes ``cmd_ready`` from the next state and the completion arbiter passes over completions that would wait.
+T1 ran a working copy of the first top RTL that was later committed, with changes, as 7201954, so it cannot be rebuilt exactly. T2 ran the RTL after the testbench fixes (commit 689e04b), in which intake computes ``cmd_ready`` from the next state and the completion arbiter passes over completions that would wait.
 
 .. list-table::
    :header-rows: 1
