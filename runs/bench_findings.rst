@@ -45,3 +45,32 @@ Still open
 ----------
 
 The workload run is one die read short of 1000 per 1000 cycles, and ``saturate`` falls to 979 while channel 0 is stopped, against 990. In the one-slot cases the planner runs out of tags, because a release reaches ``rel_valid`` about 8 cycles after its last completion reaches the partition pin. Eight boundary entries in place of four did not help and cost 113 ps, so they were not kept. Both items are in ``signoff/pending``. The bench checks that use tags 0 to 3 of one stream no longer share a count word after the mapping change, so the shared-word cases need tags 0 and 4 to exercise it.
+
+Attempts on the release latency
+-------------------------------
+
+Five variants of the release unit that release a tag which completes as its stream's oldest without the usual count read were run through ``signoff run --only design,bench`` on commit b5bf27a. None passed every run, and none was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - ``saturate``, channel 0 stopped
+     - ``workload``
+   * - none (b5bf27a)
+     - 979
+     - 999
+   * - oldest tag released from the stage 2 write, with nothing else waiting
+     - 985
+     - 998
+   * - the same, whenever no queued release reads that cycle
+     - 988
+     - 998
+   * - the same, and done reported from stage 1
+     - 985
+     - 1000
+   * - done reported from stage 0
+     - 942
+     - 1000
+
+The shortest release path gave the worst figure, so release latency is not the whole cause. In that phase the host holds 16 reads on each of eight streams, about 128 in flight, and reads probably wait upstream (scheduler, die queues, or channel group 0, whose channel 1 shares the partition with the stopped channel 0). That has not been traced yet. Freeing a tag at the release pick instead of its transfer cannot help either, because the testbench host counts a read as released only when the release is taken, and the interface specification forbids two unreleased commands on one tag.
