@@ -455,13 +455,50 @@ module read_planner_tb;
     longint earlier;
     longint stalled;
     longint empty;
+    longint lag_total;
+    longint lag_count;
+    longint wait_total;
+    longint wait_count;
+    longint channel_reads [CHANNELS];
+    longint life_total;
+    string  by_channel;
     earlier = reads_on(dies);
     stalled = u_scoreboard.port_stalled;
     empty = u_scoreboard.port_empty;
+    lag_total = u_scoreboard.release_lag_total;
+    lag_count = u_scoreboard.release_lag_count;
+    wait_total = u_scoreboard.first_read_total;
+    wait_count = u_scoreboard.first_read_count;
+    life_total = u_scoreboard.life_total;
+    u_scoreboard.life_longest = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_reads[channel] = reads_on(64'hff << (8 * channel));
+    end
+    u_scoreboard.release_lag_longest = 0;
+    longest_completion_wait = 0;
     tick(length);
     rate = int'(((reads_on(dies) - earlier) * 1000 + length / 2) / length);
+    lag_count = u_scoreboard.release_lag_count - lag_count;
+    lag_total = u_scoreboard.release_lag_total - lag_total;
+    wait_count = u_scoreboard.first_read_count - wait_count;
+    wait_total = u_scoreboard.first_read_total - wait_total;
+    life_total = u_scoreboard.life_total - life_total;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_reads[channel] = reads_on(64'hff << (8 * channel)) - channel_reads[channel];
+    end
     note($sformatf("window of %0d cycles: command port stalled %0d cycles and empty %0d cycles", length,
                    u_scoreboard.port_stalled - stalled, u_scoreboard.port_empty - empty));
+    note($sformatf("%0d releases, %.1f cycles from last completion to release on average, %0d at most, completions waited up to %0d cycles",
+                   lag_count, (lag_count == 0) ? 0.0 : real'(lag_total) / real'(lag_count), u_scoreboard.release_lag_longest,
+                   longest_completion_wait));
+    by_channel = "";
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      by_channel = {by_channel, $sformatf(" %0d", channel_reads[channel])};
+    end
+    note($sformatf("%.1f cycles from acceptance to first die read and %.1f to release on average, %0d at most",
+                   (wait_count == 0) ? 0.0 : real'(wait_total) / real'(wait_count),
+                   (lag_count == 0) ? 0.0 : real'(life_total) / real'(lag_count), u_scoreboard.life_longest));
+    note({"die reads by channel:", by_channel});
   endtask
 
   function automatic void traffic_streams(input int low, input int high, input int low_count, input int high_count,
@@ -892,6 +929,7 @@ module read_planner_tb;
   // One stream holding a die without credit while others read free dies
   task automatic run_saturate();
     int rate;
+    int reference;
     note("stream 0 on die 5 alone, streams 1 to 8 on channels 1 to 7");
     for (int slot = 0; slot < SLOTS; slot++) begin
       set_slot(0, slot, layout_entry(1'b1, 5, 0, 1000 + slot));
@@ -931,16 +969,23 @@ module read_planner_tb;
     end
     busy_low = 2;
     busy_high = 2;
+    traffic_streams(1, 8, 1, 1, 1'b0);
+    u_host.traffic = 1'b1;
+    tick(500);
+    measure_rate(2000, ~64'hff, reference);
+    note($sformatf("%0d die reads per 1000 cycles on channels 1 to 7 with channel 0 running and stream 0 idle", reference));
     block_reads[0] = 1'b1;
     void'(send_read(0, 0, 64, 1'b0));
     for (int index = 0; index < 15; index++) begin
       void'(send_read(0, 63 - index, 1, 1'b0));
     end
-    traffic_streams(1, 8, 1, 1, 1'b0);
-    u_host.traffic = 1'b1;
     tick(800);
+    idle_limit = 64;
+    watch_dies = ~64'hff;
     measure_rate(2000, ~64'hff, rate);
-    note($sformatf("%0d die reads per 1000 cycles on channels 1 to 7", rate));
+    watch_dies = '0;
+    idle_limit = 32;
+    note($sformatf("%0d die reads per 1000 cycles on channels 1 to 7 with channel 0 stopped", rate));
     if (rate < 990) begin
       fail($sformatf("die reads to free dies fell to %0d per 1000 cycles while channel 0 was stopped", rate));
     end
@@ -1148,7 +1193,6 @@ module read_planner_tb;
     end
     u_host.traffic = 1'b1;
     tick(1000);
-    longest_completion_wait = 0;
     completions_before = u_scoreboard.completions;
     releases_before = u_scoreboard.releases;
     measure_rate(3000, '1, rate);

@@ -44,10 +44,13 @@ module scoreboard
   longint      first_read_cycle [TAGS];
   longint      release_cycle [TAGS];
   bit          first_read_seen [TAGS];
+  bit          done_seen [TAGS];
+  longint      done_cycle [TAGS];
   bit          released [TAGS];
 
   // Streams and dies
   int          next_sequence [STREAMS];
+  longint      last_release [STREAMS];
   int          unreleased [STREAMS];
   bit          busy [DIES];
   logic [8:0]  busy_tag [DIES];
@@ -66,6 +69,13 @@ module scoreboard
   longint      releases;
   longint      port_stalled;
   longint      port_empty;
+  longint      first_read_total;
+  longint      first_read_count;
+  longint      life_total;
+  longint      life_longest;
+  longint      release_lag_total;
+  longint      release_lag_count;
+  longint      release_lag_longest;
   int          open_commands;
   int          errors;
 
@@ -90,6 +100,13 @@ module scoreboard
     releases = 0;
     port_stalled = 0;
     port_empty = 0;
+    first_read_total = 0;
+    first_read_count = 0;
+    life_total = 0;
+    life_longest = 0;
+    release_lag_total = 0;
+    release_lag_count = 0;
+    release_lag_longest = 0;
     errors = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
       reads_by_stream[stream] = 0;
@@ -116,6 +133,7 @@ module scoreboard
       weight[stream] = 16;
       next_sequence[stream] = 0;
       unreleased[stream] = 0;
+      last_release[stream] = 0;
     end
     for (int tag = 0; tag < TAGS; tag++) begin
       open_tag[tag] = 1'b0;
@@ -216,6 +234,7 @@ module scoreboard
     last_mask[tag] = '0;
     accept_cycle[tag] = accepted;
     first_read_seen[tag] = 1'b0;
+    done_seen[tag] = 1'b0;
     if (!malformed[tag]) begin
       for (int slot = first; slot < first + count; slot++) begin
         snapshot[tag][slot] = layout[stream][slot];
@@ -303,6 +322,8 @@ module scoreboard
     if (!first_read_seen[tag]) begin
       first_read_seen[tag] = 1'b1;
       first_read_cycle[tag] = cycle;
+      first_read_total += cycle - accept_cycle[tag];
+      first_read_count++;
     end
     if (malformed[tag]) begin
       fail($sformatf("die read for malformed command tag %0d", tag));
@@ -365,6 +386,10 @@ module scoreboard
       if (word[16:15] == STATUS_MEDIA) begin
         media[tag] = 1'b1;
       end
+      if (open_reads[tag] == 0 && read_slots[tag] == valid_slots[tag]) begin
+        done_seen[tag] = 1'b1;
+        done_cycle[tag] = cycle;
+      end
     end
   endfunction
 
@@ -374,6 +399,7 @@ module scoreboard
     int tag;
     int oldest;
     int expect_done;
+    longint lag;
     logic [1:0] expect_status;
     stream = int'(word[20:16]);
     tag = int'(word[29:21]);
@@ -413,6 +439,21 @@ module scoreboard
     if (open_reads[tag] != 0) begin
       fail($sformatf("release of tag %0d with %0d die reads not completed", tag, open_reads[tag]));
     end
+    // Time the release from its last completion, or from the release ahead of it
+    if (done_seen[tag]) begin
+      lag = cycle - ((done_cycle[tag] > last_release[tag / RING]) ? done_cycle[tag] : last_release[tag / RING]);
+      release_lag_total += lag;
+      release_lag_count++;
+      if (lag > release_lag_longest) begin
+        release_lag_longest = lag;
+      end
+    end
+    last_release[tag / RING] = cycle;
+    life_total += cycle - accept_cycle[tag];
+    if (cycle - accept_cycle[tag] > life_longest) begin
+      life_longest = cycle - accept_cycle[tag];
+    end
+
     open_tag[tag] = 1'b0;
     released[tag] = 1'b1;
     release_cycle[tag] = cycle;
