@@ -148,4 +148,7 @@ test: model-test bench-read_planner bench-channel_group ci partition early-chann
 clean-flow:
 	rm -rf $(B)/channel_group $(B)/read_planner $(B)/flow_early
 
+# Checks and simulations of the finished levels
+-include $(sort $(wildcard mk/*.mk))
+
 FORCE:
