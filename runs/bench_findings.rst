@@ -74,3 +74,32 @@ Five variants of the release unit that release a tag which completes as its stre
      - 1000
 
 The shortest release path gave the worst figure, so release latency is not the whole cause. In that phase the host holds 16 reads on each of eight streams, about 128 in flight, and reads probably wait upstream (scheduler, die queues, or channel group 0, whose channel 1 shares the partition with the stopped channel 0). That has not been traced yet. Freeing a tag at the release pick instead of its transfer cannot help either, because the testbench host counts a read as released only when the release is taken, and the interface specification forbids two unreleased commands on one tag.
+
+Release throughput, traced and fixed
+------------------------------------
+
+A probe bound to the testbench in a private build (not in the RTL) counted, for every cycle of the ``saturate`` window with channel 0 stopped, what held each unit. Nothing upstream limited the rate. The pool averaged 20.6 of its 32 entries and was never full, the walker issued 1,857 reads in 2,000 cycles without a park, and channel 1 lost 4 cycles. One-slot commands took 11.5 cycles from acceptance to first die read and 3.0 to completion, and then waited 120.6 cycles for release. The release unit granted a release in 1,855 of the 2,000 cycles. In the other 145 its pending read was held because the completion pipeline wrote the same count word in that cycle, so tags ran out and the command port was empty for 144 cycles. The limit was the number of releases per cycle, not the latency of one, which is why the shorter release paths above did not help.
+
+The release pick now passes over a stream whose oldest tag shares the word that the completion pipeline writes in the next cycle. The release unit then granted 1,981 of 2,000 cycles, with no cycle lost to count writes and 19 to the intake's tag writes.
+
+In the workload run the walker issued a read in every cycle of the window, and the lost reads piled up in the partitions behind completions that waited in the first stage of the completion pipeline. Over 20,000 cycles (seed 1) there were 77 such waits, and the channels waited for ``cpl_ready`` in 15,819 cycles. Each completion boundary buffer now adds an incoming completion to the newest completion that it holds with the same tag, while the sum fits the 3-bit slots field, keeping the more severe status. Releases are unchanged. Channel waits fell to zero and first-stage waits to 11 to 28 per 20,000 cycles.
+
+Every RTL assertion now waits until its level's reset has been asserted for two cycles in a row, since a random start can pulse one level's reset alone. Runs from random starts (seeds 4 to 6) and from all ones failed in the first cycle before, and pass now on RTL.
+
+.. list-table:: Before and after, ``signoff run --only design,bench``
+   :header-rows: 1
+
+   * - Run
+     - Commit 1de43f6
+     - This change
+   * - ``saturate``, channel 0 stopped, seeds 1 to 8
+     - 929 to 943
+     - 999 to 1000
+   * - ``workload``, die reads per 1000 cycles, seeds 1 to 6
+     - 998 to 999
+     - 1000 to 1002
+   * - every run
+     - 12 of 13 pass
+     - all pass
+
+The placed top at SS went from +0.4 ps to -18.2 ps at detailed placement with this RTL, on the pending pool's ``stream_charge`` path, which these changes did not touch. The changed logic has at least 91 ps of slack. The release pipeline model is being extended to the two new rules.

@@ -101,9 +101,21 @@ module completion_queue
     end
   end
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never push into a full queue
   always_ff @(posedge clk) begin
-    if (!reset && push) begin
+    if (reset_seen && !reset && push) begin
       assert (count != 3'(ENTRIES) || pop);
     end
   end

@@ -154,9 +154,21 @@ module lookahead
     end
   end
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Reservations keep the tail entry free for every insert
   always_ff @(posedge clk) begin
-    if (!reset && insert) begin
+    if (reset_seen && !reset && insert) begin
       assert (!valid[tail]);
     end
   end

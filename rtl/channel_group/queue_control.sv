@@ -177,9 +177,21 @@ module queue_control
     .q      (insert_read)
   );
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credits keep every die queue within 32 reads
   always_ff @(posedge clk) begin
-    if (!reset && write_grant) begin
+    if (reset_seen && !reset && write_grant) begin
       assert (tail_index[candidate_die] != (head_index[candidate_die] ^ 6'd32));
     end
   end

@@ -20,6 +20,10 @@ module completion_boundary #(
 
   localparam int ENTRIES = 4;
 
+  // Fields of the completion word that are added up
+  localparam int SLOTS_LSB = 9;
+  localparam int STATUS_LSB = 12;
+
   logic                          boundary_valid;
   logic [WIDTH-1:0]              boundary_word;
   logic [ENTRIES-1:0][WIDTH-1:0] entry;
@@ -31,6 +35,12 @@ module completion_boundary #(
   logic                          drain;
   logic [1:0]                    ready_history;
   logic [3:0]                    pending;
+  logic [WIDTH-1:0]              tail_word;
+  logic [WIDTH-1:0]              combined_word;
+  logic [1:0]                    tail_status;
+  logic [1:0]                    new_status;
+  logic [3:0]                    slots_sum;
+  logic                          combine;
 
   // Register the partition's completion next to its pins
   always_ff @(posedge clk) begin
@@ -52,7 +62,25 @@ module completion_boundary #(
   assign head_valid = buffered || boundary_valid;
   assign head_word = buffered ? entry[read_pointer] : boundary_word;
   assign drain = pop && buffered;
-  assign push = boundary_valid && !(pop && !buffered);
+
+  // Add a completion to the newest queued one of the same tag, unless that one leaves in this
+  // cycle or the sum would not fit the 3-bit slots field. Slots done is a sum and status a
+  // maximum, so the release does not change, and a run of one command's completions then
+  // passes the count pipeline in fewer cycles.
+  assign tail_word = entry[write_pointer - 2'd1];
+  assign tail_status = tail_word[STATUS_LSB +: 2];
+  assign new_status = boundary_word[STATUS_LSB +: 2];
+  assign slots_sum = 4'(tail_word[SLOTS_LSB +: 3]) + 4'(boundary_word[SLOTS_LSB +: 3]);
+  assign combine = boundary_valid && buffered && !(drain && count == 3'd1) && !slots_sum[3]
+                && tail_word[8:0] == boundary_word[8:0];
+
+  always_comb begin
+    combined_word = tail_word;
+    combined_word[SLOTS_LSB +: 3] = slots_sum[2:0];
+    combined_word[STATUS_LSB +: 2] = tail_status > new_status ? tail_status : new_status;
+  end
+
+  assign push = boundary_valid && !(pop && !buffered) && !combine;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     gated_register #(
@@ -61,8 +89,8 @@ module completion_boundary #(
       .clk    (clk),
       .reset  (reset),
       .scan_en(scan_en),
-      .enable (push && write_pointer == 2'(index)),
-      .d      (boundary_word),
+      .enable ((push && write_pointer == 2'(index)) || (combine && write_pointer - 2'd1 == 2'(index))),
+      .d      (combine ? combined_word : boundary_word),
       .q      (entry[index])
     );
   end
@@ -96,9 +124,21 @@ module completion_boundary #(
     end
   end
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the buffer never overflows
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(push && count == 3'(ENTRIES) && !drain));
       assert (!pop || head_valid);
     end

@@ -60,9 +60,21 @@ module completion_input #(
     end
   end
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the pops against the entries
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!pop || head_valid);
     end
   end

@@ -215,9 +215,21 @@ module completion_pipeline #(
     end
   end
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the count source and the slot total
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(tag_valid && candidate_valid && tag_id == candidate_tag));
       if (first_valid && !(last_valid && last_tag == first_tag) && !first_newly
           && !(second_valid && second_tag == first_tag)) begin

@@ -12,9 +12,11 @@ module release_select (
   input  logic       tag_valid,
   input  logic [8:0] tag_id,
 
-  // count macro write of this cycle
+  // count macro write of this cycle, and the tag written in the next one
   input  logic       count_write,
   input  logic [6:0] count_write_address,
+  input  logic       write_next_valid,
+  input  logic [8:0] write_next_tag,
 
   // read port and output space
   input  logic       read_free,
@@ -35,6 +37,7 @@ module release_select (
   logic [STREAMS-1:0][15:0] done_set;
   logic [15:0]              done_position;
   logic [STREAMS-1:0]       ready;
+  logic [STREAMS-1:0]       clear;
   logic [GROUPS-1:0]        group_ready;
   logic [GROUPS-1:0]        group_grant;
   logic [1:0]               group_index;
@@ -59,18 +62,25 @@ module release_select (
     assign done_set[stream] = done_valid && done_tag[8:4] == 5'(stream) ? done_position : 16'd0;
   end
 
+  // Pass over a stream whose head tag shares the word that the completion pipeline writes in
+  // the next cycle. Its read would wait a cycle there and hold up every other stream's release.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_clear
+    assign clear[stream] = ready[stream] && !(write_next_valid && write_next_tag[8:4] == 5'(stream)
+                                             && write_next_tag[1:0] == head[stream][1:0]);
+  end
+
   // Pick one of them into the pending register whenever it is free or
   // issues. The pick is round-robin over four groups of eight streams and
   // within each group, which keeps every chain of logic eight bits long.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign group_ready[group] = |ready[8 * group +: 8];
+    assign group_ready[group] = |clear[8 * group +: 8];
 
     release_round_robin #(
       .WIDTH(8)
     ) u_arbiter (
       .clk    (clk),
       .reset  (reset),
-      .request(ready[8 * group +: 8]),
+      .request(clear[8 * group +: 8]),
       .advance(pick && group_grant[group]),
       .grant  (local_grant[group])
     );
@@ -157,9 +167,21 @@ module release_select (
     end
   end
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a tag completes once and is released before it is given again
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       if (done_valid) begin
         assert (!done[done_tag[8:4]][done_tag[3:0]]);
       end

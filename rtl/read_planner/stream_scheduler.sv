@@ -146,7 +146,8 @@ module stream_scheduler (
   assign charged = held_deficit - $signed({9'd0, held_charge});
   assign charged_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0}) - $signed({9'd0, held_charge});
 
-  // Clear a positive deficit when the stream has nothing left to grant
+  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
+  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
   assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
 
   for (genvar index = 0; index < 32; index++) begin : g_stream
@@ -163,7 +164,7 @@ module stream_scheduler (
       end else if (start_valid && held_select[index]) begin
         if (refilled) begin
           deficit[index] <= charged_refilled;
-        end else if (emptied && charged > 16'sd0) begin
+        end else if (emptied && !charged[15]) begin
           deficit[index] <= 16'sd0;
         end else begin
           deficit[index] <= charged;

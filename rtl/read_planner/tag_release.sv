@@ -221,6 +221,8 @@ module tag_release
     .tag_id             (tag_id),
     .count_write        (count_write),
     .count_write_address(count_write_address),
+    .write_next_valid   (stage1_valid),
+    .write_next_tag     (stage1_tag),
     .read_free          (!completion_read),
     .space              (space),
     .grant_valid        (grant_valid),
@@ -286,9 +288,21 @@ module tag_release
     .released_stream(released_stream)
   );
 
+  // Start checking once the reset has been held for two cycles. From a random start one level's
+  // reset can pulse for a single cycle while the other level keeps its random state.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no read meets a write of its word
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(completion_read && count_write && completion_address == count_write_address));
       assert (!(grant_valid && count_write && grant_word == count_write_address));
       assert (!(grant_valid && tag_valid && grant_word == {tag_id[8:4], tag_id[1:0]}));
