@@ -5,11 +5,14 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SIGNOFF ?= signoff
-B := build
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+B ?= build
+export BUILD_ROOT := $(B)
+export THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all partition top ci early-channel_group early-read_planner check-floorplan test-floorplan \
+.PHONY: all partition top views signoff ci early-channel_group early-read_planner check-floorplan test-floorplan \
 	check-floorplan-channel_group check-floorplan-read_planner \
 	model model-test bench-channel_group bench-read_planner test clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -23,14 +26,18 @@ channel_group_SOURCES := $(COMMON_SOURCES) $(sort $(wildcard rtl/channel_group/*
 read_planner_SOURCES := $(channel_group_SOURCES) $(sort $(wildcard rtl/read_planner/*.sv))
 channel_group_BLACK_BOXES :=
 read_planner_BLACK_BOXES := channel_group
-ABSTRACT := $(B)/channel_group/views
-read_planner_BLOCK_LEFS := $(ABSTRACT)/channel_group.lef
-read_planner_BLOCK_LIBS := $(ABSTRACT)/channel_group_SS.lib
-read_planner_BLOCK_STAMP := $(B)/channel_group/abstract.stamp
+VIEWS := $(B)/channel_group/views
+read_planner_BLOCK_LEFS := $(VIEWS)/channel_group.lef
+read_planner_BLOCK_LIBS := $(VIEWS)/channel_group_SS.lib
+read_planner_BLOCK_STAMP := $(B)/channel_group/views.stamp
+read_planner_BLOCK_GDS := $(B)/channel_group/final.gds
 PERIOD_PS := 1176
 
-# Stages after synthesis, each reading the database of the one before
-STAGES := floorplan macros pins taps pdn scan global_place repair detail_place report
+# Stages after synthesis, each reading the database of the one before. Scan chains are stitched
+# once flow/stitch.tcl is in the checkout.
+STITCH := $(if $(wildcard flow/stitch.tcl),stitch)
+STAGES := floorplan macros pins taps pdn scan global_place $(STITCH) repair detail_place report \
+	cts cts_repair global_route detail_route finish
 previous_floorplan := synth
 previous_macros := floorplan
 previous_pins := macros
@@ -38,13 +45,25 @@ previous_taps := pins
 previous_pdn := taps
 previous_scan := pdn
 previous_global_place := scan
-previous_repair := global_place
+previous_stitch := global_place
+previous_repair := $(or $(STITCH),global_place)
 previous_detail_place := repair
 previous_report := detail_place
+previous_cts := report
+previous_cts_repair := cts
+previous_global_route := cts_repair
+previous_detail_route := global_route
+previous_finish := detail_route
 
-output = $(B)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter report,$(2)),placed.odb,$(2).odb))
+output = $(B)/$(1)/$(or $(output_$(2)),$(2).odb)
+output_synth := synth.v
+output_report := placed.odb
+output_finish := final.odb
 script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 FLOW_COMMON := flow/kit.tcl flow/load.tcl flow/strict_sdc.tcl flow/run.sh
+cts_SCRIPTS := flow/clock_arrivals.tcl
+finish_SCRIPTS := flow/clock_arrivals.tcl
+read_planner_cts_SCRIPTS := $(wildcard flow/read_planner/clock.tcl)
 
 # ASAP7 Liberty, unpacked for ABC
 KIT_LIBS := $(notdir $(basename $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*VT_[SFT][SFT]_nldm_2*.lib.gz)))
@@ -70,7 +89,7 @@ endef
 define stage_rules
 $(B)/$(1)/$(2).stamp: $(B)/$(1)/$(previous_$(2)).stamp $$($(1)_BLOCK_STAMP) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(B)/$(1)/$(previous_$(2)).stamp $$($(1)_BLOCK_STAMP) \
-	  $(call script,$(1),$(2)) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc
+	  $(call script,$(1),$(2)) $$($(2)_SCRIPTS) $$($(1)_$(2)_SCRIPTS) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc
 
 $(call output,$(1),$(2)): $(B)/$(1)/$(2).stamp | $(call output,$(1),$(previous_$(2))) $$($(1)_BLOCK_LEFS)
 	@DESIGN=$(1) BUILD=$(B)/$(1) INPUT=$(if $(filter floorplan,$(2)),,$(call output,$(1),$(previous_$(2)))) \
@@ -81,21 +100,37 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# Trial abstract of the placed partition for the top: the LEF, then the timing views one corner a session
-$(B)/channel_group/abstract.stamp: $(B)/channel_group/report.stamp FORCE
-	@$(PYTHON) flow/stamp.py $@ $(B)/channel_group/report.stamp flow/abstract.tcl $(FLOW_COMMON) \
+# GDS of a finished level, merged from the kit's cells and the macros' own GDS
+define gds_rules
+$(B)/$(1)/gds.stamp: $(B)/$(1)/finish.stamp $$($(1)_BLOCK_GDS) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(B)/$(1)/finish.stamp flow/gds.py $$($(1)_BLOCK_GDS)
+
+$(B)/$(1)/final.gds: $(B)/$(1)/gds.stamp | $(B)/$(1)/final.odb
+	@flow/run.sh $(1) gds $(KLAYOUT_PYTHON) flow/gds.py $(1) $(B)/$(1) $$($(1)_BLOCK_GDS)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Views of the partition for the top: the LEF, then the timing views one corner a session.
+# They come from the routed partition, or with VIEWS_FROM=placed from the placed one, as CI does.
+VIEWS_FROM ?= final
+views_stage := $(if $(filter placed,$(VIEWS_FROM)),report,finish)
+
+$(B)/channel_group/views.stamp: $(B)/channel_group/$(views_stage).stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ $(B)/channel_group/$(views_stage).stamp flow/views.tcl $(FLOW_COMMON) \
 	  constraints/channel_group.func.sdc
 
-$(ABSTRACT)/channel_group.lef $(ABSTRACT)/channel_group_SS.lib &: $(B)/channel_group/abstract.stamp | $(B)/channel_group/placed.odb
-	@mkdir -p $(ABSTRACT)
-	@for corner in SS FF TT; do \
-	  DESIGN=channel_group BUILD=$(B)/channel_group INPUT=$(B)/channel_group/placed.odb CORNER=$$corner \
-	    BLOCK_LEFS= BLOCK_LIBS= flow/run.sh channel_group abstract_$$corner \
-	    $(OPENROAD) -exit -no_init -no_splash flow/abstract.tcl || exit 1; \
+$(VIEWS)/channel_group.lef $(VIEWS)/channel_group_SS.lib &: $(B)/channel_group/views.stamp | $(B)/channel_group/$(VIEWS_FROM).odb
+	@mkdir -p $(VIEWS)
+	@for corner in SS TT FF; do \
+	  DESIGN=channel_group BUILD=$(B)/channel_group INPUT=$(B)/channel_group/$(VIEWS_FROM).odb CORNER=$$corner \
+	    BLOCK_LEFS= BLOCK_LIBS= flow/run.sh channel_group views_$$corner \
+	    $(OPENROAD) -exit -no_init -no_splash flow/views.tcl || exit 1; \
 	done
 
-partition: $(B)/channel_group/placed.odb $(ABSTRACT)/channel_group.lef
-top: $(B)/read_planner/placed.odb
+views: $(VIEWS)/channel_group.lef
+partition: $(B)/channel_group/final.gds views
+top: $(B)/read_planner/final.gds
 
 # The CI flow: the partition through placement, then the checks that stop a landing
 ci: $(B)/channel_group/placed.odb
@@ -111,7 +146,7 @@ ci: $(B)/channel_group/placed.odb
 # Early sign-off of constraints and taps, on the placed database or, with EARLY_INPUT=synth.v, the netlist
 EARLY_INPUT ?= placed.odb
 early-channel_group early-read_planner: early-%: $(B)/%/$(EARLY_INPUT)
-	$(SIGNOFF) run signoff/$*.toml --early $(B)/$*/$(EARLY_INPUT) --out $(B)/flow_early/$*
+	$(SIGNOFF) run signoff/$*.toml -D build=$(B) --early $(B)/$*/$(EARLY_INPUT) --out $(B)/flow_early/$*
 
 # Floorplan and scan targets on the placed levels, and a bad case that the check must refuse
 check-floorplan: check-floorplan-channel_group check-floorplan-read_planner
@@ -141,8 +176,9 @@ model-test:
 bench-channel_group bench-read_planner: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(B)/signoff/bench_$*
 
-# The test command of the README, run by CI
-test: model-test bench-read_planner bench-channel_group ci partition early-channel_group
+# The test command of the README, run by CI. The top's early run takes views of the placed partition.
+test: model-test bench-read_planner bench-channel_group ci early-channel_group
+	$(MAKE) --no-print-directory VIEWS_FROM=placed views
 	$(MAKE) --no-print-directory early-read_planner EARLY_INPUT=synth.v
 
 clean-flow:
@@ -150,5 +186,15 @@ clean-flow:
 
 # Checks and simulations of the finished levels
 -include $(sort $(wildcard mk/*.mk))
+
+# Every level to GDS, the own checks that the fragments above add to SIGNOFF_CHECKS, then sign-off
+# of the partition and of the top. Both runs are made, and the target fails if either fails.
+SIGNOFF_CHECKS ?=
+signoff: partition top $(SIGNOFF_CHECKS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -D build=$(B) --out $(B)/signoff/$$level || status=1; \
+	done; \
+	exit $$status
 
 FORCE:

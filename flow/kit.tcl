@@ -4,9 +4,9 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $kit/lib/NLDM
 
 # Standard cells by corner, in ps and fF, read ahead of the macros so that these units hold.
-# ABC reads no compressed Liberty, so the flow reads the copies that make unpacks into build/kit.
+# ABC reads no compressed Liberty, so the flow reads the copies that make unpacks into the build folder's kit.
 # ABC also drops a first library that has only buffers and inverters, so SIMPLE leads.
-set unpacked build/kit
+set unpacked [file join [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}] kit]
 set vt_tags {L R SL}
 set cell_libs(SS) {}
 set cell_libs(FF) {}
@@ -22,7 +22,7 @@ foreach vt $vt_tags {
   }
 }
 
-# Macros, typical view only
+# Macros, typical view only, which stands in at every corner
 set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib]
 
 # Physical views
@@ -32,6 +32,12 @@ foreach vt $vt_tags {
   lappend cell_lefs $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeregfile_128x64.lef]
+
+# Cell layouts. The macros have none.
+set cell_gds {}
+foreach vt $vt_tags {
+  lappend cell_gds $kit/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
 
 # The platform's own exclusions, the flop drive that has no scan twin, and SLVT, which is kept
 # back for paths that RVT and LVT cannot close
@@ -43,3 +49,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# Fillers in every threshold voltage, since a gap takes the filler of its neighbours' implant.
+# Decap cells are left out, since their M1 can break spacing to the routed wires.
+set filler_cells {}
+foreach vt $vt_tags {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -4,16 +4,29 @@ source flow/kit.tcl
 set design $::env(DESIGN)
 set build $::env(BUILD)
 source flow/$design/settings.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
-# Read timing views of one corner, cells ahead of macros so that ps and fF hold
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-source $kit/liberty_suppressions.tcl
-foreach lib [concat $cell_libs($corner) $macro_libs] {
-  read_liberty $lib
+# Read the timing views of one corner, or of every corner that the stage names in corners.
+# Cells go ahead of macros so that ps and fF hold.
+if {![info exists corners]} {
+  set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 }
-foreach lib $::env(BLOCK_LIBS) {
-  read_liberty [string map [list _SS.lib _$corner.lib] $lib]
+set corner [lindex $corners 0]
+source $kit/liberty_suppressions.tcl
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $view]
+  }
+  foreach lib [concat $cell_libs($view) $macro_libs] {
+    read_liberty {*}$corner_option $lib
+  }
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty {*}$corner_option [string map [list _SS.lib _$view.lib] $lib]
+  }
 }
 
 # Open the previous stage, or the netlist for the first one
@@ -34,3 +47,45 @@ source flow/strict_sdc.tcl
 read_sdc constraints/$design.$mode.sdc
 source $kit/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Once the tree is built, a stage names its parasitics: placement, global_routing or a SPEF file.
+# The platform's clock wire estimate is near M2's resistance, so clock wires are taken as M5, where
+# the tree is routed. Clocks are propagated first, since the estimate skips the nets of an ideal clock.
+# The SDC is read again with the tree and the parasitics in place, so that port budgets count from
+# the registers' mean clock arrival.
+if {[info exists parasitics]} {
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_propagated_clock [all_clocks]
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    foreach view $corners {
+      if {[llength $corners] > 1} {
+        read_spef -corner $view $parasitics
+      } else {
+        read_spef $parasitics
+      }
+    }
+  }
+  set clock_tree_built 1
+  read_sdc constraints/$design.$mode.sdc
+}
+
+# Worst setup and hold slack and their totals at each loaded corner, in ps
+proc timing_summary {} {
+  global corners
+  set lines {}
+  foreach view $corners {
+    set scene [sta::find_scene $view]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+    }
+    lappend lines [format "%s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $view {*}$figures]
+  }
+  return [join $lines "\n"]
+}

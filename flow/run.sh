@@ -5,8 +5,9 @@ set -o pipefail
 level=$1
 stage=$2
 shift 2
-log=build/$level/logs/$stage.log
-mkdir -p build/$level/logs
+logs=${BUILD_ROOT:-build}/$level/logs
+log=$logs/$stage.log
+mkdir -p "$logs"
 
 echo "[$level] $stage"
 start=$(date +%s)
@@ -17,4 +18,4 @@ if ! "$@" > "$log" 2>&1; then
 fi
 seconds=$(( $(date +%s) - start ))
 echo "[$level] $stage done in $seconds s"
-echo "$stage $seconds" >> build/$level/logs/times.txt
+echo "$stage $seconds" >> "$logs/times.txt"

@@ -26,9 +26,12 @@ MAX_CHANNEL_UM = 12.0
 LEAST_HALO_UM = 2.0
 FLOPS_PER_CHAIN = 1200 * 1.05
 SCAN_CHAINS = 4
+CHAIN_IMBALANCE = 2
+MAX_SCAN_STEP_UM = 10.0
 TOP_LAYER = {"channel_group": "M5", "read_planner": "M7"}
 PIN_LAYER = {"channel_group": "M5", "read_planner": "M7"}
 SIDE_PIN_LAYER = "M6"
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H"}
 
 
 class Check:
@@ -67,7 +70,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "rows": []}
+    design = {"components": [], "pins": [], "rows": [], "nets": {}}
     section = None
     entry = ""
     with open(path) as source:
@@ -82,7 +85,7 @@ def read_def(path):
                 design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
             elif words[0] == "ROW":
                 design["rows"].append((float(words[3]), float(words[4])))
-            elif words[0] in ("COMPONENTS", "PINS") and len(words) > 1:
+            elif words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) > 1:
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
@@ -91,8 +94,11 @@ def read_def(path):
                 if entry.rstrip().endswith(";"):
                     if section == "COMPONENTS":
                         design["components"].append(parse_component(entry))
-                    else:
+                    elif section == "PINS":
                         design["pins"].append(parse_pin(entry))
+                    else:
+                        name, connections = parse_net(entry)
+                        design["nets"][name] = connections
                     entry = ""
     return design
 
@@ -108,6 +114,12 @@ def parse_component(text):
         "y": float(placed.group(3)) if placed else None,
         "orient": placed.group(4) if placed else None,
     }
+
+
+def parse_net(text):
+    words = text.split()
+    connections = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
+    return words[1].replace("\\", ""), [(component.replace("\\", ""), pin) for component, pin in connections]
 
 
 def parse_pin(text):
@@ -143,6 +155,7 @@ def main():
     parser.add_argument("level", choices=["channel_group", "read_planner"])
     parser.add_argument("def_file")
     parser.add_argument("settings", nargs="?", help="flow settings (default flow/LEVEL/settings.tcl)")
+    parser.add_argument("--chains", help="scan chain description (default reports/scan_chains.txt beside the DEF)")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -247,8 +260,150 @@ def main():
     check.item("scan chains", chains == SCAN_CHAINS and per_chain <= FLOPS_PER_CHAIN,
                f"{chains} chains of {per_chain:.0f} flops, planned {SCAN_CHAINS} of about 1200")
 
+    chain_file = arguments.chains or os.path.join(os.path.dirname(arguments.def_file), "reports", "scan_chains.txt")
+    check_scan_chains(check, design, cells, sizes, chain_file)
+
     print(f"{check.failed} failed")
     sys.exit(1 if check.failed else 0)
+
+
+def read_chains(path):
+    own = []
+    through = []
+    with open(path) as description:
+        for number, line in enumerate(description, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] == "chain":
+                continue
+            if words[0].isdigit() and len(words) == 8 and words[3].isdigit() and words[4] in ("odd", "even"):
+                own.append({"scan_in": words[1], "scan_out": words[2], "length": int(words[3]),
+                            "parity": words[4], "first": words[6], "last": words[7]})
+            elif words[0] == "through" and len(words) == 6:
+                through.append(words[1:])
+            elif not (words[0] == "sync" and len(words) == 9):
+                raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+    return own, through
+
+
+def check_scan_chains(check, design, cells, sizes, path):
+    try:
+        own, through = read_chains(path)
+    except FileNotFoundError:
+        check.item("scan chain description", False, f"no chain description at {path}")
+        return
+    except (OSError, ValueError) as error:
+        check.item("scan chain description", False, str(error))
+        return
+    check.item("scan chain description", len(own) == SCAN_CHAINS,
+               f"{len(own)} chains of the level's own and {len(through)} through partitions in {path}")
+
+    # Connections of the placed netlist
+    net_of = {}
+    loads = {}
+    for name, connections in design["nets"].items():
+        for component, pin in connections:
+            net_of[(component, pin)] = name
+            if pin not in OUTPUT_PINS or component == "PIN":
+                loads.setdefault(name, []).append((component, pin))
+    masters = {cell["name"]: cell["master"] for cell in cells}
+    centres = {}
+    for cell in cells:
+        if cell["x"] is not None:
+            x0, y0, x1, y1 = box(cell, sizes, design["dbu"])
+            centres[cell["name"]] = ((x0 + x1) / 2, (y0 + y1) / 2)
+
+    # Scan loads of a net, looking through buffers and inverters and counting the inversions
+    def scan_loads(net, inversions=0, depth=0):
+        found = []
+        for component, pin in loads.get(net, []):
+            master = masters.get(component, "")
+            if component != "PIN" and master.startswith(("BUF", "HB", "INV")) and (component, "Y") in net_of:
+                if depth < 20:
+                    found.extend(scan_loads(net_of[(component, "Y")], inversions + master.startswith("INV"), depth + 1))
+            else:
+                found.append((component, pin, inversions))
+        return found
+
+    # Trace each chain from its scan input
+    scan_flops = {cell["name"] for cell in cells if cell["master"].startswith("SDFH")}
+    traced = {}
+    steps = []
+    for chain in own:
+        net = net_of.get(("PIN", chain["scan_in"]))
+        order = []
+        seen = set()
+        inversions = 0
+        problem = None
+        position = None
+        while net is not None and problem is None:
+            ends = [end for end in scan_loads(net) if end[1] == "SI" or end[0] == "PIN" and end[1].startswith("scan_out")]
+            if len(ends) != 1:
+                problem = f"{len(ends)} scan loads on net {net} after {len(order)} flops"
+                break
+            component, pin, inverted = ends[0]
+            inversions += inverted
+            if component == "PIN":
+                if pin != chain["scan_out"]:
+                    problem = f"reaches {pin}"
+                break
+            if component in traced or component in seen:
+                problem = f"{component} is on a chain twice"
+                break
+            order.append(component)
+            seen.add(component)
+            centre = centres.get(component)
+            if centre and position:
+                steps.append(abs(centre[0] - position[0]) + abs(centre[1] - position[1]))
+            position = centre
+            net = net_of.get((component, "QN"))
+        if net is None and problem is None:
+            problem = f"broken after {len(order)} flops"
+        for component in order:
+            traced[component] = chain["scan_in"]
+        parity = "odd" if (len(order) + inversions) % 2 else "even"
+        if problem is None:
+            expected = (chain["length"], chain["parity"], chain["first"], chain["last"])
+            found = (len(order), parity, order[0] if order else "", order[-1] if order else "")
+            if found != expected:
+                problem = "placed chain is " + ", ".join(str(value) for value in found) + \
+                          ", described " + ", ".join(str(value) for value in expected)
+        check.item(f"scan chain {chain['scan_in']}", problem is None,
+                   problem or f"{len(order)} flops to {chain['scan_out']}, parity {parity}, as described")
+
+    # Every scan flop on exactly one chain, chains balanced and ordered by place
+    lengths = [chain["length"] for chain in own]
+    check.item("scan flops on chains", set(traced) == scan_flops,
+               f"{len(traced)} of {len(scan_flops)} scan flops traced on the chains")
+    check.item("scan chain balance", bool(lengths) and max(lengths) - min(lengths) <= CHAIN_IMBALANCE,
+               f"{min(lengths, default=0)} to {max(lengths, default=0)} flops, at most {CHAIN_IMBALANCE} apart")
+    mean_step = sum(steps) / len(steps) if steps else float("inf")
+    check.item("scan chain order", mean_step <= MAX_SCAN_STEP_UM,
+               f"{mean_step:.1f} um between neighbours on average, at most {MAX_SCAN_STEP_UM}")
+
+    # No chain ends on a synchronizer's first stage, which must feed its second stage alone
+    first_stages = sorted(name for name in scan_flops if re.search(r"reset_sync\.stage1\b", name))
+    misplaced = []
+    for name in first_stages:
+        follower = [pin if component == "PIN" else component for component, pin, _ in scan_loads(net_of.get((name, "QN")))
+                    if pin == "SI" or component == "PIN"]
+        second = name.replace("stage1", "stage2")
+        if follower != [second]:
+            misplaced.append(f"{name} feeds {', '.join(follower) or 'nothing'}")
+    check.item("scan synchronizer", not misplaced,
+               ", ".join(misplaced) if misplaced else f"{len(first_stages)} first stages, each followed by its second")
+
+    # Chains that pass through partitions
+    wrong = []
+    for scan_in, scan_out, instance, partition_in, partition_out in through:
+        reached = [(component, pin) for component, pin, _ in scan_loads(net_of.get(("PIN", scan_in)))
+                   if component != "PIN"]
+        returned = [(component, pin) for component, pin, _ in scan_loads(net_of.get((instance, partition_out)))
+                    if component != instance]
+        if reached != [(instance, partition_in)] or returned != [("PIN", scan_out)]:
+            wrong.append(f"{scan_in} through {instance}")
+    if through:
+        check.item("scan chains through partitions", not wrong,
+                   ", ".join(wrong) if wrong else f"{len(through)} joined from scan_in to scan_out")
 
 
 def box(component, sizes, dbu):

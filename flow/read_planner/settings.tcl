@@ -16,3 +16,21 @@ set scan_chains 4
 
 # Placement
 set placement_density 0.6
+
+# Clock tree
+set trunk_inverter INVx13_ASAP7_75t_L
+set trunk_spacing 50.0
+set trunk_wire_layers {M6 M7}
+set trunk_spacing_rule {M6 0.064 M7 0.064}
+set tree_depth 6.0
+set leaf_depth 2.0
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set pad_spacing 8.0
+set initial_padding 4
+set padding_rounds 4
+set padding_limit 12
+set gate_fanout 16
+set memory_reach 60.0
+# Partition's internal clock latency at SS, until its flow reports it
+set partition_clock_latency 250.0

@@ -1,0 +1,71 @@
+# Timing repair on the clock tree
+
+set corners {SS FF}
+set parasitics placement
+source flow/load.tcl
+set reports $build/reports
+file mkdir $reports
+puts "Before repair\n[timing_summary]"
+
+# Give each load of a constant its own tie cell. Synthesis leaves one tie cell for the whole level,
+# whose net the timer would find far too slow.
+repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
+detailed_placement
+estimate_parasitics -placement
+
+# Put a buffer between every input port and the logic that it meets directly, since sign-off wants a
+# buffer at each port. The clock port already drives the tree.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr port_buffers
+      insert_buffer -buffer_cell [lindex $buffer_cell 0] -net [sta::find_net [$net getName]] \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
+      break
+    }
+  }
+}
+puts "Buffered $port_buffers input ports"
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup with a little margin for routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Repair hold at both corners with a margin for the flat top. Scan_en is left free meanwhile, so that the
+# scan chains, which only shift mode times, are repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 6
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the slack at both corners
+estimate_parasitics -placement
+set summary [timing_summary]
+puts "After repair\n$summary"
+set output [open $reports/cts_repair.txt w]
+puts $output $summary
+close $output
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_repair_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports/cts_repair_hold.txt
+
+write_db $build/cts_repair.odb

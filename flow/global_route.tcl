@@ -1,0 +1,47 @@
+# Global routing
+
+set corners {SS FF}
+set parasitics placement
+source flow/load.tcl
+set reports $build/reports
+file mkdir $reports
+
+# Keep room on each layer for the detailed router. M2 loses the most to pin access and the rails' vias.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair antennas wherever the technology's rules find one
+if {[check_antennas -report_file $reports/antenna_global_route.txt] > 0} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+# Repair hold on the routed estimate with scan_en free, as after the tree, and route the changed nets again.
+# The margin covers the 6 ps that hold lost from here to the extracted layout, and about 6 ps more
+# that flat timing of the top finds inside a partition.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 12
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Time the routed estimate at both corners
+estimate_parasitics -global_routing
+read_sdc constraints/$design.$mode.sdc
+set summary [timing_summary]
+puts "At global route\n$summary"
+set output [open $reports/global_route.txt w]
+puts $output $summary
+close $output
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/global_route_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports/global_route_hold.txt
+
+write_db $build/global_route.odb
