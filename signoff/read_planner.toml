@@ -3,10 +3,14 @@
 include = "signoff/read_planner.limits.toml"
 design = "design.json"
 
+# the flow's build folder, as make's B gives it (signoff run -D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/read_planner/synth.v"
-odb = "build/read_planner/final.odb"
-gds = "build/read_planner/final.gds"
+synth = "$build/read_planner/synth.v"
+odb = "$build/read_planner/final.odb"
+gds = "$build/read_planner/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,9 +31,10 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 # hardened partition
 [[macro]]
 name = "channel_group"
-lef = "build/channel_group/views/channel_group.lef"
-gds = "build/channel_group/final.gds"
-lib = { slow = "build/channel_group/views/channel_group_SS.lib", typical = "build/channel_group/views/channel_group_TT.lib", fast = "build/channel_group/views/channel_group_FF.lib" }
+lef = "$build/channel_group/views/channel_group.lef"
+gds = "$build/channel_group/final.gds"
+lib = { slow = "$build/channel_group/views/channel_group_SS.lib", typical = "$build/channel_group/views/channel_group_TT.lib", fast = "$build/channel_group/views/channel_group_FF.lib" }
+report = "$build/signoff/channel_group/report.json"
 
 # reset pin
 [[crossing]]
