@@ -1,7 +1,7 @@
 # Murphi models and the reference model tests
 
-BUILD := $(abspath $(CURDIR)/../build/model)
-THREADS ?= 4
+BUILD ?= $(abspath $(CURDIR)/../build/model)
+THREADS ?= 2
 TIME_LIMIT ?= 300
 CHECK := THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) sh $(CURDIR)/check_model.sh
 
@@ -9,7 +9,8 @@ CHECK := THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) sh $(CURDIR)/check_model.sh
 CHECK_TRACE := THREADS=1 TIME_LIMIT=$(TIME_LIMIT) sh $(CURDIR)/check_model.sh
 
 .PHONY: all tools murphi messages release_pipeline earlier_rules \
-        wake_on_return late_stale whole_word no_hold pytest clean
+        wake_on_return late_stale whole_word no_hold combine_overflow \
+        combine_leaving combine_status wait_bound pytest clean
 
 all: murphi
 
@@ -22,7 +23,8 @@ release_pipeline:
 	$(CHECK) release_pipeline.m $(BUILD) stuttering
 
 # Each earlier rule is set by its constant and must fail with its own error
-earlier_rules: wake_on_return late_stale whole_word no_hold
+earlier_rules: wake_on_return late_stale whole_word no_hold combine_overflow \
+               combine_leaving combine_status wait_bound
 
 # Rewrite one constant of a model into the build folder, and fail if the
 # constant is not found
@@ -50,6 +52,27 @@ no_hold:
 	$(call variant,release_pipeline,HOLD_READ_ON_WRITE,true,false,release_pipeline_no_hold)
 	$(CHECK_TRACE) $(BUILD)/release_pipeline_no_hold.m $(BUILD) stuttering \
 	  "count taken from a read presented in the cycle of a write to its word"
+
+combine_overflow:
+	$(call variant,release_pipeline,COMBINE_WITHIN_FIELD,true,false,release_pipeline_combine_overflow)
+	$(CHECK_TRACE) $(BUILD)/release_pipeline_combine_overflow.m $(BUILD) stuttering \
+	  "the count lane holds the slots counted so far"
+
+combine_leaving:
+	$(call variant,release_pipeline,COMBINE_INTO_LEAVING,false,true,release_pipeline_combine_leaving)
+	$(CHECK_TRACE) $(BUILD)/release_pipeline_combine_leaving.m $(BUILD) stuttering \
+	  "every slot sent is queued, in the pipeline or counted"
+
+combine_status:
+	$(call variant,release_pipeline,COMBINE_KEEPS_WORST,true,false,release_pipeline_combine_status)
+	$(CHECK_TRACE) $(BUILD)/release_pipeline_combine_status.m $(BUILD) stuttering \
+	  "release with wrong status"
+
+# One cycle below the longest wait must show that wait
+wait_bound:
+	$(call variant,release_pipeline,WAIT_LIMIT,7,6,release_pipeline_wait_bound)
+	$(CHECK_TRACE) $(BUILD)/release_pipeline_wait_bound.m $(BUILD) stuttering \
+	  "a done oldest tag waits too long for its release"
 
 # Install the model checker and the test runner
 tools:

@@ -1,21 +1,30 @@
 -- Completion and release pipeline
---
--- One rule is one clock cycle. One stream has four tags, all in one word of
--- the count macro and of the CID macro. Commands have one or two slots and
--- completions carry one or two slots. A completion waits in the input
--- register, then takes the newly-given flag and presents its read (stage
--- 0), gets the read data and adds (stage 1), and presents its write (stage
--- 2). Release reads both macros for the oldest done tag in a cycle in which
--- the completion pipeline presents no read and neither macro is written,
--- and releases the tag in the next cycle.
---
--- Left out: other streams and words, the class bit, malformed and unmapped
--- completions (they use the same input as channel completions), rel_ready
--- stalls and the round-robin over streams.
 
 const
-  TAG_COUNT: 4;
-  MOST_SLOTS: 2;
+  -- streams, tags and completion sources
+  STREAM_COUNT: 2;
+  FIRST_STREAM_TAGS: 2;
+  SECOND_STREAM_TAGS: 1;
+  TAG_COUNT: 3;
+  SOURCE_COUNT: 2;
+  FIRST_BUFFER_DEPTH: 2;
+  SECOND_BUFFER_DEPTH: 1;
+
+  -- largest command of each stream
+  FIRST_STREAM_SLOTS: 3;
+  SECOND_STREAM_SLOTS: 2;
+  MOST_SLOTS: 3;
+
+  -- The slots field of a queued completion holds 0 to 2 here, against 0 to
+  -- 7 in the RTL, and every completion from a channel carries one slot. A
+  -- third completion of one tag then meets the limit of the field, as a
+  -- completion of four planes meets it in the RTL.
+  FIELD_TOP: 2;
+
+  -- Cycles that the oldest command of a stream may wait for its release
+  -- after its last slot has been counted. The model reaches exactly 7, so
+  -- a limit of 6 shows the longest wait as a trace.
+  WAIT_LIMIT: 7;
 
   -- Forward the whole word of the last two writes, ahead of the
   -- newly-given flag. Set true to see a first completion start from a
@@ -27,15 +36,43 @@ const
   -- false to let it read, which the lane rule would then rely on.
   HOLD_READ_ON_WRITE: true;
 
+  -- A boundary buffer adds a completion to its newest entry only while the
+  -- sum fits the slots field. Set false to let the sum wrap, as the 3-bit
+  -- field of the RTL would.
+  COMBINE_WITHIN_FIELD: true;
+
+  -- Set true to add a completion to the newest entry also when that entry
+  -- is the only one and leaves for stage 0 in the same cycle.
+  COMBINE_INTO_LEAVING: false;
+
+  -- Set false to give a combined entry the status of the newer completion
+  -- instead of the more severe one.
+  COMBINE_KEEPS_WORST: true;
+
+  -- The release pick passes over a stream whose oldest tag shares the word
+  -- that the completion pipeline writes in the next cycle. Set false to
+  -- pick it anyway, so its read waits for that write in its pending
+  -- register.
+  SKIP_WRITTEN_WORD: true;
+
   OK: 0;
   MEDIA: 1;
 
 type
+  stream_t: 0..STREAM_COUNT-1;
+  seq_t: 0..FIRST_STREAM_TAGS-1;
+  seq_count_t: 0..FIRST_STREAM_TAGS;
   tag_t: 0..TAG_COUNT-1;
-  tag_count_t: 0..TAG_COUNT;
+  tag_choice_t: 0..TAG_COUNT;
+  source_t: 0..SOURCE_COUNT-1;
+  position_t: 0..FIRST_BUFFER_DEPTH-1;
+  depth_t: 0..FIRST_BUFFER_DEPTH;
+  field_t: 0..FIELD_TOP;
   slots_t: 1..MOST_SLOTS;
   count_t: 0..MOST_SLOTS;
   status_t: OK..MEDIA;
+  wait_t: 0..WAIT_LIMIT;
+  offer_t: 0..FIRST_STREAM_SLOTS + SECOND_STREAM_SLOTS;
 
   -- An undefined lane holds no value (unknown in simulation). Current
   -- marks a lane written by the command that now owns its tag.
@@ -45,23 +82,32 @@ type
     current: boolean;
   end;
 
-  word_t: array [tag_t] of lane_t;
+  word_t: array [seq_t] of lane_t;
 
+  -- Slots is the field that the RTL carries. Carried is the number of slots
+  -- that the completion really brings, which a wrapped sum loses.
   completion_t: record
-    valid: boolean;
     tag: tag_t;
-    slots: slots_t;
+    slots: field_t;
+    carried: slots_t;
     status: status_t;
     echo: slots_t;
+  end;
+
+  buffer_t: record
+    count: depth_t;
+    entry: array [position_t] of completion_t;
+  end;
+
+  held_t: record
+    valid: boolean;
+    completion: completion_t;
     waited: 0..2;
   end;
 
   stage1_t: record
     valid: boolean;
-    tag: tag_t;
-    slots: slots_t;
-    status: status_t;
-    echo: slots_t;
+    completion: completion_t;
     newly: boolean;
     read: boolean;
     collided: boolean;
@@ -70,7 +116,7 @@ type
   stage2_t: record
     valid: boolean;
     tag: tag_t;
-    slots: slots_t;
+    carried: slots_t;
     lane: lane_t;
     done: boolean;
     word: word_t;
@@ -83,7 +129,7 @@ type
     word: word_t;
   end;
 
-  release_t: record
+  read_t: record
     valid: boolean;
     tag: tag_t;
   end;
@@ -96,51 +142,164 @@ type
   end;
 
 var
-  -- macros
-  count_word: word_t;
+  -- macros, one word per stream
+  count_word: array [stream_t] of word_t;
   cid_known: array [tag_t] of boolean;
 
-  -- tag flags and ring
+  -- intake and tag flags
+  next_seq: array [stream_t] of seq_t;
+  oldest_seq: array [stream_t] of seq_t;
+  unreleased: array [stream_t] of seq_count_t;
+  given_tag: array [tag_t] of boolean;
   newly: array [tag_t] of boolean;
-  done: array [tag_t] of boolean;
-  next_tag: tag_t;
-  unreleased: tag_count_t;
 
-  -- completion pipeline
-  held: completion_t;
+  -- boundary buffers and completion pipeline
+  buffer: array [source_t] of buffer_t;
+  held: held_t;
   stage1: stage1_t;
   stage2: stage2_t;
   last_write: written_t;
 
-  -- release
-  release_read: release_t;
+  -- release pick and read
+  done: array [tag_t] of boolean;
+  head: array [stream_t] of seq_t;
+  search_from: stream_t;
+  pending: read_t;
+  release_read: read_t;
 
   -- ghost
   command: array [tag_t] of command_t;
+  waited: array [stream_t] of wait_t;
 
--- Ring
+-- Sizes
 
-function oldest(): tag_t;
+function stream_tags(stream: stream_t): seq_count_t;
 begin
-  return (next_tag + TAG_COUNT - unreleased) % TAG_COUNT;
+  return stream = 0 ? FIRST_STREAM_TAGS : SECOND_STREAM_TAGS;
+end;
+
+function stream_slots(stream: stream_t): slots_t;
+begin
+  return stream = 0 ? FIRST_STREAM_SLOTS : SECOND_STREAM_SLOTS;
+end;
+
+function depth(source: source_t): depth_t;
+begin
+  return source = 0 ? FIRST_BUFFER_DEPTH : SECOND_BUFFER_DEPTH;
+end;
+
+-- Offer 0 gives no tag, the next ones give a tag of the first stream
+-- with one slot and more, then one of the second stream
+function offer_stream(offer: offer_t): stream_t;
+begin
+  return offer > FIRST_STREAM_SLOTS ? 1 : 0;
+end;
+
+function offer_slots(offer: offer_t): 0..MOST_SLOTS;
+begin
+  return offer > FIRST_STREAM_SLOTS ? offer - FIRST_STREAM_SLOTS : offer;
+end;
+
+-- Tags
+
+function tag_of(stream: stream_t; seq: seq_t): tag_t;
+begin
+  return stream * FIRST_STREAM_TAGS + seq;
+end;
+
+function stream_of(tag: tag_t): stream_t;
+begin
+  return tag < FIRST_STREAM_TAGS ? 0 : 1;
+end;
+
+function seq_of(tag: tag_t): seq_t;
+begin
+  return tag - stream_of(tag) * FIRST_STREAM_TAGS;
+end;
+
+-- Every tag of a stream lies in the stream's one word, in the lane of its
+-- sequence number
+function same_word(first: tag_t; second: tag_t): boolean;
+begin
+  return stream_of(first) = stream_of(second);
+end;
+
+function oldest(stream: stream_t): tag_t;
+begin
+  return tag_of(stream, oldest_seq[stream]);
 end;
 
 function given(tag: tag_t): boolean;
 begin
-  return (tag + TAG_COUNT - oldest()) % TAG_COUNT < unreleased;
+  return given_tag[tag];
 end;
 
-function worse(a: status_t; b: status_t): status_t;
+function complete(tag: tag_t): boolean;
 begin
-  return a > b ? a : b;
+  return command[tag].counted = command[tag].slots;
 end;
 
--- The first completion of a two-slot command reports a media error and
--- the others are ok, so a status that is replaced instead of kept at its
--- worst, or a lane of another command, shows in the release.
+function picked(tag: tag_t): boolean;
+begin
+  return (pending.valid & pending.tag = tag) | (release_read.valid & release_read.tag = tag);
+end;
+
+function picked_count(stream: stream_t): seq_count_t;
+var count: seq_count_t;
+begin
+  count := 0;
+  if pending.valid & stream_of(pending.tag) = stream then
+    count := count + 1;
+  end;
+  if release_read.valid & stream_of(release_read.tag) = stream then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function worse(first: status_t; second: status_t): status_t;
+begin
+  return first > second ? first : second;
+end;
+
+-- The first completion of a command of two or more slots reports a media
+-- error and the others are ok, so a status that is replaced instead of
+-- kept at its worst, or a lane of another command, shows in the release.
 function arrival_status(tag: tag_t): status_t;
 begin
-  return command[tag].slots = 2 & command[tag].sent = 0 ? MEDIA : OK;
+  return command[tag].slots >= 2 & command[tag].sent = 0 ? MEDIA : OK;
+end;
+
+-- Every ghost slot sent is in a buffer, in the pipeline or counted
+function slots_accounted(): boolean;
+var total: array [tag_t] of 0..4 * MOST_SLOTS;
+begin
+  for tag: tag_t do
+    total[tag] := given_tag[tag] ? command[tag].counted : 0;
+  end;
+  for source: source_t do
+    for position: position_t do
+      if position < buffer[source].count then
+        total[buffer[source].entry[position].tag] := total[buffer[source].entry[position].tag]
+                                                      + buffer[source].entry[position].carried;
+      end;
+    end;
+  end;
+  if held.valid then
+    total[held.completion.tag] := total[held.completion.tag] + held.completion.carried;
+  end;
+  if stage1.valid then
+    total[stage1.completion.tag] := total[stage1.completion.tag] + stage1.completion.carried;
+  end;
+  if stage2.valid then
+    total[stage2.tag] := total[stage2.tag] + stage2.carried;
+  end;
+  for tag: tag_t do
+    if total[tag] != (given_tag[tag] ? command[tag].sent : 0) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- Stage 0
@@ -148,54 +307,170 @@ end;
 -- A completion needs no read when a write in its forwarding window
 -- will supply its lane or when its tag is newly given
 function needs_read(): boolean;
-var covered: boolean;
+var tag: tag_t;
+    covered: boolean;
 begin
   if !held.valid then
     return false;
   end;
+  tag := held.completion.tag;
   if FORWARD_WHOLE_WORD then
-    covered := stage1.valid | stage2.valid;
+    covered := (stage1.valid & same_word(stage1.completion.tag, tag))
+             | (stage2.valid & same_word(stage2.tag, tag));
   else
-    covered := (stage1.valid & stage1.tag = held.tag) | (stage2.valid & stage2.tag = held.tag);
+    covered := (stage1.valid & stage1.completion.tag = tag)
+             | (stage2.valid & stage2.tag = tag);
   end;
-  return !newly[held.tag] & !covered;
+  return !newly[tag] & !covered;
 end;
 
 function held_back(): boolean;
 begin
-  return HOLD_READ_ON_WRITE & needs_read() & stage2.valid;
+  return HOLD_READ_ON_WRITE & needs_read() & stage2.valid
+         & same_word(stage2.tag, held.completion.tag);
 end;
 
-function read_port_busy(): boolean;
+function completion_read(): boolean;
 begin
   return needs_read() & !held_back();
 end;
 
--- Release
+-- Boundary buffers
 
--- The tag whose release read is due next, or TAG_COUNT for none
-function release_candidate(): tag_count_t;
-var tag: tag_t;
+function head_valid(source: source_t; arrival: tag_choice_t): boolean;
 begin
-  if release_read.valid then
-    if unreleased < 2 then
-      return TAG_COUNT;
-    end;
-    tag := (oldest() + 1) % TAG_COUNT;
-  else
-    if unreleased = 0 then
-      return TAG_COUNT;
-    end;
-    tag := oldest();
-  end;
-  return done[tag] ? tag : TAG_COUNT;
+  return buffer[source].count > 0 | arrival != TAG_COUNT;
 end;
 
--- Mark the lanes that the command now owning the tag has not written
-procedure forget_lane(var word: word_t; tag: tag_t);
+-- A one-slot completion of the tag is added to the newest entry unless
+-- that entry leaves in this cycle or the sum would not fit the field
+function combines(source: source_t; tag: tag_t; pop: boolean): boolean;
+var count: depth_t;
 begin
-  if !isundefined(word[tag].count) then
-    word[tag].current := false;
+  count := buffer[source].count;
+  if count = 0 then
+    return false;
+  end;
+  return buffer[source].entry[count - 1].tag = tag
+         & (COMBINE_INTO_LEAVING | !(pop & count = 1))
+         & (!COMBINE_WITHIN_FIELD | buffer[source].entry[count - 1].slots + 1 <= FIELD_TOP);
+end;
+
+-- A partition offers a completion only when its buffer can take it
+function room(source: source_t; tag: tag_t; pop: boolean): boolean;
+begin
+  return buffer[source].count < depth(source) | pop | combines(source, tag, pop);
+end;
+
+-- Serve the buffer first, else the boundary register, then add the
+-- boundary register to the newest entry or store it behind that entry
+procedure step_buffer(var queue: buffer_t; size: depth_t; arriving: boolean;
+                      combine: boolean; incoming: completion_t; pop: boolean);
+var buffered: boolean;
+    drain: boolean;
+    push: boolean;
+    tail: position_t;
+begin
+  buffered := queue.count > 0;
+  drain := pop & buffered;
+  push := arriving & !(pop & !buffered) & !combine;
+
+  -- Add to the newest entry
+  if combine then
+    tail := queue.count - 1;
+    queue.entry[tail].slots := (queue.entry[tail].slots + incoming.slots) % (FIELD_TOP + 1);
+    queue.entry[tail].carried := queue.entry[tail].carried + incoming.carried;
+    if COMBINE_KEEPS_WORST then
+      queue.entry[tail].status := worse(queue.entry[tail].status, incoming.status);
+    else
+      queue.entry[tail].status := incoming.status;
+    end;
+  end;
+
+  -- Drain the oldest entry
+  if drain then
+    for position: position_t do
+      if position + 1 < queue.count then
+        queue.entry[position] := queue.entry[position + 1];
+      end;
+    end;
+    undefine queue.entry[queue.count - 1];
+    queue.count := queue.count - 1;
+  end;
+
+  -- Store behind the newest entry
+  if push then
+    if queue.count = size then
+      error "a boundary buffer overflows";
+    end;
+    queue.entry[queue.count] := incoming;
+    queue.count := queue.count + 1;
+  end;
+end;
+
+-- Stage 0 takes a head whenever it does not wait. The parameter chooses
+-- the source only when both have one.
+function source_allowed(source: source_t; first: tag_choice_t; second: tag_choice_t): boolean;
+var both: boolean;
+    only_second: boolean;
+begin
+  if held.valid & held_back() then
+    return source = 0;
+  end;
+  both := head_valid(0, first) & head_valid(1, second);
+  only_second := !head_valid(0, first) & head_valid(1, second);
+  return both | source = (only_second ? 1 : 0);
+end;
+
+-- The source that stage 0 takes from in this cycle
+function popped(index: source_t; source: source_t; first: tag_choice_t;
+                second: tag_choice_t): boolean;
+begin
+  return index = source & !(held.valid & held_back())
+         & head_valid(source, source = 0 ? first : second);
+end;
+
+-- Release
+
+-- A stream is clear when its head tag is done and, with the skip, the
+-- completion pipeline writes no tag of its word in the next cycle
+function stream_clear(stream: stream_t): boolean;
+var tag: tag_t;
+begin
+  tag := tag_of(stream, head[stream]);
+  if !done[tag] then
+    return false;
+  end;
+  return !(SKIP_WRITTEN_WORD & stage1.valid & same_word(stage1.completion.tag, tag));
+end;
+
+function passed_over(stream: stream_t): boolean;
+begin
+  return done[tag_of(stream, head[stream])] & !stream_clear(stream);
+end;
+
+-- The first clear stream from the one after the last pick, or
+-- STREAM_COUNT for none
+function release_pick(): 0..STREAM_COUNT;
+var stream: stream_t;
+begin
+  for step: stream_t do
+    stream := (search_from + step) % STREAM_COUNT;
+    if stream_clear(stream) then
+      return stream;
+    end;
+  end;
+  return STREAM_COUNT;
+end;
+
+-- Mark a lane that the command now owning the tag has not written. Its
+-- old value is dropped, because no rule may use it.
+procedure forget_lane(var lane: lane_t);
+begin
+  if !isundefined(lane.count) then
+    lane.count := 0;
+    lane.status := OK;
+    lane.current := false;
   end;
 end;
 
@@ -216,7 +491,8 @@ begin
 end;
 
 procedure compute_stage1(var result: stage2_t);
-var base: lane_t;
+var tag: tag_t;
+    base: lane_t;
     forwarded: word_t;
     from_forward: boolean;
     from_read: boolean;
@@ -228,32 +504,33 @@ begin
     return;
   end;
 
+  tag := stage1.completion.tag;
   undefine forwarded;
+  undefine base;
   from_forward := false;
   from_read := false;
   newly_zero := false;
-  undefine base;
 
   -- Pick the source of the lane
   if FORWARD_WHOLE_WORD then
-    if stage2.valid then
+    if stage2.valid & same_word(stage2.tag, tag) then
       forwarded := stage2.word;
       from_forward := true;
-    elsif last_write.valid then
+    elsif last_write.valid & same_word(last_write.tag, tag) then
       forwarded := last_write.word;
       from_forward := true;
     end;
     if from_forward then
-      base := forwarded[stage1.tag];
+      base := forwarded[seq_of(tag)];
     elsif stage1.newly then
       newly_zero := true;
     else
       from_read := true;
     end;
   else
-    if stage2.valid & stage2.tag = stage1.tag then
+    if stage2.valid & stage2.tag = tag then
       base := stage2.lane;
-    elsif last_write.valid & last_write.tag = stage1.tag then
+    elsif last_write.valid & last_write.tag = tag then
       base := last_write.lane;
     elsif stage1.newly then
       newly_zero := true;
@@ -267,7 +544,7 @@ begin
       error "lane needed from a read that was not presented";
     end;
     if !stage1.collided then
-      base := count_word[stage1.tag];
+      base := count_word[stream_of(tag)][seq_of(tag)];
     end;
   end;
 
@@ -280,25 +557,25 @@ begin
   end;
 
   -- Add the completion
-  if base.count + stage1.slots > stage1.echo then
+  if base.count + stage1.completion.slots > stage1.completion.echo then
     error "slots done exceed the slot count";
   end;
   result.valid := true;
-  result.tag := stage1.tag;
-  result.slots := stage1.slots;
-  result.lane.count := base.count + stage1.slots;
-  result.lane.status := worse(base.status, stage1.status);
+  result.tag := tag;
+  result.carried := stage1.completion.carried;
+  result.lane.count := base.count + stage1.completion.slots;
+  result.lane.status := worse(base.status, stage1.completion.status);
   result.lane.current := true;
-  result.done := result.lane.count = stage1.echo;
+  result.done := result.lane.count = stage1.completion.echo;
 
   -- Keep the whole word for the old forwarding rule
   if FORWARD_WHOLE_WORD then
     if from_forward then
       result.word := forwarded;
     elsif stage1.read & !stage1.collided then
-      result.word := count_word;
+      result.word := count_word[stream_of(tag)];
     end;
-    result.word[stage1.tag] := result.lane;
+    result.word[seq_of(tag)] := result.lane;
   end;
 end;
 
@@ -306,12 +583,22 @@ startstate "reset"
 begin
   undefine count_word;
   for tag: tag_t do
+    given_tag[tag] := false;
     cid_known[tag] := false;
     newly[tag] := false;
     done[tag] := false;
   end;
-  next_tag := 0;
-  unreleased := 0;
+  for stream: stream_t do
+    next_seq[stream] := 0;
+    oldest_seq[stream] := 0;
+    unreleased[stream] := 0;
+    head[stream] := 0;
+    waited[stream] := 0;
+  end;
+  for source: source_t do
+    undefine buffer[source];
+    buffer[source].count := 0;
+  end;
   undefine held;
   held.valid := false;
   undefine stage1;
@@ -320,73 +607,182 @@ begin
   stage2.valid := false;
   undefine last_write;
   last_write.valid := false;
+  search_from := 0;
+  undefine pending;
+  pending.valid := false;
   undefine release_read;
   release_read.valid := false;
   undefine command;
 end;
 
--- One clock cycle. Intake may give the next tag (give is its slot count)
--- and one completion may arrive (arrive = TAG_COUNT for none).
-ruleset give: 0..MOST_SLOTS;
-        arrive: tag_count_t;
-        slots: slots_t do
+-- One clock cycle. Intake may give the next tag of a stream (the offer
+-- sets stream and slot count), each boundary register may hold a new
+-- one-slot completion (TAG_COUNT for none), and stage 0 takes the head of
+-- any source that has one, since the sources may be served in any order.
+ruleset offer: offer_t;
+        first: tag_choice_t;
+        second: tag_choice_t;
+        source: source_t do
   rule "clock"
-    (give = 0 | unreleased < TAG_COUNT)
-    & (arrive = TAG_COUNT
-       ? slots = 1
-       : given(arrive)
-         & command[arrive].sent + slots <= command[arrive].slots
-         & (!held.valid | !held_back()))
+    (offer = 0 | unreleased[offer_stream(offer)] < stream_tags(offer_stream(offer)))
+    & (first = TAG_COUNT
+       | (given(first)
+          & command[first].sent < command[first].slots))
+    & (second = TAG_COUNT
+       | (given(second)
+          & command[second].sent + (first = second ? 1 : 0) < command[second].slots))
+    & source_allowed(source, first, second)
+    & (first = TAG_COUNT | room(0, first, popped(0, source, first, second)))
+    & (second = TAG_COUNT | room(1, second, popped(1, source, first, second)))
   ==>
-  var next_stage1: stage1_t;
+  var give: 0..MOST_SLOTS;
+      give_stream: stream_t;
+      arrival: array [source_t] of tag_choice_t;
+      incoming: array [source_t] of completion_t;
+      candidate: completion_t;
+      take: boolean;
+      taken: boolean;
+      combine: boolean;
+      grant: boolean;
+      load: boolean;
+      chosen: 0..STREAM_COUNT;
+      next_stage1: stage1_t;
       next_stage2: stage2_t;
-      next_release: release_t;
-      candidate: tag_count_t;
-      freed: boolean;
+      freed: array [stream_t] of boolean;
       tag: tag_t;
+      stream: stream_t;
+      lane: lane_t;
+      granted: read_t;
   begin
+    give := offer_slots(offer);
+    give_stream := offer_stream(offer);
+    arrival[0] := first;
+    arrival[1] := second;
+
     -- Release the tag read last cycle
-    freed := false;
+    for index: stream_t do
+      freed[index] := false;
+    end;
     if release_read.valid then
       tag := release_read.tag;
-      if tag != oldest() then
+      stream := stream_of(tag);
+      if tag != oldest(stream) then
         error "release out of order";
       end;
-      if command[tag].counted != command[tag].slots then
+      if !complete(tag) then
         error "release before every slot has completed";
       end;
-      if isundefined(count_word[tag].count) then
+      lane := count_word[stream][seq_of(tag)];
+      if isundefined(lane.count) then
         error "release read a lane that was never written";
       end;
-      if !count_word[tag].current then
+      if !lane.current then
         error "release read a lane of another command";
       end;
-      if count_word[tag].count != command[tag].slots then
+      if lane.count != command[tag].slots then
         error "release with wrong slots done";
       end;
-      if count_word[tag].status != command[tag].truth then
+      if lane.status != command[tag].truth then
         error "release with wrong status";
       end;
       if !cid_known[tag] then
         error "release read an unknown CID";
       end;
       undefine command[tag];
-      freed := true;
+      given_tag[tag] := false;
+      oldest_seq[stream] := (oldest_seq[stream] + 1) % stream_tags(stream);
+      freed[stream] := true;
     end;
 
-    -- Present the release read in a free cycle of both macros
-    undefine next_release;
-    next_release.valid := false;
-    candidate := release_candidate();
-    if candidate != TAG_COUNT & !read_port_busy() & !stage2.valid & give = 0 then
-      next_release.valid := true;
-      next_release.tag := candidate;
+    -- Count the cycles that each stream's done oldest tag waits
+    for index: stream_t do
+      if !freed[index] & unreleased[index] > 0 & complete(oldest(index)) then
+        if waited[index] = WAIT_LIMIT then
+          error "a done oldest tag waits too long for its release";
+        end;
+        waited[index] := waited[index] + 1;
+      else
+        waited[index] := 0;
+      end;
+    end;
+
+    -- Present the release read in a cycle that completions leave free,
+    -- unless either macro writes its word
+    grant := pending.valid
+             & !completion_read()
+             & !(stage2.valid & same_word(stage2.tag, pending.tag))
+             & !(give != 0 & give_stream = stream_of(pending.tag));
+
+    -- Keep the granted tag for the release in the next cycle
+    undefine granted;
+    granted.valid := grant;
+    if grant then
+      granted.tag := pending.tag;
+    end;
+
+    -- Pick the next release whenever the pending register is free or issues
+    load := !pending.valid | grant;
+    chosen := STREAM_COUNT;
+    if load then
+      chosen := release_pick();
+    end;
+    cover chosen != STREAM_COUNT & exists index: stream_t do passed_over(index) end
+      "a stream is passed over while another stream's release is picked";
+
+    -- Register the completions of the boundary registers
+    undefine incoming;
+    for index: source_t do
+      if arrival[index] != TAG_COUNT then
+        tag := arrival[index];
+        incoming[index].tag := tag;
+        incoming[index].slots := 1;
+        incoming[index].carried := 1;
+        incoming[index].status := arrival_status(tag);
+        incoming[index].echo := command[tag].slots;
+        command[tag].sent := command[tag].sent + 1;
+        command[tag].truth := worse(command[tag].truth, incoming[index].status);
+      end;
+    end;
+
+    -- Take one head into stage 0 unless the held completion waits
+    take := !(held.valid & held_back());
+    taken := take & head_valid(source, arrival[source]);
+    undefine candidate;
+    if taken then
+      if buffer[source].count > 0 then
+        candidate := buffer[source].entry[0];
+      else
+        candidate := incoming[source];
+      end;
+    end;
+    for index: source_t do
+      if arrival[index] != TAG_COUNT & buffer[index].count > 0 then
+        cover !(taken & index = source & buffer[index].count = 1)
+              & buffer[index].entry[buffer[index].count - 1].tag = arrival[index]
+              & buffer[index].entry[buffer[index].count - 1].slots = FIELD_TOP
+          "a completion meets a newest entry of its tag with a full slots field";
+        cover taken & index = source & buffer[index].count = 1
+              & buffer[index].entry[0].tag = arrival[index]
+          "a completion meets an entry of its tag that leaves";
+        cover taken & index = source & buffer[index].count = 2
+              & buffer[index].entry[1].tag = arrival[index]
+              & buffer[index].entry[1].slots < FIELD_TOP
+          "a completion is added to the newest entry while the oldest leaves";
+        cover !(taken & index = source & buffer[index].count = 1)
+              & buffer[index].entry[buffer[index].count - 1].tag = arrival[index]
+              & buffer[index].entry[buffer[index].count - 1].status != incoming[index].status
+          "a completion is added to an entry of another status";
+      end;
+      combine := arrival[index] != TAG_COUNT
+                 & combines(index, arrival[index], taken & index = source);
+      step_buffer(buffer[index], depth(index), arrival[index] != TAG_COUNT, combine,
+                  incoming[index], taken & index = source);
     end;
 
     -- Add in stage 1 with the read data or a forwarded lane
     compute_stage1(next_stage2);
 
-    -- Take the held completion into stage 0 unless it must wait
+    -- Move the held completion into stage 1 unless it must wait
     undefine next_stage1;
     next_stage1.valid := false;
     if held.valid & held_back() then
@@ -394,30 +790,38 @@ ruleset give: 0..MOST_SLOTS;
         error "a completion waits more than two cycles for a write of its word";
       end;
       held.waited := held.waited + 1;
-    end;
-    if held.valid & !held_back() then
+    elsif held.valid then
       next_stage1.valid := true;
-      next_stage1.tag := held.tag;
-      next_stage1.slots := held.slots;
-      next_stage1.status := held.status;
-      next_stage1.echo := held.echo;
-      next_stage1.newly := newly[held.tag];
+      next_stage1.completion := held.completion;
+      next_stage1.newly := newly[held.completion.tag];
       next_stage1.read := needs_read();
-      next_stage1.collided := needs_read() & stage2.valid;
-      newly[held.tag] := false;
+      next_stage1.collided := needs_read() & stage2.valid
+                              & same_word(stage2.tag, held.completion.tag);
+      newly[held.completion.tag] := false;
+    end;
+    if take then
       undefine held;
       held.valid := false;
+      if taken then
+        held.valid := true;
+        held.completion := candidate;
+        held.waited := 0;
+      end;
     end;
 
-    -- Write stage 2 under its lane mask
+    -- Write stage 2 under its lane mask and mark the tag done
     if stage2.valid then
-      count_word[stage2.tag] := stage2.lane;
+      tag := stage2.tag;
+      count_word[stream_of(tag)][seq_of(tag)] := stage2.lane;
       if stage2.done then
-        done[stage2.tag] := true;
+        if done[tag] then
+          error "a tag completes twice";
+        end;
+        done[tag] := true;
       end;
-      command[stage2.tag].counted := command[stage2.tag].counted + stage2.slots;
+      command[tag].counted := command[tag].counted + stage2.carried;
       last_write.valid := true;
-      last_write.tag := stage2.tag;
+      last_write.tag := tag;
       last_write.lane := stage2.lane;
       last_write.word := stage2.word;
     else
@@ -425,77 +829,124 @@ ruleset give: 0..MOST_SLOTS;
       last_write.valid := false;
     end;
 
-    -- Register a new completion
-    if arrive != TAG_COUNT then
-      held.valid := true;
-      held.tag := arrive;
-      held.slots := slots;
-      held.status := arrival_status(arrive);
-      held.echo := command[arrive].slots;
-      held.waited := 0;
-      command[arrive].sent := command[arrive].sent + slots;
-      command[arrive].truth := worse(command[arrive].truth, held.status);
+    -- Move the picked stream's head on and clear its done flag
+    if load then
+      undefine pending;
+      pending.valid := false;
+    end;
+    if chosen != STREAM_COUNT then
+      tag := tag_of(chosen, head[chosen]);
+      done[tag] := false;
+      head[chosen] := (head[chosen] + 1) % stream_tags(chosen);
+      search_from := (chosen + 1) % STREAM_COUNT;
+      pending.valid := true;
+      pending.tag := tag;
     end;
 
     -- Give the next tag and write its CID lane
     if give != 0 then
-      tag := next_tag;
+      tag := tag_of(give_stream, next_seq[give_stream]);
+      if done[tag] then
+        error "a tag is given while its done flag is set";
+      end;
+      given_tag[tag] := true;
       newly[tag] := true;
-      done[tag] := false;
       cid_known[tag] := true;
-      forget_lane(count_word, tag);
-      forget_lane(next_stage2.word, tag);
-      forget_lane(last_write.word, tag);
+      forget_lane(count_word[give_stream][seq_of(tag)]);
+      if next_stage2.valid & stream_of(next_stage2.tag) = give_stream then
+        forget_lane(next_stage2.word[seq_of(tag)]);
+      end;
+      if last_write.valid & stream_of(last_write.tag) = give_stream then
+        forget_lane(last_write.word[seq_of(tag)]);
+      end;
       command[tag].slots := give;
       command[tag].sent := 0;
       command[tag].counted := 0;
       command[tag].truth := OK;
-      next_tag := (next_tag + 1) % TAG_COUNT;
-      unreleased := unreleased + 1;
+      next_seq[give_stream] := (next_seq[give_stream] + 1) % stream_tags(give_stream);
+      unreleased[give_stream] := unreleased[give_stream] + 1;
     end;
 
-    if freed then
-      unreleased := unreleased - 1;
+    for index: stream_t do
+      if freed[index] then
+        unreleased[index] := unreleased[index] - 1;
+      end;
     end;
     stage1 := next_stage1;
     stage2 := next_stage2;
-    release_read := next_release;
+    release_read := granted;
   end;
 end;
 
-invariant "a tag is done exactly when all its slots have completed"
+invariant "every slot sent is queued, in the pipeline or counted"
+  slots_accounted();
+
+invariant "the count lane holds the slots counted so far"
   forall tag: tag_t do
-    given(tag) -> (done[tag] = (command[tag].counted = command[tag].slots))
+    given(tag) & command[tag].counted > 0
+    -> (!isundefined(count_word[stream_of(tag)][seq_of(tag)].count)
+        & count_word[stream_of(tag)][seq_of(tag)].current
+        & count_word[stream_of(tag)][seq_of(tag)].count = command[tag].counted)
   end;
 
-liveness "a done oldest tag is released"
-  unreleased = 0 | !done[oldest()];
+invariant "a tag is done exactly when all its slots are counted and it is not picked"
+  forall tag: tag_t do
+    (done[tag] -> given(tag))
+    & (given(tag) -> done[tag] = (complete(tag) & !picked(tag)))
+  end;
+
+invariant "the release pick stands at the oldest unpicked tag of each stream"
+  forall stream: stream_t do
+    head[stream] = (seq_of(oldest(stream)) + picked_count(stream)) % stream_tags(stream)
+  end;
 
 -- Coverage
 
 cover "a completion waits for a write of its word"
   held.valid & held_back();
 
+cover "a completion waits two cycles"
+  held.valid & held.waited = 2;
+
 cover "a completion takes the lane being written"
-  stage1.valid & stage2.valid & stage2.tag = stage1.tag;
+  stage1.valid & stage2.valid & stage2.tag = stage1.completion.tag;
 
 cover "a completion takes the lane written last cycle"
-  stage1.valid & last_write.valid & last_write.tag = stage1.tag
-  & !(stage2.valid & stage2.tag = stage1.tag);
+  stage1.valid & last_write.valid & last_write.tag = stage1.completion.tag
+  & !(stage2.valid & stage2.tag = stage1.completion.tag);
 
 cover "a first completion follows a write of another tag in its word"
-  stage1.valid & stage1.newly & stage2.valid & stage2.tag != stage1.tag;
-
-cover "a done oldest tag waits for a free cycle"
-  release_candidate() != TAG_COUNT & (read_port_busy() | stage2.valid);
+  stage1.valid & stage1.newly & stage2.valid
+  & same_word(stage2.tag, stage1.completion.tag) & stage2.tag != stage1.completion.tag;
 
 cover "a newly given tag holds the count of its previous command"
   exists tag: tag_t do
-    given(tag) & newly[tag] & !isundefined(count_word[tag].count)
+    given(tag) & newly[tag] & !isundefined(count_word[stream_of(tag)][seq_of(tag)].count)
+  end;
+
+cover "a buffer entry holds a full slots field"
+  exists source: source_t do
+    buffer[source].count > 0 & buffer[source].entry[0].slots = FIELD_TOP
+  end;
+
+cover "one tag is queued in both boundary buffers"
+  buffer[0].count > 0 & buffer[1].count > 0
+  & buffer[0].entry[0].tag = buffer[1].entry[0].tag;
+
+cover "a pending release read waits for a write of its word"
+  pending.valid & stage2.valid & same_word(stage2.tag, pending.tag);
+
+cover "both streams hold a done oldest tag"
+  forall stream: stream_t do
+    unreleased[stream] > 0 & complete(oldest(stream)) & !picked(oldest(stream))
   end;
 
 cover "every tag is given"
-  unreleased = TAG_COUNT;
+  forall stream: stream_t do
+    unreleased[stream] = stream_tags(stream)
+  end;
 
-cover "a completion waits two cycles"
-  held.valid & held.waited = 2;
+cover "a done oldest tag waits the longest"
+  exists stream: stream_t do
+    waited[stream] = WAIT_LIMIT
+  end;

@@ -313,6 +313,34 @@ def test_release_order_and_status():
     assert planner.release() is None
 
 
+def test_completions_added_up_at_a_boundary_release_the_same():
+    # Four planes of die 1 and three of die 2, so the sum just fits 3 bits
+    layout = {slot: on_die(1 + slot // 4, plane=slot % 4) for slot in range(7)}
+    releases = []
+    for added_up in (False, True):
+        planner = ReadPlanner()
+        map_slots(planner, 0, layout)
+        planner.accept(read(0, 0, 7, cid=21))
+        grant = planner.grant()
+        assert [die_read.slots for die_read in grant.die_reads] == [4, 3]
+        completions = [grant.die_reads[0].completion(model.STATUS_MEDIA),
+                       grant.die_reads[1].completion()]
+
+        # Add them up as a boundary buffer does, keeping the worse status
+        if added_up:
+            completions = [Completion(tag=grant.tag, die=0,
+                                      slots_done=sum(part.slots_done for part in completions),
+                                      status=max(part.status for part in completions),
+                                      slot_count=7)]
+            assert Completion.decode(completions[0].encode()) == completions[0]
+        for completion in completions:
+            planner.complete(completion)
+        releases.append(planner.release())
+    assert releases[0] == releases[1]
+    assert releases[0].slots_done == 7
+    assert releases[0].status == model.STATUS_MEDIA
+
+
 def test_completion_for_a_free_tag_is_refused():
     planner = ReadPlanner()
     with pytest.raises(ValueError):
