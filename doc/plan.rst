@@ -185,7 +185,7 @@ Memories
 
 A tag's count needs no initial write. A flop per tag marks the tag as newly given, and its first completion takes its count as zero without a read. The completion pipeline forwards the lane of its own last two writes to a completion of the same tag. Completion reads have priority on the count macro's read port, and release reads in cycles that the completion pipeline leaves free. A command with c completions needs at most c - 1 completion reads and one release read, so one completion per cycle fits the port. No unit relies on a read and a write of one word in the same cycle. A completion whose read would meet the pipeline's own write of that word waits in the first stage for up to two cycles, and the completion arbiter passes over it while another source has a completion ready. Consecutive tags of a stream lie in different words, which keeps such waits rare.
 
-Each completion boundary buffer adds a completion to the newest completion that it holds when both carry the same tag and their slots done fit in 3 bits, keeping the more severe status. A run of one command's completions that queued behind a wait then passes the pipeline in fewer cycles. The release pick passes over a stream whose oldest tag shares the word that the pipeline writes in the next cycle, so that its read does not hold up the releases of other streams.
+Each completion boundary buffer adds a completion to the newest completion that it holds when both carry the same tag and their slots done fit in 3 bits, keeping the more severe status. A run of one command's completions that queued behind a wait then passes the pipeline in fewer cycles. The release pick passes over a stream whose oldest tag shares the word that the pipeline writes in the next cycle, so that its read does not hold up the releases of other streams. A stream is passed over only while the pipeline writes its own word, which only its other unreleased tags do, so it is never starved.
 
 Each SRAM wrapper has its own simulation model with the Liberty's pins, which overwrites a word plainly, honours ``wmask_in`` and starts unknown. The models of the platform are not used, because they OR a write into the old word and the two-port one has pins that the Liberty does not have.
 

@@ -102,4 +102,4 @@ Every RTL assertion now waits until its level's reset has been asserted for two 
      - 12 of 13 pass
      - all pass
 
-The placed top at SS went from +0.4 ps to -18.2 ps at detailed placement with this RTL, on the pending pool's ``stream_charge`` path, which these changes did not touch. The changed logic has at least 91 ps of slack. The release pipeline model is being extended to the two new rules.
+The placed top at SS went from +0.4 ps to -18.2 ps at detailed placement with this RTL, on the pending pool's ``stream_charge`` path, which these changes did not touch. The changed logic has at least 91 ps of slack. The release pipeline model covers both new rules (``model/README.rst``), and its variants without the 3-bit limit, with combining into a leaving entry, and with the wrong status kept fail as they should.
