@@ -167,14 +167,18 @@ module release_select (
     end
   end
 
-  // Start checking once the reset has been held for two cycles. From a random start one level's
-  // reset can pulse for a single cycle while the other level keeps its random state.
-  logic reset_held = 1'b0;
-  logic reset_seen = 1'b0;
+  // Start checking once the reset has been held for the minimum reset length of 8 cycles. From a
+  // random start a shorter pulse can reach one level while the other keeps its random state.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_held <= reset;
-    if (reset && reset_held) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset && reset_cycles == 4'd7) begin
       reset_seen <= 1'b1;
     end
   end
