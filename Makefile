@@ -177,7 +177,7 @@ bench-channel_group bench-read_planner: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(B)/signoff/bench_$*
 
 # The test command of the README, run by CI. The top's early run takes views of the placed partition.
-test: model-test bench-read_planner bench-channel_group ci early-channel_group
+test: model-test bench-read_planner bench-channel_group ci test-scan-checks early-channel_group
 	$(MAKE) --no-print-directory VIEWS_FROM=placed views
 	$(MAKE) --no-print-directory early-read_planner EARLY_INPUT=synth.v
 
