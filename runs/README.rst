@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something is listed here with the commit it ran on. Timing is at SS with 5% OCV, the setup and hold uncertainty, scan flops and clock gates in, and ideal clocks, since no clock tree is built yet. Figures that rest on the partition abstract or on the typical-only SRAM Liberty are estimates. Routing has not been run, so overflow and DRC counts do not exist yet.
+Each run that decided something is listed here with the commit it ran on. Timing is at SS with 5% OCV, the setup and hold uncertainty, scan flops and clock gates in. Runs up to detailed placement have ideal clocks. Routed runs are timed on the extracted layout with the built tree, hold at FF. Figures that rest on a partition abstract or on the typical-only SRAM Liberty are estimates. ``runs/signoff.csv`` holds the figures of the last sign-off run recorded with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,72 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 
      - 
      - both models pass, four earlier rules fail as expected
+     - ``model/README.rst``
+   * - P2
+     - working tree after 8477aed
+     - channel_group
+     - GDS
+     - +19.4
+     - 0
+     - +0.3
+     - 0
+     - 0 routing, 0 deck
+     - 24,769, utilization 51.0%
+     - ``partition_route.rst``
+   * - P3
+     - working tree after 8477aed
+     - channel_group
+     - GDS, full sign-off
+     - +10.6
+     - 0
+     - +6.3
+     - 0
+     - 0 routing, 0 deck
+     - 25,735, utilization 51.7%
+     - ``partition_route.rst``
+   * - P4
+     - 31343f5
+     - channel_group
+     - GDS, full sign-off with ``--record``
+     - +10.6
+     - 0
+     - +6.3
+     - 0
+     - 0 routing, 0 deck
+     - 25,735, utilization 51.7%
+     - ``partition_route.rst``
+   * - C1, C2
+     - working tree after 8477aed
+     - read_planner
+     - clock tree on the placed T2 database
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 238 ps to the partition clock pins (C2)
+     - ``top_clock.rst``
+   * - B3
+     - 82a43d0
+     - read_planner bench
+     - ``signoff --only design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every run passes, 1000 die reads per 1000 cycles
+     - ``bench_findings.rst``
+   * - M2
+     - 2e08d97
+     - models
+     - ``make model``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both models pass, eight variants fail as expected
      - ``model/README.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

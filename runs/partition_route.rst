@@ -135,3 +135,53 @@ Not checked
 -----------
 
 The SRAMs have a typical view alone, so every path through them is an estimate at SS and FF. The kit has one set of extraction rules, so one SPEF serves every corner. The partition's hold margin against flat timing of the top has not been measured yet.
+
+Run P4 on a commit
+------------------
+
+P4 rebuilt the partition from commit 31343f5 in the main build folder with ``make partition`` (4 threads, the detailed router at 8), and ``signoff run signoff/channel_group.toml --record`` judged it. Every figure equals P3's, since the partition RTL changed only in its assertions, which synthesis leaves out. The run wrote ``runs/signoff.csv``. It passed 24 checks and failed three.
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed
+   FAIL  gatesim      0 of 20 items passed
+           fail synth/test=workload: fails from seed1: %Error: completion_pipeline.sv:239: Assertion failed
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL channel_group (not signed off): 24 passed; failed: mutants, gatesim, structure
+
+Gate simulation starts from random states, and the testbench drives random inputs for 12 cycles before its reset. A reset pulse of two cycles could reach one level in that time and arm the assertions while the other level still held random state. The assertions now arm only after a reset of the minimum length, 8 cycles, and ``signoff run --only gatesim`` on the same netlists then passed 20 of 20. The structure check listed the reserved and fixed bits of the ports and the unused ``test_mode`` pin, which now have ``[[allow]]`` entries with their reasons, and ``--only structure`` passed. The mutants miss stays open (survivors in the lookahead's merge compare and head count).
+
+.. list-table:: P4 sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - setup slack, func, SS
+     - +10.6 ps
+     - 0
+   * - hold slack, func, FF
+     - +6.3 ps
+     - 0
+   * - clock latency, SS, mean arrival
+     - 213 ps
+     - 300 ps
+   * - port register skew, SS
+     - 23.9 ps from the mean
+     - 58.8 ps
+   * - clock slew, TT
+     - 48.7 ps
+     - 60 ps
+   * - static IR drop, VDD
+     - 0.28%
+     - 1%
+   * - power, workload, SS
+     - 13.0 mW
+     - 
+   * - lines and branches covered
+     - 100%, 100%
+     - 90%
+   * - DRC markers outside the stock rules
+     - 0
+     - 0
