@@ -60,3 +60,25 @@ Hand-off views
 --------------
 
 Each revision is handed over with its GDS, LEF, Liberty for SS, TT and FF, the netlist, SPEF, the SDC for both modes, the partition abstracts and the run record in ``runs/``. The Makefile builds them. The current state of each level, and what is not signed off yet, is given in the README.
+
+.. list-table:: Files that ``make partition`` and ``make top`` write
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS, merged with the cells and the SRAMs
+     - ``build/LEVEL/final.gds``
+   * - netlist, with scan chains and clock tree
+     - ``build/LEVEL/final.v``
+   * - DEF and OpenROAD database
+     - ``build/LEVEL/final.def``, ``build/LEVEL/final.odb``
+   * - SPEF, one extraction for every corner
+     - ``build/LEVEL/final.spef``
+   * - partition LEF and Liberty at SS, TT and FF
+     - ``build/channel_group/views/``
+   * - SDC for each mode
+     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+   * - scan chains, with length and inversion
+     - ``build/LEVEL/reports/scan_chains.txt``
+
+Each Liberty view of the partition is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. Its arcs carry the late or early derate of the session that wrote them, and the top's SDC derates them again, so paths through the partition are timed slightly pessimistically at the top. The top's own LEF and Liberty for the chip are not built yet.
