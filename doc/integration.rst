@@ -81,4 +81,4 @@ Each revision is handed over with its GDS, LEF, Liberty for SS, TT and FF, the n
    * - scan chains, with length and inversion
      - ``build/LEVEL/reports/scan_chains.txt``
 
-Each Liberty view of the partition is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. Its arcs carry the late or early derate of the session that wrote them, and the top's SDC derates them again, so paths through the partition are timed slightly pessimistically at the top. The top's own LEF and Liberty for the chip are not built yet.
+Each Liberty view of the partition is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. The session has the SDC's 5% derates set. Whether ``write_timing_model`` folds them into the arcs, which the top's SDC would then derate again, has not been checked. The top's own LEF and Liberty for the chip are not built yet.
