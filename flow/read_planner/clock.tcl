@@ -90,16 +90,21 @@ proc new_clock_net {name} {
   return $net
 }
 
-# Cell centred on a point, left for detailed placement to legalise
-proc add_cell {name master_name x y input output} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  set left [expr {round(($x - [$master getWidth] / 2.0 / $dbu) / 0.054) * 54}]
+# Centre a cell on a point, left for detailed placement to legalise
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set left [expr {round(($x - [[$inst getMaster] getWidth] / 2.0 / $dbu) / 0.054) * 54}]
   set bottom [expr {round([snap_row $y] * $dbu)}]
   $inst setLocation $left $bottom
   $inst setPlacementStatus PLACED
+}
+
+# Add a cell at a point between an input and an output net
+proc add_cell {name master_name x y input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  place_at $inst $x $y
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
       [$inst findITerm [$mterm getName]] connect [expr {[$mterm getIoType] eq "OUTPUT" ? $output : $input}]
@@ -332,6 +337,23 @@ proc report_clock_tree {target partition_latency file} {
         [$net getName] [llength $registers] $least $most $average $spread]
     }
   }
+
+  # Clock gates, from their clock pin to their registers
+  set lags {}
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set registers [sinks_below $gated]
+    if {[llength $registers] != [llength [$gated getITerms]] - 1} {
+      incr buffered
+    }
+    lappend lags [expr {[lindex [arrival_figures $registers] 1] - [arrival [$inst findITerm CLK] max]}]
+  }
+  report_line $channel [format "clock gates: %d, %d with buffers below, registers %.1f to %.1f after the gate, mean %.1f" \
+    [llength $lags] $buffered [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [mean $lags]]
 
   # The top's registers and memories
   set registers {}

@@ -6,19 +6,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Partition latency that the top's registers must match
-set latency_file [file join [file dirname $build] channel_group reports clock_latency.txt]
-if {[file exists $latency_file]} {
-  set figures [regexp -all -inline {[-+]?[0-9]+(?:\.[0-9]+)?} [exec cat $latency_file]]
-  if {[llength $figures] != 3} {
-    error "$latency_file: expected mean, min and max, read '$figures'"
-  }
-  set partition_latency [lindex $figures 0]
-  puts "Partition internal latency $partition_latency ps (mean), from $latency_file"
-} else {
-  set partition_latency $partition_clock_latency
-  puts "Partition internal latency $partition_latency ps from the settings, since $latency_file does not exist yet"
+# Read the partitions' internal latency at SS from the report that sits beside their views
+set latency_file [file join [file dirname [file dirname [lindex $::env(BLOCK_LIBS) 0]]] reports clock_latency.txt]
+if {![file exists $latency_file]} {
+  error "$latency_file is missing, so the top's registers have no latency to match"
 }
+if {![regexp {^mean ([0-9.]+)\nmin ([0-9.]+)\nmax ([0-9.]+)$} [string trim [exec cat $latency_file]] -> partition_latency]} {
+  error "$latency_file: expected lines of mean, min and max"
+}
+puts "Partition internal latency $partition_latency ps (mean), from $latency_file"
 
 # Sort the sinks of the clock port
 set clock_port [$block findBTerm clk]
@@ -50,18 +46,95 @@ if {[llength $partition_pins] != 4} {
   error "expected four partition clock pins, found [llength $partition_pins]"
 }
 
-# Stop on a clock gate that drives more than its share or another gate
+# Stop on a clock gate below ICGx2, or one that drives no flop, more than its share or another gate
+set most_flops 0
 foreach iterm $gates {
+  set inst [$iterm getInst]
+  if {![regexp {^ICGx([0-9]+)} [[$inst getMaster] getName] -> drive] || $drive < 2} {
+    error "clock gate [$inst getName] is a [[$inst getMaster] getName], below ICGx2"
+  }
   set loads {}
-  foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$load isInputSignal]} {
       lappend loads [[[$load getInst] getMaster] getName]
     }
   }
-  if {[llength $loads] > $gate_fanout || [lsearch -glob $loads ICG*] >= 0} {
-    error "[[$iterm getInst] getName] drives [llength $loads] clock pins ([lsort -unique $loads]), more than $gate_fanout or a gate"
+  if {[llength $loads] == 0 || [llength $loads] > $gate_fanout || [lsearch -glob $loads ICG*] >= 0} {
+    error "[$inst getName] drives [llength $loads] clock pins ([lsort -unique $loads]), not 1 to $gate_fanout flops"
   }
+  set most_flops [expr {max($most_flops, [llength $loads])}]
 }
+
+# Upsize every gate, so that it drives its flops with no buffer below it
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set gate_insts [lmap iterm $gates {$iterm getInst}]
+foreach inst $gate_insts {
+  $inst swapMaster $gate_master
+}
+
+# Split a gate whose flops spread over more than gate_spread in two, along the longer side, until every
+# gate's flops lie close together. A gate with spread flops needs a tree below it, which clocks the gate
+# that much ahead of its flops and takes the same time from the enable path.
+set pending $gate_insts
+set gate_insts {}
+set splits 0
+while {[llength $pending] > 0} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $gate_spread} {
+    lappend gate_insts $inst
+    continue
+  }
+
+  # Give the far half of the flops to a copy of the gate
+  set sinks [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
+  incr splits
+  set copy [odb::dbInst_create $block $gate_master clock_gate_split_$splits]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set copy_net [new_clock_net gate_split_$splits]
+  [$copy findITerm GCLK] connect $copy_net
+  foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $copy_net
+  }
+  lappend pending $inst $copy
+}
+
+# Place each gate at the centre of its flops
+set gates {}
+set widest 0.0
+foreach inst $gate_insts {
+  set flop_pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend flop_pins $iterm
+    }
+  }
+  place_at $inst {*}[sink_centroid $flop_pins]
+  lappend gates [$inst findITerm CLK]
+  set box [[[$inst findITerm GCLK] getNet] getTermBBox]
+  set widest [expr {max($widest, ([$box dx] + [$box dy]) / double($dbu))}]
+}
+detailed_placement
+file mkdir $build/reports
+set output [open $build/reports/clock_gates.txt w]
+puts $output "[expr {[llength $gates] - $splits}] clock gates in the netlist, each ICGx2 or larger with at most $most_flops flops"
+puts $output "$splits more after splitting the gates whose flops spread over $gate_spread um, all $gate_cell"
+puts $output [format "widest gate net after legalisation %.1f um, half perimeter with the gate" $widest]
+close $output
+puts [exec cat $build/reports/clock_gates.txt]
 
 # Partition clock pins west to east
 set clock_pins {}
@@ -165,14 +238,16 @@ dict for {key iterms} $tap_sinks {
   puts [format "Tap %d %s: %d sinks about (%.1f, %.1f)" $quadrant $kind [llength $iterms] {*}$end]
 }
 
-# Build the register trees below the taps, and below every clock gate, which gets no tree unless named
+# Build the trees below the taps alone. The gated nets are left out, so that each gate drives its
+# flops directly.
 set tree_nets [lmap key [dict keys $taps] {[dict get $taps $key net] getName}]
-foreach iterm $gates {
-  lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-}
 
-# The builder's obstruction handling moved the leaf buffers of gates that lie in the channels between
-# partitions some 50 um away, which broke the clock slew there, so it is turned off.
+# Build on the clock layer's wire estimate, by which the trees are timed afterwards, rather than the
+# platform's clock estimate, which is near M2's resistance
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The builder's obstruction handling moved leaf buffers for sinks in the channels between partitions
+# some 50 um away, which broke the clock slew there, so it is turned off.
 clock_tree_synthesis -clk_nets [join $tree_nets] \
   -buf_list $clock_buffer \
   -root_buf $clock_buffer \
@@ -223,7 +298,7 @@ puts [format "Partition clock pins at %s ps, target for the top's registers %.1f
   [join [lmap time $partition_arrivals {format %.1f $time}] {, }] $target]
 
 # Delay the clock gates whose own branch is faster than most in their tap by at least half a buffer.
-# The tree builder leaves a gate with few registers unbuffered, and those registers would come early.
+# A gate with a few flops is up to 30 ps faster than one with sixteen, so its flops would come early.
 set stage [pad_stage $taps]
 set delayed 0
 dict for {key tap} $taps {
@@ -288,7 +363,11 @@ foreach inst $memory_buffers {
 }
 estimate_clock_wires
 
-# Set the padding of each tap from the delay of one padding buffer, until no count changes
+# Set the padding of each tap from the delay of one padding buffer, until no count changes. Going from
+# one buffer to two moves a tap by far more than one stage, because the second buffer takes over the
+# long wire, so a tap can swing between two counts. A tap that comes back to a count it has tried
+# takes the best count it has tried.
+set tried [dict create]
 for {set round 1} {$round <= $padding_rounds} {incr round} {
   set changed 0
   set stage [pad_stage $taps]
@@ -296,7 +375,11 @@ for {set round 1} {$round <= $padding_rounds} {incr round} {
     lassign $key quadrant kind
     set buffers [dict get $tap buffers]
     lassign [arrival_figures [registers_of [sinks_below [dict get $tap net]]]] least average most spread
+    dict set tried $key [llength $buffers] [expr {abs($target - $average)}]
     set count [expr {min($padding_limit, max(1, [llength $buffers] + round(($target - $average) / $stage)))}]
+    if {$count != [llength $buffers] && [dict exists $tried $key $count]} {
+      set count [lindex [lsort -real -stride 2 -index 1 [dict get $tried $key]] 0]
+    }
     puts [format "Round %d, tap %d %s: mean %.1f ps, spread %.1f ps, %d padding buffers of %.1f ps, next %d" \
       $round $quadrant $kind $average $spread [llength $buffers] $stage $count]
     if {$count != [llength $buffers]} {
@@ -329,5 +412,4 @@ global_connect
 write_db $build/cts.odb
 
 # Report the tree at this corner
-file mkdir $build/reports
 report_clock_tree $target $partition_latency $build/reports/clock_tree.txt

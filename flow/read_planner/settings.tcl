@@ -31,6 +31,6 @@ set initial_padding 4
 set padding_rounds 4
 set padding_limit 12
 set gate_fanout 16
+set gate_cell ICGx4_ASAP7_75t_L
+set gate_spread 30.0
 set memory_reach 60.0
-# Partition's internal clock latency at SS, until its flow reports it
-set partition_clock_latency 250.0
