@@ -127,6 +127,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 238 ps to the partition clock pins (C2)
      - ``top_clock.rst``
+   * - C3
+     - working tree after 13d1155
+     - read_planner
+     - clock tree with gates on the taps, on the placed top with the P4 views
+     - -78.5
+     - -46,400
+     - -99.5
+     - not routed
+     - not routed
+     - 241 ps to the partition clock pins, repair after the tree did not converge
+     - ``top_clock.rst``
    * - B3
      - 82a43d0
      - read_planner bench
