@@ -28,7 +28,7 @@ Figures come from the runs in `runs/` (run, commit): P4 (31343f5) for the routed
 | scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,753 | P4, stitch stage on the T2 placement |
 | partition clock insertion at SS | at most 300 ps | 213 ps mean arrival, 249 ps at most | P4 |
 | partition port registers from the mean | 45 ps at SS and FF | 23.9 ps at SS, 13.5 ps at FF | P4 |
-| top clock to partition pins | at most 250 ps | 238 ps, placement estimate | C2 |
+| top clock to partition pins | at most 250 ps | 241 to 242 ps, placement estimate | C3 |
 | clock slew | 60 ps at TT | 48.7 ps, partition | P4 |
 | static IR drop | 3% per rail, 1% for the partition | 0.28%, partition | P4 |
 | testbench | every run passes | every run passes | B3 |
