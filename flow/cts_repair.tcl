@@ -15,7 +15,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # Put a buffer between every input port and the logic that it meets directly, since sign-off wants a
-# buffer at each port. The clock port already drives the tree.
+# buffer at each port. The clock port already drives the tree, and a port that only feeds a hardened
+# partition is left alone, since the partition buffers its own inputs and a buffer could only be
+# placed away from the pin.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -30,7 +32,8 @@ foreach port [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
       incr port_buffers
       insert_buffer -buffer_cell [lindex $buffer_cell 0] -net [sta::find_net [$net getName]] \
         -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
