@@ -138,6 +138,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 241 ps to the partition clock pins, repair after the tree did not converge
      - ``top_clock.rst``
+   * - T3
+     - working tree after ea1900b
+     - read_planner
+     - repair after the clock tree, placement parasitics, P4 views
+     - -36.0
+     - -50.8
+     - +4.5 at FF, +19.2 at SS
+     - routing in progress at landing
+     - not routed
+     - 1,976 hold buffers added
+     - ``top_clock.rst``
    * - B3
      - 82a43d0
      - read_planner bench
