@@ -42,7 +42,7 @@ The design is not signed off. What is done: the specification, the interface spe
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The top level has not been routed and signed off. Its tree stage now drives each gate's flops directly, as the partition's does (run C3: 241 ps to the partition clock pins, clock slew 55 ps at TT), but the timing repair after the tree does not converge at the top. It misses setup by 78.5 ps and hold by 99.5 ps before repair, and the repair spends its time in full timing updates of 14.6 s each. The worst gate enable path has 1,051 ps of logic from `credit_valid[0]` and needs RTL work.
+- The top level has not been routed and signed off. Its tree stage now drives each gate's flops directly, as the partition's does (run C3: 241 ps to the partition clock pins, clock slew 55 ps at TT), and the timing repair after the tree is slow at the top, because each full timing update takes 14.6 s. Run T3, which leaves the ports that only feed a partition unbuffered, finished the repair in 47 minutes at -36.0 ps setup at SS (TNS -50.8 ps) and +4.5 ps hold at FF, on placement parasitics. Its global routing was running at landing. The worst gate enable path has 1,051 ps of logic from `credit_valid[0]` and needs RTL work.
 - Mutants of the partition: 25 of 30 caught against 26, the survivors in the lookahead's merge compare and head count.
 - Partition utilization is 51.7% on the routed base against 51%, because hold repair at global route added about 1,000 buffers beyond the 8% that the floorplan allows for.
 - The top's own logic is 42,803 cells against the estimate of 16,000, which puts 1,753 flops on each of its four scan chains against about 1,200.
