@@ -142,14 +142,36 @@ module channel_model
     offer_valid = 1'b0;
   endfunction
 
-  // Make a completion that the planner must drop
+  // Make a completion that the planner must drop. Half of them carry the tag, slots and count of one busy
+  // die on another die that stays busy with another tag until the stray has gone, so a planner that took
+  // one would count slots that were never read.
   function automatic completion_t stray_completion();
     completion_t stray;
     int die;
-    die = $urandom_range(7);
+    int source;
+    int busy_dies [$];
     stray.real_completion = 1'b0;
-    stray.die = 3'(die);
     stray.word = '0;
+    for (int candidate = 0; candidate < 8; candidate++) begin
+      if (busy[candidate] && !queued[candidate]) begin
+        busy_dies.push_back(candidate);
+      end
+    end
+    if (busy_dies.size() >= 2 && $urandom_range(1) == 0) begin
+      source = busy_dies[$urandom_range(busy_dies.size() - 1)];
+      die = busy_dies[$urandom_range(busy_dies.size() - 1)];
+      if (die != source && busy_tag[die] != busy_tag[source]) begin
+        stray.die = 3'(die);
+        stray.word[8:0] = busy_tag[source];
+        stray.word[11:9] = 3'(die);
+        stray.word[14:12] = 3'(plane_count(busy_mask[source]));
+        stray.word[23:17] = busy_count[source];
+        stray.word[24] = busy_class[source];
+        return stray;
+      end
+    end
+    die = $urandom_range(7);
+    stray.die = 3'(die);
     stray.word[8:0] = {5'd31, 4'($urandom_range(15))};
     stray.word[11:9] = 3'(die);
     stray.word[14:12] = 3'd1;

@@ -31,6 +31,7 @@ module read_planner_tb;
   logic [31:0]  cpl_data [CHANNELS];
   logic [19:0]  scan_in;
   logic [19:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   // Bench state, with live changed only on a clock edge
   logic   live = 1'b0;
@@ -155,7 +156,7 @@ module read_planner_tb;
     .ch7_cpl_ready (cpl_ready[7]),
     .ch7_cpl_data  (cpl_data[7]),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -303,16 +304,20 @@ module read_planner_tb;
     return $sformatf("cmd_ready %0d, rel_valid %0d, rd_valid %02h, cpl_ready %02h", cmd_ready, rel_valid, rd_valid, cpl_ready);
   endfunction
 
-  // Reset the planner, checking its outputs while it is in reset
-  task automatic reset_planner(input int length, input bit early_read);
+  // Reset the planner, checking its outputs while it is in reset. With bypass, test_mode is high
+  // through the reset, so the pin skips the two synchronizer flops and acts two edges sooner.
+  task automatic reset_planner(input int length, input bit early_read, input bit bypass);
+    int delay;
+    delay = bypass ? 2 : 4;
     live_request = 1'b0;
     @(posedge clk);
     @(negedge clk);
     rst_n = 1'b0;
+    test_mode = bypass;
     scramble = 1'b0;
     for (int edge_count = 1; edge_count <= length; edge_count++) begin
       @(negedge clk);
-      if (edge_count >= 4 && !outputs_quiet()) begin
+      if (edge_count >= delay && !outputs_quiet()) begin
         fail($sformatf("%0d cycles into reset: %s", edge_count, output_levels()));
       end
 
@@ -322,7 +327,7 @@ module read_planner_tb;
       end
     end
     rst_n = 1'b1;
-    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+    for (int edge_count = 1; edge_count < delay; edge_count++) begin
       @(negedge clk);
       if (!outputs_quiet()) begin
         fail($sformatf("%0d cycles after rst_n rose: %s", edge_count, output_levels()));
@@ -333,12 +338,15 @@ module read_planner_tb;
     if (cpl_ready != 8'hff) begin
       fail($sformatf("completion ports not ready in the first cycle after reset (cpl_ready %02h)", cpl_ready));
     end
+
+    // Leave test mode once the synchronizer holds the released pin
+    test_mode = 1'b0;
   endtask
 
   // Start from random inputs, then reset
   task automatic start_run(input int reset_length);
     tick(12);
-    reset_planner(reset_length, 1'b0);
+    reset_planner(reset_length, 1'b0, 1'b0);
     note($sformatf("planner out of a %0d-cycle reset", reset_length));
   endtask
 
@@ -648,6 +656,8 @@ module read_planner_tb;
       note($sformatf("pattern %0d: tag %0d released with 4 slots, after its four completions", pattern, tags[1]));
     end
 
+    shared_words();
+
     // First read after a 64-slot read of a weight-1 stream
     note("streams 9 and 10 of weight 1 and 0: 64-slot read, then a one-slot read");
     map_spread(9, 5);
@@ -713,7 +723,188 @@ module read_planner_tb;
     else begin
       note("die 9 got one merged read with planes 0, 1 and 3");
     end
+    merge_rules();
     $display("FIGURE first_read_cycles %0d", worst);
+  endtask
+
+  // Seven reads of one command wait for each busy die. The third and fourth may join the first and second,
+  // but reads of another block, or of a plane already taken, must stay apart. The seventh reaches the
+  // lookahead only after its first read has left.
+  task automatic merge_rules();
+    int stream;
+    int first;
+    int reads;
+    int tags [DIES];
+    note("every die busy, then a command per die with reads that may and may not be merged");
+    for (int die = 0; die < DIES; die++) begin
+      set_slot(17, die, layout_entry(1'b1, die, 0, 3900 + die));
+    end
+    for (int die = 0; die < DIES; die++) begin
+      stream = 18 + die / 8;
+      first = 8 * (die % 8);
+      set_slot(stream, first, layout_entry(1'b1, die, 0, 4000));
+      set_slot(stream, first + 1, layout_entry(1'b1, die, 1, 4001));
+      set_slot(stream, first + 2, layout_entry(1'b1, die, 2, 4000));
+      set_slot(stream, first + 3, layout_entry(1'b1, die, 0, 4001));
+      set_slot(stream, first + 4, layout_entry(1'b1, die, 0, 4000));
+      set_slot(stream, first + 5, layout_entry(1'b1, die, 1, 4002));
+      set_slot(stream, first + 6, layout_entry(1'b1, die, 2, 4003));
+    end
+    wait_quiet(4000, "merge layout");
+    busy_low = 4;
+    busy_high = 4;
+    hold_die = '1;
+    void'(send_read(17, 0, SLOTS, 1'b0));
+    wait_busy('1, "merge rules");
+
+    // Slot 7 of each command is not mapped
+    for (int die = 0; die < DIES; die++) begin
+      tags[die] = send_read(18 + die / 8, 8 * (die % 8), 8, 1'(die % 2));
+    end
+    wait_sent(2000, "merge rules");
+    tick(500);
+    hold_die = '0;
+    wait_quiet(3000, "merge rules");
+    reads = 0;
+    foreach (tags[die]) begin
+      reads += u_scoreboard.die_reads[tags[die]];
+    end
+    note($sformatf("%0d die reads for the 448 mapped slots of 64 commands", reads));
+  endtask
+
+  // Wait until every die of a set is busy
+  task automatic wait_busy(input logic [63:0] dies, input string what);
+    int waited;
+    waited = 0;
+    while ((die_busy_all() & dies) != dies && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if ((die_busy_all() & dies) != dies) begin
+      fail($sformatf("%s: dies %016h not all busy (busy %016h)", what, dies, die_busy_all()));
+    end
+  endtask
+
+  // Wait until no die of a set is busy
+  task automatic wait_idle(input logic [63:0] dies, input string what);
+    int waited;
+    waited = 0;
+    while ((die_busy_all() & dies) != '0 && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if ((die_busy_all() & dies) != '0) begin
+      fail($sformatf("%s: dies %016h still busy (busy %016h)", what, dies, die_busy_all()));
+    end
+  endtask
+
+  // Tags s and s + 4 of one stream, completing close together
+  task automatic shared_words();
+    int tags [8];
+    int first [3][2];
+    int late [3][4];
+    int early [4];
+    int later;
+    int tag;
+    logic [63:0] late_dies;
+    logic [63:0] early_dies;
+    note("stream 15: second completions of tags 0 and 4, and 1 and 5, at offsets of -3 to 3 cycles");
+
+    // Two-slot reads, each with a late die and an early die
+    first = '{'{4, 6}, '{8, 10}, '{12, 14}};
+    late = '{'{0, 1, 8, 16}, '{0, 1, 2, 24}, '{0, 1, 17, 9}};
+    set_slot(15, 0, layout_entry(1'b1, 0, 0, 1500));
+    set_slot(15, 1, layout_entry(1'b1, 32, 0, 1501));
+    set_slot(15, 2, layout_entry(1'b1, 1, 1, 1502));
+    set_slot(15, 3, layout_entry(1'b1, 33, 1, 1503));
+    for (int variant = 0; variant < 3; variant++) begin
+      set_slot(15, first[variant][0], layout_entry(1'b1, late[variant][2], 2, 1510 + variant));
+      set_slot(15, first[variant][0] + 1, layout_entry(1'b1, 40 + variant, 2, 1520 + variant));
+      set_slot(15, first[variant][1], layout_entry(1'b1, late[variant][3], 3, 1530 + variant));
+      set_slot(15, first[variant][1] + 1, layout_entry(1'b1, 48 + variant, 3, 1540 + variant));
+    end
+    for (int slot = 16; slot < 20; slot++) begin
+      set_slot(15, slot, layout_entry(1'b1, 40 + slot, 0, 1500 + slot));
+    end
+    busy_low = 4;
+    busy_high = 4;
+
+    for (int variant = 0; variant < 3; variant++) begin
+      early = '{32, 33, 40 + variant, 48 + variant};
+      late_dies = '0;
+      early_dies = '0;
+      for (int index = 0; index < 4; index++) begin
+        late_dies[late[variant][index]] = 1'b1;
+        early_dies[early[index]] = 1'b1;
+      end
+      for (int offset = -3; offset <= 3; offset++) begin
+        // Wrap the ring back to sequence 0
+        while (next_tag(15) % RING != 0) begin
+          void'(send_read(15, 16 + $urandom_range(3), 1, 1'b0));
+        end
+        wait_quiet(2000, "stream 15 wrap");
+
+        // Tags 0, 1, 4 and 5 read two dies each, tags 2, 3, 6 and 7 one free die
+        hold_die = late_dies | early_dies;
+        tags[0] = send_read(15, 0, 2, 1'b0);
+        tags[1] = send_read(15, 2, 2, 1'b1);
+        tags[2] = send_read(15, 16, 1, 1'b0);
+        tags[3] = send_read(15, 17, 1, 1'b1);
+        tags[4] = send_read(15, first[variant][0], 2, 1'b1);
+        tags[5] = send_read(15, first[variant][1], 2, 1'b0);
+        tags[6] = send_read(15, 18, 1, 1'b0);
+        tags[7] = send_read(15, 19, 1, 1'b0);
+        wait_sent(400, "shared word reads");
+        wait_busy(late_dies | early_dies, "shared word reads");
+
+        // Count one completion of each command first
+        hold_die = late_dies;
+        wait_idle(early_dies, "first completions");
+        tick(8);
+
+        // Let tags 0 and 1 go at step 3 and tags 4 and 5 at step 3 + offset
+        for (int step = 0; step < 7; step++) begin
+          if (step == 3) begin
+            hold_die[late[variant][0]] = 1'b0;
+            hold_die[late[variant][1]] = 1'b0;
+          end
+          if (step == 3 + offset) begin
+            hold_die[late[variant][2]] = 1'b0;
+            hold_die[late[variant][3]] = 1'b0;
+          end
+          tick(1);
+        end
+        wait_quiet(2000, "shared word completions");
+        for (int index = 1; index < 8; index++) begin
+          if (u_scoreboard.release_cycle[tags[index]] <= u_scoreboard.release_cycle[tags[index - 1]]) begin
+            fail($sformatf("tag %0d released before tag %0d", tags[index], tags[index - 1]));
+          end
+        end
+      end
+      note($sformatf("layout %0d: late dies %0d, %0d, %0d and %0d, every release in order with 2 slots", variant,
+                     late[variant][0], late[variant][1], late[variant][2], late[variant][3]));
+    end
+
+    // Intake writes the CID lane of tag s + 4 while release reads the word for tag s
+    note("stream 15: a read given tag s + 4 in each cycle around the release of tag s");
+    for (int delay = 0; delay < 12; delay++) begin
+      wait_quiet(2000, "CID word");
+      hold_die[0] = 1'b1;
+      tag = send_read(15, 0, 1, 1'(delay % 2));
+      for (int index = 0; index < 3; index++) begin
+        void'(send_read(15, 16 + index, 1, 1'b0));
+      end
+      wait_sent(400, "CID word reads");
+      wait_busy(64'h1, "CID word reads");
+      tick(12);
+      hold_die[0] = 1'b0;
+      tick(delay);
+      later = send_read(15, 19, 1, 1'(delay % 3 == 0));
+      if (later % RING != (tag + 4) % RING) begin
+        fail($sformatf("read after tag %0d takes tag %0d, expected four apart", tag, later));
+      end
+    end
+    wait_quiet(2000, "CID word");
   endtask
 
   // Send a read on an empty planner and check its die read count and last plane mask
@@ -908,8 +1099,11 @@ module read_planner_tb;
         scramble = 1'b1;
         tick(10);
       end
+      if (round == 5) begin
+        note("test_mode high through the reset, which bypasses the synchronizer");
+      end
       note($sformatf("reset for %0d cycles with %0d commands open", length, u_scoreboard.open_commands));
-      reset_planner(length, 1'b1);
+      reset_planner(length, 1'b1, round == 5);
       note("out of reset, stale completions on the channels");
     end
     traffic_off();
@@ -996,9 +1190,14 @@ module read_planner_tb;
 
   // Back-pressure on every port, full rings and completion bursts
   task automatic run_backpressure();
-    note("mapping streams 0 to 5");
+    note("mapping streams 0 to 5, and slots 0 to 15 of streams 6 to 31");
     for (int stream = 0; stream < 6; stream++) begin
       map_spread(stream, 11 * stream);
+    end
+    for (int stream = 6; stream < STREAMS; stream++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        set_slot(stream, slot, layout_entry(1'b1, (9 * slot + 5 * stream) % DIES, $urandom_range(3), stream * SLOTS + slot));
+      end
     end
     wait_sent(3000, "layout");
     error_percent = 2;
@@ -1028,7 +1227,12 @@ module read_planner_tb;
     traffic_streams(0, 5, 1, SLOTS, 1'b1);
     note($sformatf("longest completion wait %0d cycles", longest_completion_wait));
 
-    note("random ready on every port, completion bursts");
+    // All 32 streams release together, and channels send stray completions with live tags
+    note("random ready on every port, completion bursts, all 32 streams, stray completions");
+    for (int stream = 6; stream < STREAMS; stream++) begin
+      u_host.set_stream(stream, 1'b1, 0, 23, 1, 8, 1'b1);
+    end
+    stray_percent = 2;
     completion_wait_limit = 256;
     u_host.release_percent = 50;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1041,76 +1245,342 @@ module read_planner_tb;
       tick(100 + $urandom_range(100));
     end
     traffic_off();
+    stray_percent = 0;
     wait_quiet(4000, "back-pressure");
     u_host.release_percent = 100;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       ready_percent[channel] = 100;
     end
     error_percent = 0;
+
+    // Both channels of each group complete at once while malformed reads compete for the release path
+    note("each group: eight completions of its even channel against a backlog on its odd channel");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_slot(11, slot, layout_entry(1'b1, slot, 0, 3100 + slot));
+    end
+    completion_wait_limit = 48;
+    for (int group = 0; group < 4; group++) begin
+      return_balance(group);
+    end
+    completion_wait_limit = 256;
   endtask
 
-  // Fill channel 0 while its dies free up
+  // Hold both channels of a group, queue 80 reads on the odd channel and 8 on the even one, and let
+  // every die go at once. Neither channel may wait more than 48 cycles while the other one is served.
+  task automatic return_balance(input int group);
+    int odd_base;
+    int even_base;
+    even_base = 16 * group;
+    odd_base = even_base + 8;
+    for (int slot = 0; slot < 8; slot++) begin
+      set_slot(9, slot, layout_entry(1'b1, odd_base + slot, 0, 3000 + slot));
+    end
+    wait_quiet(2000, "completion return layout");
+    busy_low = 4;
+    busy_high = 4;
+    hold_die[even_base +: 16] = '1;
+    void'(send_read(11, even_base, 8, 1'b0));
+    for (int index = 0; index < 10; index++) begin
+      void'(send_read(9, 0, 8, 1'b0));
+    end
+    wait_sent(400, "completion return reads");
+    wait_busy(64'hffff << even_base, "completion return reads");
+    tick(20);
+    for (int index = 0; index < 40; index++) begin
+      void'(send_read(24 + index % 8, index % 64, 0, 1'b0));
+    end
+    tick(4);
+    hold_die[even_base +: 16] = '0;
+    wait_quiet(3000, "completion return");
+    note($sformatf("group %0d: completions waited up to %0d cycles", group, longest_completion_wait));
+    longest_completion_wait = 0;
+  endtask
+
+  // Fill each channel in turn while its dies free up, then run a die out of credits
   task automatic run_drain();
-    note("layouts on channel 0: mergeable reads for dies 0 to 2, single reads for dies 3 to 7");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      drain_channel(channel);
+    end
+    run_credits();
+  endtask
+
+  task automatic drain_channel(input int channel);
+    int base;
+    int reads;
+    int tags [8];
+    base = 8 * channel;
+    note($sformatf("layouts on channel %0d: mergeable reads for dies %0d to %0d, single reads for dies %0d to %0d",
+                   channel, base, base + 2, base + 3, base + 7));
     for (int slot = 0; slot < 12; slot++) begin
-      set_slot(1, slot, layout_entry(1'b1, slot % 3, slot / 3, 40 + slot % 3));
+      set_slot(1, slot, layout_entry(1'b1, base + slot % 3, slot / 3, 40 + slot % 3));
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
-      set_slot(2, slot, layout_entry(1'b1, 3 + slot % 5, 0, 100 + slot));
-      set_slot(3, slot, layout_entry(1'b1, 3 + slot % 5, 0, 300 + slot));
+      set_slot(2, slot, layout_entry(1'b1, base + 3 + slot % 5, 0, 100 + slot));
+      set_slot(3, slot, layout_entry(1'b1, base + 3 + slot % 5, 0, 300 + slot));
     end
     for (int die = 0; die < 8; die++) begin
-      set_slot(5, die, layout_entry(1'b1, die, 0, 900 + die));
+      set_slot(5, die, layout_entry(1'b1, base + die, 0, 900 + die));
     end
     wait_sent(3000, "layout");
     busy_low = 4;
     busy_high = 4;
 
-    note("every die of channel 0 held busy, then 36 mergeable reads queued for dies 0 to 2");
-    hold_die[7:0] = 8'hff;
+    // Eight commands of four reads per die overfill each lookahead, so reads wait in the queues
+    note($sformatf("every die of channel %0d held busy, then eight 12-slot commands queued for dies %0d to %0d", channel,
+                   base, base + 2));
+    hold_die[base +: 8] = 8'hff;
     void'(send_read(5, 0, 8, 1'b0));
-    for (int waited = 0; waited < 400 && die_busy[0] != 8'hff; waited++) begin
-      tick(1);
-    end
-    for (int index = 0; index < 3; index++) begin
-      void'(send_read(1, 0, 12, 1'b0));
+    wait_busy(64'hff << base, "channel held");
+    for (int index = 0; index < 8; index++) begin
+      tags[index] = send_read(1, 0, 12, 1'b0);
     end
     wait_sent(400, "mergeable reads");
     tick(80);
 
-    note("a request to channel 0 every cycle, dies 0 to 2 complete in successive cycles");
-    void'(send_read(2, 0, 40, 1'b0));
-    void'(send_read(3, 0, 64, 1'b0));
-    watch_dies = 64'h7;
+    // Requests every cycle while the three lookaheads run empty, so that refills meet request writes
+    note($sformatf("dies %0d to %0d let go in successive cycles, then a request to channel %0d every cycle", base,
+                   base + 2, channel));
+    watch_dies = 64'h7 << base;
     tick(30);
     for (int die = 0; die < 3; die++) begin
-      hold_die[die] = 1'b0;
+      hold_die[base + die] = 1'b0;
       tick(1);
     end
+    tick(20);
+    void'(send_read(2, 0, 40, 1'b0));
     tick(150);
-    hold_die[7:3] = '0;
-    watch_dies = 64'hff;
-    wait_quiet(3000, "channel 0 drain");
+    hold_die[base + 3 +: 5] = '0;
+    watch_dies = 64'hff << base;
+    wait_quiet(3000, "channel drain");
     watch_dies = '0;
-    note($sformatf("die reads per stream 1 command: %0d, %0d, %0d", u_scoreboard.die_reads[RING],
-                   u_scoreboard.die_reads[RING + 1], u_scoreboard.die_reads[RING + 2]));
-
-    note("the same with random readiness on channel 0");
-    ready_percent[0] = 50;
-    hold_die[7:0] = 8'hff;
-    void'(send_read(5, 0, 8, 1'b0));
-    for (int waited = 0; waited < 400 && die_busy[0] != 8'hff; waited++) begin
-      tick(1);
+    reads = 0;
+    foreach (tags[index]) begin
+      reads += u_scoreboard.die_reads[tags[index]];
     end
+    note($sformatf("%0d die reads for the 96 slots of the eight commands", reads));
+
+    note($sformatf("the same with random readiness on channel %0d", channel));
+    ready_percent[channel] = 50;
+    hold_die[base +: 8] = 8'hff;
+    void'(send_read(5, 0, 8, 1'b0));
+    wait_busy(64'hff << base, "channel held");
     for (int index = 0; index < 3; index++) begin
       void'(send_read(1, 0, 12, 1'b1));
     end
     tick(120);
     void'(send_read(3, 0, 64, 1'b0));
     tick(20);
-    hold_die[7:0] = '0;
-    wait_quiet(3000, "channel 0 drain");
-    ready_percent[0] = 100;
+    hold_die[base +: 8] = '0;
+    wait_quiet(3000, "channel drain");
+    ready_percent[channel] = 100;
+  endtask
+
+  // Map a slot to a die other than the two that run out of credits
+  function automatic int free_die(input int slot, input int offset);
+    int die;
+    die = (9 * slot + offset) % DIES;
+    if (die == 13 || die == 42) begin
+      die = die + 1;
+    end
+    return die;
+  endfunction
+
+  // Streams 16 and 17 run dies 13 and 42 out of credits in mid-window while other streams read free dies
+  task automatic run_credits();
+    longint releases;
+    int rate;
+    note("streams 16 and 17 with every third and fourth slot on dies 13 and 42, streams 8, 15, 21 and 24 on other dies");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_slot(16, slot, layout_entry(1'b1, (slot % 3 == 1) ? 13 : free_die(slot, 20), slot % 4, 2000 + slot));
+      set_slot(17, slot, layout_entry(1'b1, (slot % 4 == 2) ? 42 : free_die(slot, 37), slot % 4, 2100 + slot));
+      set_slot(8, slot, layout_entry(1'b1, free_die(slot, 3), slot % 4, 2200 + slot));
+      set_slot(15, slot, layout_entry(1'b1, free_die(slot, 11), 0, 2300 + slot));
+      set_slot(21, slot, layout_entry(1'b1, free_die(slot, 29), 1, 2400 + slot));
+      set_slot(24, slot, layout_entry(1'b1, free_die(slot, 50), 2, 2500 + slot));
+    end
+    wait_sent(3000, "layout");
+    busy_low = 4;
+    busy_high = 4;
+
+    note("dies 13 and 42 held busy, 64 reads for die 13 and 48 for die 42 sent");
+    hold_die[13] = 1'b1;
+    hold_die[42] = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      void'(send_read(16, 0, 48, 1'b0));
+    end
+    for (int index = 0; index < 3; index++) begin
+      void'(send_read(17, 0, SLOTS, 1'b1));
+    end
+    u_host.set_stream(8, 1'b1, 0, SLOTS - 1, 1, 16, 1'b0);
+    u_host.set_stream(15, 1'b1, 0, SLOTS - 1, 1, 8, 1'b0);
+    u_host.set_stream(21, 1'b1, 0, SLOTS - 1, 1, 4, 1'b0);
+    u_host.set_stream(24, 1'b1, 0, SLOTS - 1, 1, 32, 1'b1);
+    u_host.traffic = 1'b1;
+    tick(300);
+
+    // Other streams keep going while both dies are out of credits
+    releases = u_scoreboard.releases;
+    measure_rate(400, ~((64'h1 << 13) | (64'h1 << 42)), rate);
+    note($sformatf("%0d die reads per 1000 cycles to other dies and %0d releases while dies 13 and 42 were out of credits",
+                   rate, u_scoreboard.releases - releases));
+    if (rate < 990) begin
+      fail($sformatf("die reads to other dies fell to %0d per 1000 cycles while dies 13 and 42 were out of credits", rate));
+    end
+
+    note("die 42 let go, then die 13");
+    hold_die[42] = 1'b0;
+    tick(200);
+    hold_die[13] = 1'b0;
+    tick(300);
+    traffic_off();
+    wait_quiet(4000, "die credits");
+  endtask
+
+  // Deficit round-robin reference for reads that all wait at once
+  int order_deficit [STREAMS];
+  int order_weight [STREAMS];
+  int order_last = STREAMS - 1;
+  int order_counts [STREAMS][$];
+  int order_tags [STREAMS][$];
+  int order_expected [$];
+
+  initial begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      order_deficit[stream] = 0;
+      order_weight[stream] = 16;
+    end
+  end
+
+  function automatic void order_weight_write(input int stream, input int weight);
+    u_host.send(weight_command(stream, weight, 1'b0));
+    order_weight[stream] = (weight == 0) ? 1 : weight;
+  endfunction
+
+  function automatic int order_read(input int stream, input int count);
+    int tag;
+    tag = send_read(stream, 0, count, 1'b0);
+    order_counts[stream].push_back(count);
+    order_tags[stream].push_back(tag);
+    return tag;
+  endfunction
+
+  // Grant as the scheduler must, with every queued read eligible
+  function automatic void order_grant();
+    int pick;
+    int stream;
+    pick = -1;
+    for (int step = 0; step < STREAMS && pick < 0; step++) begin
+      stream = (order_last + step) % STREAMS;
+      if (order_counts[stream].size() > 0 && order_deficit[stream] > 0) begin
+        pick = stream;
+      end
+    end
+    if (pick < 0) begin
+      for (stream = 0; stream < STREAMS; stream++) begin
+        if (order_counts[stream].size() > 0) begin
+          order_deficit[stream] += 64 * order_weight[stream];
+        end
+      end
+      for (int step = 1; step <= STREAMS && pick < 0; step++) begin
+        stream = (order_last + step) % STREAMS;
+        if (order_counts[stream].size() > 0) begin
+          pick = stream;
+        end
+      end
+    end
+    if (pick < 0) begin
+      return;
+    end
+    order_deficit[pick] -= order_counts[pick].pop_front();
+    order_expected.push_back(order_tags[pick].pop_front());
+    if (order_counts[pick].size() == 0 && order_deficit[pick] > 0) begin
+      order_deficit[pick] = 0;
+    end
+    order_last = pick;
+  endfunction
+
+  // Start a 64-slot read of stream 12 and a read of stream 13 behind it, each granted alone, so that
+  // the reads sent next all wait in the pool until the walk of stream 12 ends
+  task automatic order_barrier();
+    int tag;
+    int latency;
+    tag = order_read(12, SLOTS);
+    order_grant();
+    first_read(tag, latency);
+    void'(order_read(13, 16));
+    order_grant();
+    wait_sent(400, "order barrier");
+    tick(6);
+  endtask
+
+  // Check that the first die reads came in the granted order
+  task automatic order_check(input string what);
+    string order;
+    for (int grants = 0; grants < 64; grants++) begin
+      order_grant();
+    end
+    wait_quiet(3000, what);
+    order = "";
+    foreach (order_expected[index]) begin
+      order = {order, $sformatf(" %0d", order_expected[index] / RING)};
+      if (index > 0 && u_scoreboard.first_read_cycle[order_expected[index]]
+          <= u_scoreboard.first_read_cycle[order_expected[index - 1]]) begin
+        fail($sformatf("%s: tag %0d started at cycle %0d, not after tag %0d at cycle %0d", what, order_expected[index],
+                       u_scoreboard.first_read_cycle[order_expected[index]], order_expected[index - 1],
+                       u_scoreboard.first_read_cycle[order_expected[index - 1]]));
+      end
+    end
+    note($sformatf("%s: streams granted in the order%s", what, order));
+    order_expected.delete();
+  endtask
+
+  // Exact grant order from reset, with refills, cleared deficits and a debt carried over
+  task automatic run_order();
+    note("grant order from reset: streams 2, 14, 20, 21, 22 and 30 wait at once behind streams 12 and 13");
+    map_spread(2, 1);
+    map_spread(12, 2);
+    map_spread(13, 3);
+    map_spread(14, 4);
+    map_spread(15, 5);
+    map_spread(20, 6);
+    map_spread(21, 7);
+    map_spread(22, 8);
+    map_spread(30, 9);
+    order_weight_write(2, 1);
+    order_weight_write(20, 1);
+    order_weight_write(21, 1);
+    order_weight_write(22, 2);
+    order_weight_write(30, 0);
+    wait_sent(3000, "layout");
+    busy_low = 4;
+    busy_high = 4;
+
+    // Stream 14 is the first after stream 13, streams 20 and 22 keep reading while their deficit lasts, and
+    // stream 21 waits for the next refill after its first read
+    order_barrier();
+    void'(order_read(14, 16));
+    for (int index = 0; index < 3; index++) begin
+      void'(order_read(20, 48));
+    end
+    void'(order_read(21, 64));
+    void'(order_read(21, 40));
+    void'(order_read(22, 64));
+    void'(order_read(22, 64));
+    void'(order_read(22, 16));
+    void'(order_read(30, 64));
+    void'(order_read(2, 24));
+    order_check("grant order after reset");
+
+    // Emptied streams start again from zero, and stream 20 keeps its debt of 16 slots
+    note("streams 15, 20, 21 and 2 wait at once, stream 20 owing 16 slots");
+    order_barrier();
+    void'(order_read(15, 16));
+    void'(order_read(20, 48));
+    void'(order_read(20, 16));
+    void'(order_read(21, 56));
+    void'(order_read(21, 8));
+    void'(order_read(2, 32));
+    order_check("grant order with a debt");
   endtask
 
   // Slot service in proportion to the weights
@@ -1118,6 +1588,8 @@ module read_planner_tb;
     longint earlier [STREAMS];
     longint slots [STREAMS];
     real ratio;
+    run_order();
+
     note("streams 4 and 5 at weights 8 and 24, 64-slot reads of 16 four-plane groups");
     for (int slot = 0; slot < SLOTS; slot++) begin
       set_slot(4, slot, layout_entry(1'b1, slot / 4, slot % 4, 500 + slot / 4));
@@ -1228,6 +1700,91 @@ module read_planner_tb;
     end
   endtask
 
+  // Run each test in a process of its own. The simulator turns a process and every task that it calls into
+  // one C++ function, and a single function holding every test takes the compiler far too long.
+  logic started = 1'b0;
+  logic finished = 1'b0;
+
+  initial begin
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "ordering") begin
+      run_ordering();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "layout") begin
+      run_layout();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "malformed") begin
+      run_malformed();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "reset") begin
+      run_reset();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "saturate") begin
+      run_saturate();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "backpressure") begin
+      run_backpressure();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "drain") begin
+      run_drain();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "fairness") begin
+      run_fairness();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "fullrate") begin
+      run_fullrate();
+      finished = 1'b1;
+    end
+  end
+
   // Run sequence
   initial begin
     int total;
@@ -1236,19 +1793,13 @@ module read_planner_tb;
     void'($urandom(seed));
     start_run(test == "reset" ? 8 : 8 + $urandom_range(8));
     note($sformatf("seed %0d, clock period %.3f ns", seed, period_ns));
-    case (test)
-      "workload": run_workload();
-      "ordering": run_ordering();
-      "layout": run_layout();
-      "malformed": run_malformed();
-      "reset": run_reset();
-      "saturate": run_saturate();
-      "backpressure": run_backpressure();
-      "drain": run_drain();
-      "fairness": run_fairness();
-      "fullrate": run_fullrate();
-      default: fail($sformatf("no test named %s", test));
-    endcase
+    if (!(test inside {"workload", "ordering", "layout", "malformed", "reset", "saturate", "backpressure", "drain",
+                       "fairness", "fullrate"})) begin
+      fail($sformatf("no test named %s", test));
+      finished = 1'b1;
+    end
+    started = 1'b1;
+    wait (finished);
 
     // Drain and look for stray outputs
     traffic_off();
