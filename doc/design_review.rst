@@ -117,7 +117,7 @@ Second reading
    * - N1
      - Forwarding a whole count word to the next completion gave a new tag the stale count of its lane's previous command, so the tag was marked done two completions early.
      - Only the written lane is forwarded, and only to a completion with the same tag. Otherwise the newly-given flag decides.
-     - release pipeline model (counterexample with the old rule), bench run ``ordering``. After the count words were changed to hold tags four apart, that case (tags 0 to 3) no longer shares a word, so it needs tags 0 and 4 to exercise the rule again
+     - release pipeline model (counterexample with the old rule), bench run ``ordering`` (tags 0 and 4, and 1 and 5, of stream 15 completing 3 cycles apart either way, from one channel, two channels of a group and two groups)
    * - N2
      - Refills of three emptied lookaheads took the queue SRAM port while requests arrived every cycle, and the two-entry request buffer overflowed and lost a die read.
      - While the request buffer is full, a request write has priority over every refill.
