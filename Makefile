@@ -174,7 +174,7 @@ model-test:
 
 # Testbench and its sign-off checks at each level
 bench-channel_group bench-read_planner: bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(B)/signoff/bench_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(B)/signoff/bench_$*
 
 # The test command of the README, run by CI. The top's early run takes views of the placed partition.
 test: model-test bench-read_planner bench-channel_group ci test-scan-checks early-channel_group

@@ -33,7 +33,7 @@ Figures come from the runs in `runs/` (run, commit): P4 (31343f5) for the routed
 | static IR drop | 3% per rail, 1% for the partition | 0.28%, partition | P4 |
 | testbench | every run passes | every run passes | B3 |
 | line and branch coverage | 90% | 100% and 100%, partition | P4 |
-| mutants caught | 85% of all, 14 of 20 in control logic | 83.3%, 80%, partition | P4 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 95% (c2560b9); partition 83.3% and 80% | P4 |
 | sign-off | SIGNOFF PASS at both levels | partition: 24 checks pass, mutants open; top not run | P4 |
 
 ## What is closed and what is open
@@ -43,7 +43,7 @@ The design is not signed off. What is done: the specification, the interface spe
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - The top level has not been routed and signed off. Its tree stage now drives each gate's flops directly, as the partition's does (run C3: 241 ps to the partition clock pins, clock slew 55 ps at TT), and the timing repair after the tree is slow at the top, because each full timing update takes 14.6 s. Run T3, which leaves the ports that only feed a partition unbuffered, finished the repair in 47 minutes at -36.0 ps setup at SS (TNS -50.8 ps) and +4.5 ps hold at FF, on placement parasitics. Its global routing was running at landing. The worst gate enable path has 1,051 ps of logic from `credit_valid[0]` and needs RTL work.
-- Mutants of the partition: 25 of 30 caught against 26, the survivors in the lookahead's merge compare and head count.
+- Mutants of the partition: 25 of 30 caught against 26, the survivors in the lookahead's merge compare and head count. At the top one mutant in control logic survives (`!slots_sum[3]` stuck at 0 in the completion boundary's combine), which needs a case where the slot sum overflows 3 bits. CI runs mutants at both levels from this landing on, which takes about 20 minutes of its run.
 - Partition utilization is 51.7% on the routed base against 51%, because hold repair at global route added about 1,000 buffers beyond the 8% that the floorplan allows for.
 - The top's own logic is 42,803 cells against the estimate of 16,000, which puts 1,753 flops on each of its four scan chains against about 1,200.
 - The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (two-valued runs from every start clear them). The record is `runs/reset_check.rst`.
@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels.
+It runs the reference model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels.
 
 | Target | What it does |
 |---|---|
@@ -73,7 +73,7 @@ It runs the reference model tests, `signoff run --only lock,design,bench` at bot
 | `make slvt-share`, `make utilization`, `make positions` | SLVT share, partition utilization and channels, and pin and macro positions against `signoff/reference/` |
 | `make test-checks`, `make test-scan-checks` | the own checks on their bad inputs, each of which must be refused |
 | `make model` | the two Murphi models and their variants that must fail, outside CI |
-| `make bench-read_planner` | the testbench through `signoff` at the top level |
+| `make bench-read_planner` | the testbench and mutants through `signoff` at the top level |
 
 Every stage writes its database under `build/LEVEL/` and is redone when the content of its inputs changes. `build/` can be a link to a cache folder, and `make B=DIR` builds in another folder. `THREADS` sets the thread count of every OpenROAD stage (default 8), and runs repeat exactly at a fixed count.
 
