@@ -160,6 +160,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 
      - every run passes, 1000 die reads per 1000 cycles
      - ``bench_findings.rst``
+   * - B4
+     - working tree before c2560b9
+     - read_planner bench
+     - ``signoff --only design,bench,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every run passes, mutants 30 of 30 and 19 of 20 caught
+     - ``bench_findings.rst``
    * - M2
      - 2e08d97
      - models

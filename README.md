@@ -33,7 +33,7 @@ Figures come from the runs in `runs/` (run, commit): P4 (31343f5) for the routed
 | static IR drop | 3% per rail, 1% for the partition | 0.28%, partition | P4 |
 | testbench | every run passes | every run passes | B3 |
 | line and branch coverage | 90% | 100% and 100%, partition | P4 |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 95% (c2560b9); partition 83.3% and 80% | P4 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 95%; partition 83.3% and 80% | B4, P4 |
 | sign-off | SIGNOFF PASS at both levels | partition: 24 checks pass, mutants open; top not run | P4 |
 
 ## What is closed and what is open
