@@ -43,7 +43,7 @@ The design is not signed off. What is done: the specification, the interface spe
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - The top level has not been routed and signed off. Its tree stage now drives each gate's flops directly, as the partition's does (run C3: 241 ps to the partition clock pins, clock slew 55 ps at TT), and the timing repair after the tree is slow at the top, because each full timing update takes 14.6 s. Run T3, which leaves the ports that only feed a partition unbuffered, finished the repair in 47 minutes at -36.0 ps setup at SS (TNS -50.8 ps) and +4.5 ps hold at FF, on placement parasitics. Its global routing was running at landing. The worst gate enable path has 1,051 ps of logic from `credit_valid[0]` and needs RTL work.
-- Mutants of the partition: 25 of 30 caught against 26, the survivors in the lookahead's merge compare and head count. At the top one mutant in control logic survives (`!slots_sum[3]` stuck at 0 in the completion boundary's combine), which needs a case where the slot sum overflows 3 bits. CI runs mutants at both levels from this landing on, which takes about 20 minutes of its run.
+- Mutants of the partition: 25 of 30 caught against 26, the survivors in the lookahead's merge compare and head count. At the top one mutant in control logic survives (`!slots_sum[3]` stuck at 0 in the completion boundary's combine), which needs a case where the slot sum overflows 3 bits. CI runs mutants at both levels from this landing on; the whole CI run took 12 min 45 s on a clean clone of commit 2bab167.
 - Partition utilization is 51.7% on the routed base against 51%, because hold repair at global route added about 1,000 buffers beyond the 8% that the floorplan allows for.
 - The top's own logic is 42,803 cells against the estimate of 16,000, which puts 1,753 flops on each of its four scan chains against about 1,200.
 - The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (two-valued runs from every start clear them). The record is `runs/reset_check.rst`.
