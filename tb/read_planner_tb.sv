@@ -724,18 +724,19 @@ module read_planner_tb;
       note("die 9 got one merged read with planes 0, 1 and 3");
     end
     merge_rules();
+    exact_credits();
     $display("FIGURE first_read_cycles %0d", worst);
   endtask
 
-  // Seven reads of one command wait for each busy die. The third and fourth may join the first and second,
-  // but reads of another block, or of a plane already taken, must stay apart. The seventh reaches the
-  // lookahead only after its first read has left.
+  // Seven reads of one command wait for each busy die. The third and fourth join the first and second,
+  // while reads of another block, or of a plane already taken, stay apart, so each command leaves as five
+  // die reads. The seventh reaches the lookahead only after its first read has left. Three one-slot reads
+  // per die between rounds move the free lookahead entry on by one, so the four rounds merge into every entry.
   task automatic merge_rules();
     int stream;
     int first;
-    int reads;
     int tags [DIES];
-    note("every die busy, then a command per die with reads that may and may not be merged");
+    note("every die busy, then a command per die with reads that may and may not be merged, four rounds");
     for (int die = 0; die < DIES; die++) begin
       set_slot(17, die, layout_entry(1'b1, die, 0, 3900 + die));
     end
@@ -753,23 +754,69 @@ module read_planner_tb;
     wait_quiet(4000, "merge layout");
     busy_low = 4;
     busy_high = 4;
-    hold_die = '1;
-    void'(send_read(17, 0, SLOTS, 1'b0));
-    wait_busy('1, "merge rules");
 
-    // Slot 7 of each command is not mapped
-    for (int die = 0; die < DIES; die++) begin
-      tags[die] = send_read(18 + die / 8, 8 * (die % 8), 8, 1'(die % 2));
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        for (int shift = 0; shift < 3; shift++) begin
+          void'(send_read(17, 0, SLOTS, 1'b0));
+        end
+        wait_quiet(2000, "merge shift");
+      end
+      hold_die = '1;
+      void'(send_read(17, 0, SLOTS, 1'b0));
+      wait_busy('1, "merge rules");
+
+      // Slot 7 of each command is not mapped
+      for (int die = 0; die < DIES; die++) begin
+        tags[die] = send_read(18 + die / 8, 8 * (die % 8), 8, 1'(die % 2));
+      end
+      wait_sent(2000, "merge rules");
+      tick(500);
+      hold_die = '0;
+      wait_quiet(3000, "merge rules");
+      foreach (tags[die]) begin
+        if (u_scoreboard.die_reads[tags[die]] != 5) begin
+          fail($sformatf("merge round %0d: die %0d got %0d die reads for its seven slots, expected 5", round, die,
+                         u_scoreboard.die_reads[tags[die]]));
+        end
+      end
     end
-    wait_sent(2000, "merge rules");
-    tick(500);
-    hold_die = '0;
-    wait_quiet(3000, "merge rules");
-    reads = 0;
-    foreach (tags[die]) begin
-      reads += u_scoreboard.die_reads[tags[die]];
+  endtask
+
+  // A die has 32 credits. With each die of group 0 held busy, a command of 33 reads for it gets its first
+  // read onto the channel and 32 waiting, so its next slot, on a free die, is read at once. A command of 34
+  // reads waits for a credit, and its next slot with it.
+  task automatic exact_credits();
+    int tags [16];
+    note("dies 0 to 15 held busy, commands of 33 and then 34 reads for each, with one more slot on a free die");
+    for (int die = 0; die < 16; die++) begin
+      for (int slot = 0; slot < 34; slot++) begin
+        set_slot(16 + die, slot, layout_entry(1'b1, die, 0, 5000 + slot));
+      end
+      set_slot(16 + die, 34, layout_entry(1'b1, 32 + die, 0, 5100));
     end
-    note($sformatf("%0d die reads for the 448 mapped slots of 64 commands", reads));
+    wait_quiet(4000, "credit layout");
+    busy_low = 4;
+    busy_high = 4;
+    for (int extra = 0; extra < 2; extra++) begin
+      hold_die[15:0] = '1;
+      for (int die = 0; die < 16; die++) begin
+        tags[die] = send_read(16 + die, 1 - extra, 34 + extra, 1'b0);
+      end
+      wait_sent(2000, "credit reads");
+      tick(800);
+      for (int die = 0; die < 16; die++) begin
+        if (extra == 0 && !u_scoreboard.read_slots[tags[die]][34]) begin
+          fail($sformatf("die %0d held with 33 reads: the slot on die %0d was not read", die, 32 + die));
+        end
+        if (extra == 1 && u_scoreboard.read_slots[tags[die]][34]) begin
+          fail($sformatf("die %0d held with 34 reads: the slot on die %0d was read before a credit returned", die,
+                         32 + die));
+        end
+      end
+      hold_die[15:0] = '0;
+      wait_quiet(4000, "credit reads");
+    end
   endtask
 
   // Wait until every die of a set is busy
