@@ -45,14 +45,23 @@ puts "Buffered $port_buffers input ports"
 detailed_placement
 estimate_parasitics -placement
 
+# Repair slew, capacitance and fanout, with the test controls free as in the placed repair, since the
+# split clock gates lengthen their enable nets
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Repair setup with a little margin for routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# Repair hold at both corners with a margin for the flat top. Scan_en is left free meanwhile, so that the
-# scan chains, which only shift mode times, are repaired too.
+# Repair hold at both corners with a margin. Scan_en is left free meanwhile, and the hold exceptions
+# on inputs are lifted, so that the paths that only shift mode times (scan chains, the tester's reset)
+# are repaired too. The SDC is read again afterwards.
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [all_inputs]
 repair_timing -hold -hold_margin 6
 set_case_analysis 0 [get_ports scan_en]
+read_sdc constraints/$design.$mode.sdc
 
 # Legalize the new cells
 detailed_placement

@@ -185,3 +185,66 @@ Gate simulation starts from random states, and the testbench drives random input
    * - DRC markers outside the stock rules
      - 0
      - 0
+
+Repair of the design at every repair stage (P5)
+-----------------------------------------------
+
+The top's first routed run (see the record of the top's routing) showed that the stages after the tree repaired neither slew nor setup on the routed estimate, and that hold exceptions on inputs hid paths that shift mode times. The repair after the tree and the global route stage now repair slew, capacitance and fanout first, global routing also repairs setup, and both lift the hold exceptions on inputs while they repair hold. Run P5 built the partition from commit 90d1531 with these stages, with ``make B=build/backend partition`` on 8 threads. Its RTL differs from P4's in the assertions that arm after reset, and synthesis gave 23,249 cells against 23,144. After the repair following the tree, setup at SS stood at +91.9 ps against +60.4 ps in P4, and the extracted layout kept most of it.
+
+.. list-table:: P4 against P5, extracted
+   :header-rows: 1
+
+   * - Figure
+     - P4
+     - P5
+   * - setup WNS at SS
+     - +10.6 ps
+     - +79.1 ps
+   * - hold WNS at FF
+     - +6.3 ps
+     - +8.3 ps
+   * - cells (taps and fillers out)
+     - 25,735
+     - 25,807
+   * - utilization
+     - 51.7%
+     - 51.7%
+   * - insertion delay at SS, late, mean and max
+     - 229.6 ps, 249.1 ps
+     - 225.9 ps, 246.8 ps
+   * - port register furthest from the mean, SS and FF
+     - -23.9 ps, -13.5 ps
+     - -25.0 ps, -13.9 ps
+   * - power, workload, SS
+     - 13.0 mW
+     - 12.9 mW
+
+``signoff run signoff/channel_group.toml -D build=build/backend/snap_final`` on a copy of P5's files passed 26 checks, gatesim (20 of 20), structure and drc among them. It failed only on the pending row of the mutants, under which nothing fails any more, and on the record, whose setup slack moved from 0.0106 ns to 0.0791 ns.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed
+           fail pending/all: nothing fails under the pending row channel_group:mutants:all: remove the row
+   FAIL  record       17 of 18 items passed
+           fail setup_slack_ns: 0.079093, recorded as 0.010561 (within 0.0235)
+   SIGNOFF FAIL channel_group (not signed off): 26 passed; failed: mutants, record
+
+.. list-table:: P5 stage times, seconds on 8 threads
+   :header-rows: 1
+
+   * - synth to report
+     - cts
+     - cts_repair
+     - global_route
+     - detail_route
+     - finish
+     - gds
+     - views (SS, TT, FF)
+   * - 154
+     - 22
+     - 54
+     - 161
+     - 733
+     - 69
+     - 4
+     - 55

@@ -23,13 +23,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 run the same way, so the mesh drops onto the M5 straps. Vias above M5 are spread out,
-# since pdngen's default arrays break the kit's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# since pdngen's default arrays break the kit's cut spacing. A stack from M5 to M8 takes at most six
+# rows of cuts, since the full width of an M8 strap leaves an M6 pad 934 nm tall, over the kit's
+# 640 nm (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The mesh drops onto each partition's M5 supply pins
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells channel_group -halo {0 0 0 0}
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 
 # The band's M5 straps cross the SRAMs and drop onto their M4 supply bars
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \

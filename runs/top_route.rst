@@ -1,0 +1,85 @@
+Top level routing and GDS
+=========================
+
+Run T4 took ``read_planner`` from the clock tree of run C3 through the repair after the tree (T3), global and detailed routing, fill, extraction and the GDS, with ``make B=build/backend/p2 top`` on 8 threads, on the working tree after ea1900b and the views of the routed partition (P3, equal to P4). It is the first routed top. The GDS holds the four partitions from the partition's own GDS.
+
+Result
+------
+
+Global routing on M2 to M7 ended with no overflow after six extra iterations, at 10.9% of the resources overall and 23.4% on M2, the most loaded layer. The detailed router ended with no violation in 818 s. The extracted layout misses setup at SS and hold at FF.
+
+.. code-block:: text
+
+   cells 47375, cell area 7074.2 um2, macro area 47787.3 um2, utilisation 69.5%
+   SS setup WNS -78.1 ps, TNS -20929.2 ps, hold WNS 21.1 ps, TNS 0.0 ps
+   FF setup WNS 252.6 ps, TNS 0.0 ps, hold WNS -5.1 ps, TNS -13.8 ps
+
+.. list-table:: T4 timing by stage, SS setup and FF hold
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+   * - after the tree, before repair
+     - -188.6
+     - -23,353
+     - -79.4
+   * - after the repair (T3)
+     - -36.0
+     - -50.8
+     - +4.5
+   * - global route, after hold repair
+     - -81.6
+     - -22,682
+     - +12.0
+   * - extracted
+     - -78.1
+     - -20,929
+     - -5.1
+
+Causes
+------
+
+Setup fell by 46 ps from the repair after the tree to global routing, and 677 endpoints miss on the extracted layout, the worst of them from ``u_pool.pending`` to the scheduler's deficit registers. The estimate at placement is short of the routed wires there, and the global route stage repaired hold alone. A trial on the same database repaired setup on the routed estimate and routed the changed nets again. In the 30 minutes before it was stopped it brought the setup TNS from -22.7 ns to -3.5 ns, while the worst path stayed at -51.2 ps on ``cmd_ready``, the intake's next-state ready path, which no repair closes. The stage now repairs the design, setup and then hold on the routed estimate.
+
+The hold misses at FF run through a leaf buffer of the gates' tap that takes 77 ps (``clkbuf_leaf_45_clock_tap_1_gates``), so the gated registers behind it are clocked late.
+
+Sign-off of T4
+--------------
+
+``signoff run signoff/read_planner.toml`` on a copy of T4's files passed lock, size, design, placement, coverage, corners, bench, macros, exceptions, clocks, constrained, sdc, routing and mutants. It failed:
+
+- rtl, structure, crossings, equiv, power, ir and the final netlist's gatesim, because the top's clock tree names a cell and a net alike (``Cannot add cell \clock_branch_0 because a signal with the same name was already created``)
+- parasitics, on 315 nets whose names the top's split gates share with their cells (``clock_gate_split_42`` and others)
+- lvs and grid, on the VSS rail of the bottom row, which lies on the die edge because the top's core fills the die, so no via reaches it (1,004 supply pins cut off, ``_41994_/VSS on M1 at 13.959 0.000 um does not reach port VSS``)
+- electrical, on the enable nets of the split gates (slew up to 562 ps at SS, against 320 ps) and one output at 23.19 fF against 23.04 fF
+- slack, on setup at SS (-78.1 ps), hold at FF (-5.1 ps) and hold in shift mode at SS (-31.0 ps from ``rst_n`` to the synchronizer, a path that the functional SDC excepts from hold, so the repair did not see it)
+
+The flow now repairs slew and capacitance after the tree and at global route, and lifts the hold exceptions on inputs during hold repair, since shift mode times every input for hold. The naming of the top's clock cells and the bottom rail are outside these stages (see below).
+
+Stage times
+-----------
+
+.. list-table:: T4, seconds on 8 threads
+   :header-rows: 1
+
+   * - cts
+     - cts_repair
+     - global_route
+     - detail_route
+     - finish
+     - gds
+   * - 182
+     - 2,842
+     - 1,933
+     - 818
+     - 173
+     - 16
+
+The repair after the tree spent 20 minutes on setup and 27 on 1,976 hold buffers. Global routing added 1,503 hold buffers for its 12 ps margin.
+
+Not checked
+-----------
+
+Flat timing across the partitions and the IR drop from the bumps were not run on T4, since the netlist could not be read. The top's SRAMs and register files have a typical view alone, so paths through them are estimates.
