@@ -69,6 +69,7 @@ module pending_pool (
   logic [4:0] stored [32];
   logic [4:0] pending [32];
   logic [6:0] charge [32];
+  logic [31:0] pending_any;
 
   logic [4:0] next_entry;
   logic [6:0] next_charge;
@@ -172,6 +173,7 @@ module pending_pool (
     logic parked;
     logic finished;
     logic refer_new;
+    logic [4:0] pending_next;
 
     assign pushed = push_valid && push_stream == 5'(index);
     assign granted = grant_valid && grant_select[index];
@@ -180,21 +182,28 @@ module pending_pool (
     assign finished = finish_valid && finish_stream == 5'(index);
 
     // Point at a new read when every older one has been started
-    assign refer_new = pushed && pending[index] == 5'd0 && (!held_select[index] || started);
+    assign refer_new = pushed && !pending_any[index] && (!held_select[index] || started);
 
+    always_comb begin
+      if (parked) begin
+        pending_next = stored[index] + 5'(pushed);
+      end else if (granted) begin
+        pending_next = pending[index] + 5'(pushed) - 5'd1;
+      end else begin
+        pending_next = pending[index] + 5'(pushed);
+      end
+    end
+
+    // Keep the nonzero test in a flop of its own, since the scheduler's grant and deficit update start from it
     always_ff @(posedge clk) begin
       if (reset) begin
         stored[index] <= 5'd0;
         pending[index] <= 5'd0;
+        pending_any[index] <= 1'b0;
       end else begin
         stored[index] <= stored[index] + 5'(pushed) - 5'(finished);
-        if (parked) begin
-          pending[index] <= stored[index] + 5'(pushed);
-        end else if (granted) begin
-          pending[index] <= pending[index] + 5'(pushed) - 5'd1;
-        end else begin
-          pending[index] <= pending[index] + 5'(pushed);
-        end
+        pending[index] <= pending_next;
+        pending_any[index] <= pending_next != 5'd0;
       end
     end
 
@@ -223,7 +232,7 @@ module pending_pool (
 
     assign stream_busy[index] = stored[index] != 5'd0;
     assign stream_busy_after[index] = stored[index] != 5'd0 && !(stored[index] == 5'd1 && finished);
-    assign stream_pending[index] = pending[index] != 5'd0;
+    assign stream_pending[index] = pending_any[index];
     assign stream_charge[index] = charge[index];
   end
 
