@@ -84,8 +84,9 @@ proc nearest_free {x y} {
   error "no free site within 40 um of ($x, $y)"
 }
 
+# Nets take a suffix, since Yosys and the extractor refuse a net that shares its name with a cell
 proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] clock_$name]
+  set net [odb::dbNet_create [ord::get_db_block] clock_${name}_net]
   $net setSigType CLOCK
   return $net
 }

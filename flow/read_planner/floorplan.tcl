@@ -19,10 +19,18 @@ if {$die_height - $partition_height < $least_band} {
 puts [format "Partition %.3f x %.3f um, die %.3f x %.3f um, band %.3f um" \
   $partition_width $partition_height $die_width $die_height [expr {$die_height - $partition_height}]]
 
-# The core fills the die, so that the partitions lie in it at the north edge
+# The core reaches the die's north edge, so that the partitions lie in it there. It starts one row
+# above the south edge, since the bottom row's ground rail on the edge itself gets no via.
+set row_height 0.0
+foreach lib [$db getLibs] {
+  set row_site [$lib findSite $site]
+  if {$row_site ne "NULL"} {
+    set row_height [expr {[$row_site getHeight] / double($dbu)}]
+  }
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width $die_height]
 source $kit/openRoad/make_tracks.tcl
 
 write_db $build/floorplan.odb

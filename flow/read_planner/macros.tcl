@@ -65,8 +65,9 @@ if {[llength $tags] != 2} {
 }
 lassign [size_of fakeregfile_128x64] file_width file_height
 set release_channel 20.0
-place_macro -macro_name [lindex $tags 0] -location {0 0} -orientation MY
-place_macro -macro_name [lindex $tags 1] -location [list [expr {$file_width + $release_channel}] 0] -orientation R0
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+place_macro -macro_name [lindex $tags 0] -location [list 0 $core_bottom] -orientation MY
+place_macro -macro_name [lindex $tags 1] -location [list [expr {$file_width + $release_channel}] $core_bottom] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
