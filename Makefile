@@ -12,7 +12,7 @@ export THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all partition top views signoff ci early-channel_group early-read_planner check-floorplan test-floorplan \
+.PHONY: all partition top views top-views signoff ci early-channel_group early-read_planner check-floorplan test-floorplan \
 	check-floorplan-channel_group check-floorplan-read_planner \
 	model model-test bench-channel_group bench-read_planner test clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -55,6 +55,13 @@ previous_global_route := cts_repair
 previous_detail_route := global_route
 previous_finish := detail_route
 
+# The top closes its last violations by an ECO on the routed layout, ahead of fill and extraction
+read_planner_STAGES := $(STAGES:finish=eco finish)
+channel_group_STAGES := $(STAGES)
+previous_read_planner_eco := detail_route
+previous_read_planner_finish := eco
+previous = $(or $(previous_$(1)_$(2)),$(previous_$(2)))
+
 output = $(B)/$(1)/$(or $(output_$(2)),$(2).odb)
 output_synth := synth.v
 output_report := placed.odb
@@ -87,18 +94,18 @@ $(B)/$(1)/synth.v: $(B)/$(1)/synth.stamp | $(B)/kit/unpacked
 endef
 
 define stage_rules
-$(B)/$(1)/$(2).stamp: $(B)/$(1)/$(previous_$(2)).stamp $$($(1)_BLOCK_STAMP) FORCE
-	@$(PYTHON) flow/stamp.py $$@ $(B)/$(1)/$(previous_$(2)).stamp $$($(1)_BLOCK_STAMP) \
+$(B)/$(1)/$(2).stamp: $(B)/$(1)/$(call previous,$(1),$(2)).stamp $$($(1)_BLOCK_STAMP) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(B)/$(1)/$(call previous,$(1),$(2)).stamp $$($(1)_BLOCK_STAMP) \
 	  $(call script,$(1),$(2)) $$($(2)_SCRIPTS) $$($(1)_$(2)_SCRIPTS) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc
 
-$(call output,$(1),$(2)): $(B)/$(1)/$(2).stamp | $(call output,$(1),$(previous_$(2))) $$($(1)_BLOCK_LEFS)
-	@DESIGN=$(1) BUILD=$(B)/$(1) INPUT=$(if $(filter floorplan,$(2)),,$(call output,$(1),$(previous_$(2)))) \
+$(call output,$(1),$(2)): $(B)/$(1)/$(2).stamp | $(call output,$(1),$(call previous,$(1),$(2))) $$($(1)_BLOCK_LEFS)
+	@DESIGN=$(1) BUILD=$(B)/$(1) INPUT=$(if $(filter floorplan,$(2)),,$(call output,$(1),$(call previous,$(1),$(2)))) \
 	  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
 	  flow/run.sh $(1) $(2) $(OPENROAD) -exit -no_init -no_splash $(call script,$(1),$(2))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$($(level)_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # GDS of a finished level, merged from the kit's cells and the macros' own GDS
 define gds_rules
@@ -128,9 +135,25 @@ $(VIEWS)/channel_group.lef $(VIEWS)/channel_group_SS.lib &: $(B)/channel_group/v
 	    $(OPENROAD) -exit -no_init -no_splash flow/views.tcl || exit 1; \
 	done
 
+# Hand-off views of the routed top, timed on the partition's views
+TOP_VIEWS := $(B)/read_planner/views
+
+$(B)/read_planner/views.stamp: $(B)/read_planner/finish.stamp FORCE
+	@$(PYTHON) flow/stamp.py $@ $(B)/read_planner/finish.stamp flow/views.tcl $(FLOW_COMMON) \
+	  constraints/read_planner.func.sdc
+
+$(TOP_VIEWS)/read_planner.lef $(TOP_VIEWS)/read_planner_SS.lib &: $(B)/read_planner/views.stamp | $(B)/read_planner/final.odb
+	@mkdir -p $(TOP_VIEWS)
+	@for corner in SS TT FF; do \
+	  DESIGN=read_planner BUILD=$(B)/read_planner INPUT=$(B)/read_planner/final.odb CORNER=$$corner \
+	    BLOCK_LEFS="$(read_planner_BLOCK_LEFS)" BLOCK_LIBS="$(read_planner_BLOCK_LIBS)" flow/run.sh read_planner views_$$corner \
+	    $(OPENROAD) -exit -no_init -no_splash flow/views.tcl || exit 1; \
+	done
+
 views: $(VIEWS)/channel_group.lef
+top-views: $(TOP_VIEWS)/read_planner.lef
 partition: $(B)/channel_group/final.gds views
-top: $(B)/read_planner/final.gds
+top: $(B)/read_planner/final.gds top-views
 
 # The CI flow: the partition through placement, then the checks that stop a landing
 ci: $(B)/channel_group/placed.odb
@@ -172,9 +195,9 @@ model:
 model-test:
 	$(PYTHON) -m pytest model -q
 
-# Testbench and its sign-off checks at each level
+# Testbench, coverage and mutants at each level
 bench-channel_group bench-read_planner: bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(B)/signoff/bench_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/bench_$*
 
 # The test command of the README, run by CI. The top's early run takes views of the placed partition.
 test: model-test bench-read_planner bench-channel_group ci test-scan-checks early-channel_group

@@ -2,6 +2,7 @@
 # Content stamp for make
 
 import hashlib
+import os
 import sys
 
 
@@ -11,11 +12,15 @@ def main():
     stamp = sys.argv[1]
     digest = hashlib.sha256()
     arguments = iter(sys.argv[2:])
+
+    # Name files inside the build folder relative to it, so that a moved or copied build stays current
+    build_root = os.environ.get("BUILD_ROOT", "build").rstrip("/") + "/"
     for argument in arguments:
         if argument == "-s":
             digest.update(b"text\0" + next(arguments).encode() + b"\0")
             continue
-        digest.update(b"file\0" + argument.encode() + b"\0")
+        name = "$B/" + argument[len(build_root):] if argument.startswith(build_root) else argument
+        digest.update(b"file\0" + name.encode() + b"\0")
         with open(argument, "rb") as source:
             digest.update(source.read())
     value = digest.hexdigest() + "\n"

@@ -1,4 +1,4 @@
-# Views of the routed partition
+# Views of a routed level
 
 # Leave the clock port's driver out of the timing model, since write_timing_model would add its delay to every arc
 set timing_model 1
