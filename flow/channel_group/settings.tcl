@@ -2,7 +2,9 @@
 
 # Floorplan
 set utilisation 0.51
-set growth 1.08
+# Cells grow by the scan twins' share, taps, repair buffers and the clock tree. Run P5 grew 10.1%
+# from the scan netlist to the routed layout.
+set growth 1.10
 set aspect 1.5
 set margin 1.08
 set frozen_die {}
