@@ -37,7 +37,7 @@ Serious findings
    * - R6
      - A die without credit stopped the walker for every stream.
      - The walker parks the read in its pool entry, marks the stream as waiting and serves other streams.
-     - bench run ``saturate`` (part 1)
+     - bench runs ``saturate`` (part 1), ``drain`` (two streams waiting for credits in mid-window while four others keep 990 die reads per 1000 cycles) and ``ordering`` (a die's 32 credits counted exactly)
    * - R7
      - Deficit debt of a weight-1 stream held its next one-slot read for 64 rounds on an idle planner.
      - The scheduler is work-conserving.
@@ -77,11 +77,11 @@ Minor findings
    * - M2
      - The completion ready crosses the boundary registered on both sides, a four-cycle loop.
      - The top holds four entries for each partition.
-     - bench run ``backpressure``
+     - bench run ``backpressure`` (releases stalled for 400 to 600 cycles, random readiness, and both channels of each group let go at once while malformed reads compete for release, with no completion waiting over 48 cycles)
    * - M3
      - Request writes could starve lookahead refills on the single-port queue SRAM.
-     - A refill of an empty lookahead has priority, and a two-entry request buffer absorbs the cycle.
-     - bench run ``drain``
+     - A refill of an empty lookahead has priority, and a two-entry request buffer absorbs the cycle. N2 gives a request write priority while that buffer is full, so an unbroken run of requests to one channel still holds its refills. The queue SRAM has one port and requests have no ready, so no design inside these ports avoids it. A die can then stay idle with reads in its queue for about as long as the run lasts, and the run is limited only by the credits of the channel's eight dies. A probe with 104 requests one per cycle left a die idle for 58 cycles. This is open as a limitation.
+     - bench run ``drain`` (a 40-request run, no die idle for 32 cycles with reads waiting)
    * - M4
      - One stream of one-slot reads cannot reach one read per cycle on 16 tags.
      - The 16-command rule is stated for the host, and the sustained run uses at least four streams.

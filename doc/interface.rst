@@ -278,6 +278,8 @@ Packets are taken in port order, one per cycle at most. Every packet is first ta
 
 One stream of one-slot reads cannot keep one die read per cycle on its 16 tags, because a tag is free only after its release. A steady rate of one die read per cycle needs at least four streams.
 
+Each channel's die queues share one single-port SRAM, and die reads from the top have no ready. While the partition's two-entry request buffer is full, every request is written into the queues and no lookahead is refilled from them. An unbroken run of die reads to one channel, one per cycle, therefore holds that channel's refills for its length, and a die whose lookahead has run empty stays idle meanwhile with reads in its queue. Such a run is limited by the 32 credits of each of the channel's eight dies, since the top issues no die read without a credit. The rate of one die read per cycle holds when the reads of a workload are spread over the channels.
+
 Performance
 -----------
 

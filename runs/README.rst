@@ -149,6 +149,28 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 1,976 hold buffers added
      - ``top_clock.rst``
+   * - T4
+     - working tree after ea1900b
+     - read_planner
+     - GDS, ``signoff`` run
+     - -78.1
+     - -20,929
+     - -5.1 at FF, -31.0 in shift mode
+     - 0
+     - 0 routing violations
+     - 47,375 with the tree and repair
+     - ``top_route.rst``
+   * - P5
+     - 90d1531 with the repair stages of 6713862
+     - channel_group
+     - GDS, ``signoff`` run
+     - +79.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 25,807, utilization 51.7%
+     - ``partition_route.rst``
    * - B3
      - 82a43d0
      - read_planner bench
