@@ -229,6 +229,19 @@ The top's first routed run (see the record of the top's routing) showed that the
            fail setup_slack_ns: 0.079093, recorded as 0.010561 (within 0.0235)
    SIGNOFF FAIL channel_group (not signed off): 26 passed; failed: mutants, record
 
+Commit 6713862 holds the testbench under which every mutant is caught, drops the pending row and commits P5's repair stages. ``make partition`` rebuilt P5 from it with the same figures, and ``signoff run signoff/channel_group.toml -D build=build --record`` on that build gave the first full pass of the partition, in both modes, with the figures now in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 94 s
+   PASS  clocks       10 of 10 items passed
+   PASS  coverage     3 of 3 items passed, 428 s
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 581 s
+   SIGNOFF PASS channel_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Utilization stayed at 51.7% against 51%, which only the project's own check measures. The floorplan then took the growth that P5 measured (see the next section).
+
 .. list-table:: P5 stage times, seconds on 8 threads
    :header-rows: 1
 
