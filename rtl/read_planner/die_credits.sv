@@ -21,6 +21,8 @@ module die_credits (
     localparam logic [2:0] LOCAL_DIE = 3'(die % 8);
 
     logic [5:0] credits;
+    logic [5:0] credits_next;
+    logic       nonzero;
     logic       returned;
     logic [2:0] amount;
     logic       taken;
@@ -28,17 +30,21 @@ module die_credits (
     assign returned = return_valid[CHANNEL] && return_die[CHANNEL] == LOCAL_DIE;
     assign amount = returned ? return_count[CHANNEL] : 3'd0;
     assign taken = take_valid && take_die == 6'(die);
+    assign credits_next = credits + 6'(amount) - 6'(taken);
 
-    // A credit returning in this cycle can be taken at once
-    assign credit_ready[die] = credits != 6'd0 || returned;
-
+    // Keep the nonzero test in a flop, since the walker's issue and the enables behind it start from it.
+    // A credit that returns in this cycle is therefore taken from the next one on.
     always_ff @(posedge clk) begin
       if (reset) begin
         credits <= 6'd32;
+        nonzero <= 1'b1;
       end else begin
-        credits <= credits + 6'(amount) - 6'(taken);
+        credits <= credits_next;
+        nonzero <= credits_next != 6'd0;
       end
     end
+
+    assign credit_ready[die] = nonzero;
   end
 
 endmodule

@@ -150,6 +150,12 @@ module stream_scheduler (
   // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
   assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
 
+  // A credit for the parked die that returns in the cycle of the park is not seen by the walker, so the
+  // stream does not wait for it
+  logic park_returned;
+
+  assign park_returned = return_valid[park_die[5:3]] && return_die[park_die[5:3]] == park_die[2:0];
+
   for (genvar index = 0; index < 32; index++) begin : g_stream
     logic refilled;
     logic waited;
@@ -199,7 +205,7 @@ module stream_scheduler (
       if (reset) begin
         waiting[index] <= 1'b0;
       end else if (waited) begin
-        waiting[index] <= 1'b1;
+        waiting[index] <= !park_returned;
       end else if (woken) begin
         waiting[index] <= 1'b0;
       end
