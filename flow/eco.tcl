@@ -48,10 +48,12 @@ foreach inst [$block getInsts] {
   dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Repair on the extracted parasitics. Hold takes a small margin for the nets that are routed again.
+# Repair on the extracted parasitics. Setup is repaired by sizing alone, since rebuffering needs the
+# global routes of the nets it splits, which a routed database no longer has. Hold takes a small
+# margin for the nets that are routed again.
 global_route -start_incremental
 if {$setup_worst < 0.0} {
-  repair_timing -setup -setup_margin 2 -repair_tns 100
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [all_inputs]
