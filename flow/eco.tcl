@@ -6,13 +6,9 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Extract the routed layout as the finish stage does, and time it at both corners
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# Extract the routed layout in a session of its own, since extraction drops the router's patches and
+# the detailed router then finds the untouched nets broken. Time it at both corners.
+exec env SPEF=$build/eco_before.spef openroad -exit -no_init -no_splash flow/extract.tcl >@ stdout 2>@ stderr
 foreach view $corners {
   read_spef -corner $view $build/eco_before.spef
 }
