@@ -171,6 +171,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 25,807, utilization 51.7%
      - ``partition_route.rst``
+   * - P6
+     - e5b72fb
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS
+     - +58.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 25,890, utilization 50.2%
+     - ``partition_route.rst``
    * - B3
      - 82a43d0
      - read_planner bench

@@ -261,3 +261,76 @@ Utilization stayed at 51.7% against 51%, which only the project's own check meas
      - 69
      - 4
      - 55
+
+Core sized for the measured growth (P6)
+---------------------------------------
+
+P5 grew the cell area by 10.1% from the scan netlist (3,721 um2, each flop at its scan twin's area) to the routed layout (4,098 um2), against the 8% that the floorplan allowed, so utilization came to 51.7%. The floorplan now takes a growth of 10%, which gives a die of 88.128 x 129.600 um and a core of 85.968 x 127.440 um. Run P6 built the partition from commit e5b72fb with ``make B=build/p6 partition`` on 8 threads, and the build was then copied to ``build/``, which the content stamps allow. The top's outline grows with it.
+
+.. list-table:: P5 against P6, extracted
+   :header-rows: 1
+
+   * - Figure
+     - P5
+     - P6
+   * - die
+     - 86.400 x 128.520 um
+     - 88.128 x 129.600 um
+   * - utilization (own check)
+     - 51.7%
+     - 50.2%
+   * - cells (taps and fillers out)
+     - 25,807
+     - 25,890
+   * - setup WNS at SS
+     - +79.1 ps
+     - +58.1 ps
+   * - hold WNS at FF
+     - +8.3 ps
+     - +3.3 ps
+   * - insertion delay at SS, mean and max
+     - 225.9 ps, 246.8 ps
+     - 225.6 ps, 252.7 ps
+   * - port register furthest from the mean, SS and FF
+     - -25.0 ps, -13.9 ps
+     - -25.2 ps, -14.1 ps
+   * - clock slew at TT
+     - 
+     - 51.7 ps
+   * - IR drop, worst rail
+     - 
+     - 0.27%
+   * - power, workload, SS
+     - 12.9 mW
+     - 12.9 mW
+
+``signoff run signoff/channel_group.toml -D build=build --record`` on P6 passed every check in both modes, and its figures replace P5's in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  clocks       port_skew/func/SS/core_clk: 0.025218 ns (at most 0.0588); slew/func/TT: 51.661 ps (at most 60)
+   PASS  electrical   slew/func/SS: worst place1648/A 0.2691 ns (at most 0.32)
+   PASS  ir           drop/VSS: 0.26698 % (at most 1)
+   SIGNOFF PASS channel_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Hold at FF is 5 ps lower than in P5. Flat timing of the top finds hold inside a partition a few picoseconds worse than the partition alone, so the flat check is the one to watch.
+
+.. list-table:: P6 stage times, seconds on 8 threads
+   :header-rows: 1
+
+   * - synth to report
+     - cts
+     - cts_repair
+     - global_route
+     - detail_route
+     - finish
+     - gds
+     - views (SS, TT, FF)
+   * - 150
+     - 25
+     - 64
+     - 193
+     - 887
+     - 80
+     - 4
+     - 60
