@@ -74,11 +74,11 @@ Each revision is handed over with its GDS, LEF, Liberty for SS, TT and FF, the n
      - ``build/LEVEL/final.def``, ``build/LEVEL/final.odb``
    * - SPEF, one extraction for every corner
      - ``build/LEVEL/final.spef``
-   * - partition LEF and Liberty at SS, TT and FF
-     - ``build/channel_group/views/``
+   * - LEF and Liberty at SS, TT and FF of each level
+     - ``build/LEVEL/views/``
    * - SDC for each mode
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
    * - scan chains, with length and inversion
      - ``build/LEVEL/reports/scan_chains.txt``
 
-Each Liberty view of the partition is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. The session has the SDC's 5% derates set. Whether ``write_timing_model`` folds them into the arcs, which the top's SDC would then derate again, has not been checked. The top's own LEF and Liberty for the chip are not built yet.
+Each Liberty view is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. The session has the SDC's 5% derates set. Whether ``write_timing_model`` folds them into the arcs, which the top's SDC would then derate again, has not been checked. The top's views are timed with the partition's views of the same corner in place of the partitions.

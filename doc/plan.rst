@@ -265,7 +265,7 @@ Other budgets
 Floorplan
 ---------
 
-The partition is sized from its synthesis. The core area is the cell area, with every flop counted at the area of its scan flop and 8% added for buffers and repair, plus the two queue SRAMs, divided by the 51% utilization target. The core is 1.5 times as tall as it is wide, with 1.08 um around it for the pins. The die width is rounded to 1.728 um, a whole number of placement sites and of M5 and M7 pitches, so that every channel pin of the top lies over its partition pin. The die height is rounded to two rows.
+The partition is sized from its synthesis. The core area is the cell area, with every flop counted at the area of its scan flop and 10% added for taps, buffers, repair and the clock tree (run P5 grew 10.1%), plus the two queue SRAMs, divided by the 51% utilization target. The core is 1.5 times as tall as it is wide, with 1.08 um around it for the pins. The die width is rounded to 1.728 um, a whole number of placement sites and of M5 and M7 pitches, so that every channel pin of the top lies over its partition pin. The die height is rounded to two rows.
 
 .. list-table::
    :header-rows: 1
@@ -274,11 +274,11 @@ The partition is sized from its synthesis. The core area is the cell area, with 
      - Partition
      - Top
    * - die
-     - 86.400 x 128.520 um
-     - 397.440 x 198.720 um
+     - 88.128 x 129.600 um
+     - 404.352 x 202.500 um
    * - core
-     - 84.240 x 126.360 um
-     - the die
+     - 85.968 x 127.440 um
+     - the die less its bottom row (0.270 um), so that the bottom ground rail lies inside the die
    * - routing layers
      - M1 to M5
      - M1 to M7, power on M8 and M9
@@ -288,6 +288,6 @@ The partition is sized from its synthesis. The core area is the cell area, with 
 
 In the partition the channel 0 queue SRAM is placed on the west edge, mirrored so that its pins on M4 face east into the channel 0 logic, and the channel 1 SRAM on the east edge facing west. Both are centred at 45% of the core height with a 2 um keep-out. The channel ports are on the north edge on M5, each channel over its own half. The south edge carries the test pins and the request pins, then the clock and reset at the centre, then the credit, completion and scan output pins.
 
-The top is four partition widths and five 10.368 um channels wide (two at the sides and three between the partitions), and half as tall, which leaves a band of 70.2 um below the partitions. The partitions abut the north edge. The four layout SRAMs stand in two facing pairs in the middle of the band, with 20 um channels for the walker between them. The two tag table register files are at the south-west corner, facing the release logic. The channel ports are on M7 directly above their partition pins, the host ports on the south edge in the west half, the clock and reset at the south-west corner and the scan ports on M6 on the west edge.
+The top is four partition widths and five 10.368 um channels wide (two at the sides and three between the partitions), and half as tall, which leaves a band of 72.9 um below the partitions. The partitions abut the north edge. The four layout SRAMs stand in two facing pairs in the middle of the band, with 20 um channels for the walker between them. The two tag table register files are at the south-west corner, facing the release logic. The channel ports are on M7 directly above their partition pins, the host ports on the south edge in the west half, the clock and reset at the south-west corner and the scan ports on M6 on the west edge.
 
 The partition grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, which are also its supply pins and reach the SRAMs' M4 supply bars. The top adds M5 and M6 straps and an M8 and M9 mesh at a 20 um pitch, which drops onto the top's straps and the partitions' M5 pins. Note that the top's M6 straps also cross the partitions, because pdngen does not build the via stacks down to the partition pins without them.
