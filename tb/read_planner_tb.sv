@@ -412,6 +412,21 @@ module read_planner_tb;
     end
   endfunction
 
+  // Put 60% of a stream's slots on the 16 dies of one channel group, picked at random, and the rest on the
+  // other 48 dies
+  function automatic void map_heavy(input int stream, input int group);
+    int die;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if ($urandom_range(99) < 60) begin
+        die = 16 * group + $urandom_range(15);
+      end
+      else begin
+        die = (16 * group + 16 + $urandom_range(47)) % DIES;
+      end
+      set_slot(stream, slot, layout_entry(1'b1, die, $urandom_range(3), stream * SLOTS + slot));
+    end
+  endfunction
+
   // Wait for a command's first die read and give its latency
   task automatic first_read(input int tag, output int latency);
     int waited;
@@ -1741,6 +1756,29 @@ module read_planner_tb;
       note($sformatf("%0d die reads per 1000 cycles with %0d-slot reads", rate, lengths[index]));
       if (rate < 990) begin
         fail($sformatf("%0d-slot reads of eight streams gave %0d die reads per 1000 cycles", lengths[index], rate));
+      end
+      traffic_off();
+      wait_quiet(3000, "full rate");
+    end
+
+    // Load each channel group in turn with 60% of the slots
+    for (int group = 0; group < CHANNELS / 2; group++) begin
+      note($sformatf("streams 0 to 7, 1 to 16-slot reads, 60%% of slots on channels %0d and %0d", 2 * group,
+                     2 * group + 1));
+      for (int stream = 0; stream < 8; stream++) begin
+        map_heavy(stream, group);
+      end
+      wait_sent(6000, "layout");
+      for (int stream = 0; stream < 8; stream++) begin
+        u_host.set_stream(stream, 1'b1, 0, SLOTS - 16, 1, 16, 1'b0);
+      end
+      u_host.traffic = 1'b1;
+      tick(1000);
+      measure_rate(3000, '1, rate);
+      note($sformatf("%0d die reads per 1000 cycles with group %0d loaded", rate, group));
+      if (rate < 990) begin
+        fail($sformatf("eight streams with 60%% of their slots on group %0d gave %0d die reads per 1000 cycles", group,
+                       rate));
       end
       traffic_off();
       wait_quiet(3000, "full rate");
