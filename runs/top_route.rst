@@ -83,3 +83,41 @@ Not checked
 -----------
 
 Flat timing across the partitions and the IR drop from the bumps were not run on T4, since the netlist could not be read. The top's SRAMs and register files have a typical view alone, so paths through them are estimates.
+
+Fixes after T4, and run T5
+--------------------------
+
+The naming failures came from the top's clock scripts, which gave each net the name of the cell that drives it. Clock nets now take the suffix ``_net``. The bottom row's ground rail lay on the die's south edge, so the top's core now starts one row (0.270 um) above it, and the tag table register files sit on the core's bottom edge. The worst setup path at SS started at the pool's per-stream pending counters, whose compare with zero led the scheduler's grant and deficit update. The pool now keeps the nonzero test in a flop of its own.
+
+Run T5 took these changes through the tree (``make top`` on 8 threads, working tree after 6713862, with the partition of P5). It was stopped in the repair after the tree, once its timing before the repair had been read. Setup at SS before the repair came to -117.1 ps against -188.6 ps in T4, and the worst endpoints had changed to clock gate enables, fed from the partitions' credit returns.
+
+.. code-block:: text
+
+   Startpoint: credit_data[30]$_DFF_P_
+   Endpoint: u_pool.g_entry[28].u_position.g_gate[0].u_gate.u_icg (rising clock gating-check end-point)
+     504.7  clock network delay (propagated)
+    1597.7  data arrival time
+    1503.0  data required time (gate clocked at 387.1 ps, ICG setup 59.9 ps)
+     -94.8  slack (VIOLATED)
+
+A returned credit could be taken by the walker in the cycle in which it arrived, so the decode of the credit return ran through the walker's issue decision into the enables of the pool and walker registers. The top's clock gates are clocked about 120 ps ahead of the top's registers, to make up for the tree below the registers' taps, so gate enables have that much less time. The die credits now keep their nonzero test in a flop, so a credit is taken from the cycle after its return. A stream that parks in the cycle in which its die's credit returns does not wait for it, which keeps the rule that a credit returning during the park wakes the stream. The testbench passes every run and catches the same mutants.
+
+.. list-table:: Setup at SS after the tree, before repair, placement parasitics
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+   * - T4
+     - -188.6
+     - -23,353
+     - scheduler deficit, from the pool's pending counters
+   * - T5
+     - -117.1
+     - -24,209
+     - clock gate enable, from the credit return
+   * - T6
+     - -83.4
+     - -16,530
+     - scheduler deficit
