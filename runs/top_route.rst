@@ -121,3 +121,20 @@ A returned credit could be taken by the walker in the cycle in which it arrived,
      - -83.4
      - -16,530
      - scheduler deficit
+
+Timing ECO on the routed layout, trial on T4
+--------------------------------------------
+
+The flow's ``eco`` stage (``flow/eco.tcl``) runs between detailed routing and the finish stage of the top. It extracts the routed layout, times it at SS and FF, and while setup or hold is missed it repairs setup by resizing cells and hold by inserting buffers, legalizes the changed cells with every other cell locked, destroys and reroutes the nets of the changed cells, and times the result again, for at most two rounds. Two things failed on the way. Rebuffering during setup repair stopped with ``RSZ-0074 Failed to build tree from global routes``, since a routed database has no global routes for the nets it would split, so setup is repaired by sizing alone. Extracting in the same session dropped the router's patches, and the router then found untouched nets broken (``checkConnectivity break, net ch0_cpl_data[14]``), so extraction runs in a session of its own (``flow/extract.tcl``).
+
+On a copy of T4's routed database (4 threads, 8 for routing), the stage ran in 1,545 s with no routing violation left.
+
+.. code-block:: text
+
+   Round 1, before: worst setup -78.1 ps at SS, worst hold -31.9 ps
+   Round 1: 99 cells added or resized, 222 nets routed again, 0 routing violations
+   Round 2, before: worst setup -5.0 ps at SS, worst hold -0.2 ps
+   Round 2: 12 cells added or resized, 23 nets routed again, 0 routing violations
+   Round 3, before: worst setup -7.4 ps at SS, worst hold 3.3 ps
+
+Hold was closed, with shift mode's paths from the inputs. Setup gained 70 ps, but the second round lost what it found once its nets were routed again. Sizing alone is therefore a repair for the last few picoseconds, and the stages before routing must bring setup close.
