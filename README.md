@@ -2,52 +2,65 @@
 
 The read planner is the block of an eight-channel NVMe SSD controller that turns host read commands into flash die reads. The host tags each read with a stream and a range of slots in that stream's superblock layout. The planner looks the slots up in its layout table, schedules the 32 streams by deficit round-robin, issues one die read per cycle to free dies across 64 dies, merges reads of one command on different planes of a die, and releases each command to the host once all of its die reads have completed, in order within its stream. It is built in ASAP7 at 850 MHz as a top level, `read_planner`, and four copies of one hardened partition, `channel_group`, each serving two channels.
 
-![Placed top level with four trial partition abstracts](doc/images/read_planner_placed.png)
+![Placed top level with the four routed partitions](doc/images/read_planner_placed.png)
 
-The picture shows the placed top level of run T2 with the four partition abstracts along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P4 is in `doc/images/channel_group_routed.png`.
+The picture shows the placed top level of run T6 with the views of the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6 is in `doc/images/channel_group_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (run, commit): P4 (31343f5) for the routed partition and its sign-off run, T2 (689e04b) for the placed top, B3 (82a43d0) for the testbench. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. The top is placed with a trial abstract of the partition, so its figures are estimates. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
+Figures come from the runs in `runs/` (run, commit): P6 (e5b72fb) for the routed partition and its sign-off run, which the RTL and flow changes since leave unchanged, T6 (a25ae0f, whose later commits change only the ECO stage, which it had not reached) for the top, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, partition | 1.176 ns | WNS +10.6 ps routed | P4 |
-| hold at FF, partition | 0 | +6.3 ps routed | P4 |
-| core clock, setup at SS, top | 1.176 ns | WNS +0.1 ps placed, ideal clocks | T2 |
-| die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | B3, P4 |
-| command to first die read, idle die | at most 12 cycles | 11 | B3, P4 |
-| partition cells | about 24,000 | 23,144 synthesized, 25,735 routed, lookahead depth 4 | P4 |
-| top cells of its own | about 16,000 | 42,803 placed | T2 |
-| all placed cells | about 112,000 | 145,743 (4 x 25,735 routed + 42,803 placed) | P4, T2 |
-| partition utilization | 51% on the routed base | 51.7% | P4 |
-| partition outline | about 80 x 120 um, 1:1.5 | die 86.400 x 128.520 um, core 84.240 x 126.360 um | P4 |
-| top outline | about 370 x 185 um, 2:1 | die 397.440 x 198.720 um | T2 |
-| channels between partitions | at most 12 um | 10.368 um | T2 |
-| SLVT share | at most 32% | 0% at both levels | P4, T2 |
-| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,753 | P4, stitch stage on the T2 placement |
-| partition clock insertion at SS | at most 300 ps | 213 ps mean arrival, 249 ps at most | P4 |
-| partition port registers from the mean | 45 ps at SS and FF | 23.9 ps at SS, 13.5 ps at FF | P4 |
-| top clock to partition pins | at most 250 ps | 241 to 242 ps, placement estimate | C3 |
-| clock slew | 60 ps at TT | 48.7 ps, partition | P4 |
-| static IR drop | 3% per rail, 1% for the partition | 0.28%, partition | P4 |
-| testbench | every run passes | every run passes | B3 |
-| line and branch coverage | 90% | 100% and 100%, partition | P4 |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 95%; partition 83.3% and 80% | B4, P4 |
-| sign-off | SIGNOFF PASS at both levels | partition: 24 checks pass, mutants open; top not run | P4 |
+| core clock, setup at SS, partition | 1.176 ns | WNS +58.1 ps routed | P6 |
+| hold at FF, partition | 0 | +3.3 ps routed | P6 |
+| core clock, setup at SS, top | 1.176 ns | -2.3 ps placed with ideal clocks; -83.4 ps after the tree, before its repair | T6 |
+| hold at FF, top | 0 | not routed on this revision (-5.1 ps on the earlier routed run T4) | T6 |
+| die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | bench |
+| command to first die read, idle die | at most 12 cycles | 11 | bench |
+| partition cells | about 24,000 | 23,249 synthesized, 25,890 routed, lookahead depth 4 | P6 |
+| top cells of its own | about 16,000 | 43,861 placed | T6 |
+| all placed cells | about 112,000 | 147,421 (4 x 25,890 routed + 43,861 placed) | P6, T6 |
+| partition utilization | 51% on the routed base | 50.2% | P6 |
+| partition outline | about 80 x 120 um, 1:1.5 | die 88.128 x 129.600 um, core 85.968 x 127.440 um | P6 |
+| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T6 |
+| channels between partitions | at most 12 um | 10.368 um | T6 |
+| SLVT share | at most 32% | 0% at both levels | P6, T6 |
+| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777 | P6, T6 |
+| partition clock insertion at SS | at most 300 ps | 225.6 ps mean, 252.7 ps at most | P6 |
+| partition port registers from the mean | 45 ps at SS and FF | 25.2 ps at SS, 14.1 ps at FF | P6 |
+| top clock to partition pins | at most 250 ps | 242.9 to 244.2 ps, placement estimate | T6 |
+| clock slew | 60 ps at TT | 51.7 ps, partition | P6 |
+| static IR drop | 3% per rail, 1% for the partition | 0.27%, partition | P6 |
+| testbench | every run passes | every run passes | bench |
+| line and branch coverage | 90% | 100% and 100% at both levels | bench |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not run on this revision | P6, T6 |
 
 ## What is closed and what is open
 
-The design is not signed off. What is done: the specification, the interface specification and the review table in `doc/`, the two Murphi models and the Python reference model, the whole RTL of both levels at full size, the top-level testbench, the constraints for both modes, and the flow from RTL to GDS with the hand-off views of the partition. The partition is routed with no routing or deck violation and passes every sign-off check except mutants (run P4, with the gate simulation and structure failures of that run fixed since and checked again by `--only gatesim` and `--only structure`). The top has its clock tree stage and the flow to GDS, but has not been routed on a commit yet.
+The partition is signed off: run P6 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.2%, SLVT share 0%, scan shift through its four chains, and the four-state reset simulation on its final netlist). The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T6, on the present revision, was in the timing repair after the clock tree at this landing.
 
-What is open, each with its figure in `signoff/pending` where sign-off judges it:
+What is open, each with its figure in `signoff/pending` where sign-off does not judge it:
 
-- The top level has not been routed and signed off. Its tree stage now drives each gate's flops directly, as the partition's does (run C3: 241 ps to the partition clock pins, clock slew 55 ps at TT), and the timing repair after the tree is slow at the top, because each full timing update takes 14.6 s. Run T3, which leaves the ports that only feed a partition unbuffered, finished the repair in 47 minutes at -36.0 ps setup at SS (TNS -50.8 ps) and +4.5 ps hold at FF, on placement parasitics. Its global routing was running at landing. The worst gate enable path has 1,051 ps of logic from `credit_valid[0]` and needs RTL work.
-- Mutants of the partition: 25 of 30 caught against 26, the survivors in the lookahead's merge compare and head count. At the top one mutant in control logic survives (`!slots_sum[3]` stuck at 0 in the completion boundary's combine), which needs a case where the slot sum overflows 3 bits. CI runs mutants at both levels from this landing on; the whole CI run took 12 min 45 s on a clean clone of commit 2bab167.
-- Partition utilization is 51.7% on the routed base against 51%, because hold repair at global route added about 1,000 buffers beyond the 8% that the floorplan allows for.
-- The top's own logic is 42,803 cells against the estimate of 16,000, which puts 1,753 flops on each of its four scan chains against about 1,200.
-- The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (two-valued runs from every start clear them). The record is `runs/reset_check.rst`.
-- Not run yet: flat timing and clock insertion across the hierarchy, the position reference from the routed base, the top's scan shift on its final netlist, and RTL freeze. Coverage joins CI at RTL freeze.
+- The top has not been routed on this revision and has no sign-off run on it. Run T4 failed setup at SS (-78.1 ps), hold at FF (-5.1 ps) and in shift mode (-31.0 ps), the supply connection of the bottom row, the netlist reading of several checks (clock nets named as their cells) and the slew of split clock gates' enables. The fixes since are a pending flag and a credit flag in flops, which took the worst paths after the tree from -188.6 ps to -83.4 ps, clock nets named apart, the core one row above the south edge, repair of slew, setup and hold at every repair stage with the input hold exceptions lifted, and a timing ECO stage on the routed layout, which closed hold and brought setup from -78.1 to -7.4 ps on a copy of T4.
+- Flat timing and clock insertion across the hierarchy (`make flat-timing`, `make clock-insertion`), the top's scan shift and reset simulation on its final netlist, and the top's own LEF and Liberty wait for the routed top.
+- The top's own logic is 43,861 cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
+- The top's repair after the clock tree is slow, since each full timing update of the top takes about 15 s. In run T6 it ran for over two hours on 7 threads, part of that time on a machine loaded by other runs.
+- The partition's hold at FF is +3.3 ps on its own. Flat timing of the top, which finds a few picoseconds less inside a partition, has not been run on routed data yet.
+- A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
+- Throughput was seen below one die read per cycle in workloads outside the sustained run's: 962 to 982 per 1000 cycles with short reads on one group's two channels alone, and 986 and below with 64-slot reads on one group mixed with many malformed reads, at 929 when the command port was mostly stalled. The second case is not traced yet.
+- The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (`runs/reset_check.rst`).
+- The testbench leaves one mutant of the partition alive: the die arbiter's round-robin pointer moving in every cycle, which changes only the order in which idle dies are served, and that order is free (`tb/README.rst`, Known limits).
+
+## RTL freeze
+
+The RTL is frozen at this revision for the base. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. The outlines below are those of the frozen base, and the partition utilization is measured by the plan's one definition (standard cells without fill, taps and clock tree in, plus macros, over the core) on the routed base.
+
+| Level | Die | Core | Utilization |
+|---|---|---|---|
+| `channel_group` | 88.128 x 129.600 um | 85.968 x 127.440 um (1.080 um margin) | 50.2% (run P6) |
+| `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 68.2% placed, partitions and SRAMs in (run T6) |
 
 ## Using the repository
 
@@ -59,12 +72,12 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels.
 
 | Target | What it does |
 |---|---|
 | `make partition` | `channel_group` from RTL to GDS, and its views for the top (LEF, Liberty at SS, TT and FF) |
-| `make top` | `read_planner` from RTL to GDS on the partition's views |
+| `make top` | `read_planner` from RTL to GDS on the partition's views, with the timing ECO on the routed layout, and its own LEF and Liberty |
 | `make signoff` | every level to GDS, the own checks, then `signoff run` on each level |
 | `make ci` | the partition through placement and the checks that stop a landing |
 | `make check-floorplan` | the floorplan and scan check at both levels |
@@ -73,9 +86,11 @@ It runs the reference model tests, `signoff run --only lock,design,bench,mutants
 | `make slvt-share`, `make utilization`, `make positions` | SLVT share, partition utilization and channels, and pin and macro positions against `signoff/reference/` |
 | `make test-checks`, `make test-scan-checks` | the own checks on their bad inputs, each of which must be refused |
 | `make model` | the two Murphi models and their variants that must fail, outside CI |
-| `make bench-read_planner` | the testbench and mutants through `signoff` at the top level |
+| `make bench-read_planner` | the testbench, coverage and mutants through `signoff` at the top level |
 
-Every stage writes its database under `build/LEVEL/` and is redone when the content of its inputs changes. `build/` can be a link to a cache folder, and `make B=DIR` builds in another folder. `THREADS` sets the thread count of every OpenROAD stage (default 8), and runs repeat exactly at a fixed count.
+Every stage writes its database under `build/LEVEL/` and is redone when the content of its inputs changes. `build/` can be a link to a cache folder, `make B=DIR` builds in another folder, and a build folder can be moved or copied without being redone. `THREADS` sets the thread count of every OpenROAD stage (default 8), and runs repeat exactly at a fixed count.
+
+The hand-off files of each level are `final.gds`, `final.v`, `final.spef` and `final.def` under `build/LEVEL/`, the views under `build/LEVEL/views/`, and the constraints in `constraints/` (one SDC for each level and mode). `doc/integration.rst` describes them.
 
 ## Documents
 
