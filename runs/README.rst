@@ -182,6 +182,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 25,890, utilization 50.2%
      - ``partition_route.rst``
+   * - T6
+     - a25ae0f
+     - read_planner
+     - repair after the tree, not ended at landing
+     - -83.4 before repair
+     - -16,530
+     - 
+     - not routed
+     - not routed
+     - 43,861 placed
+     - ``top_route.rst``
    * - B3
      - 82a43d0
      - read_planner bench

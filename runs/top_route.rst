@@ -138,3 +138,12 @@ On a copy of T4's routed database (4 threads, 8 for routing), the stage ran in 1
    Round 3, before: worst setup -7.4 ps at SS, worst hold 3.3 ps
 
 Hold was closed, with shift mode's paths from the inputs. Setup gained 70 ps, but the second round lost what it found once its nets were routed again. Sizing alone is therefore a repair for the last few picoseconds, and the stages before routing must bring setup close.
+
+Run T6 and the repair time at the top
+-------------------------------------
+
+Run T6 built the top from commit a25ae0f on the routed partition of P6, with ``make top`` on 8 threads. The floorplan gave a die of 404.352 x 202.500 um with a band of 72.9 um, and placement ended at -2.3 ps with ideal clocks. The tree reached the four partition clock pins at 242.9 to 244.2 ps (placement estimate), and setup at SS after the tree came to -83.4 ps (TNS -16.5 ns, 857 endpoints). The repair after the tree had not ended three hours later, at this landing. Its log shows no progress line after the first, so how far it got is not known.
+
+Timing the top's database after the tree in a separate session shows where the time goes. A full timing update takes 14.6 to 16.1 s with clock reconvergence pessimism removal, and 1.4 s without it. Without it, the worst setup slack reads -121.7 ps instead of -83.4 ps, so the removal is worth about 38 ps on the scheduler's paths. A setup repair in that session made 876 moves in about 15 minutes (about 1 s a move) and took the worst slack from -83.4 to -60.1 ps and the endpoint TNS from -16.5 to -6.0 ns. The flow's repair works on all 857 endpoints with a 10 ps margin, and at this rate it needs hours at the top. The partition's repair takes about a minute.
+
+Not done at this landing: the top's routing, ECO, GDS, views and sign-off run on this revision. The next step is to make the top's repairs cheaper, for example by repairing the worst share of the endpoints first, or by a repair without the pessimism removal whose extra 38 ps is taken from the margin.
