@@ -39,7 +39,7 @@ Figures come from the runs in `runs/` (run, commit): P6 (e5b72fb) for the routed
 
 ## What is closed and what is open
 
-The partition is signed off: run P6 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.2%, SLVT share 0%, scan shift through its four chains, and the four-state reset simulation on its final netlist). The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T6, on the present revision, was still in the timing repair after the clock tree at this landing.
+The partition is signed off: run P6 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.2%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T6, on the present revision, was still in the timing repair after the clock tree at this landing.
 
 What is open, each with its figure in `signoff/pending` where sign-off does not judge it:
 
