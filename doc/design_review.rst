@@ -25,7 +25,7 @@ Serious findings
    * - R3
      - A register behind a clock gate whose enable is low in reset kept its power-up value, so a credit counter could start at 0 or 63.
      - Every clock gate's enable is ORed with its level's reset.
-     - gate simulation from random starts and all ones in sign-off (partition run P4 passes), and the four-state reset simulation ``make reset-sim``, which passes at both levels on the generic netlist; with idle inputs it does not see a gate left out of reset at the top, so gate simulation carries that case
+     - gate simulation from random starts and all ones in sign-off (partition run P6 passes, 20 of 20), and the four-state reset simulation ``make reset-sim``, which passes at both levels on the generic netlist; with idle inputs it does not see a gate left out of reset at the top, so gate simulation carries that case
    * - R4
      - After a reset in mid-traffic, a completion of a read issued before the reset landed on the same tag given to a new command and released it early.
      - The top and the partitions enter and leave reset on one edge, each die keeps the tag it is busy with, and a completion for an idle die or another tag is dropped. Minimum reset length 8 cycles.
@@ -53,11 +53,11 @@ Serious findings
    * - R10
      - The partition's clock latency budget could not be met.
      - Top at most 250 ps, partition at most 300 ps, LVT clock buffers, ICGx2 or larger with at most 16 flops.
-     - sign-off clocks figures of the partition (run P4: 213 ps mean, 249 ps at most at SS) and ``make clock-insertion`` flat across the hierarchy, which is written but waits for the routed top
+     - sign-off clocks figures of the partition (run P6: 225.6 ps mean, 252.7 ps at most at SS) and ``make clock-insertion`` flat across the hierarchy, which is written but waits for the routed top
    * - R11
      - The port register skew budget admitted layouts that fail sign-off.
      - Every port register within 45 ps of the mean at SS and FF.
-     - sign-off clocks check at each level (partition run P4: 23.9 ps at SS, 13.5 ps at FF) and ``make clock-insertion``, which waits for the routed top
+     - sign-off clocks check at each level (partition run P6: 25.2 ps at SS, 14.1 ps at FF) and ``make clock-insertion``, which waits for the routed top
 
 Minor findings
 --------------
