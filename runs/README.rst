@@ -185,10 +185,10 @@ Each run that decided something is listed here with the commit it ran on. Timing
    * - T6
      - a25ae0f
      - read_planner
-     - repair after the tree, not ended at landing
-     - -83.4 before repair
-     - -16,530
-     - 
+     - repair after the tree, failed in legalization after 3 h 15 min
+     - -25.4 after setup repair
+     - -1,293
+     - 1,602 hold buffers, 126 of them unplaced
      - not routed
      - not routed
      - 43,861 placed

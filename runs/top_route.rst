@@ -142,8 +142,20 @@ Hold was closed, with shift mode's paths from the inputs. Setup gained 70 ps, bu
 Run T6 and the repair time at the top
 -------------------------------------
 
-Run T6 built the top from commit a25ae0f on the routed partition of P6, with ``make top`` on 8 threads. The floorplan gave a die of 404.352 x 202.500 um with a band of 72.9 um, and placement ended at -2.3 ps with ideal clocks. The tree reached the four partition clock pins at 242.9 to 244.2 ps (placement estimate), and setup at SS after the tree came to -83.4 ps (TNS -16.5 ns, 857 endpoints). The repair after the tree had not ended three hours later, at this landing. Its log shows no progress line after the first, so how far it got is not known.
+Run T6 built the top from commit a25ae0f on the routed partition of P6, with ``make top`` on 8 threads. The floorplan gave a die of 404.352 x 202.500 um with a band of 72.9 um, and placement ended at -2.3 ps with ideal clocks. The tree reached the four partition clock pins at 242.9 to 244.2 ps (placement estimate), and setup at SS after the tree came to -83.4 ps (TNS -16.5 ns, 857 endpoints). The repair after the tree failed after 3 hours 15 minutes, in the legalization that follows it, so it wrote no database.
+
+.. code-block:: text
+
+       0* | ... |  -83.390 |   -61958.3 |   -16546.0 |    857 | u_scheduler.deficit\[27\]\[11\]$_DFFE_PP_/D
+    final | ... |  -25.399 |   -56091.7 |    -1293.1 |    246 | stream_charge\[38\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 415 instances: 132 up, 0 up match, 0 down, 283 VT
+   [INFO RSZ-0046] Found 1152 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1602 hold buffers.
+   Total Placement Failures:        126
+   [ERROR DPL-0036] Detailed placement failed.
+
+Setup repair took the worst slack from -83.4 to -25.4 ps in about 1,900 moves. Hold repair then inserted 1,602 buffers, and 126 of them found no site. Timing the database after the tree with the hold exceptions lifted, as the repair does, gives 212 hold misses at the partitions' channel completion pins (``u_group0/ch0_cpl_data[11]`` at -7.4 ps, and every ``ch<c>_cpl_data`` bit of every partition), fed straight from the top's north-edge ports. Those nets lie over the partitions, where the top has no rows, so their hold buffers can only go into the 10 um channels between partitions, and the ones in the middle of a partition are out of the legalizer's reach. T3 and T4 met no such misses with the views of P3, so the hold constraint at these pins of the P6 views is the likely change. The cure belongs in the partition, which registers these inputs next to its pins and has room for hold delay there. Its own hold margin on the channel inputs must cover the few picoseconds that the top sees, so that the top never buffers these nets.
 
 Timing the top's database after the tree in a separate session shows where the time goes. A full timing update takes 14.6 to 16.1 s with clock reconvergence pessimism removal, and 1.4 s without it. Without it, the worst setup slack reads -121.7 ps instead of -83.4 ps, so the removal is worth about 38 ps on the scheduler's paths. A setup repair in that session made 876 moves in about 15 minutes (about 1 s a move) and took the worst slack from -83.4 to -60.1 ps and the endpoint TNS from -16.5 to -6.0 ns. The flow's repair works on all 857 endpoints with a 10 ps margin, and at this rate it needs hours at the top. The partition's repair takes about a minute.
 
-Not done at this landing: the top's routing, ECO, GDS, views and sign-off run on this revision. The next step is to make the top's repairs cheaper, for example by repairing the worst share of the endpoints first, or by a repair without the pessimism removal whose extra 38 ps is taken from the margin.
+Not done at this landing: the top's routing, ECO, GDS, views and sign-off run on this revision. The next steps are the partition's hold margin on its channel inputs, and a cheaper repair at the top, for example by repairing the worst share of the endpoints first. A repair without the pessimism removal is no cure, since it reads 1,151 failing endpoints and -132 ps where the removal gives 246 and -25 ps.

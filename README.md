@@ -39,14 +39,15 @@ Figures come from the runs in `runs/` (run, commit): P6 (e5b72fb) for the routed
 
 ## What is closed and what is open
 
-The partition is signed off: run P6 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.2%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T6, on the present revision, was still in the timing repair after the clock tree at this landing.
+The partition is signed off: run P6 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.2%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T6, on the present revision, failed after the clock tree: its setup repair reached -25.4 ps at SS after three hours, and 126 of its 1,602 hold buffers found no site, because the partitions' channel completion pins, fed straight from the top's ports above them, miss hold by up to 7.4 ps at the top (`runs/top_route.rst`).
 
 What is open, each with its figure in `signoff/pending` where sign-off does not judge it:
 
 - The top has not been routed on this revision and has no sign-off run on it. Run T4 failed setup at SS (-78.1 ps), hold at FF (-5.1 ps) and in shift mode (-31.0 ps), the supply connection of the bottom row, the netlist reading of several checks (clock nets named as their cells) and the slew of split clock gates' enables. The fixes since are a pending flag and a credit flag in flops, which took the worst paths after the tree from -188.6 ps to -83.4 ps, clock nets named apart, the core one row above the south edge, repair of slew, setup and hold at every repair stage with the input hold exceptions lifted, and a timing ECO stage on the routed layout, which closed hold and brought setup from -78.1 to -7.4 ps on a copy of T4.
 - Flat timing and clock insertion across the hierarchy (`make flat-timing`, `make clock-insertion`), the top's scan shift and reset simulation on its final netlist, and the top's own LEF and Liberty wait for the routed top.
 - The top's own logic is 43,861 cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
-- The top's repair after the clock tree is too slow for the flow. A full timing update of the top takes about 15 s with clock reconvergence pessimism removal and 1.4 s without, and a setup repair makes about one move a second, so the flow's repair of all 857 failing endpoints had not ended after three hours in run T6 (`runs/top_route.rst`).
+- The top's repair after the clock tree is too slow for the flow. A full timing update of the top takes about 15 s with clock reconvergence pessimism removal and 1.4 s without, and a setup repair makes about one move a second, so the flow's repair of all 857 failing endpoints took three hours in run T6 (`runs/top_route.rst`).
+- The partition's channel completion inputs miss hold at the top by up to 7.4 ps (212 pins, run T6), and the nets that would take the top's hold buffers lie over the partitions. The partition needs more hold margin on these inputs.
 - The partition's hold at FF is +3.3 ps on its own. Flat timing of the top, which finds a few picoseconds less inside a partition, has not been run on routed data yet.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - Throughput was seen below one die read per cycle in workloads outside the sustained run's: 962 to 982 per 1000 cycles with short reads on one group's two channels alone, and 986 and below with 64-slot reads on one group mixed with many malformed reads, at 929 when the command port was mostly stalled. The second case is not traced yet.
