@@ -193,6 +193,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 43,861 placed
      - ``top_route.rst``
+   * - P7
+     - da86b49
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS
+     - +57.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 25,944, utilization 50.3%
+     - ``partition_route.rst``
    * - B3
      - 82a43d0
      - read_planner bench

@@ -334,3 +334,45 @@ Hold at FF is 5 ps lower than in P5. Flat timing of the top finds hold inside a 
      - 80
      - 4
      - 60
+
+Hold margin on the channel inputs (P7)
+--------------------------------------
+
+The top's run T6 found hold 7.4 ps short at the partitions' channel completion pins, which the top drives straight from its ports over the partitions, where it cannot place hold buffers (see the record of the top's routing). The partition's functional SDC now gives its channel inputs a minimum input delay of -15 ps, so the partition's own hold repair keeps that margin on them. The specification's minimum of 0 ps is met, since a lower minimum is the tighter constraint. Run P7 built the partition from the working tree of commit da86b49, with ``make B=build/p7 partition`` on 8 threads.
+
+.. list-table:: P6 against P7, extracted
+   :header-rows: 1
+
+   * - Figure
+     - P6
+     - P7
+   * - hold buffers at the tree and at global route
+     - 1,142 and 1,075
+     - 1,223 and 1,048
+   * - cells (taps and fillers out)
+     - 25,890
+     - 25,944
+   * - utilization (own check)
+     - 50.2%
+     - 50.3%
+   * - setup WNS at SS
+     - +58.1 ps
+     - +57.5 ps
+   * - hold WNS at FF
+     - +3.3 ps
+     - +3.2 ps
+   * - insertion delay at SS, mean and max
+     - 225.6 ps, 252.7 ps
+     - 225.0 ps, 250.8 ps
+   * - worst hold at a channel completion pin, seen from the top after T6's tree
+     - -7.4 ps (212 pins miss)
+     - +8.2 ps
+
+The top's figure comes from timing T6's database after the tree with the views of each run, with the hold exceptions lifted as the repair does. Pins and macros of P7 match the reference saved from P6, and the scan shift passes through its four chains on P7's final netlist.
+
+``signoff run signoff/channel_group.toml -D build=build/p7`` passed every check in both modes, the record included, whose figures (those of P6) P7 matches within its tolerance, so ``runs/signoff.csv`` keeps P6's.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

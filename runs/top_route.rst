@@ -154,7 +154,7 @@ Run T6 built the top from commit a25ae0f on the routed partition of P6, with ``m
    Total Placement Failures:        126
    [ERROR DPL-0036] Detailed placement failed.
 
-Setup repair took the worst slack from -83.4 to -25.4 ps in about 1,900 moves. Hold repair then inserted 1,602 buffers, and 126 of them found no site. Timing the database after the tree with the hold exceptions lifted, as the repair does, gives 212 hold misses at the partitions' channel completion pins (``u_group0/ch0_cpl_data[11]`` at -7.4 ps, and every ``ch<c>_cpl_data`` bit of every partition), fed straight from the top's north-edge ports. Those nets lie over the partitions, where the top has no rows, so their hold buffers can only go into the 10 um channels between partitions, and the ones in the middle of a partition are out of the legalizer's reach. T3 and T4 met no such misses with the views of P3, so the hold constraint at these pins of the P6 views is the likely change. The cure belongs in the partition, which registers these inputs next to its pins and has room for hold delay there. Its own hold margin on the channel inputs must cover the few picoseconds that the top sees, so that the top never buffers these nets.
+Setup repair took the worst slack from -83.4 to -25.4 ps in about 1,900 moves. Hold repair then inserted 1,602 buffers, and 126 of them found no site. Timing the database after the tree with the hold exceptions lifted, as the repair does, gives 212 hold misses at the partitions' channel completion pins (``u_group0/ch0_cpl_data[11]`` at -7.4 ps, and every ``ch<c>_cpl_data`` bit of every partition), fed straight from the top's north-edge ports. Those nets lie over the partitions, where the top has no rows, so their hold buffers can only go into the 10 um channels between partitions, and the ones in the middle of a partition are out of the legalizer's reach. T3 and T4 met no such misses with the views of P3, so the hold constraint at these pins of the P6 views is the likely change. The cure belongs in the partition, which registers these inputs next to its pins and has room for hold delay there. Its own hold margin on the channel inputs must cover the few picoseconds that the top sees, so that the top never buffers these nets. Partition run P7 does so, and with its views the same pins meet hold at the top by 8.2 ps on T6's database after the tree.
 
 Timing the top's database after the tree in a separate session shows where the time goes. A full timing update takes 14.6 to 16.1 s with clock reconvergence pessimism removal, and 1.4 s without it. Without it, the worst setup slack reads -121.7 ps instead of -83.4 ps, so the removal is worth about 38 ps on the scheduler's paths. A setup repair in that session made 876 moves in about 15 minutes (about 1 s a move) and took the worst slack from -83.4 to -60.1 ps and the endpoint TNS from -16.5 to -6.0 ns. The flow's repair works on all 857 endpoints with a 10 ps margin, and at this rate it needs hours at the top. The partition's repair takes about a minute.
 
