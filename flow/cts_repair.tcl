@@ -51,8 +51,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Repair setup with a little margin for routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Repair setup with a little margin for routing. A level's settings may bound the repair in
+# setup_repair_limits: each move at the top costs seconds of timing update, so the top repairs its worst
+# endpoints for a bounded number of moves and leaves the rest to global routing and the ECO stage.
+if {![info exists setup_repair_limits]} {
+  set setup_repair_limits {-repair_tns 100}
+}
+repair_timing -setup -setup_margin 10 {*}$setup_repair_limits
 
 # Repair hold at both corners with a margin. Scan_en is left free meanwhile, and the hold exceptions
 # on inputs are lifted, so that the paths that only shift mode times (scan chains, the tester's reset)
