@@ -237,5 +237,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 
      - both models pass, eight variants fail as expected
      - ``model/README.rst``
+   * - P8
+     - a5cc68c
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS, the layout of P7 again
+     - +57.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 25,944, utilization 50.3%
+     - ``partition_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -376,3 +376,13 @@ The top's figure comes from timing T6's database after the tree with the views o
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Run P8, the same layout at a5cc68c
+----------------------------------
+
+Commit a5cc68c lets a level bound its setup repair after the tree and at global routing (``setup_repair_limits`` in the level's settings). The partition sets no bound and keeps the repair of every failing endpoint, but the stage scripts changed, so ``make partition`` on 8 threads ran it again from the repair after the tree (cts_repair 61 s, global_route 168 s, detail_route 827 s, finish 70 s, views 56 s). The reports after the tree and at global routing are the same as P7's, and the LEF and the three timing views are byte for byte the same. ``signoff run signoff/channel_group.toml -j 6`` on this build again gave SIGNOFF PASS with the figures of P7 (setup +57.5 ps, hold +3.2 ps).
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
