@@ -17,11 +17,11 @@ set scan_chains 4
 # Placement
 set placement_density 0.6
 
-# Timing repair. With the tree in place a timing update of the top takes several seconds (clock
-# reconvergence pessimism removal over 44,000 cells), so a setup move costs about 2 s against
-# milliseconds in the partition. Setup repair after the tree and at global routing works on the worst
-# fifth of the failing endpoints, for at most 1,000 moves each; the ECO stage sizes what is left.
-set setup_repair_limits {-repair_tns 20 -max_iterations 1000}
+# Timing repair. With the tree in place a timing update of the top takes seconds (clock reconvergence
+# pessimism removal over 44,000 cells), and a repair of the worst fifth of the failing endpoints ran for
+# over 90 minutes without ending. Setup repair after the tree and at global routing therefore works on
+# the worst endpoint alone, without the final sizing sweep, and the ECO stage sizes what is left.
+set setup_repair_limits {-repair_tns 0 -skip_last_gasp}
 
 # Clock tree
 set trunk_inverter INVx13_ASAP7_75t_L
