@@ -68,8 +68,12 @@ repair_timing -hold -hold_margin 6
 set_case_analysis 0 [get_ports scan_en]
 read_sdc constraints/$design.$mode.sdc
 
-# Legalize the new cells
-detailed_placement
+# Legalize the new cells. A level's settings may widen the search in legalize_options, for buffers that
+# the repair puts on nets over a hardened partition, where the top has no rows.
+if {![info exists legalize_options]} {
+  set legalize_options {}
+}
+detailed_placement {*}$legalize_options
 check_placement -verbose
 global_connect
 

@@ -36,7 +36,10 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [all_inputs]
 repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+if {![info exists legalize_options]} {
+  set legalize_options {}
+}
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # Time the routed estimate at both corners
