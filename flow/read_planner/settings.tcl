@@ -23,8 +23,9 @@ set placement_density 0.6
 # the worst endpoint alone, without the final sizing sweep, and the ECO stage sizes what is left.
 set setup_repair_limits {-repair_tns 0 -skip_last_gasp}
 
-# Legalization after repair. A hold buffer on a net over a partition can lie up to half a partition's
-# width from a row (run T7: one of 1,349 found no site in the default window of 500 sites and 100 rows).
+# Legalization after repair, with a search window (um) as large as the core. A hold buffer on a net over
+# a partition can lie up to half a partition's width from a row, and in run T7 one of 1,349 found no site
+# in the default window of 500 sites and 100 rows.
 set legalize_options {-max_displacement {1000 500}}
 
 # Clock tree
