@@ -248,5 +248,27 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 25,944, utilization 50.3%
      - ``partition_route.rst``
+   * - T7
+     - a5cc68c to the tree, a208826 after it
+     - read_planner
+     - global route, stopped in its incremental routing (DRT-0073)
+     - -41.4 after the repair after the tree, -91.7 at global route
+     - -4,929 after the repair after the tree
+     - +6.0 after the repair after the tree
+     - 0
+     - not routed
+     - 43,875 placed
+     - ``top_route.rst``
+   * - P9
+     - a208826
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS, the layout of P7 again
+     - +57.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 25,944, utilization 50.3%
+     - ``partition_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -386,3 +386,5 @@ Commit a5cc68c lets a level bound its setup repair after the tree and at global 
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Commit a208826 gave the legalization after repair a level option, which the partition leaves empty. Its stage scripts changed again, so ``make partition`` ran it once more from the repair after the tree (run P9, cts_repair 59 s, global_route 182 s, detail_route 849 s, finish 75 s). The reports and the views were again the same as P7's, and ``signoff run signoff/channel_group.toml -j 8`` on this build gave SIGNOFF PASS in both modes once more, with the same figures.

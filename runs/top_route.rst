@@ -159,3 +159,58 @@ Setup repair took the worst slack from -83.4 to -25.4 ps in about 1,900 moves. H
 Timing the top's database after the tree in a separate session shows where the time goes. A full timing update takes 14.6 to 16.1 s with clock reconvergence pessimism removal, and 1.4 s without it. Without it, the worst setup slack reads -121.7 ps instead of -83.4 ps, so the removal is worth about 38 ps on the scheduler's paths. A setup repair in that session made 876 moves in about 15 minutes (about 1 s a move) and took the worst slack from -83.4 to -60.1 ps and the endpoint TNS from -16.5 to -6.0 ns. The flow's repair works on all 857 endpoints with a 10 ps margin, and at this rate it needs hours at the top. The partition's repair takes about a minute.
 
 Not done at this landing: the top's routing, ECO, GDS, views and sign-off run on this revision. The next steps are the partition's hold margin on its channel inputs, and a cheaper repair at the top, for example by repairing the worst share of the endpoints first. A repair without the pessimism removal is no cure, since it reads 1,151 failing endpoints and -132 ps where the removal gives 246 and -25 ps.
+
+Run T7: a bounded repair after the tree, and a crash at global routing
+----------------------------------------------------------------------
+
+Run T7 built the top with ``make top`` on 8 threads from commit a5cc68c, on the partition of P8, whose views are those of P7. Placement with ideal clocks ended at -31.5 ps (T6: -2.3 ps), on a path from the pool into ``stream_charge`` with a 93 ps wire at the end. The views of P7 changed the timing-driven placement, and nothing else changed before it. The tree reached the partition clock pins at 243.1 to 244.4 ps and the top's registers at 444.9 to 491.5 ps (mean 471.7 ps, 3.0 ps over the target), and setup at SS after the tree came to -86.0 ps (TNS -18.5 ns, 870 endpoints), close to T6.
+
+The repair after the tree was first bounded with ``-repair_tns 20 -max_iterations 1000``. It was stopped after 90 minutes without an end, since ``-max_iterations`` bounds the moves on each endpoint, not in total. A trial on the placed database showed it: with a bound of 50, the repair made 241 moves on 192 endpoints and then sized 100 more cells in its last sweep. The top now repairs the worst endpoint alone (``-repair_tns 0``) and leaves out the last sweep (``-skip_last_gasp``). The repair of each endpoint's path also speeds up the paths that share its logic, so this took setup from -86.0 to -40.9 ps and the TNS from -18.5 to -4.9 ns in about 8 minutes (287 cells resized, 238 of them to a faster Vt, 21 buffers).
+
+.. code-block:: text
+
+       0* |  0 |   0 |  0 | 0 |  0 | +0.0% | -85.952 | -60202.1 | -18508.4 | 870 | stream_charge\[112\]$_SDFFCE_PN0P_/D
+    final |  3 | 287 | 21 | 1 | 24 | +0.0% | -40.934 | -56775.1 |  -4866.8 | 390 | stream_charge\[188\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 1349 hold buffers.
+
+Hold repair then inserted 1,349 buffers, and the first legalization left one of them without a site (``hold10182`` on ``ch0_cpl_data[11]``, DPL-0036). The channel completion inputs still need a little hold delay at the top, and the buffer goes where the port's net leaves the north edge, over a partition or in a channel. The legalizer's window is now as large as the core at the top (``legalize_options``), and with it the stage ended in 1,048 s at -41.4 ps setup at SS and +6.0 ps hold at FF (placement estimate). The buffer went into the top row of the channel west of ``u_group0``.
+
+.. list-table:: T7 by stage, SS setup and FF hold
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+   * - placed, ideal clocks
+     - -31.5
+     - -762
+     - -2.9 at SS, before repair
+   * - after the tree, before repair
+     - -86.0
+     - -18,508
+     - -74.8
+   * - after the repair
+     - -41.4
+     - -4,929
+     - +6.0
+   * - global route, before its repair
+     - -218.7
+     - -138,712
+     - 
+   * - global route, after setup repair
+     - -91.7
+     - -39,444
+     - -10.7, before hold repair
+
+The global route stage then routed the top with no overflow (M2 at 25.9%, M7 at 0.5%), but on the routed estimate setup at SS read -218.7 ps on 1,590 endpoints, 177 ps below the placement estimate of the same database. The worst path, from ``park_offset[0]`` to ``u_pool.pointer[9][2]``, runs through buffers whose nets carry up to twice the capacitance that placement estimated (``place5030``: 23.0 fF placed, 41.9 fF routed, 226 ps of slew), so the top's long nets are routed on the lower layers, or with detours, far more than the placement estimate assumes. The repair of the worst endpoint took it to -91.7 ps. Hold repair then started at -10.7 ps on 1,410 endpoints, and the incremental routing after it stopped the stage:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for hold10796/A (BUFx2_ASAP7_75t_R).
+   terminate called after throwing an instance of 'std::runtime_error'
+   [read_planner] global_route failed, see build/read_planner/logs/global_route.log
+
+Stage times on 8 threads: placement 270 s, repair 140 s, tree 158 s, repair after the tree 1,048 s, global route about 25 minutes to the crash. The repair after the tree and the global route stage of this run were started by hand, with the commands that make gives them, while the partition was built again (P9 below), and the top's stamps were not brought up to date for them.
+
+Not done at this landing: the top's detailed routing, ECO, GDS, views and sign-off run on this revision. Next, the top's long nets need the upper layers (layer adjustments or a wire length limit in the repair), so that the placement estimate and the routed one agree, and the hold buffer without pin access must be found and kept out of such sites.
