@@ -42,6 +42,28 @@ foreach port [$block getBTerms] {
   }
 }
 puts "Buffered $port_buffers input ports"
+
+# Keep the repairs of this and the later stages off the nets that join a port to partition pins alone.
+# They lie over the partitions, where the top has no rows, so a hold buffer there finds no site and no
+# pin access. The partition keeps its own hold margin on these inputs.
+set partition_nets 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getName] in $clock_ports || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set blocks_only 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set blocks_only 0
+    }
+  }
+  if {$blocks_only} {
+    $net setDoNotTouch 1
+    incr partition_nets
+  }
+}
+puts "Kept $partition_nets port nets to partitions out of repair"
 detailed_placement
 estimate_parasitics -placement
 

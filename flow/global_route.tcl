@@ -7,9 +7,13 @@ set reports $build/reports
 file mkdir $reports
 
 # Keep room on each layer for the detailed router. M2 loses the most to pin access and the rails' vias.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+# A level's settings may set other adjustments in layer_adjustments.
+if {![info exists layer_adjustments]} {
+  set layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+}
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
