@@ -28,6 +28,11 @@ set setup_repair_limits {-repair_tns 0 -skip_last_gasp}
 # in the default window of 500 sites and 100 rows.
 set legalize_options {-max_displacement {1000 500}}
 
+# Global routing. With the partition's adjustments (M2 0.5, M3 0.3, M4 to M7 0.2) the router detoured the
+# top's nets, and setup on the routed estimate read -218.7 ps against -41.4 ps placed (run T7). These
+# read -76.4 ps on the same database, with 6% less wire.
+set layer_adjustments {M2 0.3 M3 0.15 M4-M7 0.1}
+
 # Clock tree
 set trunk_inverter INVx13_ASAP7_75t_L
 set trunk_spacing 50.0
