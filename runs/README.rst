@@ -270,5 +270,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 25,944, utilization 50.3%
      - ``partition_route.rst``
+   * - P10
+     - 064241e
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS, the layout of P7 again
+     - +57.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 25,944, utilization 50.3%
+     - ``partition_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

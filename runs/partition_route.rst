@@ -388,3 +388,5 @@ Commit a5cc68c lets a level bound its setup repair after the tree and at global 
    SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Commit a208826 gave the legalization after repair a level option, which the partition leaves empty. Its stage scripts changed again, so ``make partition`` ran it once more from the repair after the tree (run P9, cts_repair 59 s, global_route 182 s, detail_route 849 s, finish 75 s). The reports and the views were again the same as P7's, and ``signoff run signoff/channel_group.toml -j 8`` on this build gave SIGNOFF PASS in both modes once more, with the same figures.
+
+Commit 064241e keeps the repairs off the nets that join a top port to partition pins alone, and lets a level set its global routing adjustments. Neither touches the partition, which has no such nets and keeps its adjustments, but its stage scripts changed, so it ran once more from the repair after the tree (run P10, detail_route 874 s). The reports and views were the same as P7's again, and ``signoff run signoff/channel_group.toml -j 6`` gave SIGNOFF PASS in both modes.
