@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 set clock_tree_built 1
 set output [open $reports/eco.txt w]
+if {![info exists setup_repair_limits]} {
+  set setup_repair_limits {-repair_tns 100}
+}
 
 # Extract a routed database in a session of its own, since extraction drops the router's patches and
 # the detailed router then finds the untouched nets broken. Time it at both corners.
@@ -59,10 +62,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Repair setup by sizing alone, since rebuffering needs the global routes of the nets it splits,
-  # which a routed database no longer has. Hold takes a small margin for the nets routed again.
+  # which a routed database no longer has, and within the level's bounds on setup repair. Hold takes a
+  # small margin for the nets routed again.
   global_route -start_incremental
   if {$setup_worst < 0.0} {
-    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 15 {*}$setup_repair_limits -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal
   }
   unset_case_analysis [get_ports scan_en]
   unset_path_exceptions -hold -from [all_inputs]

@@ -19,8 +19,8 @@ set placement_density 0.6
 
 # Timing repair. With the tree in place a timing update of the top takes seconds (clock reconvergence
 # pessimism removal over 44,000 cells), and a repair of the worst fifth of the failing endpoints ran for
-# over 90 minutes without ending. Setup repair after the tree and at global routing therefore works on
-# the worst endpoint alone, without the final sizing sweep, and the ECO stage sizes what is left.
+# over 90 minutes without ending. Setup repair after the tree, at global routing and in the ECO stage
+# therefore works on the worst endpoint alone, without the final sizing sweep.
 set setup_repair_limits {-repair_tns 0 -skip_last_gasp}
 
 # Legalization after repair, with a search window (um) as large as the core. A hold buffer on a net over
