@@ -148,3 +148,182 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# constant die read bits, as in the partition
+[[allow]]
+what = "constant_output"
+names = [
+  "ch0_rd_data[12]",
+  "ch1_rd_data[12]",
+  "ch2_rd_data[12]",
+  "ch3_rd_data[12]",
+  "ch4_rd_data[12]",
+  "ch5_rd_data[12]",
+  "ch6_rd_data[12]",
+  "ch7_rd_data[12]",
+  "ch0_rd_data[53]",
+  "ch0_rd_data[54]",
+  "ch0_rd_data[55]",
+  "ch0_rd_data[56]",
+  "ch0_rd_data[57]",
+  "ch0_rd_data[58]",
+  "ch0_rd_data[59]",
+  "ch0_rd_data[60]",
+  "ch0_rd_data[61]",
+  "ch0_rd_data[62]",
+  "ch0_rd_data[63]",
+  "ch1_rd_data[53]",
+  "ch1_rd_data[54]",
+  "ch1_rd_data[55]",
+  "ch1_rd_data[56]",
+  "ch1_rd_data[57]",
+  "ch1_rd_data[58]",
+  "ch1_rd_data[59]",
+  "ch1_rd_data[60]",
+  "ch1_rd_data[61]",
+  "ch1_rd_data[62]",
+  "ch1_rd_data[63]",
+  "ch2_rd_data[53]",
+  "ch2_rd_data[54]",
+  "ch2_rd_data[55]",
+  "ch2_rd_data[56]",
+  "ch2_rd_data[57]",
+  "ch2_rd_data[58]",
+  "ch2_rd_data[59]",
+  "ch2_rd_data[60]",
+  "ch2_rd_data[61]",
+  "ch2_rd_data[62]",
+  "ch2_rd_data[63]",
+  "ch3_rd_data[53]",
+  "ch3_rd_data[54]",
+  "ch3_rd_data[55]",
+  "ch3_rd_data[56]",
+  "ch3_rd_data[57]",
+  "ch3_rd_data[58]",
+  "ch3_rd_data[59]",
+  "ch3_rd_data[60]",
+  "ch3_rd_data[61]",
+  "ch3_rd_data[62]",
+  "ch3_rd_data[63]",
+  "ch4_rd_data[53]",
+  "ch4_rd_data[54]",
+  "ch4_rd_data[55]",
+  "ch4_rd_data[56]",
+  "ch4_rd_data[57]",
+  "ch4_rd_data[58]",
+  "ch4_rd_data[59]",
+  "ch4_rd_data[60]",
+  "ch4_rd_data[61]",
+  "ch4_rd_data[62]",
+  "ch4_rd_data[63]",
+  "ch5_rd_data[53]",
+  "ch5_rd_data[54]",
+  "ch5_rd_data[55]",
+  "ch5_rd_data[56]",
+  "ch5_rd_data[57]",
+  "ch5_rd_data[58]",
+  "ch5_rd_data[59]",
+  "ch5_rd_data[60]",
+  "ch5_rd_data[61]",
+  "ch5_rd_data[62]",
+  "ch5_rd_data[63]",
+  "ch6_rd_data[53]",
+  "ch6_rd_data[54]",
+  "ch6_rd_data[55]",
+  "ch6_rd_data[56]",
+  "ch6_rd_data[57]",
+  "ch6_rd_data[58]",
+  "ch6_rd_data[59]",
+  "ch6_rd_data[60]",
+  "ch6_rd_data[61]",
+  "ch6_rd_data[62]",
+  "ch6_rd_data[63]",
+  "ch7_rd_data[53]",
+  "ch7_rd_data[54]",
+  "ch7_rd_data[55]",
+  "ch7_rd_data[56]",
+  "ch7_rd_data[57]",
+  "ch7_rd_data[58]",
+  "ch7_rd_data[59]",
+  "ch7_rd_data[60]",
+  "ch7_rd_data[61]",
+  "ch7_rd_data[62]",
+  "ch7_rd_data[63]",
+]
+reason = "bit 12 of a die read is the channel within its group, fixed for each channel port, and bits 63 to 53 are reserved and driven to zero"
+
+# command bits that no kind of command uses
+[[allow]]
+what = "unread_input"
+names = [
+  "cmd_data[2]",
+  "cmd_data[3]",
+  "cmd_data[4]",
+  "cmd_data[5]",
+  "cmd_data[6]",
+  "cmd_data[7]",
+  "cmd_data[13]",
+  "cmd_data[14]",
+  "cmd_data[15]",
+  "cmd_data[54]",
+  "cmd_data[55]",
+  "cmd_data[85]",
+  "cmd_data[86]",
+  "cmd_data[87]",
+  "cmd_data[88]",
+  "cmd_data[89]",
+  "cmd_data[90]",
+  "cmd_data[91]",
+  "cmd_data[92]",
+  "cmd_data[93]",
+  "cmd_data[94]",
+  "cmd_data[95]",
+  "cmd_data[96]",
+  "cmd_data[97]",
+  "cmd_data[98]",
+  "cmd_data[99]",
+  "cmd_data[100]",
+  "cmd_data[101]",
+  "cmd_data[102]",
+  "cmd_data[103]",
+  "cmd_data[104]",
+  "cmd_data[105]",
+  "cmd_data[106]",
+  "cmd_data[107]",
+  "cmd_data[108]",
+  "cmd_data[109]",
+  "cmd_data[110]",
+  "cmd_data[111]",
+  "cmd_data[112]",
+  "cmd_data[113]",
+  "cmd_data[114]",
+  "cmd_data[115]",
+  "cmd_data[116]",
+  "cmd_data[117]",
+  "cmd_data[118]",
+  "cmd_data[119]",
+  "cmd_data[120]",
+  "cmd_data[121]",
+  "cmd_data[122]",
+  "cmd_data[123]",
+  "cmd_data[124]",
+  "cmd_data[125]",
+  "cmd_data[126]",
+  "cmd_data[127]",
+]
+reason = "bits 7 to 2, 15 to 13, 55 and 54 and 127 to 96 of a command are unused in every kind, and bits 95 to 85 are the reserved bits of a layout entry, which the layout table does not store"
+
+# reserved release bits
+[[allow]]
+what = "constant_output"
+names = [
+  "rel_data[40]",
+  "rel_data[41]",
+  "rel_data[42]",
+  "rel_data[43]",
+  "rel_data[44]",
+  "rel_data[45]",
+  "rel_data[46]",
+  "rel_data[47]",
+]
+reason = "bits 47 to 40 of a release are reserved and driven to zero"
