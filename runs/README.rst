@@ -281,5 +281,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 25,944, utilization 50.3%
      - ``partition_route.rst``
+   * - T8
+     - a5cc68c to the tree, 064241e to b624e77 after it
+     - read_planner
+     - GDS and views, ``signoff`` run (see ``top_route.rst``)
+     - -58.1
+     - -8,206
+     - -1.1
+     - 0
+     - 0
+     - 47,457 routed
+     - ``top_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -214,3 +214,83 @@ The global route stage then routed the top with no overflow (M2 at 25.9%, M7 at 
 Stage times on 8 threads: placement 270 s, repair 140 s, tree 158 s, repair after the tree 1,048 s, global route about 25 minutes to the crash. The repair after the tree and the global route stage of this run were started by hand, with the commands that make gives them, while the partition was built again (P9 below), and the top's stamps were not brought up to date for them.
 
 Not done at this landing: the top's detailed routing, ECO, GDS, views and sign-off run on this revision. Next, the top's long nets need the upper layers (layer adjustments or a wire length limit in the repair), so that the placement estimate and the routed one agree, and the hold buffer without pin access must be found and kept out of such sites.
+
+Run T8: port nets to the partitions kept out of repair, and fewer routing detours
+---------------------------------------------------------------------------------
+
+The hold buffers of T7 that met a partition pin all sat on channel completion nets (seven of 1,349 after the tree, on ``ch0_cpl_data[11]``, ``ch1_cpl_data[3]`` and ``ch1_cpl_data[9]`` of the four partitions), at the north edge in the top rows of the channels. A net that joins a top port to partition pins alone runs over the partition, where the top has no rows and a buffer has no site and no pin access. The repair stages now mark those nets (712 of them) so that no repair touches them, and the partition's own 15 ps hold margin on these inputs stands for them.
+
+Global routing detoured the top's nets because of the capacity that the partition's adjustments hold back on each layer. Routed again on T7's database after the tree with four settings of the adjustments, the routed estimate read:
+
+.. list-table:: Global route of T7's database after the tree, SS setup on the routed estimate
+   :header-rows: 1
+
+   * - Adjustments (M2, M3, M4 to M7)
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+   * - 0.85, 0.7, 0.5 (M5 to M7 0.1)
+     - -378.1
+     - -445,221
+   * - 0.7, 0.5, 0.3 (M5 to M7 0.1)
+     - -244.2
+     - -145,029
+   * - 0.5, 0.3, 0.2, the partition's
+     - -218.7
+     - -138,789
+   * - 0.3, 0.15, 0.1
+     - -76.4
+     - -30,808
+   * - 0.05 on every layer
+     - -77.6
+     - -24,698
+
+The top now routes with 0.3, 0.15 and 0.1, which keep some room for the detailed router. Total wire fell from 495,351 to 466,722 um.
+
+Run T8 took the top from T7's database after the tree (commit 064241e for the repair after the tree, 1b8362c from global routing on, ``make top`` on 8 threads; the repair after the tree was started by hand while the partition ran again as P10, and the stamps of the earlier stages were brought up to date by hand, since none of them reads the settings that changed).
+
+.. list-table:: T8 by stage, SS setup and FF hold
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+   * - after the tree, before repair
+     - -86.0
+     - -18,508
+     - -74.8
+   * - after the repair (1,068 s, 1,342 hold buffers)
+     - -41.4
+     - -4,929
+     - +4.3
+   * - global route, before its repair
+     - -76.7
+     - -30,812
+     - 
+   * - global route, after its repair (1,214 s, 1,163 hold buffers)
+     - -51.0
+     - -10,206
+     - +5.4
+   * - detailed route (971 s), before the ECO, extracted
+     - -84.3
+     - 
+     - -5.9 with the input hold exceptions lifted
+   * - after the ECO (1,945 s, two rounds), extracted
+     - -58.1
+     - -8,206
+     - -1.1
+
+Detailed routing ended with no violation and no antenna violation. The extracted layout read 33 ps worse than the routed estimate. The ECO stage then resized 225 cells and added 15 hold buffers in its first round, which its estimate put at -20.5 ps, but once the 416 nets of those cells were routed again setup read -56.9 ps. The second round changed 21 cells and ended at -58.1 ps. Hold at FF ends at -1.1 ps on ``u_group1/ch1_cpl_data[9]``, one of the nets that the repairs now leave alone, so the partition's 15 ps hold margin on its channel inputs is a little short there. The finish stage reported three slew misses at SS (416.8 ps at a scheduler clock gate's enable, 403.3 ps and 328.7 ps, against 320 ps).
+
+.. code-block:: text
+
+   Round 1, before: worst setup -84.3 ps at SS, worst hold -5.9 ps
+   Round 1: 225 cells added or resized, 416 nets routed again, 0 routing violations
+   Round 2, before: worst setup -56.9 ps at SS, worst hold -1.1 ps
+   Round 2: 21 cells added or resized, 43 nets routed again, 0 routing violations
+   Round 3, before: worst setup -58.1 ps at SS, worst hold -1.1 ps
+   cells 47457, cell area 7110.8 um2, macro area 49056.3 um2, utilisation 68.7%
+
+The finish stage took 211 s, the GDS 16 s, and the top's LEF and Liberty at SS, TT and FF 35 to 40 s each. The routed top is in ``doc/images/read_planner_routed.png``.
+
+Own checks on T8, with P10 as the partition: SLVT share 0% at both levels (47,457 top cells), channels between partitions 10.368 um, pins (1,026) and macros (10) at the positions of the reference, and the scan shift through all 20 chains of the final netlists (16 through the partitions, four of 1,777 flops in the top).

@@ -4,32 +4,33 @@ The read planner is the block of an eight-channel NVMe SSD controller that turns
 
 ![Placed top level with the four routed partitions](doc/images/read_planner_placed.png)
 
-The picture shows the placed top level of run T6 with the views of the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6, which P7 matches but for a few hold buffers, is in `doc/images/channel_group_routed.png`.
+The picture shows the placed top level of run T6 with the views of the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6, which P7 matches but for a few hold buffers, is in `doc/images/channel_group_routed.png`, and the routed top of run T8 in `doc/images/read_planner_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (run, commit): P7 (da86b49) for the routed partition and its sign-off run, repeated with the same layout and verdict as P8 (a5cc68c), T7 (placement and tree at a5cc68c, repair after the tree at a208826) for the top, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
+Figures come from the runs in `runs/` (run, commit): P7 (da86b49) for the routed partition and its sign-off run, repeated with the same layout and verdict as P8 to P10 (a5cc68c to 064241e), T8 (placement and tree at a5cc68c, repair after the tree at 064241e, routing and ECO at 1b8362c to b624e77) for the routed top, T7 for the top's first repair, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS, partition | 1.176 ns | WNS +57.5 ps routed | P7 |
 | hold at FF, partition | 0 | +3.2 ps routed | P7 |
-| core clock, setup at SS, top | 1.176 ns | -31.5 ps placed with ideal clocks; -86.0 ps after the tree, -41.4 ps after its repair; -218.7 ps on the global route estimate | T7 |
-| hold at FF, top | 0 | +6.0 ps after the repair after the tree, placement estimate; not routed on this revision (-5.1 ps on the earlier routed run T4) | T7 |
+| core clock, setup at SS, top | 1.176 ns | -58.1 ps routed, after the ECO (-31.5 ps placed with ideal clocks, -41.4 ps after the repair after the tree) | T8 |
+| hold at FF, top | 0 | -1.1 ps routed, at one partition channel input | T8 |
 | die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | bench |
 | command to first die read, idle die | at most 12 cycles | 11 | bench |
 | partition cells | about 24,000 | 23,249 synthesized, 25,944 routed, lookahead depth 4 | P7 |
-| top cells of its own | about 16,000 | 43,875 placed | T7 |
-| all placed cells | about 112,000 | 147,651 (4 x 25,944 routed + 43,875 placed) | P7, T7 |
+| top cells of its own | about 16,000 | 43,875 placed, 47,457 routed | T8 |
+| all placed cells | about 112,000 | 151,233 (4 x 25,944 + 47,457 routed) | P10, T8 |
 | partition utilization | 51% on the routed base | 50.3% | P7 |
 | partition outline | about 80 x 120 um, 1:1.5 | die 88.128 x 129.600 um, core 85.968 x 127.440 um | P7 |
-| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T7 |
-| channels between partitions | at most 12 um | 10.368 um | T7 |
-| SLVT share | at most 32% | 0% at both levels | P7, T7 |
-| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777 | P7, T7 |
+| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T8 |
+| channels between partitions | at most 12 um | 10.368 um | T8 |
+| SLVT share | at most 32% | 0% at both levels | P10, T8 |
+| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P10, T8 |
 | partition clock insertion at SS | at most 300 ps | 225.0 ps mean, 250.8 ps at most | P7 |
 | partition port registers from the mean | 45 ps at SS and FF | 25.1 ps at SS, 14.0 ps at FF | P7 |
-| top clock to partition pins | at most 250 ps | 243.1 to 244.4 ps, placement estimate | T7 |
+| top register clock insertion at SS | at most 600 ps | 465.7 to 517.6 ps, mean 496.3 ps, the flow's report on the extracted layout | T8 |
+| top clock to partition pins | at most 250 ps | 243.1 to 244.4 ps, placement estimate | T8 |
 | clock slew | 60 ps at TT | 51.7 ps, partition | P7 |
 | static IR drop | 3% per rail, 1% for the partition | 0.27%, partition | P7 |
 | testbench | every run passes | every run passes | bench |
@@ -39,15 +40,15 @@ Figures come from the runs in `runs/` (run, commit): P7 (da86b49) for the routed
 
 ## What is closed and what is open
 
-The partition is signed off: run P7 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.3%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). Run P8 repeated it with the flow of a5cc68c, with the same layout, views and verdict. The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T7, on the present revision, repaired setup after the tree from -86.0 to -41.4 ps in 17 minutes with hold met, and then stopped in global routing (`runs/top_route.rst`).
+The partition is signed off: run P7 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.3%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). Runs P8 to P10 repeated it with the flow of a5cc68c to 064241e, with the same layout, views and verdict. The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T8, on the present revision, is the first routed top since T4. It reached GDS with no routing violation, at -58.1 ps setup at SS and -1.1 ps hold at FF on the extracted layout, and its sign-off run is recorded in `runs/top_route.rst`.
 
 What is open, each with its figure in `signoff/pending` where sign-off does not judge it:
 
-- The top has not been routed on this revision and has no sign-off run on it. In T7 the global route estimate read setup at SS 178 ps worse than the placement estimate (-218.7 ps), since the same nets carry up to twice the capacitance there, and the stage then stopped in its incremental routing on a hold buffer without pin access (`DRT-0073 No access point for hold10796/A`). Run T4 failed setup at SS (-78.1 ps), hold at FF (-5.1 ps) and in shift mode (-31.0 ps), the supply connection of the bottom row, the netlist reading of several checks (clock nets named as their cells) and the slew of split clock gates' enables. The fixes since are a pending flag and a credit flag in flops, clock nets named apart, the core one row above the south edge, repair of slew, setup and hold at every repair stage with the input hold exceptions lifted, and a timing ECO stage on the routed layout, which closed hold and brought setup from -78.1 to -7.4 ps on a copy of T4. None of them is confirmed on a routed top yet.
-- Flat timing and clock insertion across the hierarchy (`make flat-timing`, `make clock-insertion`), the top's scan shift and reset simulation on its final netlist, and the top's own LEF and Liberty wait for the routed top.
+- The top misses setup at SS by 58.1 ps on the extracted layout (T8). Its setup read -41.4 ps after the repair after the tree, -51.0 ps after the repair at global routing, -84.3 ps once extracted, and the ECO's sizing brought it back to -58.1 ps. The worst paths run from the scheduler's deficit registers into the stream pending and charge registers.
+- The top misses hold at FF by 1.1 ps at one partition channel input (`ch3_cpl_data[9]` into `u_group1`), a net that the top's repairs leave alone since it lies over the partition. The partition's 15 ps hold margin on these inputs needs a few picoseconds more.
+- The finish stage of T8 reported three slew misses at SS, the worst 416.8 ps at a scheduler clock gate's enable against 320 ps.
 - The top's own logic is 43,875 cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
-- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree and at global routing. A repair of the worst fifth of its failing endpoints ran over 90 minutes without ending (T7), and one of all of them three hours (T6).
-- The channel completion inputs of the partitions still take a few hold buffers at the top, which go where the ports' nets cross the partitions, so the top's legalization after repair searches the whole core. With the views of P6 they missed by up to 7.4 ps at 212 pins (T6). P7 keeps 15 ps of hold margin on them, and T7 still placed one hold buffer on `ch0_cpl_data[11]`.
+- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. A repair of the worst fifth of its failing endpoints ran over 90 minutes without ending (T7), and one of all of them three hours (T6).
 - The partition's hold at FF is +3.2 ps on its own. Flat timing of the top, which finds a few picoseconds less inside a partition, has not been run on routed data yet.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - Throughput was seen below one die read per cycle in workloads outside the sustained run's: 962 to 982 per 1000 cycles with short reads on one group's two channels alone, and 986 and below with 64-slot reads on one group mixed with many malformed reads, at 929 when the command port was mostly stalled. The second case is not traced yet.
