@@ -294,3 +294,50 @@ Detailed routing ended with no violation and no antenna violation. The extracted
 The finish stage took 211 s, the GDS 16 s, and the top's LEF and Liberty at SS, TT and FF 35 to 40 s each. The routed top is in ``doc/images/read_planner_routed.png``.
 
 Own checks on T8, with P10 as the partition: SLVT share 0% at both levels (47,457 top cells), channels between partitions 10.368 um, pins (1,026) and macros (10) at the positions of the reference, and the scan shift through all 20 chains of the final netlists (16 through the partitions, four of 1,777 flops in the top).
+
+Sign-off of T8
+--------------
+
+``signoff run signoff/read_planner.toml -j 14`` ran on T8's files with the partition of P10. The configuration it read did not yet list the reserved and fixed port bits, so structure failed on them (104 constant outputs, 54 unread inputs). They are listed now, with their reasons, and ``signoff run --only structure`` on the same files passed (7 of 7). At the landing of this record the run had finished these checks:
+
+.. code-block:: text
+
+   PASS  lock, size, equiv, crossings, design, bench, coverage, placement, grid, gatesim, parasitics,
+         corners, mutants, power, lvs, macros, rtl
+   FAIL  structure    (the port bits above, passing since)
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 9 pins over; worst u_scheduler.g_stream[13].u_weight.g_gate[0].u_gate.u_icg/ENA 0.4168 ns (at most 0.32)
+         fail port_buffers: 713 ports meet logic with no buffer or pad between: ch0_cpl_data[0], ... and 708 more
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.05811 ns, u_scheduler.deficit[1][3]$_DFFE_PP_/QN to stream_pending[10]$_SDFF_PN0_/D; 521 of 15571 endpoints miss
+         fail hold/func/FF: -0.001149 ns, ch3_cpl_data[9] to u_group1/ch1_cpl_data[9]; 1 of 15569 endpoints miss
+         fail hold/shift/FF: -0.001149 ns, the same path
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 9.6651 % (at most 2), 60.9 mV at u_release.u_cid.u_macro (4.18, 17.232)
+         fail drop/VSS: 11.717 % (at most 2), 73.8 mV at u_release.u_cid.u_macro (4.18, 16.848)
+
+The checks of T4's naming and bottom rail failures (rtl, equiv, gatesim, parasitics, power, lvs, grid) pass on T8. The classes that fail are:
+
+- Slack: setup at SS (-58.1 ps, 521 endpoints) and hold at FF at one channel completion input (-1.1 ps).
+- Electrical: the slew at nine pins at SS (up to 416.8 ps at a split clock gate's enable), and port buffers. The 713 ports without a buffer are those joined to partition pins alone (712 nets, which the repairs leave alone, and one more). Read flat, these ports meet the partition's logic directly. The partition's own sign-off passes the same check at its ports, so the flat reading sees no buffer behind the partition's pins. Not traced further.
+- IR drop: 9.7% on VDD and 11.7% on VSS, at the tag table register file in the south-west corner (``u_release.u_cid``), against 2%. The worst point lies at the register file's west end, 22 um from the nearest VDD bump and 42 um from the nearest VSS bump. Not traced further.
+
+Own checks on T8:
+
+.. code-block:: text
+
+   FAIL setup SS func: WNS -58.5 ps, TNS -8313.8 ps
+   PASS hold SS func: WNS 6.8 ps
+   PASS setup SS shift: WNS 6420.8 ps
+   PASS hold SS shift: WNS 11.4 ps
+   PASS setup FF func: WNS 216.1 ps
+   FAIL hold FF func: WNS -23.4 ps, TNS -2985.4 ps
+   PASS setup FF shift: WNS 6626.4 ps
+   FAIL hold FF shift: WNS -20.3 ps, TNS -2205.8 ps
+   PASS insertion SS: 516.4 ps at u_layout.g_macro[2].u_sram.u_macro, at most 600 ps, earliest 438.2 ps over 27130 registers
+   PASS skew SS: 70.6 ps over 1292 port registers, at most 100 ps
+   PASS insertion FF: 357.2 ps at stream_charge[179]$_DFFE_PP_, at most 600 ps
+   PASS skew FF: 46.4 ps over 1292 port registers, at most 100 ps
+   PASS four-state reset of read_planner
+
+Flat timing, with both netlists and each level's SPEF, finds 20 hold misses at FF, all from the channel completion ports into the partitions' completion check registers (``ch3_cpl_data[9]`` to ``u_group1/u_channel1.check_die[0]`` at -23.4 ps). Through the partition's timing view the same inputs read -1.1 ps, so the view's hold constraint at these pins is about 22 ps looser than the flat path. The views are written from an SDC without a driving cell on the clock port, so that known cause of such a gap is not the one here. Not traced further. The bad-case runs of the own checks (``make test-checks``) were not repeated on T8.

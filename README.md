@@ -15,7 +15,7 @@ Figures come from the runs in `runs/` (run, commit): P7 (da86b49) for the routed
 | core clock, setup at SS, partition | 1.176 ns | WNS +57.5 ps routed | P7 |
 | hold at FF, partition | 0 | +3.2 ps routed | P7 |
 | core clock, setup at SS, top | 1.176 ns | -58.1 ps routed, after the ECO (-31.5 ps placed with ideal clocks, -41.4 ps after the repair after the tree) | T8 |
-| hold at FF, top | 0 | -1.1 ps routed, at one partition channel input | T8 |
+| hold at FF, top | 0 | -1.1 ps routed, at one partition channel input; -23.4 ps in flat timing | T8 |
 | die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | bench |
 | command to first die read, idle die | at most 12 cycles | 11 | bench |
 | partition cells | about 24,000 | 23,249 synthesized, 25,944 routed, lookahead depth 4 | P7 |
@@ -32,24 +32,25 @@ Figures come from the runs in `runs/` (run, commit): P7 (da86b49) for the routed
 | top register clock insertion at SS | at most 600 ps | 465.7 to 517.6 ps, mean 496.3 ps, the flow's report on the extracted layout | T8 |
 | top clock to partition pins | at most 250 ps | 243.1 to 244.4 ps, placement estimate | T8 |
 | clock slew | 60 ps at TT | 51.7 ps, partition | P7 |
-| static IR drop | 3% per rail, 1% for the partition | 0.27%, partition | P7 |
+| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | 0.27%, partition; top 9.7% on VDD and 11.7% on VSS | P7, T8 |
 | testbench | every run passes | every run passes | bench |
 | line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not run on this revision | P7, P8 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top fails slack, electrical and IR drop | P10, T8 |
 
 ## What is closed and what is open
 
-The partition is signed off: run P7 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.3%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). Runs P8 to P10 repeated it with the flow of a5cc68c to 064241e, with the same layout, views and verdict. The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T8, on the present revision, is the first routed top since T4. It reached GDS with no routing violation, at -58.1 ps setup at SS and -1.1 ps hold at FF on the extracted layout, and its sign-off run is recorded in `runs/top_route.rst`.
+The partition is signed off: run P7 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.3%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). Runs P8 to P10 repeated it with the flow of a5cc68c to 064241e, with the same layout, views and verdict. The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T8, on the present revision, is the first routed top since T4. It reached GDS with no routing violation, at -58.1 ps setup at SS and -1.1 ps hold at FF on the extracted layout, and its sign-off run is recorded in `runs/top_route.rst`. That run passed lvs, grid, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants among others, and failed slack, electrical (slew at nine pins, and port buffers) and IR drop. Its configuration now lists the reserved port bits whose absence failed structure.
 
 What is open, each with its figure in `signoff/pending` where sign-off does not judge it:
 
 - The top misses setup at SS by 58.1 ps on the extracted layout (T8). Its setup read -41.4 ps after the repair after the tree, -51.0 ps after the repair at global routing, -84.3 ps once extracted, and the ECO's sizing brought it back to -58.1 ps. The worst paths run from the scheduler's deficit registers into the stream pending and charge registers.
 - The top misses hold at FF by 1.1 ps at one partition channel input (`ch3_cpl_data[9]` into `u_group1`), a net that the top's repairs leave alone since it lies over the partition. The partition's 15 ps hold margin on these inputs needs a few picoseconds more.
-- The finish stage of T8 reported three slew misses at SS, the worst 416.8 ps at a scheduler clock gate's enable against 320 ps.
+- Sign-off finds slew over 320 ps at nine pins of the top at SS (416.8 ps at a scheduler clock gate's enable), and 713 top ports that meet the partitions' logic with no buffer between when the layout is read flat. These are the ports joined to partition pins alone. The partition passes the same check on its own. Not traced yet.
+- The top's static IR drop is 9.7% on VDD and 11.7% on VSS at the tag table register file in the south-west corner, against 2% (T8). Not traced yet.
+- Flat timing at FF finds hold misses of up to 23.4 ps at 20 partition completion check registers, fed from the channel completion ports, where the partition's timing view reads -1.1 ps at the pin. The view's hold constraint at these inputs is about 22 ps looser than the flat path. Not traced yet.
 - The top's own logic is 43,875 cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. A repair of the worst fifth of its failing endpoints ran over 90 minutes without ending (T7), and one of all of them three hours (T6).
-- The partition's hold at FF is +3.2 ps on its own. Flat timing of the top, which finds a few picoseconds less inside a partition, has not been run on routed data yet.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - Throughput was seen below one die read per cycle in workloads outside the sustained run's: 962 to 982 per 1000 cycles with short reads on one group's two channels alone, and 986 and below with 64-slot reads on one group mixed with many malformed reads, at 929 when the command port was mostly stalled. The second case is not traced yet.
 - The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (`runs/reset_check.rst`).
