@@ -298,12 +298,13 @@ Own checks on T8, with P10 as the partition: SLVT share 0% at both levels (47,45
 Sign-off of T8
 --------------
 
-``signoff run signoff/read_planner.toml -j 14`` ran on T8's files with the partition of P10. The configuration it read did not yet list the reserved and fixed port bits, so structure failed on them (104 constant outputs, 54 unread inputs). They are listed now, with their reasons, and ``signoff run --only structure`` on the same files passed (7 of 7). At the landing of this record the run had finished these checks:
+``signoff run signoff/read_planner.toml -j 14`` ran on T8's files with the partition of P10. The configuration it read did not yet list the reserved and fixed port bits, so structure failed on them (104 constant outputs, 54 unread inputs). They are listed now, with their reasons, and ``signoff run --only structure`` on the same files passed (7 of 7). The run took 16.5 minutes:
 
 .. code-block:: text
 
    PASS  lock, size, equiv, crossings, design, bench, coverage, placement, grid, gatesim, parasitics,
-         corners, mutants, power, lvs, macros, rtl
+         corners, mutants, power, lvs, macros, rtl, routing, drc, exceptions, clocks, constrained, sdc,
+         levels, goals
    FAIL  structure    (the port bits above, passing since)
    FAIL  electrical   10 of 13 items passed
          fail slew/func/SS: 9 pins over; worst u_scheduler.g_stream[13].u_weight.g_gate[0].u_gate.u_icg/ENA 0.4168 ns (at most 0.32)
@@ -315,11 +316,17 @@ Sign-off of T8
    FAIL  ir           0 of 2 items passed
          fail drop/VDD: 9.6651 % (at most 2), 60.9 mV at u_release.u_cid.u_macro (4.18, 17.232)
          fail drop/VSS: 11.717 % (at most 2), 73.8 mV at u_release.u_cid.u_macro (4.18, 16.848)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for read_planner: run once with --record, and commit it
+   figures: synth_cells=42415 die_area_um2=81881 cell_area_um2=6861.3 wire_length_um=3.7715e+05 power_mw=96.334
+            setup_slack_ns=-0.05811 hold_slack_ns=-0.001149 timed_endpoints=32129 exceptions=6 excepted_endpoints=4
+   SIGNOFF FAIL read_planner (not signed off): 25 passed; failed: structure, ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
 The checks of T4's naming and bottom rail failures (rtl, equiv, gatesim, parasitics, power, lvs, grid) pass on T8. The classes that fail are:
 
 - Slack: setup at SS (-58.1 ps, 521 endpoints) and hold at FF at one channel completion input (-1.1 ps).
 - Electrical: the slew at nine pins at SS (up to 416.8 ps at a split clock gate's enable), and port buffers. The 713 ports without a buffer are those joined to partition pins alone (712 nets, which the repairs leave alone, and one more). Read flat, these ports meet the partition's logic directly. The partition's own sign-off passes the same check at its ports, so the flat reading sees no buffer behind the partition's pins. Not traced further.
+- Record: ``runs/signoff.csv`` holds no figures of the top yet. They are to be recorded with ``--record`` from the first top that passes, so that later runs are compared with a signed-off layout.
 - IR drop: 9.7% on VDD and 11.7% on VSS, at the tag table register file in the south-west corner (``u_release.u_cid``), against 2%. The worst point lies at the register file's west end, 22 um from the nearest VDD bump and 42 um from the nearest VSS bump. Not traced further.
 
 Own checks on T8:

@@ -40,7 +40,7 @@ Figures come from the runs in `runs/` (run, commit): P7 (da86b49) for the routed
 
 ## What is closed and what is open
 
-The partition is signed off: run P7 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.3%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). Runs P8 to P10 repeated it with the flow of a5cc68c to 064241e, with the same layout, views and verdict. The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T8, on the present revision, is the first routed top since T4. It reached GDS with no routing violation, at -58.1 ps setup at SS and -1.1 ps hold at FF on the extracted layout, and its sign-off run is recorded in `runs/top_route.rst`. That run passed lvs, grid, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants among others, and failed slack, electrical (slew at nine pins, and port buffers) and IR drop. Its configuration now lists the reserved port bits whose absence failed structure.
+The partition is signed off: run P7 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.3%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). Runs P8 to P10 repeated it with the flow of a5cc68c to 064241e, with the same layout, views and verdict. The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T8, on the present revision, is the first routed top since T4. It reached GDS with no routing violation, at -58.1 ps setup at SS and -1.1 ps hold at FF on the extracted layout, and its sign-off run is recorded in `runs/top_route.rst`. That run passed 25 checks, among them drc, lvs, grid, routing, rtl, equiv, gatesim, parasitics, power, clocks, sdc, crossings, bench, coverage and mutants, and failed slack, electrical (slew at nine pins, and port buffers), IR drop and record (no recorded figures of the top yet). Its configuration now lists the reserved port bits whose absence failed structure.
 
 What is open, each with its figure in `signoff/pending` where sign-off does not judge it:
 
