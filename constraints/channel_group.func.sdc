@@ -43,10 +43,11 @@ set channel_inputs [get_ports {ch*_rd_ready ch*_cpl_valid ch*_cpl_data[*]}]
 set channel_outputs [get_ports {ch*_rd_valid ch*_rd_data[*] ch*_cpl_ready}]
 set_input_delay {*}$outside -max 610 $channel_inputs
 
-# The top times these inputs from its own registers' mean clock arrival and drives them straight
-# from its ports, over this block, where it has no room for hold buffers. The top found hold at these
-# pins 7.4 ps short (run T6), so the block keeps 15 ps of hold margin on them itself.
-set_input_delay {*}$outside -min -15 $channel_inputs
+# The top drives these inputs straight from its ports, over this block, where it has no room for hold
+# buffers, so the block keeps their hold margin itself. The timing view leaves out the derates and the
+# pin capacitance ranges inside this block. With 15 ps here, flat timing of run T8 missed hold at these
+# pins by 23.4 ps at FF, so 38 ps were needed. The margin adds 12 ps for the next top tree.
+set_input_delay {*}$outside -min -50 $channel_inputs
 set_output_delay {*}$outside -max 660 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
