@@ -281,6 +281,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 25,944, utilization 50.3%
      - ``partition_route.rst``
+   * - P11
+     - 22ed0f5
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS, 50 ps of hold margin at the channel inputs
+     - +35.6
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 26,115, utilization 50.4%
+     - ``partition_route.rst``
    * - T8
      - a5cc68c to the tree, 064241e to b624e77 after it
      - read_planner

@@ -390,3 +390,47 @@ Commit a5cc68c lets a level bound its setup repair after the tree and at global 
 Commit a208826 gave the legalization after repair a level option, which the partition leaves empty. Its stage scripts changed again, so ``make partition`` ran it once more from the repair after the tree (run P9, cts_repair 59 s, global_route 182 s, detail_route 849 s, finish 75 s). The reports and the views were again the same as P7's, and ``signoff run signoff/channel_group.toml -j 8`` on this build gave SIGNOFF PASS in both modes once more, with the same figures.
 
 Commit 064241e keeps the repairs off the nets that join a top port to partition pins alone, and lets a level set its global routing adjustments. Neither touches the partition, which has no such nets and keeps its adjustments, but its stage scripts changed, so it ran once more from the repair after the tree (run P10, detail_route 874 s). The reports and views were the same as P7's again, and ``signoff run signoff/channel_group.toml -j 6`` gave SIGNOFF PASS in both modes.
+
+Run P11, 50 ps of hold margin at the channel inputs
+---------------------------------------------------
+
+Flat timing of T8 at FF missed hold by up to 23.4 ps at 20 completion check registers inside the partitions, fed from the channel completion ports, where the top, timed on the partition's view, read -1.1 ps. The view's hold constraint leaves out the derates and the pin capacitance ranges inside the partition, and flat timing launches the port data from the registers' mean clock arrival over the whole die, with no clock reconvergence pessimism removal between that reference and the capturing register. Timed flat without derates, the same path had +9.1 ps.
+
+.. code-block:: text
+
+   -15.0   90.38 v input external delay          (partition alone, FF)
+   129.12   data required time, 143.34 arrival     slack 14.21
+   ...
+   266.1    u_group2/...entry_body[4]/CLK, the reference at the mean arrival (flat, FF)
+   330.1    u_group1/u_channel1.check_die[0]/CLK  slack -23.4
+
+The partition's input delay at the channel inputs went from -15 to -50 ps (38 ps that T8's flat timing needed, and 12 ps for the next top tree), and ``make partition`` on 8 threads ran it again from the floorplan (detail_route 836 s). The FF view's hold constraint at ``ch1_cpl_data[9]`` fell from 51.8 and 59.8 ps (rise and fall) to 16.3 and 22.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P10
+     - P11
+   * - cells, routed
+     - 25,944
+     - 26,115
+   * - utilization (flow report)
+     - 50.3%
+     - 50.4%
+   * - setup WNS at SS
+     - +57.5 ps
+     - +35.6 ps
+   * - hold WNS at FF
+     - +3.2 ps
+     - +3.3 ps
+
+``signoff run signoff/channel_group.toml -j 6`` on P11 gave SIGNOFF PASS in both modes, the record included (P11 is within its tolerance of P6's figures).
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The flow scripts that changed after P11 for the top (the SLVT cells freed for the top's setup repair, the top's repair margins at global routing, and buffers ahead of output ports that logic drives) change nothing at the partition: it sets neither option, and every output port of its database after the tree is driven by a buffer or an inverter (183 of 183). Its stamps were renewed by hand for these commits, without a new run.
+
