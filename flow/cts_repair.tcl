@@ -43,6 +43,26 @@ foreach port [$block getBTerms] {
 }
 puts "Buffered $port_buffers input ports"
 
+# Likewise put a buffer ahead of every output port that logic other than a buffer or an inverter drives
+set output_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]] && \
+        ![string match INV* [$master getName]]} {
+      incr output_buffers
+      insert_buffer -buffer_cell [lindex $buffer_cell 0] -net [sta::find_net [$net getName]] \
+        -buffer_name output_buffer_$output_buffers -net_name output_buffer_${output_buffers}_net
+      break
+    }
+  }
+}
+puts "Buffered $output_buffers output ports"
+
 # Keep the repairs of this and the later stages off the nets that join a port to partition pins alone.
 # They lie over the partitions, where the top has no rows, so a hold buffer there finds no site and no
 # pin access. The partition keeps its own hold margin on these inputs.
@@ -76,10 +96,17 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Repair setup with a little margin for routing. A level's settings may bound the repair in
 # setup_repair_limits: each move at the top costs seconds of timing update, so the top repairs its worst
 # endpoints for a bounded number of moves and leaves the rest to global routing and the ECO stage.
+# SLVT cells are free during this repair alone where the level's settings allow them.
 if {![info exists setup_repair_limits]} {
   set setup_repair_limits {-repair_tns 100}
 }
+if {[llength $setup_only_cells]} {
+  unset_dont_use $setup_only_cells
+}
 repair_timing -setup -setup_margin 10 {*}$setup_repair_limits
+if {[llength $setup_only_cells]} {
+  set_dont_use $setup_only_cells
+}
 
 # Repair hold at both corners with a margin. Scan_en is left free meanwhile, and the hold exceptions
 # on inputs are lifted, so that the paths that only shift mode times (scan chains, the tester's reset)

@@ -61,13 +61,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
 
-  # Repair setup by sizing alone, since rebuffering needs the global routes of the nets it splits,
-  # which a routed database no longer has, and within the level's bounds on setup repair. Hold takes a
-  # small margin for the nets routed again.
+  # Repair slew and capacitance on the extracted layout first. Then repair setup by sizing alone, since
+  # rebuffering needs the global routes of the nets it splits, which a routed database no longer has,
+  # and within the level's bounds on setup repair. Hold takes a small margin for the nets routed again.
   global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   if {$setup_worst < 0.0} {
+    if {[llength $setup_only_cells]} {
+      unset_dont_use $setup_only_cells
+    }
     repair_timing -setup -setup_margin 15 {*}$setup_repair_limits -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal
+    if {[llength $setup_only_cells]} {
+      set_dont_use $setup_only_cells
+    }
   }
   unset_case_analysis [get_ports scan_en]
   unset_path_exceptions -hold -from [all_inputs]
@@ -75,11 +84,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   read_sdc constraints/$design.$mode.sdc
 
-  # Legalize the new and resized cells with every other cell locked in place
+  # Legalize the new and resized cells with every other cell locked in place. A cell that only changed
+  # its threshold voltage keeps its place and wires, since the flavors share one footprint and pin layout.
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $original $name] && [lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $original $name] && [lindex [dict get $original $name] 0] ne $master && \
+        [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $original $name] 0] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+      incr swapped
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      continue
+    }
+    if {[dict exists $original $name] && [lindex [dict get $original $name] 0] eq $master} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -116,8 +136,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     file rename $reports/route_drc.rpt $reports/route_drc_before_eco.rpt
   }
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-  set line "Round $round: [llength $changed] cells added or resized, [dict size $nets] nets routed again,\
-    [detailed_route_num_drvs] routing violations"
+  set line "Round $round: [llength $changed] cells added or resized, $swapped changed threshold voltage alone,\
+    [dict size $nets] nets routed again, [detailed_route_num_drvs] routing violations"
   puts $line
   puts $output $line
 

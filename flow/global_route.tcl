@@ -24,18 +24,27 @@ if {[check_antennas -report_file $reports/antenna_global_route.txt] > 0} {
   check_placement -verbose
 }
 
-# Repair the design, setup (within the level's setup_repair_limits, as after the tree) and hold on the
-# routed estimate, and route the changed nets again. The hold margin covers the 6 ps that hold lost from here to the extracted layout, and about
+# Repair the design (with the level's design_repair_margins), setup (within the level's
+# setup_repair_limits, as after the tree) and hold on the routed estimate, and route the changed nets again. The hold margin covers the 6 ps that hold lost from here to the extracted layout, and about
 # 6 ps more that flat timing of the top finds inside a partition.
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+if {![info exists design_repair_margins]} {
+  set design_repair_margins {}
+}
+repair_design {*}$design_repair_margins
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {![info exists setup_repair_limits]} {
   set setup_repair_limits {-repair_tns 100}
 }
+if {[llength $setup_only_cells]} {
+  unset_dont_use $setup_only_cells
+}
 repair_timing -setup -setup_margin 10 {*}$setup_repair_limits
+if {[llength $setup_only_cells]} {
+  set_dont_use $setup_only_cells
+}
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [all_inputs]
 repair_timing -hold -hold_margin 12

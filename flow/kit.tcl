@@ -41,7 +41,9 @@ foreach vt $vt_tags {
 
 # The platform's own exclusions, the flop drive that has no scan twin, and SLVT, which is kept
 # back for paths that RVT and LVT cannot close
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set platform_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use_cells [concat $platform_dont_use $slvt_cells]
 
 # Cells the flow places itself
 set site asap7sc7p5t

@@ -48,6 +48,23 @@ read_sdc constraints/$design.$mode.sdc
 source $kit/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Collect the SLVT cells that a level frees for setup repair alone (slvt_for_setup in its settings),
+# without the platform's exclusions
+set setup_only_cells {}
+if {[info exists slvt_for_setup] && $slvt_for_setup} {
+  foreach cell [get_lib_cells $slvt_cells] {
+    set excluded 0
+    foreach pattern $platform_dont_use {
+      if {[string match $pattern [get_name $cell]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      lappend setup_only_cells $cell
+    }
+  }
+}
+
 # Once the tree is built, a stage names its parasitics: placement, global_routing or a SPEF file.
 # The platform's clock wire estimate is near M2's resistance, so clock wires are taken as M5, where
 # the tree is routed. Clocks are propagated first, since the estimate skips the nets of an ideal clock.

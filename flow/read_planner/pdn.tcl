@@ -16,8 +16,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 0.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 0.4 -pitch 20.0 -offset 5.0
+# The mesh takes most of the drop, since M8 and M9 are thin. With 1.0 um straps on a 20 um pitch, T8
+# read 9.7% on VDD and 11.7% on VSS. Straps of 2.0 um, the widest the rules allow, on a 5 um pitch cut
+# the mesh's resistance by eight and put three straps of each supply under every bump.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 5.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 5.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,10 +36,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells channel_group -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 
-# The band's M5 straps cross the SRAMs and drop onto their M4 supply bars
+# Each SRAM and register file draws its current through its M4 supply bars, so it gets M5 straps of its
+# own on a tenth of the band's pitch, joined to the M6 straps and the mesh above. With the band's straps
+# alone, the register file in the south-west corner read the worst drop of the die.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.5
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
+add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 
 pdngen
 

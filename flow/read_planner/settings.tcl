@@ -23,6 +23,15 @@ set placement_density 0.6
 # therefore works on the worst endpoint alone, without the final sizing sweep.
 set setup_repair_limits {-repair_tns 0 -skip_last_gasp}
 
+# The scheduler's grant path (deficit test, round-robin pick, pending count) has about 1,030 ps of
+# logic at SS, and T8 missed setup on it by 58.1 ps with RVT and LVT alone. SLVT cells are free for
+# setup repair, where the repair swaps them onto the critical cells, and for nothing else.
+set slvt_for_setup 1
+
+# Repair at global routing keeps margins on slew and capacitance, since T8's extracted layout had
+# 9 pins over the slew limit at SS (416.8 ps at a clock gate enable) after repair on the estimate.
+set design_repair_margins {-slew_margin 20 -cap_margin 10}
+
 # Legalization after repair, with a search window (um) as large as the core. A hold buffer on a net over
 # a partition can lie up to half a partition's width from a row, and in run T7 one of 1,349 found no site
 # in the default window of 500 sites and 100 rows.
