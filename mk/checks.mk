@@ -1,11 +1,12 @@
 # Flat timing, clock, cell, area and position checks of the finished levels
 
-.PHONY: flat-timing clock-insertion slvt-share utilization positions save-positions test-checks
+.PHONY: flat-timing clock-insertion slvt-share utilization positions save-positions port-buffers test-checks
 SIGNOFF_CHECKS += flat-timing
 SIGNOFF_CHECKS += clock-insertion
 SIGNOFF_CHECKS += slvt-share
 SIGNOFF_CHECKS += utilization
 SIGNOFF_CHECKS += positions
+SIGNOFF_CHECKS += port-buffers
 
 STA ?= sta
 CHECKS := $(B)/checks
@@ -67,6 +68,13 @@ slvt-share utilization:
 	done; \
 	exit $$failed
 
+# A buffer or an inverter first behind every top port, read flat through the partitions. Sign-off's own
+# port check reads the partition as its timing view alone.
+port-buffers: | $(B)/kit/unpacked
+	@mkdir -p $(CHECKS)/port_buffers
+	@TOP_NETLIST=$(CHECKS_TOP_NETLIST) PARTITION_NETLIST=$(CHECKS_PARTITION_NETLIST) $(CHECKS_STA) \
+	  scripts/port_buffers.tcl 2>&1 | tee $(CHECKS)/port_buffers/read_planner.log; exit $${PIPESTATUS[0]}
+
 # Pins and macros of both levels against the reference of the base revision
 positions:
 	@mkdir -p $(CHECKS)/positions
@@ -121,6 +129,8 @@ test-checks: | $(B)/kit/unpacked
 	  PARTITION_LEF= REVISION=final $(CHECKS_OPENROAD) scripts/utilization.tcl)
 	$(call refuse_check_case,$(CHECK_CASES)/channels_wide.def,LAYOUT=$(CHECK_CASES)/channels_wide.def \
 	  PARTITION_LEF=$(CHECKS_PARTITION_LEF) REVISION=base $(CHECKS_OPENROAD) scripts/utilization.tcl)
+	$(call refuse_check_case,$(CHECK_CASES)/ports_unbuffered.txt,TOP_NETLIST=$(B)/read_planner/synth.v \
+	  PARTITION_NETLIST=$(B)/channel_group/synth.v $(CHECKS_STA) scripts/port_buffers.tcl)
 	$(call refuse_check_case,$(CHECK_CASES)/positions_moved.def,LAYOUT=$(CHECK_CASES)/positions_moved.def \
 	  PARTITION_LEF= OUTPUT=$(CHECKS)/cases/positions_moved.positions $(CHECKS_OPENROAD) scripts/positions.tcl \
 	  && $(PYTHON) scripts/compare_positions.py signoff/reference/channel_group.positions \

@@ -37,61 +37,162 @@ lib = { slow = "$build/channel_group/views/channel_group_SS.lib", typical = "$bu
 report = "$build/signoff/channel_group/report.json"
 
 # Supply bumps, 16 um pads on a 40 um grid with VDD and VSS alternating, ten across and five up. Each
-# pad lands on the M9 strap of its supply under it, taken at three points along the pad.
+# pad lands on the three M9 straps of its supply under it, each taken at three points along the pad.
+# The section is printed by scripts/supply_bumps.py from the bump grid and the top's M9 straps.
 [power]
 sources.VDD = [
-  ["M9", 26.4, 13.36], ["M9", 26.4, 19.36], ["M9", 26.4, 25.36],
-  ["M9", 26.4, 93.36], ["M9", 26.4, 99.36], ["M9", 26.4, 105.36],
-  ["M9", 26.4, 173.36], ["M9", 26.4, 179.36], ["M9", 26.4, 185.36],
-  ["M9", 66.4, 53.36], ["M9", 66.4, 59.36], ["M9", 66.4, 65.36],
-  ["M9", 66.4, 133.36], ["M9", 66.4, 139.36], ["M9", 66.4, 145.36],
-  ["M9", 106.4, 13.36], ["M9", 106.4, 19.36], ["M9", 106.4, 25.36],
-  ["M9", 106.4, 93.36], ["M9", 106.4, 99.36], ["M9", 106.4, 105.36],
-  ["M9", 106.4, 173.36], ["M9", 106.4, 179.36], ["M9", 106.4, 185.36],
-  ["M9", 146.4, 53.36], ["M9", 146.4, 59.36], ["M9", 146.4, 65.36],
-  ["M9", 146.4, 133.36], ["M9", 146.4, 139.36], ["M9", 146.4, 145.36],
-  ["M9", 186.4, 13.36], ["M9", 186.4, 19.36], ["M9", 186.4, 25.36],
-  ["M9", 186.4, 93.36], ["M9", 186.4, 99.36], ["M9", 186.4, 105.36],
-  ["M9", 186.4, 173.36], ["M9", 186.4, 179.36], ["M9", 186.4, 185.36],
-  ["M9", 226.4, 53.36], ["M9", 226.4, 59.36], ["M9", 226.4, 65.36],
-  ["M9", 226.4, 133.36], ["M9", 226.4, 139.36], ["M9", 226.4, 145.36],
-  ["M9", 266.4, 13.36], ["M9", 266.4, 19.36], ["M9", 266.4, 25.36],
-  ["M9", 266.4, 93.36], ["M9", 266.4, 99.36], ["M9", 266.4, 105.36],
-  ["M9", 266.4, 173.36], ["M9", 266.4, 179.36], ["M9", 266.4, 185.36],
-  ["M9", 306.4, 53.36], ["M9", 306.4, 59.36], ["M9", 306.4, 65.36],
-  ["M9", 306.4, 133.36], ["M9", 306.4, 139.36], ["M9", 306.4, 145.36],
-  ["M9", 346.4, 13.36], ["M9", 346.4, 19.36], ["M9", 346.4, 25.36],
-  ["M9", 346.4, 93.36], ["M9", 346.4, 99.36], ["M9", 346.4, 105.36],
-  ["M9", 346.4, 173.36], ["M9", 346.4, 179.36], ["M9", 346.4, 185.36],
-  ["M9", 386.4, 53.36], ["M9", 386.4, 59.36], ["M9", 386.4, 65.36],
-  ["M9", 386.4, 133.36], ["M9", 386.4, 139.36], ["M9", 386.4, 145.36],
+  ["M9", 19.9, 13.36], ["M9", 19.9, 19.36], ["M9", 19.9, 25.36],
+  ["M9", 24.9, 13.36], ["M9", 24.9, 19.36], ["M9", 24.9, 25.36],
+  ["M9", 29.9, 13.36], ["M9", 29.9, 19.36], ["M9", 29.9, 25.36],
+  ["M9", 19.9, 93.36], ["M9", 19.9, 99.36], ["M9", 19.9, 105.36],
+  ["M9", 24.9, 93.36], ["M9", 24.9, 99.36], ["M9", 24.9, 105.36],
+  ["M9", 29.9, 93.36], ["M9", 29.9, 99.36], ["M9", 29.9, 105.36],
+  ["M9", 19.9, 173.36], ["M9", 19.9, 179.36], ["M9", 19.9, 185.36],
+  ["M9", 24.9, 173.36], ["M9", 24.9, 179.36], ["M9", 24.9, 185.36],
+  ["M9", 29.9, 173.36], ["M9", 29.9, 179.36], ["M9", 29.9, 185.36],
+  ["M9", 59.9, 53.36], ["M9", 59.9, 59.36], ["M9", 59.9, 65.36],
+  ["M9", 64.9, 53.36], ["M9", 64.9, 59.36], ["M9", 64.9, 65.36],
+  ["M9", 69.9, 53.36], ["M9", 69.9, 59.36], ["M9", 69.9, 65.36],
+  ["M9", 59.9, 133.36], ["M9", 59.9, 139.36], ["M9", 59.9, 145.36],
+  ["M9", 64.9, 133.36], ["M9", 64.9, 139.36], ["M9", 64.9, 145.36],
+  ["M9", 69.9, 133.36], ["M9", 69.9, 139.36], ["M9", 69.9, 145.36],
+  ["M9", 99.9, 13.36], ["M9", 99.9, 19.36], ["M9", 99.9, 25.36],
+  ["M9", 104.9, 13.36], ["M9", 104.9, 19.36], ["M9", 104.9, 25.36],
+  ["M9", 109.9, 13.36], ["M9", 109.9, 19.36], ["M9", 109.9, 25.36],
+  ["M9", 99.9, 93.36], ["M9", 99.9, 99.36], ["M9", 99.9, 105.36],
+  ["M9", 104.9, 93.36], ["M9", 104.9, 99.36], ["M9", 104.9, 105.36],
+  ["M9", 109.9, 93.36], ["M9", 109.9, 99.36], ["M9", 109.9, 105.36],
+  ["M9", 99.9, 173.36], ["M9", 99.9, 179.36], ["M9", 99.9, 185.36],
+  ["M9", 104.9, 173.36], ["M9", 104.9, 179.36], ["M9", 104.9, 185.36],
+  ["M9", 109.9, 173.36], ["M9", 109.9, 179.36], ["M9", 109.9, 185.36],
+  ["M9", 139.9, 53.36], ["M9", 139.9, 59.36], ["M9", 139.9, 65.36],
+  ["M9", 144.9, 53.36], ["M9", 144.9, 59.36], ["M9", 144.9, 65.36],
+  ["M9", 149.9, 53.36], ["M9", 149.9, 59.36], ["M9", 149.9, 65.36],
+  ["M9", 139.9, 133.36], ["M9", 139.9, 139.36], ["M9", 139.9, 145.36],
+  ["M9", 144.9, 133.36], ["M9", 144.9, 139.36], ["M9", 144.9, 145.36],
+  ["M9", 149.9, 133.36], ["M9", 149.9, 139.36], ["M9", 149.9, 145.36],
+  ["M9", 179.9, 13.36], ["M9", 179.9, 19.36], ["M9", 179.9, 25.36],
+  ["M9", 184.9, 13.36], ["M9", 184.9, 19.36], ["M9", 184.9, 25.36],
+  ["M9", 189.9, 13.36], ["M9", 189.9, 19.36], ["M9", 189.9, 25.36],
+  ["M9", 179.9, 93.36], ["M9", 179.9, 99.36], ["M9", 179.9, 105.36],
+  ["M9", 184.9, 93.36], ["M9", 184.9, 99.36], ["M9", 184.9, 105.36],
+  ["M9", 189.9, 93.36], ["M9", 189.9, 99.36], ["M9", 189.9, 105.36],
+  ["M9", 179.9, 173.36], ["M9", 179.9, 179.36], ["M9", 179.9, 185.36],
+  ["M9", 184.9, 173.36], ["M9", 184.9, 179.36], ["M9", 184.9, 185.36],
+  ["M9", 189.9, 173.36], ["M9", 189.9, 179.36], ["M9", 189.9, 185.36],
+  ["M9", 219.9, 53.36], ["M9", 219.9, 59.36], ["M9", 219.9, 65.36],
+  ["M9", 224.9, 53.36], ["M9", 224.9, 59.36], ["M9", 224.9, 65.36],
+  ["M9", 229.9, 53.36], ["M9", 229.9, 59.36], ["M9", 229.9, 65.36],
+  ["M9", 219.9, 133.36], ["M9", 219.9, 139.36], ["M9", 219.9, 145.36],
+  ["M9", 224.9, 133.36], ["M9", 224.9, 139.36], ["M9", 224.9, 145.36],
+  ["M9", 229.9, 133.36], ["M9", 229.9, 139.36], ["M9", 229.9, 145.36],
+  ["M9", 259.9, 13.36], ["M9", 259.9, 19.36], ["M9", 259.9, 25.36],
+  ["M9", 264.9, 13.36], ["M9", 264.9, 19.36], ["M9", 264.9, 25.36],
+  ["M9", 269.9, 13.36], ["M9", 269.9, 19.36], ["M9", 269.9, 25.36],
+  ["M9", 259.9, 93.36], ["M9", 259.9, 99.36], ["M9", 259.9, 105.36],
+  ["M9", 264.9, 93.36], ["M9", 264.9, 99.36], ["M9", 264.9, 105.36],
+  ["M9", 269.9, 93.36], ["M9", 269.9, 99.36], ["M9", 269.9, 105.36],
+  ["M9", 259.9, 173.36], ["M9", 259.9, 179.36], ["M9", 259.9, 185.36],
+  ["M9", 264.9, 173.36], ["M9", 264.9, 179.36], ["M9", 264.9, 185.36],
+  ["M9", 269.9, 173.36], ["M9", 269.9, 179.36], ["M9", 269.9, 185.36],
+  ["M9", 299.9, 53.36], ["M9", 299.9, 59.36], ["M9", 299.9, 65.36],
+  ["M9", 304.9, 53.36], ["M9", 304.9, 59.36], ["M9", 304.9, 65.36],
+  ["M9", 309.9, 53.36], ["M9", 309.9, 59.36], ["M9", 309.9, 65.36],
+  ["M9", 299.9, 133.36], ["M9", 299.9, 139.36], ["M9", 299.9, 145.36],
+  ["M9", 304.9, 133.36], ["M9", 304.9, 139.36], ["M9", 304.9, 145.36],
+  ["M9", 309.9, 133.36], ["M9", 309.9, 139.36], ["M9", 309.9, 145.36],
+  ["M9", 339.9, 13.36], ["M9", 339.9, 19.36], ["M9", 339.9, 25.36],
+  ["M9", 344.9, 13.36], ["M9", 344.9, 19.36], ["M9", 344.9, 25.36],
+  ["M9", 349.9, 13.36], ["M9", 349.9, 19.36], ["M9", 349.9, 25.36],
+  ["M9", 339.9, 93.36], ["M9", 339.9, 99.36], ["M9", 339.9, 105.36],
+  ["M9", 344.9, 93.36], ["M9", 344.9, 99.36], ["M9", 344.9, 105.36],
+  ["M9", 349.9, 93.36], ["M9", 349.9, 99.36], ["M9", 349.9, 105.36],
+  ["M9", 339.9, 173.36], ["M9", 339.9, 179.36], ["M9", 339.9, 185.36],
+  ["M9", 344.9, 173.36], ["M9", 344.9, 179.36], ["M9", 344.9, 185.36],
+  ["M9", 349.9, 173.36], ["M9", 349.9, 179.36], ["M9", 349.9, 185.36],
+  ["M9", 379.9, 53.36], ["M9", 379.9, 59.36], ["M9", 379.9, 65.36],
+  ["M9", 384.9, 53.36], ["M9", 384.9, 59.36], ["M9", 384.9, 65.36],
+  ["M9", 389.9, 53.36], ["M9", 389.9, 59.36], ["M9", 389.9, 65.36],
+  ["M9", 379.9, 133.36], ["M9", 379.9, 139.36], ["M9", 379.9, 145.36],
+  ["M9", 384.9, 133.36], ["M9", 384.9, 139.36], ["M9", 384.9, 145.36],
+  ["M9", 389.9, 133.36], ["M9", 389.9, 139.36], ["M9", 389.9, 145.36],
 ]
 sources.VSS = [
-  ["M9", 25.0, 53.36], ["M9", 25.0, 59.36], ["M9", 25.0, 65.36],
-  ["M9", 25.0, 133.36], ["M9", 25.0, 139.36], ["M9", 25.0, 145.36],
-  ["M9", 65.0, 13.36], ["M9", 65.0, 19.36], ["M9", 65.0, 25.36],
-  ["M9", 65.0, 93.36], ["M9", 65.0, 99.36], ["M9", 65.0, 105.36],
-  ["M9", 65.0, 173.36], ["M9", 65.0, 179.36], ["M9", 65.0, 185.36],
-  ["M9", 105.0, 53.36], ["M9", 105.0, 59.36], ["M9", 105.0, 65.36],
-  ["M9", 105.0, 133.36], ["M9", 105.0, 139.36], ["M9", 105.0, 145.36],
-  ["M9", 145.0, 13.36], ["M9", 145.0, 19.36], ["M9", 145.0, 25.36],
-  ["M9", 145.0, 93.36], ["M9", 145.0, 99.36], ["M9", 145.0, 105.36],
-  ["M9", 145.0, 173.36], ["M9", 145.0, 179.36], ["M9", 145.0, 185.36],
-  ["M9", 185.0, 53.36], ["M9", 185.0, 59.36], ["M9", 185.0, 65.36],
-  ["M9", 185.0, 133.36], ["M9", 185.0, 139.36], ["M9", 185.0, 145.36],
-  ["M9", 225.0, 13.36], ["M9", 225.0, 19.36], ["M9", 225.0, 25.36],
-  ["M9", 225.0, 93.36], ["M9", 225.0, 99.36], ["M9", 225.0, 105.36],
-  ["M9", 225.0, 173.36], ["M9", 225.0, 179.36], ["M9", 225.0, 185.36],
-  ["M9", 265.0, 53.36], ["M9", 265.0, 59.36], ["M9", 265.0, 65.36],
-  ["M9", 265.0, 133.36], ["M9", 265.0, 139.36], ["M9", 265.0, 145.36],
-  ["M9", 305.0, 13.36], ["M9", 305.0, 19.36], ["M9", 305.0, 25.36],
-  ["M9", 305.0, 93.36], ["M9", 305.0, 99.36], ["M9", 305.0, 105.36],
-  ["M9", 305.0, 173.36], ["M9", 305.0, 179.36], ["M9", 305.0, 185.36],
-  ["M9", 345.0, 53.36], ["M9", 345.0, 59.36], ["M9", 345.0, 65.36],
-  ["M9", 345.0, 133.36], ["M9", 345.0, 139.36], ["M9", 345.0, 145.36],
-  ["M9", 385.0, 13.36], ["M9", 385.0, 19.36], ["M9", 385.0, 25.36],
-  ["M9", 385.0, 93.36], ["M9", 385.0, 99.36], ["M9", 385.0, 105.36],
-  ["M9", 385.0, 173.36], ["M9", 385.0, 179.36], ["M9", 385.0, 185.36],
+  ["M9", 22.5, 53.36], ["M9", 22.5, 59.36], ["M9", 22.5, 65.36],
+  ["M9", 27.5, 53.36], ["M9", 27.5, 59.36], ["M9", 27.5, 65.36],
+  ["M9", 32.5, 53.36], ["M9", 32.5, 59.36], ["M9", 32.5, 65.36],
+  ["M9", 22.5, 133.36], ["M9", 22.5, 139.36], ["M9", 22.5, 145.36],
+  ["M9", 27.5, 133.36], ["M9", 27.5, 139.36], ["M9", 27.5, 145.36],
+  ["M9", 32.5, 133.36], ["M9", 32.5, 139.36], ["M9", 32.5, 145.36],
+  ["M9", 62.5, 13.36], ["M9", 62.5, 19.36], ["M9", 62.5, 25.36],
+  ["M9", 67.5, 13.36], ["M9", 67.5, 19.36], ["M9", 67.5, 25.36],
+  ["M9", 72.5, 13.36], ["M9", 72.5, 19.36], ["M9", 72.5, 25.36],
+  ["M9", 62.5, 93.36], ["M9", 62.5, 99.36], ["M9", 62.5, 105.36],
+  ["M9", 67.5, 93.36], ["M9", 67.5, 99.36], ["M9", 67.5, 105.36],
+  ["M9", 72.5, 93.36], ["M9", 72.5, 99.36], ["M9", 72.5, 105.36],
+  ["M9", 62.5, 173.36], ["M9", 62.5, 179.36], ["M9", 62.5, 185.36],
+  ["M9", 67.5, 173.36], ["M9", 67.5, 179.36], ["M9", 67.5, 185.36],
+  ["M9", 72.5, 173.36], ["M9", 72.5, 179.36], ["M9", 72.5, 185.36],
+  ["M9", 102.5, 53.36], ["M9", 102.5, 59.36], ["M9", 102.5, 65.36],
+  ["M9", 107.5, 53.36], ["M9", 107.5, 59.36], ["M9", 107.5, 65.36],
+  ["M9", 112.5, 53.36], ["M9", 112.5, 59.36], ["M9", 112.5, 65.36],
+  ["M9", 102.5, 133.36], ["M9", 102.5, 139.36], ["M9", 102.5, 145.36],
+  ["M9", 107.5, 133.36], ["M9", 107.5, 139.36], ["M9", 107.5, 145.36],
+  ["M9", 112.5, 133.36], ["M9", 112.5, 139.36], ["M9", 112.5, 145.36],
+  ["M9", 142.5, 13.36], ["M9", 142.5, 19.36], ["M9", 142.5, 25.36],
+  ["M9", 147.5, 13.36], ["M9", 147.5, 19.36], ["M9", 147.5, 25.36],
+  ["M9", 152.5, 13.36], ["M9", 152.5, 19.36], ["M9", 152.5, 25.36],
+  ["M9", 142.5, 93.36], ["M9", 142.5, 99.36], ["M9", 142.5, 105.36],
+  ["M9", 147.5, 93.36], ["M9", 147.5, 99.36], ["M9", 147.5, 105.36],
+  ["M9", 152.5, 93.36], ["M9", 152.5, 99.36], ["M9", 152.5, 105.36],
+  ["M9", 142.5, 173.36], ["M9", 142.5, 179.36], ["M9", 142.5, 185.36],
+  ["M9", 147.5, 173.36], ["M9", 147.5, 179.36], ["M9", 147.5, 185.36],
+  ["M9", 152.5, 173.36], ["M9", 152.5, 179.36], ["M9", 152.5, 185.36],
+  ["M9", 182.5, 53.36], ["M9", 182.5, 59.36], ["M9", 182.5, 65.36],
+  ["M9", 187.5, 53.36], ["M9", 187.5, 59.36], ["M9", 187.5, 65.36],
+  ["M9", 192.5, 53.36], ["M9", 192.5, 59.36], ["M9", 192.5, 65.36],
+  ["M9", 182.5, 133.36], ["M9", 182.5, 139.36], ["M9", 182.5, 145.36],
+  ["M9", 187.5, 133.36], ["M9", 187.5, 139.36], ["M9", 187.5, 145.36],
+  ["M9", 192.5, 133.36], ["M9", 192.5, 139.36], ["M9", 192.5, 145.36],
+  ["M9", 222.5, 13.36], ["M9", 222.5, 19.36], ["M9", 222.5, 25.36],
+  ["M9", 227.5, 13.36], ["M9", 227.5, 19.36], ["M9", 227.5, 25.36],
+  ["M9", 232.5, 13.36], ["M9", 232.5, 19.36], ["M9", 232.5, 25.36],
+  ["M9", 222.5, 93.36], ["M9", 222.5, 99.36], ["M9", 222.5, 105.36],
+  ["M9", 227.5, 93.36], ["M9", 227.5, 99.36], ["M9", 227.5, 105.36],
+  ["M9", 232.5, 93.36], ["M9", 232.5, 99.36], ["M9", 232.5, 105.36],
+  ["M9", 222.5, 173.36], ["M9", 222.5, 179.36], ["M9", 222.5, 185.36],
+  ["M9", 227.5, 173.36], ["M9", 227.5, 179.36], ["M9", 227.5, 185.36],
+  ["M9", 232.5, 173.36], ["M9", 232.5, 179.36], ["M9", 232.5, 185.36],
+  ["M9", 262.5, 53.36], ["M9", 262.5, 59.36], ["M9", 262.5, 65.36],
+  ["M9", 267.5, 53.36], ["M9", 267.5, 59.36], ["M9", 267.5, 65.36],
+  ["M9", 272.5, 53.36], ["M9", 272.5, 59.36], ["M9", 272.5, 65.36],
+  ["M9", 262.5, 133.36], ["M9", 262.5, 139.36], ["M9", 262.5, 145.36],
+  ["M9", 267.5, 133.36], ["M9", 267.5, 139.36], ["M9", 267.5, 145.36],
+  ["M9", 272.5, 133.36], ["M9", 272.5, 139.36], ["M9", 272.5, 145.36],
+  ["M9", 302.5, 13.36], ["M9", 302.5, 19.36], ["M9", 302.5, 25.36],
+  ["M9", 307.5, 13.36], ["M9", 307.5, 19.36], ["M9", 307.5, 25.36],
+  ["M9", 312.5, 13.36], ["M9", 312.5, 19.36], ["M9", 312.5, 25.36],
+  ["M9", 302.5, 93.36], ["M9", 302.5, 99.36], ["M9", 302.5, 105.36],
+  ["M9", 307.5, 93.36], ["M9", 307.5, 99.36], ["M9", 307.5, 105.36],
+  ["M9", 312.5, 93.36], ["M9", 312.5, 99.36], ["M9", 312.5, 105.36],
+  ["M9", 302.5, 173.36], ["M9", 302.5, 179.36], ["M9", 302.5, 185.36],
+  ["M9", 307.5, 173.36], ["M9", 307.5, 179.36], ["M9", 307.5, 185.36],
+  ["M9", 312.5, 173.36], ["M9", 312.5, 179.36], ["M9", 312.5, 185.36],
+  ["M9", 342.5, 53.36], ["M9", 342.5, 59.36], ["M9", 342.5, 65.36],
+  ["M9", 347.5, 53.36], ["M9", 347.5, 59.36], ["M9", 347.5, 65.36],
+  ["M9", 352.5, 53.36], ["M9", 352.5, 59.36], ["M9", 352.5, 65.36],
+  ["M9", 342.5, 133.36], ["M9", 342.5, 139.36], ["M9", 342.5, 145.36],
+  ["M9", 347.5, 133.36], ["M9", 347.5, 139.36], ["M9", 347.5, 145.36],
+  ["M9", 352.5, 133.36], ["M9", 352.5, 139.36], ["M9", 352.5, 145.36],
+  ["M9", 382.5, 13.36], ["M9", 382.5, 19.36], ["M9", 382.5, 25.36],
+  ["M9", 387.5, 13.36], ["M9", 387.5, 19.36], ["M9", 387.5, 25.36],
+  ["M9", 392.5, 13.36], ["M9", 392.5, 19.36], ["M9", 392.5, 25.36],
+  ["M9", 382.5, 93.36], ["M9", 382.5, 99.36], ["M9", 382.5, 105.36],
+  ["M9", 387.5, 93.36], ["M9", 387.5, 99.36], ["M9", 387.5, 105.36],
+  ["M9", 392.5, 93.36], ["M9", 392.5, 99.36], ["M9", 392.5, 105.36],
+  ["M9", 382.5, 173.36], ["M9", 382.5, 179.36], ["M9", 382.5, 185.36],
+  ["M9", 387.5, 173.36], ["M9", 387.5, 179.36], ["M9", 387.5, 185.36],
+  ["M9", 392.5, 173.36], ["M9", 392.5, 179.36], ["M9", 392.5, 185.36],
 ]
 
 # reset pin
