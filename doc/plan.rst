@@ -290,4 +290,4 @@ In the partition the channel 0 queue SRAM is placed on the west edge, mirrored s
 
 The top is four partition widths and five 10.368 um channels wide (two at the sides and three between the partitions), and half as tall, which leaves a band of 72.9 um below the partitions. The partitions abut the north edge. The four layout SRAMs stand in two facing pairs in the middle of the band, with 20 um channels for the walker between them. The two tag table register files are at the south-west corner, facing the release logic. The channel ports are on M7 directly above their partition pins, the host ports on the south edge in the west half, the clock and reset at the south-west corner and the scan ports on M6 on the west edge.
 
-The partition grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, which are also its supply pins and reach the SRAMs' M4 supply bars. The top adds M5 and M6 straps and an M8 and M9 mesh at a 20 um pitch, which drops onto the top's straps and the partitions' M5 pins. Note that the top's M6 straps also cross the partitions, because pdngen does not build the via stacks down to the partition pins without them.
+The partition grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, which are also its supply pins and reach the SRAMs' M4 supply bars. The top adds M5 and M6 straps and an M8 and M9 mesh of 2.0 um straps at a 5 um pitch, which drops onto the top's straps and the partitions' M5 pins. Each SRAM and tag table register file gets M5 straps of its own at a 0.54 um pitch, joined to its M4 supply bars and to the mesh, because these macros draw several milliwatts each through their supply bars. The mesh is the main part of the top's drop, since M8 and M9 are thin, and the bumps are modelled as 16 um pads on a 40 um grid with VDD and VSS alternating, each joined to the three straps of its supply under it. Note that the top's M6 straps also cross the partitions, because pdngen does not build the via stacks down to the partition pins without them.

@@ -432,5 +432,5 @@ The partition's input delay at the channel inputs went from -15 to -50 ps (38 ps
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The flow scripts that changed after P11 for the top (the SLVT cells freed for the top's setup repair, the top's repair margins at global routing, and buffers ahead of output ports that logic drives) change nothing at the partition: it sets neither option, and every output port of its database after the tree is driven by a buffer or an inverter (183 of 183). Its stamps were renewed by hand for these commits, without a new run.
+The flow scripts that changed after P11 for the top (the SLVT cells freed for the top's setup repair, the top's repair margins at global routing, and buffers ahead of output ports that logic drives) change nothing at the partition: it sets neither option, and every output port of its database after the tree is driven by a buffer or an inverter (183 of 183). Its stamps were renewed by hand for these commits. A rebuild from an empty build folder with the scripts of 1e3e8a4 (``make partition B=...`` on 8 threads, synthesis included) gave the same netlist, DEF, LEF and three timing views as P11, byte for byte, and a SPEF that differs only in its date line.
 
