@@ -434,3 +434,37 @@ The partition's input delay at the channel inputs went from -15 to -50 ps (38 ps
 
 The flow scripts that changed after P11 for the top (the SLVT cells freed for the top's setup repair, the top's repair margins at global routing, and buffers ahead of output ports that logic drives) change nothing at the partition: it sets neither option, and every output port of its database after the tree is driven by a buffer or an inverter (183 of 183). Its stamps were renewed by hand for these commits. A rebuild from an empty build folder with the scripts of 1e3e8a4 (``make partition B=...`` on 8 threads, synthesis included) gave the same netlist, DEF, LEF and three timing views as P11, byte for byte, and a SPEF that differs only in its date line.
 
+Run P12, the ready inputs back to 15 ps
+---------------------------------------
+
+With P11's views, global routing of the top (T9) missed setup by 21.5 ps at the four partitions' ``ch0_rd_ready`` pins (``ch0``, ``ch2``, ``ch4`` and ``ch6_rd_ready`` at the top). The ready input passes through the output stage's select logic, and P11's hold buffers on it left 35.6 ps of setup at the partition alone (P10: 93.4 ps). The top launches the port data from its own registers' mean arrival, about 80 ps later at SS than the mean of the partition's registers, which takes more than that.
+
+.. code-block:: text
+
+   533.9 ^ u_release.u_select.done[290]/CLK     (the top's reference at its mean arrival)
+   590.0 1123.9 v input external delay
+   1405.1 ^ u_group3/clk                        (next edge)
+   -264.3 1105.9   library setup time (the view's constraint at ch0_rd_ready)
+   -21.5   slack (VIOLATED)
+
+The ready inputs met hold in T8's flat timing with the old 15 ps margin, so they went back to it, and the completion inputs keep 50 ps. ``make partition`` on 8 threads ran P12 from the floorplan in a build folder of its own while T9 went on, and it was then copied into the project's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P11
+     - P12
+   * - cells, routed
+     - 26,115
+     - 26,110
+   * - utilization (flow report)
+     - 50.4%
+     - 50.4%
+   * - setup WNS at SS
+     - +35.6 ps
+     - +54.1 ps
+   * - hold WNS at FF
+     - +3.3 ps
+     - +2.8 ps
+
