@@ -70,7 +70,7 @@ script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 FLOW_COMMON := flow/kit.tcl flow/load.tcl flow/strict_sdc.tcl flow/run.sh
 cts_SCRIPTS := flow/clock_arrivals.tcl
 finish_SCRIPTS := flow/clock_arrivals.tcl
-eco_SCRIPTS := flow/extract.tcl
+eco_SCRIPTS := flow/extract.tcl flow/eco_route.tcl
 read_planner_cts_SCRIPTS := $(wildcard flow/read_planner/clock.tcl)
 
 # ASAP7 Liberty, unpacked for ABC

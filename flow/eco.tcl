@@ -37,112 +37,138 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
-# Repair, legalize and route again in rounds, until the extracted layout meets timing. Rerouting the
+# Repair once on the extracted layout, legalize, and route the changed nets again. Rerouting the
 # changed nets cost about 20 ps of the slack that the repair had found, so setup takes a margin.
 set database $::env(INPUT)
-set rounds 3
-for {set round 1} {$round <= $rounds} {incr round} {
-  time_routed $database $build/eco_round$round.spef
-  lassign [worst_slacks] setup_worst hold_worst
-  set line [format "Round %d, before: worst setup %.1f ps at SS, worst hold %.1f ps" $round $setup_worst $hold_worst]
-  puts $line
-  puts $output $line
-  if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
-    break
-  }
-  if {$round == $rounds} {
-    puts $output "Not met after [expr {$rounds - 1}] rounds"
-    break
-  }
-
-  # Record every cell's master, so that only the cells that the repair adds or resizes move
-  set original [dict create]
-  foreach inst [$block getInsts] {
-    dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-
-  # Repair slew and capacitance on the extracted layout first. Then repair setup by sizing alone, since
-  # rebuffering needs the global routes of the nets it splits, which a routed database no longer has,
-  # and within the level's bounds on setup repair. Hold takes a small margin for the nets routed again.
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  if {$setup_worst < 0.0} {
-    if {[llength $setup_only_cells]} {
-      unset_dont_use $setup_only_cells
-    }
-    repair_timing -setup -setup_margin 15 {*}$setup_repair_limits -skip_buffering -skip_gate_cloning \
-      -skip_buffer_removal
-    if {[llength $setup_only_cells]} {
-      set_dont_use $setup_only_cells
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  unset_path_exceptions -hold -from [all_inputs]
-  repair_timing -hold -hold_margin 3
-  set_case_analysis 0 [get_ports scan_en]
-  read_sdc constraints/$design.$mode.sdc
-
-  # Legalize the new and resized cells with every other cell locked in place. A cell that only changed
-  # its threshold voltage keeps its place and wires, since the flavors share one footprint and pin layout.
-  set changed {}
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $original $name] && [lindex [dict get $original $name] 0] ne $master && \
-        [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $original $name] 0] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
-      incr swapped
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-      continue
-    }
-    if {[dict exists $original $name] && [lindex [dict get $original $name] 0] eq $master} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $original $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [lindex [dict get $original $name] 1]
-    }
-  }
-
-  # Route every net of a changed cell again from scratch
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  set_thread_count 8
-  if {[file exists $reports/route_drc.rpt] && ![file exists $reports/route_drc_before_eco.rpt]} {
-    file rename $reports/route_drc.rpt $reports/route_drc_before_eco.rpt
-  }
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-  set line "Round $round: [llength $changed] cells added or resized, $swapped changed threshold voltage alone,\
-    [dict size $nets] nets routed again, [detailed_route_num_drvs] routing violations"
-  puts $line
-  puts $output $line
-
-  set database $build/eco.odb
-  write_db $database
+time_routed $database $build/eco_before.spef
+lassign [worst_slacks] setup_worst hold_worst
+set line [format "Before: worst setup %.1f ps at SS, worst hold %.1f ps" $setup_worst $hold_worst]
+puts $line
+puts $output $line
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+  close $output
+  write_db $build/eco.odb
+  exit
 }
+
+# Record every cell's master, so that only the cells that the repair adds or resizes move
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Repair slew and capacitance on the extracted layout first. Then repair setup by sizing alone, since
+# rebuffering needs the global routes of the nets it splits, which a routed database no longer has,
+# and within the level's bounds on setup repair. Pin swaps are left out, since a swapped cell keeps its
+# master and so its old wires. Hold takes a small margin for the nets routed again.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$setup_worst < 0.0} {
+  if {[llength $setup_only_cells]} {
+    unset_dont_use $setup_only_cells
+  }
+  repair_timing -setup -setup_margin 15 {*}$setup_repair_limits -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+  if {[llength $setup_only_cells]} {
+    set_dont_use $setup_only_cells
+  }
+}
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [all_inputs]
+repair_timing -hold -hold_margin 3
+set_case_analysis 0 [get_ports scan_en]
+read_sdc constraints/$design.$mode.sdc
+
+# Legalize the new and resized cells with every other cell locked in place. A cell that only changed
+# its threshold voltage keeps its place and wires, since the flavors share one footprint and pin layout.
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $original $name] && [lindex [dict get $original $name] 0] ne $master && \
+      [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $original $name] 0] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+    incr swapped
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+    continue
+  }
+  if {[dict exists $original $name] && [lindex [dict get $original $name] 0] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $original $name] 1]
+  }
+}
+
+# Route every net of a changed cell again from scratch
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[file exists $reports/route_drc.rpt] && ![file exists $reports/route_drc_before_eco.rpt]} {
+  file rename $reports/route_drc.rpt $reports/route_drc_before_eco.rpt
+}
+write_db $build/eco_placed.odb
+
+# Route in a session of its own. The router can stop on a pin that has no access point (DRT-1231), on a
+# net that the repair left alone, and a second route in the same session inherits the first one's
+# state. The cell of each such pin has its wires destroyed, and the route runs again in a new session,
+# at most three times.
+set blocked $build/eco_blocked.txt
+close [open $blocked w]
+for {set attempt 1} {1} {incr attempt} {
+  set log $build/logs/eco_route_$attempt.log
+  set failed [catch {exec env INPUT=$build/eco_placed.odb OUTPUT=$build/eco.odb BLOCKED=$blocked \
+    DRC=$reports/route_drc.rpt openroad -exit -no_init -no_splash flow/eco_route.tcl > $log 2>@1}]
+  set reader [open $log]
+  set text [read $reader]
+  close $reader
+  if {!$failed && [regexp {Routing violations: (\d+)} $text -> violations]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "routing of the ECO failed, see $log"
+  }
+  set listed [open $blocked a]
+  foreach {match pin} $pins {
+    puts $listed [string range $pin 0 [string last / $pin]-1]
+    puts "No access point at $pin, so its cell's nets are routed again"
+  }
+  close $listed
+}
+set line "Repair: [llength $changed] cells added or resized, $swapped changed threshold voltage alone,\
+  [dict size $nets] nets routed again, $attempt routing runs, $violations routing violations"
+puts $line
+puts $output $line
+
+# Time the routed result
+time_routed $build/eco.odb $build/eco_after.spef
+lassign [worst_slacks] setup_worst hold_worst
+set line [format "After: worst setup %.1f ps at SS, worst hold %.1f ps" $setup_worst $hold_worst]
+puts $line
+puts $output $line
 close $output
-write_db $build/eco.odb
