@@ -292,6 +292,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 26,115, utilization 50.4%
      - ``partition_route.rst``
+   * - P12
+     - 63770fb
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS, ready inputs back to 15 ps of hold margin
+     - +54.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 26,110, utilization 50.4%
+     - ``partition_route.rst``
    * - T8
      - a5cc68c to the tree, 064241e to b624e77 after it
      - read_planner

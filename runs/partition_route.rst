@@ -468,3 +468,10 @@ The ready inputs met hold in T8's flat timing with the old 15 ps margin, so they
      - +3.3 ps
      - +2.8 ps
 
+``signoff run signoff/channel_group.toml -j 6`` on P12 gave SIGNOFF PASS in both modes, the record included.
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.054124 hold_slack_ns=0.002829 timed_endpoints=21294 exceptions=4
+   SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
