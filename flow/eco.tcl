@@ -25,11 +25,12 @@ proc time_routed {database spef} {
 }
 
 # Worst setup at SS, and worst hold at either corner with the test controls free and the input
-# exceptions lifted, since shift mode times those paths
+# exceptions lifted, since shift mode times those paths (the scan chains, and the reset through the
+# synchronizer's bypass)
 proc worst_slacks {} {
   global design mode
   set setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   unset_path_exceptions -hold -from [all_inputs]
   set hold [expr {min([sta::worst_slack_scene [sta::find_scene FF] min], \
     [sta::worst_slack_scene [sta::find_scene SS] min]) * 1e12}]
@@ -75,10 +76,44 @@ if {$setup_worst < 0.0} {
     set_dont_use $setup_only_cells
   }
 }
-unset_case_analysis [get_ports scan_en]
+
+# The repair after the tree keeps every net that joins a port to partition pins alone out of repair,
+# since a channel port lies over its partition. A port outside the partitions (the scan inputs on the
+# west edge) has its net cross the band, where a hold buffer finds rows, so the mark is lifted from
+# those nets for hold repair. T10 missed hold by 1.8 ps on one of them.
+set partitions {}
+foreach lef $::env(BLOCK_LEFS) {
+  lappend partitions [file rootname [file tail $lef]]
+}
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set lifted 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch]} {
+    continue
+  }
+  lassign [$port getFirstPinLocation] found x y
+  set inside 0
+  foreach box $partition_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    $net setDoNotTouch 0
+    incr lifted
+  }
+}
+puts "Lifted the repair mark from $lifted port nets outside the partitions"
+unset_case_analysis [get_ports {scan_en test_mode}]
 unset_path_exceptions -hold -from [all_inputs]
 repair_timing -hold -hold_margin 3
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 read_sdc constraints/$design.$mode.sdc
 
 # Legalize the new and resized cells with every other cell locked in place. A cell that only changed

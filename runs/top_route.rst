@@ -348,3 +348,180 @@ Own checks on T8:
    PASS four-state reset of read_planner
 
 Flat timing, with both netlists and each level's SPEF, finds 20 hold misses at FF, all from the channel completion ports into the partitions' completion check registers (``ch3_cpl_data[9]`` to ``u_group1/u_channel1.check_die[0]`` at -23.4 ps). Through the partition's timing view the same inputs read -1.1 ps, so the view's hold constraint at these pins is about 22 ps looser than the flat path. The views are written from an SDC without a driving cell on the clock port, so that known cause of such a gap is not the one here. Not traced further. The bad-case runs of the own checks (``make test-checks``) were not repeated on T8.
+
+Run T9: SLVT for setup, a denser mesh, and an ECO that routes on its own
+------------------------------------------------------------------------
+
+Run T9 built the top with ``make top`` on 8 threads from commit 33dbf29 on the partition of P11. Against T8 it changed four things:
+
+- SLVT cells are free during the top's setup repairs alone (``slvt_for_setup``), so the repair can swap the threshold voltage of the cells on the scheduler's grant path, which has about 1,030 ps of logic at SS.
+- The M8 and M9 mesh has 2.0 um straps on a 5 um pitch (T8: 1.0 um on 20 um), and each SRAM and register file has M5 straps of its own at a 0.54 um pitch. The bump points in the sign-off configuration follow the new straps (``scripts/supply_bumps.py``).
+- Repair at global routing keeps a 20% slew and 10% capacitance margin, and the ECO repairs slew and capacitance on the extracted layout before setup. Cells whose threshold voltage alone changed keep their place and wires.
+- A buffer is put ahead of every output port that logic other than a buffer or an inverter drives (``rel_valid``, driven by a NOR2 in T8).
+
+The grid was chosen by trials on T8's placed database, with the static solver of OpenROAD on the power that sign-off gave T8's instances, the kit's layer resistances and the bump points of each grid. The register file in the south-west corner was the worst point in every trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps
+     - M5 over the memories
+     - VDD drop
+     - VSS drop
+   * - 1.0 um, 20 um pitch (T8)
+     - none
+     - 9.37%
+     - 11.38%
+   * - 1.6 um, 20 um
+     - none
+     - 7.97%
+     -
+   * - 1.6 um, 20 um
+     - 1.08 um pitch
+     - 6.54%
+     -
+   * - 1.6 um, 10 um
+     - 1.08 um pitch
+     - 3.96%
+     -
+   * - 1.6 um, 5 um
+     - none
+     - 2.50%
+     -
+   * - 1.6 um, 5 um
+     - 1.08 um pitch
+     - 1.66%
+     - 2.42%
+   * - 1.6 um, 5 um
+     - 0.54 um pitch
+     - 1.63%
+     - 2.23%
+   * - 2.0 um, 5 um (T9)
+     - 0.54 um pitch
+     - 1.61%
+     - 1.80%
+
+Taking each pad at 16 points along each strap, in place of three, changed the drop by 0.03 points, so the three points a strap stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Note
+   * - placed, ideal clocks
+     - -1.4 ps
+     -
+     - T8: -31.5 ps
+   * - after the tree, before repair
+     - -84.9 ps (TNS -18.4 ns)
+     - -78.4 ps
+     -
+   * - after the repair after the tree
+     - -13.9 ps (TNS -72 ps)
+     - +5.8 ps
+     - 1,018 threshold voltage swaps, 1,331 hold buffers, 1,084 s (T8: -41.4 ps)
+   * - global routing, after repair
+     - -21.5 ps
+     - +7.9 ps
+     - no overflow, 841 swaps (T8: -51.0 ps)
+   * - detailed routing
+     -
+     -
+     - 0 violations, 1,142 s
+   * - extracted, before the ECO
+     - -24.9 ps
+     - -3.6 ps
+     - T8: -84.3 ps and -5.9 ps
+   * - after the ECO
+     - -13.1 ps
+     - +3.2 ps
+     - 325 swaps, 22 cells added or resized
+
+At global routing the worst paths ran from the four ``ch*_rd_ready`` top ports into the partitions, which P11's hold buffers had left with little setup, and which the top cannot repair. That gave run P12.
+
+The ECO stopped the first time in its detailed routing with DRT-1231, on a pin of a cell that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_release.u_select.done\[229\]$_SDFF_PN0_/SE does not have access point
+
+Routing again in the same session, after destroying that cell's wires, left 2,205 violations, since the second run carried the first one's state. The ECO now routes in a session of its own (``flow/eco_route.tcl``), and on DRT-1231 routes again in a new session with the wires of the named cell destroyed. On T9's routed database that took two routing runs and left no violation. The ECO now makes one repair round, and leaves pin swaps out, since a cell whose pins were swapped keeps its master and so its old wires.
+
+Run T10: the top on P12
+-----------------------
+
+Run T10 built the top with ``make top`` on 8 threads on the partition of P12, with the flow of 33dbf29 up to detailed routing and the ECO of 7df3fef.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Note
+   * - placed, ideal clocks
+     - -2.3 ps
+     -
+     -
+   * - after the repair after the tree
+     - -8.2 ps
+     - +6.0 ps
+     - 1,029 s
+   * - global routing, after repair
+     - -28.0 ps
+     - +8.2 ps
+     - no overflow, 1,356 s. The worst paths run from the pool into ``stream_charge``.
+   * - detailed routing
+     -
+     -
+     - 0 violations, 1,229 s
+   * - extracted, before the ECO
+     - -47.0 ps
+     - -2.1 ps
+     -
+   * - after the ECO
+     - +3.4 ps
+     - -1.8 ps
+     - 471 threshold voltage swaps, 6 cells added or resized, one routing run, 0 violations, 1,125 s
+   * - final
+     - +3.4 ps
+     - -1.8 ps
+     - 47,583 cells, utilization 68.7%
+
+``signoff run signoff/read_planner.toml -j 14`` on T10 (17 minutes) passed 26 checks, drc, lvs, grid, routing, clocks, sdc and the slew and capacitance items of electrical among them. Setup passed at every corner and mode. Port buffers are open on the row with reason 'tool:' in ``signoff/pending``, and ``make port-buffers`` passed on the same netlists (913 ports that switch, each meeting a buffer or an inverter first).
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: 712 ports meet logic with no buffer or pad between ... [open: tool: ...]
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.001759 ns (at least 0), scan_in[3] to u_group0/scan_in[3]; 1 of 15570 endpoints miss
+         fail hold/shift/FF: -0.002662 ns (at least 0), rst_n to reset_stage3_n$_DFF_P_/D; 2 of 15571 endpoints miss
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 3.2367 % (at most 2), 20.4 mV at clkbuf_leaf_68_clock_tap_1_gates_net (193.266, 2.43)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for read_planner: run once with --record, and commit it
+   SIGNOFF FAIL read_planner (not signed off): 26 passed; failed: ir, slack, record; open: electrical
+
+The two hold misses have their causes in the ECO. The scan input nets from the west edge to the partitions were kept out of every repair with the channel nets, although they cross the band, where hold buffers find rows. The reset's path through the synchronizer's bypass is timed in shift mode alone, with ``test_mode`` at 1, and the repairs held ``test_mode`` at 0. The ECO now lifts the mark from port nets whose port lies outside the partitions, and leaves ``test_mode`` free during hold repair (run T10b).
+
+VDD dropped 1.60% at worst, within its 2%. VSS dropped 3.24% in a strip along the south edge of the band, in its middle, where the clock leaf buffers and the layout SRAMs draw most. The trials on T9's routed database with its instance power read the same 3.24% with T9's grid, and show the cause in the band's M5 straps, which join the cell rails to the mesh every 5.4 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band M5 straps
+     - VSS drop
+   * - 0.12 um, 5.4 um pitch (T9, T10)
+     - 3.24%
+   * - 0.12 um, 2.7 um pitch
+     - 1.99% (VDD 0.94%)
+   * - 0.216 um, 2.7 um pitch
+     - 1.68%
+   * - 0.12 um, 1.8 um pitch
+     - 1.68%
+
+The band's M5 carries 2.8% of the top's signal wiring (T10's global routing), so a denser set of straps there costs little routing. It needs a run of the top from its power grid, which was not made in this session.
+

@@ -80,8 +80,8 @@ if {$checked == 0} {
 
 # Judge the ports
 if {[llength $unbuffered]} {
-  puts "FAIL ports: [llength $unbuffered] of $checked ports meet a cell other than a buffer first,\
+  puts "FAIL ports: [llength $unbuffered] of $checked ports meet a cell other than a buffer or an inverter first,\
     among them [join [lrange $unbuffered 0 4] {, }]"
   exit 1
 }
-puts "PASS ports: each of $checked ports that switch meets a buffer first, read flat through the partitions"
+puts "PASS ports: each of $checked ports that switch meets a buffer or an inverter first, read flat through the partitions"
