@@ -314,5 +314,38 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 47,457 routed
      - ``top_route.rst``
+   * - T9
+     - 33dbf29, ECO of 7df3fef
+     - read_planner
+     - GDS on the partition of P11; ``signoff --only drc,grid,ir``
+     - -13.1
+     -
+     - +3.2
+     - 0
+     - 0
+     - routed, VSS drop 3.23%
+     - ``top_route.rst``
+   * - T10
+     - 33dbf29, ECO of 7df3fef
+     - read_planner
+     - GDS and views on P12, ``signoff`` run: 26 pass; slack (hold), IR drop and record fail
+     - +3.4
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - 47,583 routed, utilization 68.7%
+     - ``top_route.rst``
+   * - T10b
+     - b795c97, ECO and later stages on T10
+     - read_planner
+     - GDS and views, ``signoff`` run: 27 pass, IR drop fails, port buffers open
+     - +2.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 47,585 routed, utilization 68.7%
+     - ``top_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -525,3 +525,55 @@ VDD dropped 1.60% at worst, within its 2%. VSS dropped 3.24% in a strip along th
 
 The band's M5 carries 2.8% of the top's signal wiring (T10's global routing), so a denser set of straps there costs little routing. It needs a run of the top from its power grid, which was not made in this session.
 
+Run T10b: the ECO again, with the scan and reset paths repaired
+---------------------------------------------------------------
+
+Run T10b repeated T10's ECO and later stages on T10's routed database with the ECO of b795c97 (``make top B=...`` on 8 threads in a build folder of its own, then copied into the project's). The ECO lifted the repair mark from the 8 scan input nets that cross the band.
+
+.. code-block:: text
+
+   Before: worst setup -47.0 ps at SS, worst hold -2.7 ps
+   Lifted the repair mark from 8 port nets outside the partitions
+   Repair: 8 cells added or resized, 471 changed threshold voltage alone, 16 nets routed again, 1 routing runs, 0 routing violations
+   After: worst setup 2.1 ps at SS, worst hold 2.6 ps
+
+The final report reads 47,585 cells, utilization 68.7%, setup +2.1 ps at SS and hold +2.6 ps at FF. ``signoff run signoff/read_planner.toml -j 12 --record`` on T10b took 16 minutes and wrote the top's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: 711 ports meet logic with no buffer or pad between ... [open: tool: ...]
+   PASS  slack        36 of 36 items passed
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 3.2367 % (at most 2), 20.4 mV at clkbuf_leaf_68_clock_tap_1_gates_net (193.266, 2.43)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... setup_slack_ns=0.002077 hold_slack_ns=0.002252 timed_endpoints=32131 exceptions=6 excepted_endpoints=4
+   SIGNOFF FAIL read_planner (not signed off): 27 passed; failed: ir; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The VSS drop was listed in ``signoff/pending`` after this run, with the flat hold miss below.
+
+Own checks on T10b and P12 (``make flat-timing clock-insertion slvt-share utilization positions port-buffers scan-sim reset-sim``):
+
+.. code-block:: text
+
+   PASS setup SS func: WNS 2.1 ps
+   PASS hold SS func: WNS 5.7 ps
+   PASS setup FF func: WNS 200.3 ps
+   FAIL hold FF func: WNS -21.0 ps, TNS -381.8 ps
+   FAIL hold FF shift: WNS -17.4 ps, TNS -207.4 ps
+   PASS insertion SS: 520.5 ps at u_scheduler.deficit[20][11]$_DFFE_PP_, at most 600 ps, earliest 434.5 ps over 27130 registers
+   PASS skew SS: 77.3 ps over 1292 port registers, at most 100 ps
+   PASS insertion FF: 359.6 ps, at most 600 ps
+   PASS skew FF: 51.6 ps over 1292 port registers, at most 100 ps
+   PASS slvt read_planner: 2202 of 47585 cells are SLVT, 4.6%, at most 32%
+   PASS utilization channel_group: 50.4% of the 85.968 x 127.440 um core
+   PASS channel u_group0 to u_group1: 10.368 um, at most 12 um (and the two others)
+   PASS ports: each of 913 ports that switch meets a buffer or an inverter first, read flat through the partitions
+   PASS scan shift of channel_group: 4 chains
+   PASS scan shift of read_planner: 20 chains
+   PASS four-state reset of read_planner
+
+Flat hold now misses at the partitions' ready inputs (``ch2_rd_ready`` to ``u_group1`` at -21.0 ps), which keep 15 ps of margin since P12, and no longer at the completion inputs. The flat launch reference, the registers' mean arrival over the whole die, lies 11 ps before the top's own (267.1 ps against 277.9 ps at FF), and the partition's view leaves out its inner derates, as with T8's completion inputs. Their setup at the top bounds a larger margin in the partition, since the top's own registers clock later than the partitions'.
+
+The positions check failed on the top's VDD and VSS pins alone, whose shapes follow the new mesh. The reference was saved again from T10b and P12 with ``make save-positions``, and ``make positions`` then passed at both levels (1,026 top pins, 327 partition pins, 10 and 2 macros).
+

@@ -13,6 +13,7 @@ parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--hide", action="append", default=[], help="leave out the layers of this name, such as a supply mesh")
 args = parser.parse_args()
 
 # Read the placed design with the kit's and the blocks' LEF views
@@ -30,6 +31,16 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(args.def_file, options, True)
 view.max_hier()
+
+# Leave out the named layers, so that a mesh over the whole die does not hide the layout below it
+iterator = view.begin_layers()
+while not iterator.at_end():
+    properties = iterator.current()
+    info = view.active_cellview().layout().get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+    if info is not None and info.name.split(".")[0] in args.hide:
+        properties.visible = False
+        view.set_layer_properties(iterator, properties)
+    iterator.next()
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box)
 height = max(1, int(args.width * box.height() / box.width()))

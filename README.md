@@ -2,55 +2,55 @@
 
 The read planner is the block of an eight-channel NVMe SSD controller that turns host read commands into flash die reads. The host tags each read with a stream and a range of slots in that stream's superblock layout. The planner looks the slots up in its layout table, schedules the 32 streams by deficit round-robin, issues one die read per cycle to free dies across 64 dies, merges reads of one command on different planes of a die, and releases each command to the host once all of its die reads have completed, in order within its stream. It is built in ASAP7 at 850 MHz as a top level, `read_planner`, and four copies of one hardened partition, `channel_group`, each serving two channels.
 
-![Placed top level with the four routed partitions](doc/images/read_planner_placed.png)
+![Routed top level, the power mesh left out](doc/images/read_planner_routed.png)
 
-The picture shows the placed top level of run T6 with the views of the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6, which P7 matches but for a few hold buffers, is in `doc/images/channel_group_routed.png`, and the routed top of run T8 in `doc/images/read_planner_routed.png`.
+The picture shows the routed top level of run T10b, with its M8 and M9 power mesh left out, the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6 is in `doc/images/channel_group_routed.png`, and the placed top of run T6 in `doc/images/read_planner_placed.png`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (run, commit): P7 (da86b49) for the routed partition and its sign-off run, repeated with the same layout and verdict as P8 to P10 (a5cc68c to 064241e), T8 (placement and tree at a5cc68c, repair after the tree at 064241e, routing and ECO at 1b8362c to b624e77) for the routed top, T7 for the top's first repair, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
+Figures come from the runs in `runs/` (run, commit): P12 (63770fb) for the routed partition and its sign-off run, T10b (the flow of b795c97 on P12) for the routed top, its sign-off run and the own checks, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, partition | 1.176 ns | WNS +57.5 ps routed | P7 |
-| hold at FF, partition | 0 | +3.2 ps routed | P7 |
-| core clock, setup at SS, top | 1.176 ns | -58.1 ps routed, after the ECO (-31.5 ps placed with ideal clocks, -41.4 ps after the repair after the tree) | T8 |
-| hold at FF, top | 0 | -1.1 ps routed, at one partition channel input; -23.4 ps in flat timing | T8 |
+| core clock, setup at SS, partition | 1.176 ns | WNS +54.1 ps routed | P12 |
+| hold at FF, partition | 0 | +2.8 ps routed | P12 |
+| core clock, setup at SS, top | 1.176 ns | +2.1 ps routed, after the ECO (-47.0 ps before it); +2.1 ps in flat timing | T10b |
+| hold at FF, top | 0 | +2.6 ps routed; -21.0 ps in flat timing, at the partitions' ready inputs | T10b |
 | die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | bench |
 | command to first die read, idle die | at most 12 cycles | 11 | bench |
-| partition cells | about 24,000 | 23,249 synthesized, 25,944 routed, lookahead depth 4 | P7 |
-| top cells of its own | about 16,000 | 43,875 placed, 47,457 routed | T8 |
-| all placed cells | about 112,000 | 151,233 (4 x 25,944 + 47,457 routed) | P10, T8 |
-| partition utilization | 51% on the routed base | 50.3% | P7 |
-| partition outline | about 80 x 120 um, 1:1.5 | die 88.128 x 129.600 um, core 85.968 x 127.440 um | P7 |
-| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T8 |
-| channels between partitions | at most 12 um | 10.368 um | T8 |
-| SLVT share | at most 32% | 0% at both levels | P10, T8 |
-| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P10, T8 |
-| partition clock insertion at SS | at most 300 ps | 225.0 ps mean, 250.8 ps at most | P7 |
-| partition port registers from the mean | 45 ps at SS and FF | 25.1 ps at SS, 14.0 ps at FF | P7 |
-| top register clock insertion at SS | at most 600 ps | 465.7 to 517.6 ps, mean 496.3 ps, the flow's report on the extracted layout | T8 |
-| top clock to partition pins | at most 250 ps | 243.1 to 244.4 ps, placement estimate | T8 |
-| clock slew | 60 ps at TT | 51.7 ps, partition | P7 |
-| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | 0.27%, partition; top 9.7% on VDD and 11.7% on VSS | P7, T8 |
+| partition cells | about 24,000 | 23,249 synthesized, 26,110 routed, lookahead depth 4 | P12 |
+| top cells of its own | about 16,000 | 43,861 placed, 47,585 routed | T10b |
+| all placed cells | about 112,000 | 152,025 (4 x 26,110 + 47,585 routed) | P12, T10b |
+| partition utilization | 51% on the routed base | 50.4% | P12 |
+| partition outline | about 80 x 120 um, 1:1.5 | die 88.128 x 129.600 um, core 85.968 x 127.440 um | P12 |
+| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T10b |
+| channels between partitions | at most 12 um | 10.368 um | T10b |
+| SLVT share | at most 32% | partition 0%, top 4.6% (2,202 of 47,585 cells, from setup repair) | P12, T10b |
+| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P12, T10b |
+| partition clock insertion at SS | at most 300 ps | 225.3 ps mean, 253.5 ps at most | P12 |
+| partition port registers from the mean | 45 ps at SS and FF | 25.4 ps at SS, 14.3 ps at FF | P12 |
+| register clock insertion at SS, flat | at most 600 ps | 434.5 to 520.5 ps | T10b |
+| port register skew, flat | at most 100 ps | 77.3 ps at SS, 51.6 ps at FF | T10b |
+| clock slew | 60 ps at TT | 52.2 ps, partition; sign-off's clocks check passes at the top | P12, T10b |
+| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.27%; top 1.60% on VDD, 3.24% on VSS | P12, T10b |
 | testbench | every run passes | every run passes | bench |
 | line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top fails slack, electrical and IR drop | P10, T8 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top fails IR drop alone, with port buffers open on a tool fault | P12, T10b |
 
 ## What is closed and what is open
 
-The partition is signed off: run P7 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.3%, SLVT share 0%, scan shift through its four chains on its final netlist, and the four-state reset simulation on its generic netlist). Runs P8 to P10 repeated it with the flow of a5cc68c to 064241e, with the same layout, views and verdict. The top level is not signed off. Its first routed run, T4 on an earlier revision, reached GDS and a sign-off run, which showed every class of failure that the top had then. Each of them has a fix in the RTL or the flow since (`runs/top_route.rst`). Run T8, on the present revision, is the first routed top since T4. It reached GDS with no routing violation, at -58.1 ps setup at SS and -1.1 ps hold at FF on the extracted layout, and its sign-off run is recorded in `runs/top_route.rst`. That run passed 25 checks, among them drc, lvs, grid, routing, rtl, equiv, gatesim, parasitics, power, clocks, sdc, crossings, bench, coverage and mutants, and failed slack, electrical (slew at nine pins, and port buffers), IR drop and record (no recorded figures of the top yet). Its configuration now lists the reserved port bits whose absence failed structure.
+The partition is signed off: run P12 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains on its final netlist). A rebuild of P11 from an empty build folder gave the same netlist, DEF, LEF and views byte for byte.
 
-What is open, each with its figure in `signoff/pending` where sign-off does not judge it:
+The top level is not signed off. Run T10b reached GDS with no routing violation, at +2.1 ps setup at SS and +2.6 ps hold at FF on the extracted layout. Its sign-off run passed slack in every mode and corner, drc, lvs, grid, routing, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants, and the slew and capacitance items of electrical. It failed IR drop on VSS, and port buffers is open on a fault of the command (below). The run was made with `--record`, so `runs/signoff.csv` now holds the top's figures.
 
-- The top misses setup at SS by 58.1 ps on the extracted layout (T8). Its setup read -41.4 ps after the repair after the tree, -51.0 ps after the repair at global routing, -84.3 ps once extracted, and the ECO's sizing brought it back to -58.1 ps. The worst paths run from the scheduler's deficit registers into the stream pending and charge registers.
-- The top misses hold at FF by 1.1 ps at one partition channel input (`ch3_cpl_data[9]` into `u_group1`), a net that the top's repairs leave alone since it lies over the partition. The partition's 15 ps hold margin on these inputs needs a few picoseconds more.
-- Sign-off finds slew over 320 ps at nine pins of the top at SS (416.8 ps at a scheduler clock gate's enable), and 713 top ports that meet the partitions' logic with no buffer between when the layout is read flat. These are the ports joined to partition pins alone. The partition passes the same check on its own. Not traced yet.
-- The top's static IR drop is 9.7% on VDD and 11.7% on VSS at the tag table register file in the south-west corner, against 2% (T8). Not traced yet.
-- Flat timing at FF finds hold misses of up to 23.4 ps at 20 partition completion check registers, fed from the channel completion ports, where the partition's timing view reads -1.1 ps at the pin. The view's hold constraint at these inputs is about 22 ps looser than the flat path. Not traced yet.
-- The top's own logic is 43,875 cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
-- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. A repair of the worst fifth of its failing endpoints ran over 90 minutes without ending (T7), and one of all of them three hours (T6).
+What is open, each with its figure in `signoff/pending`:
+
+- Static IR drop on VSS is 3.24% against the top's 2% (T10b), in a strip along the south edge of the band in its middle, where the clock leaf buffers and the layout SRAMs draw most (VDD 1.60%). The band's M5 straps join the cell rails to the mesh only every 5.4 um. A trial on the routed layout of T9 read 1.99% with a 2.7 um pitch and 1.68% with 0.216 um straps at that pitch. The change needs a run of the top from its power grid.
+- Flat timing at FF misses hold by 21.0 ps (func) and 17.4 ps (shift) at the partitions' ready inputs (`ch*_rd_ready`). These keep 15 ps of hold margin in the partition, since with 50 ps their setup failed at the top (T9). The top's own registers clock later than the partitions' registers, which narrows the window between the two, and the partition's timing view leaves out its inner derates. Bringing the top's register padding down to the partitions' latency is the next step.
+- Sign-off's port buffer check reads each partition as its timing view, so the 711 top ports that join partition pins alone meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
+- The top's own logic is 43,861 cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
+- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 1,000 cells at each of them.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - Throughput was seen below one die read per cycle in workloads outside the sustained run's: 962 to 982 per 1000 cycles with short reads on one group's two channels alone, and 986 and below with 64-slot reads on one group mixed with many malformed reads, at 929 when the command port was mostly stalled. The second case is not traced yet.
 - The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (`runs/reset_check.rst`).
@@ -62,7 +62,7 @@ The RTL is frozen at this revision for the base. From here on an RTL change need
 
 | Level | Die | Core | Utilization |
 |---|---|---|---|
-| `channel_group` | 88.128 x 129.600 um | 85.968 x 127.440 um (1.080 um margin) | 50.3% (run P7) |
+| `channel_group` | 88.128 x 129.600 um | 85.968 x 127.440 um (1.080 um margin) | 50.4% (run P12) |
 | `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 68.2% placed, partitions and SRAMs in (runs T6 and T7) |
 
 ## Using the repository
