@@ -577,3 +577,5 @@ Flat hold now misses at the partitions' ready inputs (``ch2_rd_ready`` to ``u_gr
 
 The positions check failed on the top's VDD and VSS pins alone, whose shapes follow the new mesh. The reference was saved again from T10b and P12 with ``make save-positions``, and ``make positions`` then passed at both levels (1,026 top pins, 327 partition pins, 10 and 2 macros).
 
+``make test-checks`` on these builds refused every bad case, the synthesized netlists of both levels for the port buffer check among them (``tests/cases/checks/ports_unbuffered.txt``).
+

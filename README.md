@@ -75,7 +75,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit b60fe35 it took 12 min 0 s.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit effce99 it took 12 min 13 s.
 
 | Target | What it does |
 |---|---|
