@@ -47,10 +47,9 @@ set_input_delay {*}$outside -max 610 $channel_inputs
 # buffers, so the block keeps their hold margin itself. The timing view leaves out the derates and the
 # pin capacitance ranges inside this block. With 15 ps here, flat timing of run T8 missed hold at the
 # completion pins by 23.4 ps at FF, so 38 ps were needed there. Their margin adds 12 ps for the next top
-# tree. The ready inputs keep 15 ps, since their paths pass through logic and met hold flat in T8, while
-# with 50 ps their setup missed by 21.5 ps at the top (T9, at global routing).
-set_input_delay {*}$outside -min -50 [get_ports {ch*_cpl_valid ch*_cpl_data[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {ch*_rd_ready}]
+# tree. With 15 ps, the ready inputs missed hold flat by 21.0 ps in run T10b, so they take the same
+# 50 ps. Their setup allows it now that the ready drives no data enable in the output stage.
+set_input_delay {*}$outside -min -50 [get_ports {ch*_cpl_valid ch*_cpl_data[*] ch*_rd_ready}]
 set_output_delay {*}$outside -max 660 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 

@@ -96,8 +96,11 @@ module read_output
     .q      (first_word)
   );
 
+  // Load the second entry on every advance, even when the first one pops, so that the late ready
+  // drives no enable here either. The word is read only while second_valid is set, and that flag
+  // rises only in a cycle that loads it.
   always_ff @(posedge clk) begin
-    if (first_valid && !pop && advance) begin
+    if (advance) begin
       second_word <= {issue_die, issue_read};
     end
   end
