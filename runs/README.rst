@@ -303,6 +303,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 26,110, utilization 50.4%
      - ``partition_route.rst``
+   * - P13
+     - efb111e
+     - channel_group
+     - GDS, ``signoff`` run: SIGNOFF PASS, ready inputs at 50 ps of hold margin, second output entry loaded on every advance
+     - +61.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 25,672, utilization 50.4%
+     - ``partition_route.rst``
    * - T8
      - a5cc68c to the tree, 064241e to b624e77 after it
      - read_planner

@@ -475,3 +475,63 @@ The ready inputs met hold in T8's flat timing with the old 15 ps margin, so they
    figures: ... setup_slack_ns=0.054124 hold_slack_ns=0.002829 timed_endpoints=21294 exceptions=4
    SIGNOFF PASS channel_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+
+Run P13, the ready inputs at 50 ps, with the output stage's second entry loaded on every advance
+-----------------------------------------------------------------------------------------------
+
+With P12's 15 ps of margin at the ready inputs, flat timing of the top (T10b) missed hold at them by 21.0 ps at FF. The flat launch reference is a partition register on the same leaf buffer as the capture register, taken early, while the capture register is taken late, so the 5% OCV acts on the whole 330 ps of the clock path from the corner. The partition's own SDC sees only its inner part of that path. The ready inputs could not take the completion inputs' 50 ps in P11, since their setup at the top then missed by 21.5 ps (T9).
+
+The ready's setup paths in P12 (sign-off's timing session with ``report_checks -from [get_ports *rd_ready]`` added) showed where that setup went. The worst 104 endpoints were the second entry of the output stage, whose load enable held ``pop``:
+
+.. code-block:: text
+
+   u_channel0.u_output.second_word[8]$_DFFE_PP_/D    1.31    1.22    0.09 (MET)
+   ...
+   u_channel1.u_output.second_valid$_SDFF_PN0_/D     1.29    1.10    0.20 (MET)
+   u_channel0.u_output.u_first.g_gate[1].u_gate.u_icg/ENA   1.26   0.99   0.27 (MET)
+
+The second entry is read only while ``second_valid`` is set, and that flag rises only in a cycle that loads the entry, so the entry now loads on every advance of the issue register and the ready drives no data enable (``rtl/channel_group/read_output.sv``). The ready inputs then take 50 ps of hold margin like the completion inputs. The partition's testbench, coverage and mutants passed on the changed RTL (``make bench-channel_group``) before the run.
+
+``make partition`` ran P13 on 6 threads in a build folder of its own (commit efb111e). The netlist came out 244 cells smaller, so the floorplan, which sizes the core from the synthesized area, took one row less (die 88.128 x 129.060 um, core 85.968 x 126.900 um, against 129.600 and 127.440 um). The position reference of the base revision was saved again from this outline (see ``top_route.rst``, run T12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P12
+     - P13
+   * - cells, synthesized
+     - 23,249
+     - 23,005
+   * - cells, routed
+     - 26,110
+     - 25,672
+   * - utilization (flow report)
+     - 50.4%
+     - 50.4%
+   * - setup WNS at SS
+     - +54.1 ps
+     - +61.0 ps
+   * - hold WNS at FF
+     - +2.8 ps
+     - +7.4 ps
+   * - clock insertion at SS, mean and largest
+     - 225.3 ps, 253.5 ps
+     - 226.6 ps, 244.6 ps
+   * - clock slew at TT
+     - 52.2 ps
+     - 57.9 ps, against 60 ps
+
+The first ``signoff run signoff/channel_group.toml -j 6`` on P13 failed the record alone, since the wire length moved by more than its band:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+         fail wire_length_um: 2.0335e+05, recorded as 2.0759e+05 (within 4.15e+03)
+
+The run with ``--record`` then gave SIGNOFF PASS in both modes and wrote the new figures to ``runs/signoff.csv``. IR drop read 0.18% on VDD and 0.25% on VSS, port skew 21.9 ps at SS. The scan shift through the four chains (1,251, 1,251, 1,250 and 1,250 flops) and the four-state reset passed on P13's netlists.
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.060986 hold_slack_ns=0.007412 timed_endpoints=21386 exceptions=4
+   SIGNOFF PASS channel_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
