@@ -22,12 +22,25 @@ def read_views(build):
     return lefs, gds_files
 
 
-def fill_from(layout, path):
+def fill_from(layout, path, block=False):
     """Give each empty cell of the layout the content of the cell of the same name in a GDS file."""
     source = db.Layout()
     source.read(path)
     if abs(source.dbu - layout.dbu) > 1e-9:
         raise SystemExit(f"{path}: database unit {source.dbu}, not {layout.dbu}")
+
+    # Rename a block's via that shares its name with another of the level's own. Both levels'
+    # grids generate via names from the cut array, so equal names can hold different cuts.
+    if block:
+        suffix = source.top_cell().name
+        for source_cell in list(source.each_cell()):
+            target = layout.cell(source_cell.name)
+            if source_cell.name.startswith("VIA_") and target is not None and not target.is_empty() \
+                    and target.bbox() != source_cell.bbox():
+                renamed = f"{source_cell.name}_{suffix}"
+                print(f"{path}: via {source_cell.name} differs from the level's own, kept as {renamed}")
+                source.rename_cell(source_cell.cell_index(), renamed)
+
     layers = db.LayerMapping()
     layers.create_full(layout, source)
     filled = 0
@@ -76,7 +89,9 @@ def main():
             cell.clear()
 
     # Fill the cells from the hardened blocks first, then from the kit
-    for path in block_gds + cell_gds:
+    for path in block_gds:
+        fill_from(layout, path, block=True)
+    for path in cell_gds:
         fill_from(layout, path)
 
     # Stop on a cell left without layout, other than the fake memories
