@@ -110,6 +110,12 @@ foreach port [$block getBTerms] {
   }
 }
 puts "Lifted the repair mark from $lifted port nets outside the partitions"
+
+# Give the inputs outside the partitions 20 ps more hold margin. Flat timing launches them from the
+# mean arrival over every register of the die, which lies before the top's own mean, and reads the
+# partitions without their views' simplifications. Run T12 missed flat hold by 11.5 ps at scan_in[2]
+# into u_group0 and by 4.5 ps at cmd_valid while the top's own timing met hold.
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {cmd_valid cmd_data[*] rel_ready scan_in[*]}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_path_exceptions -hold -from [all_inputs]
 repair_timing -hold -hold_margin 3
