@@ -358,5 +358,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 47,585 routed, utilization 68.7%
      - ``top_route.rst``
+   * - T12
+     - d9fa460 on P13
+     - read_planner
+     - ECO and finish; GDS merge stopped on a via name, supply check failed on the memories' grids (0.216 um band straps)
+     - +14.3
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 46,901 routed, utilization 68.4%
+     - ``top_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -579,3 +579,102 @@ The positions check failed on the top's VDD and VSS pins alone, whose shapes fol
 
 ``make test-checks`` on these builds refused every bad case, the synthesized netlists of both levels for the port buffer check among them (``tests/cases/checks/ports_unbuffered.txt``).
 
+
+Run T12: the top on P13, with wider M5 straps in the band
+---------------------------------------------------------
+
+Run T11 started the top from its power grid on P12 with the band's M5 straps at 0.216 um on a 2.7 um pitch (d9fa460), and was stopped at global routing once P13 had passed sign-off. Run T12 then built the top with ``make top`` on 8 threads in a build folder of its own, on P13 and the flow of d9fa460, from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Note
+   * - after the repair after the tree
+     - +9.2 ps
+     - +5.6 ps
+     - 1,730 s (T10: -8.2 ps)
+   * - global routing, after repair
+     - +13.1 ps
+     - +10.7 ps
+     - no overflow, 1,244 s (T10: -28.0 ps)
+   * - detailed routing
+     -
+     -
+     - 0 violations, 1,594 s
+   * - extracted, before the ECO
+     - -15.8 ps
+     - +0.2 ps
+     - T10: -47.0 ps
+   * - after the ECO
+     - +14.3 ps
+     - +1.6 ps
+     - 110 threshold voltage swaps, 6 cells added or resized, two routing runs, 0 violations
+   * - final
+     - +14.3 ps
+     - +1.6 ps
+     - 46,901 cells, utilization 68.4%
+
+At global routing the worst paths ran from the scheduler into ``stream_charge`` (+13.1 ps), as in T10, and no longer from the ready inputs. Two faults stopped the run after the ECO. The GDS merge stopped on a via of the partition's grid that the top's grid now also generates under the same name, with other cuts:
+
+.. code-block:: text
+
+   /var/cache/.../channel_group/final.gds: cell VIA_VIA45_1_2_58_58 differs from the one already in the layout
+
+The merge now keeps such a via of a partition under a new name (``VIA_VIA45_1_2_58_58_channel_group``), so that each level keeps its own cuts (``flow/gds.py``). The finish stage's supply check then failed on both nets:
+
+.. code-block:: text
+
+   FAIL supply VDD: PSM-0069
+   FAIL supply VSS: PSM-0069
+   [WARNING PSM-0038] Unconnected shape on net VDD at (0.048um, 0.672um) - (8.312um, 0.768um), layer: M4.
+
+The unconnected shapes are the M4 supply bars of all six memories and the M5 straps of their grids, and the grid stage had removed 1,000 via arrays between M5 and M8 (PDN-0195). The grid stage was run again on T12's database before the grid with five strap settings and ``check_power_grid`` on both nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band M5 straps
+     - Supplies connected
+   * - 0.12 um, 5.4 um pitch (T10b)
+     - yes
+   * - 0.12 um, 2.7 um pitch
+     - yes
+   * - 0.12 um, 1.8 um pitch
+     - yes
+   * - 0.216 um, 5.4 um pitch
+     - no, PSM-0069
+   * - 0.216 um, 2.7 um pitch (T12)
+     - no, PSM-0069
+
+The width alone breaks the memories' grids, so the band takes 0.12 um straps on a 1.8 um pitch, which read 1.68% on VSS in the trial on T9's routed layout, as the wider straps did. The grid stage now runs ``check_power_grid`` on both nets itself and stops on an unconnected shape, which it did on the 0.216 um setting. That gave run T13.
+
+Flat timing on T12 and P13 (``make flat-timing``) no longer misses at the ready inputs. Setup passed at SS (+16.3 ps), and hold at SS passed in both modes. Hold at FF missed by 11.5 ps in functional mode and 9.3 ps in shift mode, at inputs outside the partitions and at two credit outputs of the partitions, where the top's own timing met hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start of the path
+     - End
+     - Paths listed
+     - Worst, func
+   * - ``scan_in[0]`` to ``scan_in[3]``
+     - ``u_group0``
+     - 4
+     - -11.5 ps
+   * - ``cmd_valid``
+     - intake and layout registers
+     - 8
+     - -4.5 ps
+   * - ``cmd_data``
+     - intake registers
+     - 6
+     - -2.6 ps
+   * - ``u_group1/crd_data[7]``, ``u_group3/crd_data``
+     - top credit registers
+     - 2
+     - -5.5 ps
+
+Flat timing launches the inputs from the mean arrival over every register of the die, which lies before the top's own mean, and reads the partitions without their views' simplifications. The ECO's hold repair now gives the inputs outside the partitions 20 ps more margin. In a timing session on T12's final layout, 15 ps of such margin turned the top's own hold at ``scan_in[2]`` from +3.8 ps to -11.2 ps, close to the flat figure, and left setup from ``cmd_valid`` at +313 ps. The credit outputs are not covered by it.
