@@ -369,5 +369,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 46,901 routed, utilization 68.4%
      - ``top_route.rst``
+   * - T13
+     - f157db2 on P13
+     - read_planner
+     - GDS and views, ``signoff`` run: 26 pass, levels and a stale IR pending row fail, port buffers open; IR without the partitions' power
+     - +11.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 47,027 routed, utilization 68.4%
+     - ``top_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -678,3 +678,89 @@ Flat timing on T12 and P13 (``make flat-timing``) no longer misses at the ready 
      - -5.5 ps
 
 Flat timing launches the inputs from the mean arrival over every register of the die, which lies before the top's own mean, and reads the partitions without their views' simplifications. The ECO's hold repair now gives the inputs outside the partitions 20 ps more margin. In a timing session on T12's final layout, 15 ps of such margin turned the top's own hold at ``scan_in[2]`` from +3.8 ps to -11.2 ps, close to the flat figure, and left setup from ``cmd_valid`` at +313 ps. The credit outputs are not covered by it.
+
+Run T13: the top with 0.12 um band straps on a 1.8 um pitch
+-----------------------------------------------------------
+
+Run T13 took the top from its power grid on P13 with the flow of f157db2 (``make top`` on 8 threads in a build folder of its own, with T12's stages up to the taps). The grid stage found both supplies connected (PSM-0040) and passed its new check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Note
+   * - after the repair after the tree
+     - +9.2 ps
+     - +5.6 ps
+     - 1,674 s, as T12, since the grid does not reach timing before routing
+   * - global routing, after repair
+     - +8.3 ps
+     - +10.1 ps
+     - no overflow, 1,122 s
+   * - detailed routing
+     -
+     -
+     - 0 violations, 1,265 s
+   * - extracted, before the ECO
+     - -41.1 ps
+     - +1.5 ps
+     - T12: -15.8 ps
+   * - after the ECO
+     - +11.9 ps
+     - +3.5 ps
+     - 425 threshold voltage swaps, 99 cells added or resized, 201 nets routed again, one routing run, 0 violations
+   * - final
+     - +11.9 ps
+     - +3.5 ps
+     - 47,027 cells, utilization 68.4%, both supplies connected
+
+Extracted setup before the ECO read -41.1 ps against T12's -15.8 ps, from the same placement and tree. The band's denser straps are the one difference between the two runs, and the paths were not compared in detail. Most of the 99 added cells are the ECO's hold buffers behind the inputs outside the partitions, which now take 20 ps more margin.
+
+Own checks on T13 and P13 (``make flat-timing clock-insertion slvt-share utilization positions port-buffers scan-sim reset-sim``):
+
+.. code-block:: text
+
+   PASS setup SS func: WNS 16.4 ps, TNS 0.0 ps
+   PASS hold SS func: WNS 3.1 ps, TNS 0.0 ps
+   FAIL hold FF func: WNS -8.2 ps, TNS -12.4 ps
+   FAIL hold FF shift: WNS -8.2 ps, TNS -11.0 ps
+   PASS insertion SS: 536.1 ps at stream_charge[151]$_DFFE_PP_, at most 600 ps, earliest 452.0 ps over 27130 registers
+   PASS skew SS: 61.8 ps over 876 port registers, from 452.3 ps at u_group0/ch1_rd_valid$_SDFF_PN0_ to 514.1 ps at u_intake.head_full$_SDFF_PN0_, mean 481.5 ps, at most 100 ps
+   PASS skew FF: 37.9 ps over 876 port registers, ... mean 337.5 ps, at most 100 ps
+   PASS slvt read_planner: 2209 of 47027 cells are SLVT, 4.7%, at most 32%
+   PASS utilization channel_group: 50.4% of the 85.968 x 126.900 um core, 46% to 51% in the base revision
+   PASS ports: each of 913 ports that switch meets a buffer or an inverter first, read flat through the partitions
+   PASS scan shift of read_planner: 20 chains
+   PASS four-state reset of read_planner
+
+Flat hold at FF now misses at four endpoints in functional mode (T12: 19 listed, T10b: -21.0 ps at the ready inputs):
+
+.. code-block:: text
+
+   -8.2 u_group1/crd_data[7]$_SDFFE_PN0P_ credit_data[19]$_DFF_P_
+   -2.2 u_group3/crd_data[1]$_SDFFE_PN0P_ credit_data[37]$_DFF_P_
+   -1.3 scan_in[3] u_group0/u_channel1.g_die[5].u_lookahead.entry_body[49]$_DFF_P_
+   -0.6 u_group3/crd_data[3]$_SDFFE_PN0P_ credit_data[39]$_DFF_P_
+
+The ECO's margin at the inputs outside the partitions took the command inputs out of the list and all but one scan input. The credit outputs of the partitions remain, since the partition's outputs keep no hold margin and its view leaves out the derates on its inner clock and output paths. A hold margin on the partition's outputs and scan inputs, in its SDC, is the next step, with a run of the partition and the top.
+
+The positions check failed at both levels, since the partition's outline had changed with P13. In the partition the die is 0.54 um lower, its 200 channel pins on the north edge and its supply pins moved with it (202 pins), and the two queue SRAMs lie 0.24 um lower. In the top the partitions lie 0.54 um higher, the layout SRAMs 0.288 um higher in the band, and 42 pins moved, the supply pins and the scan pins of the west edge among them. The reference was saved again from T13 and P13 with ``make save-positions``, and ``make positions`` then passed at both levels (1,026 top pins, 327 partition pins, 10 and 2 macros). ``make test-checks`` on these builds refused all eight bad cases.
+
+``signoff run signoff/read_planner.toml -j 12 --record`` on T13 took 19 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: 707 ports meet logic with no buffer or pad between ... [open: tool: ...]
+   PASS  slack        36 of 36 items passed
+   FAIL  ir           2 of 3 items passed
+         fail pending/drop/VSS: nothing fails under the pending row read_planner:ir:drop/VSS: remove the row
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+         fail channel_group: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... power_mw=44.944 period_ns=1.176 setup_slack_ns=0.0109 hold_slack_ns=0.003466 timed_endpoints=32127
+   SIGNOFF FAIL read_planner (not signed off): 26 passed; failed: ir, levels; open: electrical
+
+IR drop read 0.89% on VDD and 1.67% on VSS, both at the tag table's CID register file in the south-west corner, and the pending row of the VSS drop was removed. The partition's GDS had been written again after P13's sign-off run, when the GDS script changed, and differs from the judged one in its header date alone. The levels check therefore found no run of the partition on it, and the power and IR checks took the partitions at their Liberty power, which is none. The figures above, ``power_mw`` in ``runs/signoff.csv`` among them, leave out the four partitions' 52 mW, and the IR figures leave out their current through the mesh. ``signoff run signoff/channel_group.toml`` on the rewritten GDS followed, to bring the partitions back into these checks.
