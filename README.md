@@ -32,20 +32,21 @@ Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the route
 | register clock insertion at SS, flat | at most 600 ps | 452.0 to 536.1 ps | T13 |
 | port register skew, flat | at most 100 ps | 61.8 ps at SS, 37.9 ps at FF | T13 |
 | clock slew | 60 ps at TT | 57.9 ps, partition; sign-off's clocks check passes at the top | P13, T13 |
-| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 0.89% on VDD, 1.67% on VSS | P13, T13 |
+| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 0.89% on VDD, 1.67% on VSS without the partitions' current (see below) | P13, T13 |
 | testbench | every run passes | every run passes | bench |
 | line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top passes 26 checks, with port buffers open on a tool fault, and fails levels and a stale pending row of IR drop (see below) | P13, T13 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top passes 26 checks and fails levels, with port buffers open on a tool fault (see below) | P13, T13 |
 
 ## What is closed and what is open
 
 The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild of P11 from an empty build folder gave the same netlist, DEF, LEF and views byte for byte. P13 was not rebuilt that way.
 
-The top level is not signed off. Run T13 reached GDS with no routing violation, at +11.9 ps setup at SS and +3.5 ps hold at FF on the extracted layout. Its sign-off run passed slack in every mode and corner, IR drop (VDD 0.89%, VSS 1.67%), drc, lvs, grid, routing, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants, and the slew and capacitance items of electrical. Port buffers is open on a fault of the command (below). The IR check failed only on the pending row of the earlier VSS drop, which no longer failed, and the row was then removed. The levels check failed, since the partition's GDS had been written again after its sign-off run (with a new header date), so that run and the power and IR checks took the partitions at their Liberty power, which is none. The power and IR figures of T13 therefore leave out the partitions, and `runs/top_route.rst` says which runs followed. Every own check passes on T13 except flat hold.
+The top level is not signed off. Run T13 reached GDS with no routing violation, at +11.9 ps setup at SS and +3.5 ps hold at FF on the extracted layout. Its sign-off run passed slack in every mode and corner, drc, lvs, grid, routing, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants, and the slew and capacitance items of electrical. Port buffers is open on a fault of the command (below). The IR check failed only on the pending row of the earlier VSS drop, which no longer failed, and the row was then removed. The levels check failed, so the power and IR checks took the partitions at their Liberty power, which is none, and T13's power and IR figures leave out the partitions. It failed again after a run of the partition on the GDS that the merge read, which passed (`runs/top_route.rst`). Every own check passes on T13 except flat hold.
 
 What is open, each with its figure in `signoff/pending`:
 
+- The levels check finds no run of the partition on the partition cell in the top's GDS. The GDS merge renames one of the partition's vias there, whose name the top's grid also generates with other cuts, which is the one difference known and not confirmed as the cause. Until it passes, the top's IR drop (VSS 1.67%, VDD 0.89% in T13) leaves out the partitions' current and is not settled.
 - Flat timing at FF misses hold by 8.2 ps in both modes, from the partitions' credit outputs into the top's credit registers (`u_group1/crd_data[7]` to `credit_data[19]`), and by 1.3 ps at `scan_in[3]` into `u_group0`. The partition's timing view leaves out the derates on its inner clock and output paths, and its outputs keep no hold margin of their own. A hold margin on the partition's outputs and scan inputs, in its SDC, is the next step. The misses at the ready inputs (-21.0 ps in T10b) are gone since P13.
 - Sign-off's port buffer check reads each partition as its timing view, so the 707 top ports that join partition pins alone meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - The top's own logic is 43,220 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
@@ -74,7 +75,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit effce99 it took 12 min 13 s.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit f157db2 it took 12 min 2 s.
 
 | Target | What it does |
 |---|---|
