@@ -763,7 +763,7 @@ The positions check failed at both levels, since the partition's outline had cha
    figures: ... power_mw=44.944 period_ns=1.176 setup_slack_ns=0.0109 hold_slack_ns=0.003466 timed_endpoints=32127
    SIGNOFF FAIL read_planner (not signed off): 26 passed; failed: ir, levels; open: electrical
 
-IR drop read 0.89% on VDD and 1.67% on VSS, both at the tag table's CID register file in the south-west corner, and the pending row of the VSS drop was removed. The partition's GDS had been written again after P13's sign-off run, when the GDS script changed, and differs from the judged one in its header date alone. The levels check therefore found no run of the partition on it, and the power and IR checks took the partitions at their Liberty power, which is none. The figures above, ``power_mw`` in ``runs/signoff.csv`` among them, leave out the four partitions' 52 mW, and the IR figures leave out their current through the mesh. ``signoff run signoff/channel_group.toml`` on the rewritten GDS followed, to bring the partitions back into these checks.
+IR drop read 0.89% on VDD and 1.67% on VSS, both at the tag table's CID register file in the south-west corner, and the pending row of the VSS drop was removed. The partition's GDS had been written again after P13's sign-off run, when the GDS script changed, and differs from the judged one in its header date alone. The levels check found no run of the partition on it, and the power and IR checks took the partitions at their Liberty power, which is none. The figures above, ``power_mw`` in ``runs/signoff.csv`` among them, leave out the four partitions' 52 mW, and the IR figures leave out their current through the mesh. ``signoff run signoff/channel_group.toml`` on the rewritten GDS followed, to bring the partitions back into these checks.
 
 ``signoff run signoff/channel_group.toml -j 14`` on the rewritten partition GDS gave SIGNOFF PASS (28 passed, the record compared and within its bands). ``signoff run signoff/read_planner.toml --only power,ir,levels`` on T13 then passed power and IR again, at the same 44.94 mW, and failed levels in the same way:
 
@@ -773,4 +773,4 @@ IR drop read 0.89% on VDD and 1.67% on VSS, both at the tag table's CID register
    FAIL  levels       0 of 1 items passed, 0 s
          fail channel_group: no run of its own has judged this GDS; see 'signoff help levels'
 
-The partition cell in the top's GDS is not the partition's own GDS, since the merge renames one of its vias (``VIA_VIA45_1_2_58_58_channel_group``, above). That is the one difference known between the two, and it was not confirmed as the cause. The levels miss stands in ``signoff/pending``, and T13's power and IR figures leave out the four partitions, so the top's IR drop is not settled. Renaming the top's own via in the merge instead, and writing the GDS without its header date, come next, with a run of both levels' sign-off.
+The merge renamed no via in T13 (its log lists none, and the top's GDS holds the partition's ``VIA_VIA45_1_2_58_58`` alone), so the partition cell in the top's GDS comes from the judged file unchanged as far as the merge goes. The cause of the levels miss is not found. It stands in ``signoff/pending``, and T13's power and IR figures leave out the four partitions, so the top's IR drop is not settled.

@@ -46,7 +46,7 @@ The top level is not signed off. Run T13 reached GDS with no routing violation, 
 
 What is open, each with its figure in `signoff/pending`:
 
-- The levels check finds no run of the partition on the partition cell in the top's GDS. The GDS merge renames one of the partition's vias there, whose name the top's grid also generates with other cuts, which is the one difference known and not confirmed as the cause. Until it passes, the top's IR drop (VSS 1.67%, VDD 0.89% in T13) leaves out the partitions' current and is not settled.
+- The levels check finds no run of the partition on the GDS that the top holds, although a run of the partition on that same file passed. The cause is not found. Until it passes, the top's IR drop (VSS 1.67%, VDD 0.89% in T13) leaves out the partitions' current and is not settled.
 - Flat timing at FF misses hold by 8.2 ps in both modes, from the partitions' credit outputs into the top's credit registers (`u_group1/crd_data[7]` to `credit_data[19]`), and by 1.3 ps at `scan_in[3]` into `u_group0`. The partition's timing view leaves out the derates on its inner clock and output paths, and its outputs keep no hold margin of their own. A hold margin on the partition's outputs and scan inputs, in its SDC, is the next step. The misses at the ready inputs (-21.0 ps in T10b) are gone since P13.
 - Sign-off's port buffer check reads each partition as its timing view, so the 707 top ports that join partition pins alone meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - The top's own logic is 43,220 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
