@@ -773,4 +773,11 @@ IR drop read 0.89% on VDD and 1.67% on VSS, both at the tag table's CID register
    FAIL  levels       0 of 1 items passed, 0 s
          fail channel_group: no run of its own has judged this GDS; see 'signoff help levels'
 
-The merge renamed no via in T13 (its log lists none, and the top's GDS holds the partition's ``VIA_VIA45_1_2_58_58`` alone), so the partition cell in the top's GDS comes from the judged file unchanged as far as the merge goes. The cause of the levels miss is not found. It stands in ``signoff/pending``, and T13's power and IR figures leave out the four partitions, so the top's IR drop is not settled.
+The merge renamed no via in T13 (its log lists none, and the top's GDS holds the partition's ``VIA_VIA45_1_2_58_58`` alone), so the partition cell in the top's GDS comes from the judged file unchanged as far as the merge goes. A run of the partition with ``--record`` into the project's ``build/signoff/channel_group``, on a copy of the same build, then gave SIGNOFF PASS (27 passed), and ``signoff run signoff/read_planner.toml --only levels`` passed the partition and failed only on the pending row, which was removed:
+
+.. code-block:: text
+
+   FAIL  levels       1 of 2 items passed, 11 s
+         fail pending/channel_group: nothing fails under the pending row read_planner:levels:channel_group: remove the row
+
+Which of the two, the folder or ``--record``, the check needs was not tried apart. T13's power and IR figures above leave out the four partitions, and a run of power and IR with them in was started but had not finished at this record, so the top's IR drop is not settled.

@@ -36,17 +36,17 @@ Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the route
 | testbench | every run passes | every run passes | bench |
 | line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top passes 26 checks and fails levels, with port buffers open on a tool fault (see below) | P13, T13 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top passes 26 checks and failed levels, which passed later, with port buffers open on a tool fault (see below) | P13, T13 |
 
 ## What is closed and what is open
 
 The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild of P11 from an empty build folder gave the same netlist, DEF, LEF and views byte for byte. P13 was not rebuilt that way.
 
-The top level is not signed off. Run T13 reached GDS with no routing violation, at +11.9 ps setup at SS and +3.5 ps hold at FF on the extracted layout. Its sign-off run passed slack in every mode and corner, drc, lvs, grid, routing, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants, and the slew and capacitance items of electrical. Port buffers is open on a fault of the command (below). The IR check failed only on the pending row of the earlier VSS drop, which no longer failed, and the row was then removed. The levels check failed, so the power and IR checks took the partitions at their Liberty power, which is none, and T13's power and IR figures leave out the partitions. It failed again after a run of the partition on the GDS that the merge read, which passed (`runs/top_route.rst`). Every own check passes on T13 except flat hold.
+The top level is not signed off. Run T13 reached GDS with no routing violation, at +11.9 ps setup at SS and +3.5 ps hold at FF on the extracted layout. Its sign-off run passed slack in every mode and corner, drc, lvs, grid, routing, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants, and the slew and capacitance items of electrical. Port buffers is open on a fault of the command (below). The IR check failed only on the pending row of the earlier VSS drop, which no longer failed, and the row was then removed. The levels check failed, so the power and IR checks took the partitions at their Liberty power, which is none, and T13's power and IR figures leave out the partitions. It failed again after a run of the partition on the GDS that the merge read, made into a folder of its own, and passed after a run with `--record` in the project's `build/signoff/channel_group` (`runs/top_route.rst`). Every own check passes on T13 except flat hold.
 
 What is open, each with its figure in `signoff/pending`:
 
-- The levels check finds no run of the partition on the GDS that the top holds, although a run of the partition on that same file passed. The cause is not found. Until it passes, the top's IR drop (VSS 1.67%, VDD 0.89% in T13) leaves out the partitions' current and is not settled.
+- T13's power and IR figures (VSS 1.67%, VDD 0.89%) leave out the partitions' current, since the levels check failed in its sign-off run. Levels passed once the partition's sign-off ran with `--record` in `build/signoff/channel_group` on the same GDS, and a run of power and IR with the partitions in has not been finished, so the top's IR drop is not settled.
 - Flat timing at FF misses hold by 8.2 ps in both modes, from the partitions' credit outputs into the top's credit registers (`u_group1/crd_data[7]` to `credit_data[19]`), and by 1.3 ps at `scan_in[3]` into `u_group0`. The partition's timing view leaves out the derates on its inner clock and output paths, and its outputs keep no hold margin of their own. A hold margin on the partition's outputs and scan inputs, in its SDC, is the next step. The misses at the ready inputs (-21.0 ps in T10b) are gone since P13.
 - Sign-off's port buffer check reads each partition as its timing view, so the 707 top ports that join partition pins alone meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - The top's own logic is 43,220 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
@@ -75,7 +75,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit f157db2 it took 12 min 2 s.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 593628e it took 11 min 12 s.
 
 | Target | What it does |
 |---|---|
