@@ -32,7 +32,7 @@ Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the route
 | register clock insertion at SS, flat | at most 600 ps | 452.0 to 536.1 ps | T13 |
 | port register skew, flat | at most 100 ps | 61.8 ps at SS, 37.9 ps at FF | T13 |
 | clock slew | 60 ps at TT | 57.9 ps, partition; sign-off's clocks check passes at the top | P13, T13 |
-| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 0.89% on VDD, 1.67% on VSS without the partitions' current (see below) | P13, T13 |
+| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.67% on VSS, partitions in | P13, T13 |
 | testbench | every run passes | every run passes | bench |
 | line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
@@ -46,7 +46,7 @@ The top level is not signed off. Run T13 reached GDS with no routing violation, 
 
 What is open, each with its figure in `signoff/pending`:
 
-- T13's power and IR figures (VSS 1.67%, VDD 0.89%) leave out the partitions' current, since the levels check failed in its sign-off run. Levels passed once the partition's sign-off ran with `--record` in `build/signoff/channel_group` on the same GDS, and a run of power and IR with the partitions in has not been finished, so the top's IR drop is not settled.
+- T13's power and IR figures in its sign-off run left out the partitions' current, since the levels check failed there. Levels passed once the partition's sign-off ran with `--record` in `build/signoff/channel_group` on the same GDS, and `signoff run --only power,ir,levels` then passed all three with the partitions in (96.9 mW, VDD 1.60% at `u_group0`, VSS 1.67%). A full sign-off run of the top in that state has not been made.
 - Flat timing at FF misses hold by 8.2 ps in both modes, from the partitions' credit outputs into the top's credit registers (`u_group1/crd_data[7]` to `credit_data[19]`), and by 1.3 ps at `scan_in[3]` into `u_group0`. The partition's timing view leaves out the derates on its inner clock and output paths, and its outputs keep no hold margin of their own. A hold margin on the partition's outputs and scan inputs, in its SDC, is the next step. The misses at the ready inputs (-21.0 ps in T10b) are gone since P13.
 - Sign-off's port buffer check reads each partition as its timing view, so the 707 top ports that join partition pins alone meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - The top's own logic is 43,220 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
