@@ -24,18 +24,41 @@ proc time_routed {database spef} {
   read_sdc constraints/$design.$mode.sdc
 }
 
-# Worst setup at SS, and worst hold at either corner with the test controls free and the input
+# Take the partitions' clock-to-output arcs at their early delay for hold. write_timing_model writes
+# one table an arc, from the late-derated path, so the FF view gives 169.5 ps at crd_data[7] where the
+# partition's own early path is 145.3 ps. Flat timing of T13 missed hold by 8.2 ps there while the top's
+# timing met it by 5.1 ps. The ratio of the two is 0.86, which replaces the early derate on these cells.
+proc derate_partition_views {} {
+  global block partitions
+  set views {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} {
+      lappend views [$inst getName]
+    }
+  }
+  set_timing_derate -early -cell_delay 0.86 [get_cells $views]
+}
+
+# Worst setup at SS, and worst hold at either corner with the test controls free, the input
 # exceptions lifted, since shift mode times those paths (the scan chains, and the reset through the
-# synchronizer's bypass)
+# synchronizer's bypass), and the partitions' outputs at their early delay
 proc worst_slacks {} {
   global design mode
   set setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
   unset_case_analysis [get_ports {scan_en test_mode}]
   unset_path_exceptions -hold -from [all_inputs]
+  derate_partition_views
   set hold [expr {min([sta::worst_slack_scene [sta::find_scene FF] min], \
     [sta::worst_slack_scene [sta::find_scene SS] min]) * 1e12}]
+  unset_timing_derate
   read_sdc constraints/$design.$mode.sdc
   return [list $setup $hold]
+}
+
+# Partition masters, named by their abstracts
+set partitions {}
+foreach lef $::env(BLOCK_LEFS) {
+  lappend partitions [file rootname [file tail $lef]]
 }
 
 # Repair once on the extracted layout, legalize, and route the changed nets again. Rerouting the
@@ -81,10 +104,6 @@ if {$setup_worst < 0.0} {
 # since a channel port lies over its partition. A port outside the partitions (the scan inputs on the
 # west edge) has its net cross the band, where a hold buffer finds rows, so the mark is lifted from
 # those nets for hold repair. T10 missed hold by 1.8 ps on one of them.
-set partitions {}
-foreach lef $::env(BLOCK_LEFS) {
-  lappend partitions [file rootname [file tail $lef]]
-}
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $partitions} {
@@ -114,12 +133,16 @@ puts "Lifted the repair mark from $lifted port nets outside the partitions"
 # Give the inputs outside the partitions 20 ps more hold margin. Flat timing launches them from the
 # mean arrival over every register of the die, which lies before the top's own mean, and reads the
 # partitions without their views' simplifications. Run T12 missed flat hold by 11.5 ps at scan_in[2]
-# into u_group0 and by 4.5 ps at cmd_valid while the top's own timing met hold.
-set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {cmd_valid cmd_data[*] rel_ready scan_in[*]}]
+# into u_group0 and by 4.5 ps at cmd_valid while the top's own timing met hold. The scan inputs take
+# 30 ps, since T13 still missed flat hold by 1.3 ps at scan_in[3] with 20.
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {cmd_valid cmd_data[*] rel_ready}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -30 [get_ports {scan_in[*]}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_path_exceptions -hold -from [all_inputs]
+derate_partition_views
 repair_timing -hold -hold_margin 3
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_timing_derate
 read_sdc constraints/$design.$mode.sdc
 
 # Legalize the new and resized cells with every other cell locked in place. A cell that only changed
