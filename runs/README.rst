@@ -380,5 +380,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 47,027 routed, utilization 68.4%
      - ``top_route.rst``
+   * - T14
+     - 657e86c, ECO and later stages on T13
+     - read_planner
+     - GDS and views, ``signoff`` run: SIGNOFF OPEN, 28 pass, port buffers open on its tool row; flat hold passes
+     - +11.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 47,046 routed, utilization 68.4%
+     - ``top_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

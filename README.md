@@ -4,51 +4,52 @@ The read planner is the block of an eight-channel NVMe SSD controller that turns
 
 ![Routed top level, the power mesh left out](doc/images/read_planner_routed.png)
 
-The picture shows the routed top level of run T13, with its M8 and M9 power mesh left out, the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6 is in `doc/images/channel_group_routed.png`, and the placed top of run T6 in `doc/images/read_planner_placed.png`.
+The picture shows the routed top level of run T14, with its M8 and M9 power mesh left out, the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6 is in `doc/images/channel_group_routed.png`, and the placed top of run T6 in `doc/images/read_planner_placed.png`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the routed partition and its sign-off run, T13 (the flow of f157db2 on P13) for the routed top, its sign-off run and the own checks, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
+Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the routed partition and its sign-off run, T14 (the ECO and later stages of 657e86c on T13's routed layout, which is the flow of f157db2 on P13) for the routed top, its sign-off run and the own checks, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS, partition | 1.176 ns | WNS +61.0 ps routed | P13 |
 | hold at FF, partition | 0 | +7.4 ps routed | P13 |
-| core clock, setup at SS, top | 1.176 ns | +11.9 ps routed, after the ECO (-41.1 ps before it); +16.4 ps in flat timing | T13 |
-| hold at FF, top | 0 | +3.5 ps routed; -8.2 ps in flat timing, from a partition's credit output | T13 |
+| core clock, setup at SS, top | 1.176 ns | +10.9 ps in sign-off, +11.8 ps in the flow after the ECO (-41.1 ps before it); +16.3 ps in flat timing | T14 |
+| hold at FF, top | 0 | +3.5 ps routed; +3.5 ps in flat timing, both modes | T14 |
 | die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | bench |
 | command to first die read, idle die | at most 12 cycles | 11 | bench |
 | partition cells | about 24,000 | 23,005 synthesized, 25,672 routed, lookahead depth 4 | P13 |
-| top cells of its own | about 16,000 | 43,220 placed, 47,027 routed | T13 |
-| all placed cells | about 112,000 | 149,715 (4 x 25,672 + 47,027 routed) | P13, T13 |
+| top cells of its own | about 16,000 | 43,220 placed, 47,046 routed | T13, T14 |
+| all placed cells | about 112,000 | 149,734 (4 x 25,672 + 47,046 routed) | P13, T14 |
 | partition utilization | 51% on the routed base | 50.4% | P13 |
 | partition outline | about 80 x 120 um, 1:1.5 | die 88.128 x 129.060 um, core 85.968 x 126.900 um | P13 |
-| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T13 |
-| channels between partitions | at most 12 um | 10.368 um | T13 |
-| SLVT share | at most 32% | partition 0%, top 4.7% (2,209 of 47,027 cells, from setup repair) | P13, T13 |
-| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P13, T13 |
+| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T14 |
+| channels between partitions | at most 12 um | 10.368 um | T14 |
+| SLVT share | at most 32% | partition 0%, top 4.7% (2,209 of 47,046 cells, from setup repair) | P13, T14 |
+| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P13, T14 |
 | partition clock insertion at SS | at most 300 ps | 226.6 ps mean, 244.6 ps at most | P13 |
 | partition port registers from the mean | 45 ps at SS and FF | 21.9 ps at SS, 12.2 ps at FF | P13 |
-| register clock insertion at SS, flat | at most 600 ps | 452.0 to 536.1 ps | T13 |
-| port register skew, flat | at most 100 ps | 61.8 ps at SS, 37.9 ps at FF | T13 |
-| clock slew | 60 ps at TT | 57.9 ps, partition; sign-off's clocks check passes at the top | P13, T13 |
-| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.67% on VSS, partitions in | P13, T13 |
+| register clock insertion at SS, flat | at most 600 ps | 452.2 to 536.3 ps | T14 |
+| port register skew, flat | at most 100 ps | 61.8 ps at SS, 37.9 ps at FF | T14 |
+| clock slew | 60 ps at TT | 57.9 ps, partition; sign-off's clocks check passes at the top | P13, T14 |
+| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.67% on VSS, partitions in | P13, T14 |
 | testbench | every run passes | every run passes | bench |
 | line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top passes 26 checks and failed levels, which passed later, with port buffers open on a tool fault (see below) | P13, T13 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks pass and port buffers is open on a tool fault (see below) | P13, T14 |
 
 ## What is closed and what is open
 
 The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild of P11 from an empty build folder gave the same netlist, DEF, LEF and views byte for byte. P13 was not rebuilt that way.
 
-The top level is not signed off. Run T13 reached GDS with no routing violation, at +11.9 ps setup at SS and +3.5 ps hold at FF on the extracted layout. Its sign-off run passed slack in every mode and corner, drc, lvs, grid, routing, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, power, crossings, bench, coverage and mutants, and the slew and capacitance items of electrical. Port buffers is open on a fault of the command (below). The IR check failed only on the pending row of the earlier VSS drop, which no longer failed, and the row was then removed. The levels check failed, so the power and IR checks took the partitions at their Liberty power, which is none, and T13's power and IR figures leave out the partitions. It failed again after a run of the partition on the GDS that the merge read, made into a folder of its own, and passed after a run with `--record` in the project's `build/signoff/channel_group` (`runs/top_route.rst`). Every own check passes on T13 except flat hold.
+The top level is not signed off. Run T14 reached GDS with no routing violation, at +10.9 ps setup at SS and +3.5 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 28 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Power reads 96.9 mW and IR drop 1.60% on VDD and 1.67% on VSS, with the partitions in. Every own check passes on T14, flat timing in both modes at SS and FF among them, except the length of the top's scan chains.
+
+Flat hold missed by 8.2 ps in T13, at the partitions' credit outputs. The partition's timing view holds the late clock-to-output of each output (169.5 ps at `crd_data[7]` against 145.3 ps on the early side), so the top's own timing read those paths 13 ps better than flat timing. The top's ECO now repairs hold with the partitions' arcs at 0.86 of their view, and flat hold passes at +3.5 ps (`runs/top_route.rst`, run T14).
 
 What is open, each with its figure in `signoff/pending`:
 
-- T13's power and IR figures in its sign-off run left out the partitions' current, since the levels check failed there. Levels passed once the partition's sign-off ran with `--record` in `build/signoff/channel_group` on the same GDS, and `signoff run --only power,ir,levels` then passed all three with the partitions in (96.9 mW, VDD 1.60% at `u_group0`, VSS 1.67%). A full sign-off run of the top in that state has not been made.
-- Flat timing at FF misses hold by 8.2 ps in both modes, from the partitions' credit outputs into the top's credit registers (`u_group1/crd_data[7]` to `credit_data[19]`), and by 1.3 ps at `scan_in[3]` into `u_group0`. The partition's timing view leaves out the derates on its inner clock and output paths, and its outputs keep no hold margin of their own. A hold margin on the partition's outputs and scan inputs, in its SDC, is the next step. The misses at the ready inputs (-21.0 ps in T10b) are gone since P13.
-- Sign-off's port buffer check reads each partition as its timing view, so the 707 top ports that join partition pins alone meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
+- Sign-off's port buffer check reads each partition as its timing view, so the 706 top ports that join partition pins alone (T14) meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
+- The partition's FF view carries the late clock-to-output of each output, and only the top's ECO corrects for it. The hold repair after the top's tree reads the view as written, and the view's hold checks at the partition's inputs were not compared with the partition's own paths. Flat timing, which reads the partitions' netlists, is the check that covers both.
 - The top's own logic is 43,220 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 1,000 cells at each of them.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
@@ -58,12 +59,12 @@ What is open, each with its figure in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL is frozen for the base. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. Run P13 made one, in the partition's output stage, for the flat hold misses at the ready inputs (`runs/partition_route.rst`). The partition's outline follows its synthesized area at 51% until the base is signed off, so P13 came out one row shorter than P12, and the position reference in `signoff/reference/` was saved again from P13 and T13. The partition utilization is measured by the plan's one definition (standard cells without fill, taps and clock tree in, plus macros, over the core) on the routed base.
+The RTL is frozen for the base. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. Run P13 made one, in the partition's output stage, for the flat hold misses at the ready inputs (`runs/partition_route.rst`). The partition's outline follows its synthesized area at 51% until the base is signed off, so P13 came out one row shorter than P12, and the position reference in `signoff/reference/` was saved again from P13 and T13, and T14 matches it. The partition utilization is measured by the plan's one definition (standard cells without fill, taps and clock tree in, plus macros, over the core) on the routed base.
 
 | Level | Die | Core | Utilization |
 |---|---|---|---|
 | `channel_group` | 88.128 x 129.060 um | 85.968 x 126.900 um (1.080 um margin) | 50.4% (run P13) |
-| `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 67.9% placed, 68.4% routed, partitions and SRAMs in (run T13) |
+| `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 67.9% placed (run T13), 68.4% routed (run T14), partitions and SRAMs in |
 
 ## Using the repository
 
