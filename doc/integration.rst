@@ -81,4 +81,32 @@ Each revision is handed over with its GDS, LEF, Liberty for SS, TT and FF, the n
    * - scan chains, with length and inversion
      - ``build/LEVEL/reports/scan_chains.txt``
 
-Each Liberty view is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. The session has the SDC's 5% derates set. Whether ``write_timing_model`` folds them into the arcs, which the top's SDC would then derate again, has not been checked. The top's views are timed with the partition's views of the same corner in place of the partitions.
+Each Liberty view is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. The top's views are timed with the partition's views of the same corner in place of the partitions.
+
+The FF views are not safe for hold. ``write_timing_model`` writes one table for each arc, and it takes a clock-to-output arc from the latest path to the pin, with the session's late derate in it. Your SDC then applies its own derate on top. A hold check at the block's ports that reads the FF view is therefore optimistic, by far more than the derate where a reset path reaches the same output. Hold checks at the inputs are optimistic as well. The figures below compare the top's FF view of run T14 with the block's own earliest paths and latest capture clocks in a timing session of the same layout at FF.
+
+.. list-table:: FF view of ``read_planner`` against its own paths, run T14
+   :header-rows: 1
+
+   * - Pin
+     - Arc
+     - FF view
+     - Own path
+   * - ``rel_valid``
+     - clock to output, 2.88 fF
+     - 502.4 ps
+     - 346.9 ps, from ``release_valid``
+   * - ``cmd_ready``
+     - clock to output, 2.88 fF
+     - 418.0 ps
+     - 367.7 ps
+   * - ``ch0_rd_valid``
+     - clock to output, 1.44 fF
+     - 386.0 ps
+     - 344.4 ps
+   * - ``cmd_data[0]``
+     - hold
+     - 223.2 ps
+     - 246.8 ps
+
+Until the views are written with the early paths, check hold at the block's ports with the netlists and SPEF of both levels, as the project's flat timing does (``make flat-timing``), or take the differences above as margin. The SS views hold the late paths, which is safe for setup.
