@@ -125,7 +125,7 @@ VIEWS_FROM ?= final
 views_stage := $(if $(filter placed,$(VIEWS_FROM)),report,finish)
 
 $(B)/channel_group/views.stamp: $(B)/channel_group/$(views_stage).stamp FORCE
-	@$(PYTHON) flow/stamp.py $@ $(B)/channel_group/$(views_stage).stamp flow/views.tcl $(FLOW_COMMON) \
+	@$(PYTHON) flow/stamp.py $@ $(B)/channel_group/$(views_stage).stamp flow/views.tcl flow/hold_view.tcl flow/hold_view.py $(FLOW_COMMON) \
 	  constraints/channel_group.func.sdc
 
 $(VIEWS)/channel_group.lef $(VIEWS)/channel_group_SS.lib &: $(B)/channel_group/views.stamp | $(B)/channel_group/$(VIEWS_FROM).odb
@@ -140,7 +140,7 @@ $(VIEWS)/channel_group.lef $(VIEWS)/channel_group_SS.lib &: $(B)/channel_group/v
 TOP_VIEWS := $(B)/read_planner/views
 
 $(B)/read_planner/views.stamp: $(B)/read_planner/finish.stamp FORCE
-	@$(PYTHON) flow/stamp.py $@ $(B)/read_planner/finish.stamp flow/views.tcl $(FLOW_COMMON) \
+	@$(PYTHON) flow/stamp.py $@ $(B)/read_planner/finish.stamp flow/views.tcl flow/hold_view.tcl flow/hold_view.py $(FLOW_COMMON) \
 	  constraints/read_planner.func.sdc
 
 $(TOP_VIEWS)/read_planner.lef $(TOP_VIEWS)/read_planner_SS.lib &: $(B)/read_planner/views.stamp | $(B)/read_planner/final.odb

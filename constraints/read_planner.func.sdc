@@ -19,8 +19,12 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 4 [all_outputs]
+
+# The clock port's driver is left out of the timing model, since write_timing_model would add its delay to every arc.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

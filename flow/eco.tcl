@@ -24,33 +24,16 @@ proc time_routed {database spef} {
   read_sdc constraints/$design.$mode.sdc
 }
 
-# Take the partitions' clock-to-output arcs at their early delay for hold. write_timing_model writes
-# one table an arc, from the late-derated path, so the FF view gives 169.5 ps at crd_data[7] where the
-# partition's own early path is 145.3 ps. Flat timing of T13 missed hold by 8.2 ps there while the top's
-# timing met it by 5.1 ps. The ratio of the two is 0.86, which replaces the early derate on these cells.
-proc derate_partition_views {} {
-  global block partitions
-  set views {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $partitions} {
-      lappend views [$inst getName]
-    }
-  }
-  set_timing_derate -early -cell_delay 0.86 [get_cells $views]
-}
-
-# Worst setup at SS, and worst hold at either corner with the test controls free, the input
+# Worst setup at SS, and worst hold at either corner with the test controls free and the input
 # exceptions lifted, since shift mode times those paths (the scan chains, and the reset through the
-# synchronizer's bypass), and the partitions' outputs at their early delay
+# synchronizer's bypass)
 proc worst_slacks {} {
   global design mode
   set setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
   unset_case_analysis [get_ports {scan_en test_mode}]
   unset_path_exceptions -hold -from [all_inputs]
-  derate_partition_views
   set hold [expr {min([sta::worst_slack_scene [sta::find_scene FF] min], \
     [sta::worst_slack_scene [sta::find_scene SS] min]) * 1e12}]
-  unset_timing_derate
   read_sdc constraints/$design.$mode.sdc
   return [list $setup $hold]
 }
@@ -139,10 +122,8 @@ set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {cmd_valid cmd
 set_input_delay {*}[at_mean_arrival core_clk] -min -30 [get_ports {scan_in[*]}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_path_exceptions -hold -from [all_inputs]
-derate_partition_views
 repair_timing -hold -hold_margin 3
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-unset_timing_derate
 read_sdc constraints/$design.$mode.sdc
 
 # Legalize the new and resized cells with every other cell locked in place. A cell that only changed

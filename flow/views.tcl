@@ -18,7 +18,11 @@ if {[file tail $::env(INPUT)] eq "final.odb"} {
 }
 
 # Write one corner a session, since a model written with several corners loaded takes the slow clock-to-output
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+if {$corner ne "FF"} {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+} else {
+  source flow/hold_view.tcl
+}
 
 # Write the LEF once, in the slow session
 if {$corner eq "SS"} {
