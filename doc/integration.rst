@@ -83,30 +83,30 @@ Each revision is handed over with its GDS, LEF, Liberty for SS, TT and FF, the n
 
 Each Liberty view is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. The top's views are timed with the partition's views of the same corner in place of the partitions.
 
-The FF views are not safe for hold. ``write_timing_model`` writes one table for each arc, and it takes a clock-to-output arc from the latest path to the pin, with the session's late derate in it. Your SDC then applies its own derate on top. A hold check at the block's ports that reads the FF view is therefore optimistic, by far more than the derate where a reset path reaches the same output. Hold checks at the inputs are optimistic as well. The figures below compare the top's FF view of run T14 with the block's own earliest paths and latest capture clocks in a timing session of the same layout at FF.
+The FF views are built for hold checks. ``write_timing_model`` writes one table for each arc. It takes a clock-to-output arc from the latest path to the pin, which can be a reset path, with the late derate in it, and its hold constraints at the inputs fell below the level's own. The views stage therefore reads, in the same session, the earliest arrival at each output without derates at the SDC's 4 fF load, and the hold requirement at each input with the derates. It then moves each clock-to-output table down to the earliest arrival at that load and raises each hold constraint to the requirement (``flow/hold_view.tcl``). An arc that already lies earlier stays as written, and the uncorrected model is kept as ``build/LEVEL/LEVEL_FF_late.lib``. Your SDC applies its own early derate to the corrected arcs, and no uncertainty is in them.
 
-.. list-table:: FF view of ``read_planner`` against its own paths, run T14
+.. list-table:: FF view of ``read_planner`` on the layout of run T14, written before and after the correction
    :header-rows: 1
 
    * - Pin
      - Arc
-     - FF view
-     - Own path
+     - Written by ``write_timing_model``
+     - Corrected
    * - ``rel_valid``
      - clock to output, 2.88 fF
-     - 502.4 ps
-     - 346.9 ps, from ``release_valid``
+     - 491.7 ps, from the reset register
+     - 354.9 ps, from ``release_valid``
    * - ``cmd_ready``
      - clock to output, 2.88 fF
-     - 418.0 ps
-     - 367.7 ps
+     - 407.3 ps
+     - 378.1 ps
    * - ``ch0_rd_valid``
      - clock to output, 1.44 fF
-     - 386.0 ps
-     - 344.4 ps
+     - 368.2 ps
+     - 341.4 ps
    * - ``cmd_data[0]``
-     - hold
-     - 223.2 ps
-     - 246.8 ps
+     - hold, rising data
+     - 212.4 ps
+     - 234.5 ps
 
-Until the views are written with the early paths, check hold at the block's ports with the netlists and SPEF of both levels, as the project's flat timing does (``make flat-timing``), or take the differences above as margin. The SS views hold the late paths, which is safe for setup.
+The SS and TT views are written as ``write_timing_model`` gives them. Their arcs hold the late paths, which is safe for setup.

@@ -49,7 +49,7 @@ Flat hold missed by 8.2 ps in T13, at the partitions' credit outputs. The partit
 What is open, each with its figure in `signoff/pending`:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 706 top ports that join partition pins alone (T14) meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
-- The FF views of both levels are not safe for hold at their ports, since `write_timing_model` takes each clock-to-output arc from the latest path. The top's FF view gives 502.4 ps from the clock to `rel_valid`, where the earliest path takes 346.9 ps (`doc/integration.rst`, Hand-off views). The partition's FF view carries the late clock-to-output of each output, and only the top's ECO corrects for it. The hold repair after the top's tree reads the view as written. The view's hold checks at the partition's inputs are optimistic too: at `req_data[0]` the FF view asks for 82.0 ps after the clock pin, where the partition's own early path and late clock need 89.4 ps. Flat timing, which reads the partitions' netlists, is the check that covers both, and it passes.
+- The FF views of both levels are corrected for hold by the views stage since commit e15edd2 (`doc/integration.rst`, Hand-off views), because `write_timing_model` took each clock-to-output arc from the latest path (502.4 ps to `rel_valid` where the earliest path takes 346.9 ps in T14). T14 and its sign-off run were made with the uncorrected views, and the top's ECO then took the partitions' outputs at 0.86 of their view to cover it. A run of the top on the corrected views is next.
 - The top's own logic is 43,220 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 1,000 cells at each of them.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
