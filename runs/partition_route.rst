@@ -535,3 +535,8 @@ The run with ``--record`` then gave SIGNOFF PASS in both modes and wrote the new
 
    figures: ... setup_slack_ns=0.060986 hold_slack_ns=0.007412 timed_endpoints=21386 exceptions=4
    SIGNOFF PASS channel_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Rebuild of P13 from a clean clone
+---------------------------------
+
+``make partition THREADS=6`` in a clean clone of commit ec0a5af, from an empty build folder, rebuilt the partition of run P13. The synthesized netlist, the final netlist, the DEF and the LEF and Liberty views came out identical to P13's. The SPEF differs only in its ``*DATE`` line, and the GDS, of the same size, in 462 bytes of its library and structure dates. The FF view was then written again with the hold correction of commit e15edd2 and equals the one written on P13's own build.

@@ -40,7 +40,7 @@ Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the route
 
 ## What is closed and what is open
 
-The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild of P11 from an empty build folder gave the same netlist, DEF, LEF and views byte for byte. P13 was not rebuilt that way.
+The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild of P13's partition from a clean clone of commit ec0a5af, with `make partition` on 6 threads as in P13, gave the same synthesized and final netlists, DEF, LEF and Liberty views byte for byte, and the same SPEF and GDS but for their date stamps.
 
 The top level is not signed off. Run T14 reached GDS with no routing violation, at +10.9 ps setup at SS and +3.5 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 28 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Power reads 96.9 mW and IR drop 1.60% on VDD and 1.67% on VSS, with the partitions in. Every own check passes on T14, flat timing in both modes at SS and FF among them, except the length of the top's scan chains.
 
