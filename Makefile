@@ -213,11 +213,13 @@ clean-flow:
 
 # Every level to GDS, the own checks that the fragments above add to SIGNOFF_CHECKS, then sign-off
 # of the partition and of the top. Both runs are made, and the target fails if either fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS ?=
+SIGNOFF_FLAGS ?=
 signoff: partition top $(SIGNOFF_CHECKS)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -D build=$(B) --out $(B)/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -D build=$(B) $(SIGNOFF_FLAGS) --out $(B)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
 
