@@ -44,6 +44,7 @@ module pending_pool (
   input  logic [4:0]       park_entry,
   input  logic [5:0]       park_window,
   input  logic [1:0]       park_offset,
+  input  logic             park_resumes,
   input  logic             finish_valid,
   input  logic [4:0]       finish_stream,
   input  logic [4:0]       finish_entry
@@ -173,6 +174,7 @@ module pending_pool (
     logic parked;
     logic finished;
     logic refer_new;
+    logic kept;
     logic [4:0] pending_next;
 
     assign pushed = push_valid && push_stream == 5'(index);
@@ -184,9 +186,13 @@ module pending_pool (
     // Point at a new read when every older one has been started
     assign refer_new = pushed && !pending_any[index] && (!held_select[index] || started);
 
+    // A stream that parks without waiting keeps its held or new grant, which then starts the parked
+    // read, so that read is not counted again. A stream that waits has that grant dropped.
+    assign kept = park_resumes && (held_select[index] && !started || granted);
+
     always_comb begin
       if (parked) begin
-        pending_next = stored[index] + 5'(pushed);
+        pending_next = stored[index] + 5'(pushed) - 5'(kept);
       end else if (granted) begin
         pending_next = pending[index] + 5'(pushed) - 5'd1;
       end else begin

@@ -162,6 +162,7 @@ module read_planner (
   logic [5:0]       park_window;
   logic [1:0]       park_offset;
   logic [5:0]       park_die;
+  logic             park_resumes;
   logic             finish_valid;
   logic [4:0]       finish_stream;
   logic [4:0]       finish_entry;
@@ -282,6 +283,7 @@ module read_planner (
     .park_entry       (park_entry),
     .park_window      (park_window),
     .park_offset      (park_offset),
+    .park_resumes     (park_resumes),
     .finish_valid     (finish_valid),
     .finish_stream    (finish_stream),
     .finish_entry     (finish_entry)
@@ -304,6 +306,7 @@ module read_planner (
     .park_die      (park_die),
     .return_valid  (return_valid),
     .return_die    (return_die),
+    .park_resumes  (park_resumes),
     .grant_valid   (grant_valid),
     .grant_select  (grant_select),
     .held_select   (held_select),

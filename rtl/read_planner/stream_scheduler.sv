@@ -22,6 +22,7 @@ module stream_scheduler (
   input  logic [5:0]       park_die,
   input  logic [7:0]       return_valid,
   input  logic [7:0][2:0]  return_die,
+  output logic             park_resumes,
 
   // first stage: grant
   output logic             grant_valid,
@@ -155,6 +156,7 @@ module stream_scheduler (
   logic park_returned;
 
   assign park_returned = return_valid[park_die[5:3]] && return_die[park_die[5:3]] == park_die[2:0];
+  assign park_resumes = park_valid && park_returned;
 
   for (genvar index = 0; index < 32; index++) begin : g_stream
     logic refilled;
