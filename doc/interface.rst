@@ -274,6 +274,7 @@ Packets are taken in port order, one per cycle at most. Every packet is first ta
 * A read is held while the pool is full.
 * A read is held while its stream has 16 commands that are not yet released. It gets its tag only when one of them has been released, so no two unreleased commands ever share a tag. The host must keep at most 16 unreleased reads per stream if other streams are not to wait behind it.
 * A layout write for stream ``t`` is held until no read of ``t`` is in the pool or still being walked. A read is therefore always walked with the layout that was in force when it was accepted. A layout write to a stream with reads in flight stalls the port until those reads have issued their last die read.
+* A malformed read is held until the malformed read taken before it has been passed to release, so malformed reads in a row are taken more slowly than one per cycle.
 * A weight write is taken at once.
 
 One stream of one-slot reads cannot keep one die read per cycle on its 16 tags, because a tag is free only after its release. A steady rate of one die read per cycle needs at least four streams.
@@ -296,6 +297,8 @@ Performance
      - one per cycle over all channels
    * - releases
      - one per cycle
+
+Each channel group returns at most one completion per cycle to the top, and a malformed read takes a cycle of the completion path as well. A workload whose reads all go to the dies of one group can therefore lose die reads whenever the completion path takes another completion ahead of that group's. With one malformed read for each 64-slot read on one group the rate was 985 to 987 die reads per 1000 cycles, and with three 961 to 966 (testbench probe, dies busy for 8 cycles). Spread over all four groups, the same traffic keeps one die read per cycle.
 
 Reset
 -----

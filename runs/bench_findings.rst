@@ -103,3 +103,67 @@ Every RTL assertion now waits until its level's reset has been asserted for two 
      - all pass
 
 The placed top at SS went from +0.4 ps to -18.2 ps at detailed placement with this RTL, on the pending pool's ``stream_charge`` path, which these changes did not touch. The changed logic has at least 91 ps of slack. The release pipeline model covers both new rules (``model/README.rst``), and its variants without the 3-bit limit, with combining into a leaving entry, and with the wrong status kept fail as they should.
+
+Parks while the die's credit returns
+------------------------------------
+
+A private run with 64-slot reads of four streams on the 16 dies of channel group 0, each slot on a random die of the group, failed after a walker park. It is now the testbench's ``groupmix`` run. The first failure on commit 7c6d448 (layout of random dies, no malformed reads, seed 3):
+
+.. code-block:: text
+
+   ERROR cycle 4108: die read on die 9 for tag 19, which has no command
+   ERROR cycle 4113: die read on die 8 for tag 19, which has no command
+   %Error: completion_pipeline.sv:243: Assertion failed in read_planner_tb.dut.u_release.u_pipeline
+
+The walker parked a read of stream 1 for a die credit in cycle 3995, and the credit returned in that cycle, so the stream did not wait, as the interface specification asks. The scheduler's second stage held a grant of stream 1 from cycle 3992, and that grant then started the parked read. On the park, the pool had set the stream's count of reads not yet granted to all of its stored reads, the parked one included. The stream was therefore granted once more than it had reads, and the extra grant at cycle 4021 followed the link of its last entry into a freed entry, whose walk gave die reads for the released tag 19. A stream that waits is not affected, because the scheduler drops its held grant.
+
+The pool now leaves such a grant out of the count. When a stream parks and its credit returns in the same cycle, a grant that the scheduler holds for it without starting, or makes for it in that cycle, starts the parked read, and the count is one lower (``rtl/read_planner/pending_pool.sv``, commit fa6247a). The scheduler gives the pool the park's returning credit (``park_resumes``).
+
+.. list-table:: Before and after, 64-slot reads on group 0, die busy 8 cycles, on RTL
+   :header-rows: 1
+
+   * - Runs
+     - Commit 7c6d448
+     - Commit fa6247a
+   * - four streams, four layouts, 0, 50, 75 and 90% malformed reads, seeds 1 to 3, 3,000-cycle window (48 runs)
+     - 10 fail, all with random dies
+     - all pass
+   * - four streams, alternating channels, 75% malformed, 20,000-cycle window, seeds 1 and 2
+     - both fail, from cycles 15,833 and 15,362
+     - both pass
+   * - eight streams, alternating channels and random dies, 50% malformed, 20,000-cycle window, seeds 4 to 8
+     - not run
+     - all pass
+   * - the ten earlier runs of the testbench
+     - pass
+     - pass
+
+None of the ten earlier runs met a park whose credit returned in the park cycle while a grant of the stream was held, which is why the fault went unseen. The rule is not part of the Murphi models, which have no scheduler.
+
+One loaded group with malformed reads
+-------------------------------------
+
+The same private runs traced the rate below one die read per cycle that was seen with 64-slot reads on one group mixed with malformed reads. With four streams, slots alternating between the group's two channels, dies busy for 8 cycles and no merges, the rate at group 0's ports over 3,000 cycles was as follows (seeds 1 to 3, commit 7c6d448).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Malformed reads
+     - Die reads per 1000 cycles
+     - Cycles with group 0's ``rsp_ready`` low
+   * - none
+     - 1000
+     - 0
+   * - 50%
+     - 985 to 987
+     - 38 to 44
+   * - 75%
+     - 961 to 966
+     - 101 to 116
+   * - 90%
+     - 902 to 920
+     - 241 to 293
+
+A group returns at most one completion per cycle to the top, and in this workload it has one to return in nearly every cycle. The completion pipeline takes one completion per cycle from the four groups and the intake, and a malformed read enters it as a completion. In a cycle in which it takes a malformed read, group 0's boundary buffer does not drain, and its ready rule, which must cover the registered ready across the boundary, lowers ``rsp_ready`` for a cycle. A cycle lost on that link cannot be made up later, so completions wait at the channel ports and each die stays busy longer. In the main case (75%, seed 1) the link was held in 116 cycles and 116 die reads were lost, while the walker issued in every cycle, the pool was never full, and no die was without a credit.
+
+The same reads spread over all 64 dies gave 1000 in 23 of 24 runs at 0 to 90% malformed reads, since each group then carries a quarter of the completions. A private trial with eight boundary entries gave 999 to 1000 in all 48 one-group runs. Eight entries cost 113 ps of setup in an earlier trial (above), so the change was not made. The interface specification now states the limit under Performance. Intake also holds a malformed read while the malformed read before it has not yet been passed to release, and that rule is now listed with the others under Ordering and flow control.
