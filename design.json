@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=drain",
       "+test=fairness",
-      "+test=fullrate"
+      "+test=fullrate",
+      "+test=groupmix +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

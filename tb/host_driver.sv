@@ -28,6 +28,7 @@ module host_driver
   int critical_percent = 10;
   int idle_percent = 0;
   int odd_percent = 0;
+  bit odd_malformed_only = 0;
   int release_percent = 100;
   bit release_hold = 0;
 
@@ -138,22 +139,27 @@ module host_driver
     return count;
   endfunction
 
+  // Make a malformed read of kind 0 (no slot), 1 (over 64 slots) or 2 (past slot 63)
+  function automatic logic [127:0] malformed_read(input int stream, input int kind);
+    int count;
+    int first;
+    if (kind == 0) begin
+      return read_command(stream, $urandom, $urandom, $urandom_range(63), 0, 1'b0);
+    end
+    if (kind == 1) begin
+      return read_command(stream, $urandom, $urandom, $urandom_range(63), 65 + $urandom_range(62), 1'b0);
+    end
+    first = 1 + $urandom_range(62);
+    count = 65 - first + $urandom_range(first - 1);
+    return read_command(stream, $urandom, $urandom, first, count, $urandom_range(1));
+  endfunction
+
   // Make a malformed read, a reserved packet or a weight write
   function automatic logic [127:0] odd_packet(input int stream);
     int roll;
-    int count;
-    int first;
     roll = $urandom_range(99);
-    if (roll < 20) begin
-      return read_command(stream, $urandom, $urandom, $urandom_range(63), 0, 1'b0);
-    end
-    if (roll < 40) begin
-      return read_command(stream, $urandom, $urandom, $urandom_range(63), 65 + $urandom_range(62), 1'b0);
-    end
     if (roll < 60) begin
-      first = 1 + $urandom_range(62);
-      count = 65 - first + $urandom_range(first - 1);
-      return read_command(stream, $urandom, $urandom, first, count, $urandom_range(1));
+      return malformed_read(stream, roll / 20);
     end
     if (roll < 75) begin
       return reserved_command(stream);
@@ -178,7 +184,7 @@ module host_driver
     end
     stream = choices[$urandom_range(choices.size() - 1)];
     if (odd_percent > 0 && $urandom_range(99) < odd_percent) begin
-      word = odd_packet(stream);
+      word = odd_malformed_only ? malformed_read(stream, $urandom_range(2)) : odd_packet(stream);
       return 1'b1;
     end
     count = pick_count(stream);

@@ -225,6 +225,41 @@ module read_planner_tb;
     $display("[%0d] %s: %s", cycle, test, text);
   endfunction
 
+  // Add up the errors of every checker
+  function automatic int error_total();
+    int total;
+    total = errors + u_scoreboard.errors;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      total += channel_errors[channel];
+    end
+    return total;
+  endfunction
+
+  // Give the totals and the verdict, and end the run
+  function automatic void verdict();
+    note($sformatf("%0d packets, %0d die reads, %0d completions, %0d dropped, %0d releases in %0d cycles",
+                   u_scoreboard.commands, u_scoreboard.reads_total, u_scoreboard.completions, u_scoreboard.dropped,
+                   u_scoreboard.releases, cycle));
+    if (error_total() == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors", error_total());
+    end
+    $finish;
+  endfunction
+
+  // End a run that asks for it at its first error. A die read for a stale tag can complete into the
+  // planner's tag table, whose own assertions would then stop the simulation before the bench gives a verdict.
+  bit stop_on_error = 1'b0;
+
+  always @(negedge clk) begin
+    if (stop_on_error && error_total() > 0) begin
+      note("stopping at the first error");
+      verdict();
+    end
+  end
+
   // Watchdog
   always @(posedge clk) begin
     live <= live_request;
@@ -1785,6 +1820,87 @@ module read_planner_tb;
     end
   endtask
 
+  // Map every slot of a stream onto one channel group. Kind 0 alternates the two channels from slot to
+  // slot, kind 1 picks a die of the group at random and kind 2 puts runs of eight slots on one channel.
+  // Kind 3 spreads the slots over all 64 dies instead, as a reference.
+  function automatic void map_group(input int stream, input int group, input int kind);
+    int local_die;
+    int die;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      local_die = (slot + 4 * stream) % 16;
+      case (kind)
+        0: die = 16 * group + 8 * (local_die % 2) + local_die / 2;
+        1: die = 16 * group + $urandom_range(15);
+        2: die = 16 * group + local_die;
+        default: die = (9 * slot + 8 * stream) % DIES;
+      endcase
+      set_slot(stream, slot, layout_entry(1'b1, die, $urandom_range(3), stream * SLOTS + slot));
+    end
+  endfunction
+
+  // 64-slot reads of several streams on one channel group, mixed with malformed reads
+  task automatic run_groupmix();
+    int rate;
+    int streams = 4;
+    int kind = 1;
+    int group = 0;
+    int read_cycles = 8;
+    int malformed = 50;
+    int warmup = 500;
+    int window = 2000;
+    longint packets_before;
+    longint completions_before;
+    longint releases_before;
+
+    // Read the workload settings
+    void'($value$plusargs("streams=%d", streams));
+    void'($value$plusargs("layout=%d", kind));
+    void'($value$plusargs("group=%d", group));
+    void'($value$plusargs("read_cycles=%d", read_cycles));
+    void'($value$plusargs("malformed=%d", malformed));
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+
+    // Map the streams
+    note($sformatf("mapping streams 0 to %0d onto group %0d with layout kind %0d", streams - 1, group, kind));
+    for (int stream = 0; stream < streams; stream++) begin
+      map_group(stream, group, kind);
+    end
+    wait_sent(8000, "layout");
+
+    // Stop at the first error
+    stop_on_error = 1'b1;
+
+    // Start the reads
+    note($sformatf("64-slot reads with %0d%% malformed reads, dies busy for %0d cycles", malformed, read_cycles));
+    busy_low = read_cycles;
+    busy_high = read_cycles;
+    for (int stream = 0; stream < streams; stream++) begin
+      u_host.set_stream(stream, 1'b1, 0, 0, SLOTS, SLOTS, 1'b0);
+    end
+    u_host.odd_percent = malformed;
+    u_host.odd_malformed_only = 1'b1;
+    u_host.traffic = 1'b1;
+    tick(warmup);
+
+    // Measure the window
+    note($sformatf("measuring over %0d cycles", window));
+    packets_before = u_scoreboard.commands;
+    completions_before = u_scoreboard.completions;
+    releases_before = u_scoreboard.releases;
+    measure_rate(window, '1, rate);
+    note($sformatf("%0d die reads per 1000 cycles, %0d packets, %0d completions and %0d releases in %0d cycles", rate,
+                   u_scoreboard.commands - packets_before, u_scoreboard.completions - completions_before,
+                   u_scoreboard.releases - releases_before, window));
+
+    // Drain the planner
+    traffic_off();
+    u_host.odd_percent = 0;
+    u_host.odd_malformed_only = 1'b0;
+    note("traffic off, draining");
+    wait_quiet(8000, "group mix drain");
+  endtask
+
   // Run each test in a process of its own. The simulator turns a process and every task that it calls into
   // one C++ function, and a single function holding every test takes the compiler far too long.
   logic started = 1'b0;
@@ -1870,16 +1986,23 @@ module read_planner_tb;
     end
   end
 
+  initial begin
+    wait (started);
+    if (test == "groupmix") begin
+      run_groupmix();
+      finished = 1'b1;
+    end
+  end
+
   // Run sequence
   initial begin
-    int total;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     start_run(test == "reset" ? 8 : 8 + $urandom_range(8));
     note($sformatf("seed %0d, clock period %.3f ns", seed, period_ns));
     if (!(test inside {"workload", "ordering", "layout", "malformed", "reset", "saturate", "backpressure", "drain",
-                       "fairness", "fullrate"})) begin
+                       "fairness", "fullrate", "groupmix"})) begin
       fail($sformatf("no test named %s", test));
       finished = 1'b1;
     end
@@ -1893,20 +2016,7 @@ module read_planner_tb;
     wait_quiet(6000, "end of run");
     tick(50);
     u_scoreboard.check_empty("end of run");
-    total = errors + u_scoreboard.errors;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      total += channel_errors[channel];
-    end
-    note($sformatf("%0d packets, %0d die reads, %0d completions, %0d dropped, %0d releases in %0d cycles",
-                   u_scoreboard.commands, u_scoreboard.reads_total, u_scoreboard.completions, u_scoreboard.dropped,
-                   u_scoreboard.releases, cycle));
-    if (total == 0) begin
-      $display("BENCH PASS");
-    end
-    else begin
-      $display("BENCH FAIL %0d errors", total);
-    end
-    $finish;
+    verdict();
   end
 
 endmodule
