@@ -71,7 +71,8 @@
       "+test=backpressure",
       "+test=drain",
       "+test=fairness",
-      "+test=fullrate"
+      "+test=fullrate",
+      "+test=groupmix +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
