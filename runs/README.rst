@@ -391,5 +391,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 47,046 routed, utilization 68.4%
      - ``top_route.rst``
+   * - T15
+     - 7c6d448 on P13
+     - read_planner
+     - release run from an empty build folder, GDS and views, ``signoff`` run: SIGNOFF OPEN, 28 pass, port buffers open on its tool row; own checks pass but scan chain length
+     - +9.8
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 47,087 routed, utilization 68.4%
+     - ``top_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.
