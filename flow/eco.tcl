@@ -38,6 +38,37 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
+# Pins over their slew limit on the extracted layout, from the timing report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+    error "slew violations reported, but none read from the report"
+  }
+  return $pins
+}
+
+# Drive strength in a cell name, such as 2 in INVx2, 0.67 in INVxp67 or 1.5 in NAND2x1p5
+proc drive_strength {name} {
+  if {![regexp {x(\d*)p?(\d*)[a-z]*_ASAP7} $name -> whole fraction]} {
+    return -1
+  }
+  if {$whole eq ""} {
+    return [expr {double("0.$fraction")}]
+  }
+  if {$fraction eq ""} {
+    return [expr {double($whole)}]
+  }
+  return [expr {double("$whole.$fraction")}]
+}
+
 # Partition masters, named by their abstracts
 set partitions {}
 foreach lef $::env(BLOCK_LEFS) {
@@ -52,7 +83,9 @@ lassign [worst_slacks] setup_worst hold_worst
 set line [format "Before: worst setup %.1f ps at SS, worst hold %.1f ps" $setup_worst $hold_worst]
 puts $line
 puts $output $line
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+set slew_count [sta::max_slew_violation_count]
+puts "Slew violations on the extracted layout: $slew_count"
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $slew_count == 0} {
   close $output
   write_db $build/eco.odb
   exit
@@ -71,6 +104,59 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+
+# Upsize the driver of each net that is still over its slew limit on the extracted wires, one drive
+# strength at a time. repair_design has no estimate of routed wires here and sees pin loads alone, so
+# T16 kept a 106 um net from the band to a partition's rsp_ready pin at 353 ps against 320 ps.
+for {set round 0} {$round < 4} {incr round} {
+  set violators [slew_violators]
+  if {[llength $violators] == 0} {
+    break
+  }
+  foreach pin_name $violators {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      puts "Slew at $pin_name: a port"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "Slew at $pin_name: no driving cell pin"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {$master in $partitions} {
+      puts "Slew at $pin_name: driven by a partition"
+      continue
+    }
+    regexp {^(.*?x)[0-9p]+[a-z]*(_ASAP7_75t_[A-Z]+)$} $master -> family flavor
+    set present [drive_strength $master]
+    set chosen ""
+    set chosen_strength 0
+    foreach cell [get_lib_cells */${family}*${flavor}] {
+      set name [get_name $cell]
+      set strength [drive_strength $name]
+      set excluded 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set excluded 1
+        }
+      }
+      if {!$excluded && $strength > $present && ($chosen eq "" || $strength < $chosen_strength)} {
+        set chosen $name
+        set chosen_strength $strength
+      }
+    }
+    if {$chosen eq ""} {
+      puts "Slew at $pin_name: $master has no stronger size"
+      continue
+    }
+    puts "Slew at $pin_name: [get_full_name $inst] from $master to $chosen"
+    replace_cell [get_full_name $inst] $chosen
+  }
+}
+puts "Slew violations after upsizing: [sta::max_slew_violation_count]"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$setup_worst < 0.0} {
   if {[llength $setup_only_cells]} {
