@@ -402,5 +402,27 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 47,087 routed, utilization 68.4%
      - ``top_route.rst``
+   * - T16
+     - fa6247a on P13
+     - read_planner
+     - GDS and views on the pending pool fix, ``signoff`` run stopped: electrical failed on one slew violation (353 ps), besides port buffers
+     - +5.6
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 48,689 routed, utilization 68.6%
+     - ``top_route.rst``
+   * - T16b
+     - b7f1060, ECO and later stages on T16
+     - read_planner
+     - GDS and views, ``signoff`` run: SIGNOFF OPEN, 28 pass, port buffers open on its tool row; own checks pass but scan chain length
+     - +5.6
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 48,689 routed, utilization 68.6%
+     - ``top_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -477,7 +477,7 @@ The ready inputs met hold in T8's flat timing with the old 15 ps margin, so they
 
 
 Run P13, the ready inputs at 50 ps, with the output stage's second entry loaded on every advance
------------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------------
 
 With P12's 15 ps of margin at the ready inputs, flat timing of the top (T10b) missed hold at them by 21.0 ps at FF. The flat launch reference is a partition register on the same leaf buffer as the capture register, taken early, while the capture register is taken late, so the 5% OCV acts on the whole 330 ps of the clock path from the corner. The partition's own SDC sees only its inner part of that path. The ready inputs could not take the completion inputs' 50 ps in P11, since their setup at the top then missed by 21.5 ps (T9).
 
@@ -540,3 +540,5 @@ Rebuild of P13 from a clean clone
 ---------------------------------
 
 ``make partition THREADS=6`` in a clean clone of commit ec0a5af, from an empty build folder, rebuilt the partition of run P13. The synthesized netlist, the final netlist, the DEF and the LEF and Liberty views came out identical to P13's. The SPEF differs only in its ``*DATE`` line, and the GDS, of the same size, in 462 bytes of its library and structure dates. The FF view was then written again with the hold correction of commit e15edd2 and equals the one written on P13's own build.
+
+Run T15 rebuilt the partition again from an empty build folder on a new machine, with ``make partition THREADS=6`` at commit 7c6d448, in 25 minutes. The final report gave the same figures as P13 (setup +61.0 ps at SS, hold +6.7 ps at FF in the flow, 25,672 cells, utilization 50.4%), and ``signoff run signoff/channel_group.toml --record`` gave SIGNOFF PASS with 27 checks passed.

@@ -4,67 +4,67 @@ The read planner is the block of an eight-channel NVMe SSD controller that turns
 
 ![Routed top level, the power mesh left out](doc/images/read_planner_routed.png)
 
-The picture shows the routed top level of run T14, with its M8 and M9 power mesh left out, the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6 is in `doc/images/channel_group_routed.png`, and the placed top of run T6 in `doc/images/read_planner_placed.png`.
+The picture shows the routed top level of run T16b, with its M8 and M9 power mesh left out, the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6 is in `doc/images/channel_group_routed.png`, and the placed top of run T6 in `doc/images/read_planner_placed.png`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the routed partition and its sign-off run, T14 (the ECO and later stages of 657e86c on T13's routed layout, which is the flow of f157db2 on P13) for the routed top, its sign-off run and the own checks, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
+Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the routed partition and its sign-off run, T16b (the ECO and later stages of b7f1060 on the routed layout of T16, which is commit fa6247a on P13) for the routed top, its sign-off run and the own checks, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS, partition | 1.176 ns | WNS +61.0 ps routed | P13 |
 | hold at FF, partition | 0 | +7.4 ps routed | P13 |
-| core clock, setup at SS, top | 1.176 ns | +10.9 ps in sign-off, +11.8 ps in the flow after the ECO (-41.1 ps before it); +16.3 ps in flat timing | T14 |
-| hold at FF, top | 0 | +3.5 ps routed; +3.5 ps in flat timing, both modes | T14 |
+| core clock, setup at SS, top | 1.176 ns | +3.8 ps in sign-off, +5.6 ps in the flow after the ECO (-15.8 ps before it); +13.8 ps in flat timing | T16b |
+| hold at FF, top | 0 | +3.5 ps routed; +3.3 ps in flat timing, both modes | T16b |
 | die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | bench |
 | command to first die read, idle die | at most 12 cycles | 11 | bench |
 | partition cells | about 24,000 | 23,005 synthesized, 25,672 routed, lookahead depth 4 | P13 |
-| top cells of its own | about 16,000 | 43,220 placed, 47,046 routed | T13, T14 |
-| all placed cells | about 112,000 | 149,734 (4 x 25,672 + 47,046 routed) | P13, T14 |
+| top cells of its own | about 16,000 | 44,489 placed, 48,689 routed | T16, T16b |
+| all placed cells | about 112,000 | 151,377 (4 x 25,672 + 48,689 routed) | P13, T16b |
 | partition utilization | 51% on the routed base | 50.4% | P13 |
 | partition outline | about 80 x 120 um, 1:1.5 | die 88.128 x 129.060 um, core 85.968 x 126.900 um | P13 |
-| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T14 |
-| channels between partitions | at most 12 um | 10.368 um | T14 |
-| SLVT share | at most 32% | partition 0%, top 4.7% (2,209 of 47,046 cells, from setup repair) | P13, T14 |
-| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P13, T14 |
+| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T16b |
+| channels between partitions | at most 12 um | 10.368 um | T16b |
+| SLVT share | at most 32% | partition 0%, top 4.8% (2,345 of 48,689 cells, from setup repair) | P13, T16b |
+| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P13, T16b |
 | partition clock insertion at SS | at most 300 ps | 226.6 ps mean, 244.6 ps at most | P13 |
 | partition port registers from the mean | 45 ps at SS and FF | 21.9 ps at SS, 12.2 ps at FF | P13 |
-| register clock insertion at SS, flat | at most 600 ps | 452.2 to 536.3 ps | T14 |
-| port register skew, flat | at most 100 ps | 61.8 ps at SS, 37.9 ps at FF | T14 |
-| clock slew | 60 ps at TT | 57.9 ps, partition; sign-off's clocks check passes at the top | P13, T14 |
-| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.67% on VSS, partitions in | P13, T14 |
+| register clock insertion at SS, flat | at most 600 ps | 460.0 to 549.7 ps | T16b |
+| port register skew, flat | at most 100 ps | 83.5 ps at SS, 48.4 ps at FF | T16b |
+| clock slew | 60 ps at TT | 57.9 ps, partition; sign-off's clocks check passes at the top | P13, T16b |
+| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.66% on VSS, partitions in | P13, T16b |
 | testbench | every run passes | every run passes | bench |
 | line and branch coverage | 90% | 100% and 100% at both levels | bench |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 100% and 95% | bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks pass and port buffers is open on a tool fault (see below) | P13, T14 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 96.7% and 95% | bench |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks pass and port buffers is open on a tool fault (see below) | P13, T16b |
 
 ## What is closed and what is open
 
-The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild of P13's partition from a clean clone of commit ec0a5af, with `make partition` on 6 threads as in P13, gave the same synthesized and final netlists, DEF, LEF and Liberty views byte for byte, and the same SPEF and GDS but for their date stamps.
+The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild from a clean clone of commit ec0a5af, with `make partition` on 6 threads as in P13, gave the same netlists, DEF and views byte for byte, and run T15 rebuilt it again from an empty build folder on a new machine, with the same figures and the same sign-off result (27 checks pass and the rest do not apply).
 
-The top level is not signed off. Run T14 reached GDS with no routing violation, at +10.9 ps setup at SS and +3.5 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 28 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Power reads 96.9 mW and IR drop 1.60% on VDD and 1.67% on VSS, with the partitions in. Every own check passes on T14, flat timing in both modes at SS and FF among them, except the length of the top's scan chains.
+The top level is not signed off. Run T16b, on the RTL with the pending pool fix (below), reached GDS with no routing violation, at +3.8 ps setup at SS and +3.5 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 28 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Power reads 97.3 mW and IR drop 1.60% on VDD and 1.66% on VSS, with the partitions in. Every own check passes on T16b, flat timing in both modes at SS and FF among them, except the length of the top's scan chains. Run T15, the release run of `make signoff` from an empty build folder on the RTL before the fix, gave the same verdict.
 
-Flat hold missed by 8.2 ps in T13, at the partitions' credit outputs. The partition's timing view holds the late clock-to-output of each output (169.5 ps at `crd_data[7]` against 145.3 ps on the early side), so the top's own timing read those paths 13 ps better than flat timing. The top's ECO now repairs hold with the partitions' arcs at 0.86 of their view, and flat hold passes at +3.5 ps (`runs/top_route.rst`, run T14).
+The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and in T15 and T16b the top's own hold and flat hold agree within 0.2 ps.
 
-What is open, each with its figure in `signoff/pending`:
+What is open, each with its figure in `signoff/pending` where it is a miss:
 
-- Sign-off's port buffer check reads each partition as its timing view, so the 706 top ports that join partition pins alone (T14) meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
-- The FF views of both levels are corrected for hold by the views stage since commit e15edd2 (`doc/integration.rst`, Hand-off views), because `write_timing_model` took each clock-to-output arc from the latest path (502.4 ps to `rel_valid` where the earliest path takes 346.9 ps in T14). T14 and its sign-off run were made with the uncorrected views, and the top's ECO then took the partitions' outputs at 0.86 of their view to cover it. A run of the top on the corrected views is next.
-- The top's own logic is 43,220 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
-- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 1,000 cells at each of them.
+- Sign-off's port buffer check reads each partition as its timing view, so the 704 top ports that join partition pins alone (T16b) meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
+- The top's own logic is 44,489 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
+- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of several hundred cells at each of them.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
-- Throughput was seen below one die read per cycle in workloads outside the sustained run's: 962 to 982 per 1000 cycles with short reads on one group's two channels alone, and 986 and below with 64-slot reads on one group mixed with many malformed reads, at 929 when the command port was mostly stalled. The second case is not traced yet.
+- A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added. The 962 to 982 seen earlier with short reads on one group alone was not traced apart from this.
 - The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (`runs/reset_check.rst`).
 - The testbench leaves one mutant of the partition alive: the die arbiter's round-robin pointer moving in every cycle, which changes only the order in which idle dies are served, and that order is free (`tb/README.rst`, Known limits).
+- The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
 
 ## RTL freeze
 
-The RTL is frozen for the base. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. Run P13 made one, in the partition's output stage, for the flat hold misses at the ready inputs (`runs/partition_route.rst`). The partition's outline follows its synthesized area at 51% until the base is signed off, so P13 came out one row shorter than P12, and the position reference in `signoff/reference/` was saved again from P13 and T13, and T14 matches it. The partition utilization is measured by the plan's one definition (standard cells without fill, taps and clock tree in, plus macros, over the core) on the routed base.
+The RTL is frozen for the base. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. Run P13 made one, in the partition's output stage, for the flat hold misses at the ready inputs (`runs/partition_route.rst`). Commit fa6247a made a second, in the top's pending pool, for the testbench run `groupmix`, which failed with die reads for released and malformed tags after a park whose die credit returned in the park cycle (`runs/bench_findings.rst`, Parks while the die's credit returns). The partition's outline follows its synthesized area at 51% until the base is signed off, so P13 came out one row shorter than P12, and the position reference in `signoff/reference/` was saved again from P13 and T13, and T14 to T16b match it. The partition utilization is measured by the plan's one definition (standard cells without fill, taps and clock tree in, plus macros, over the core) on the routed base.
 
 | Level | Die | Core | Utilization |
 |---|---|---|---|
 | `channel_group` | 88.128 x 129.060 um | 85.968 x 126.900 um (1.080 um margin) | 50.4% (run P13) |
-| `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 67.9% placed (run T13), 68.4% routed (run T14), partitions and SRAMs in |
+| `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 68.1% placed (run T16), 68.6% routed (run T16b), partitions and SRAMs in |
 
 ## Using the repository
 
@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 5e27046 it took 11 min 58 s.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit b7f1060 it took 14 min 33 s.
 
 | Target | What it does |
 |---|---|
