@@ -3,7 +3,7 @@
 .PHONY: scan-sim reset-sim test-scan-checks \
 	scan-sim-channel_group scan-sim-read_planner reset-sim-channel_group reset-sim-read_planner
 
-SIGNOFF_CHECKS += scan-sim reset-sim
+SIGNOFF_CHECKS += check-floorplan scan-sim reset-sim
 
 # Chain stitching on the globally placed database, unless the main stage list has it already
 ifeq ($(filter stitch,$(STAGES)),)
@@ -29,9 +29,8 @@ scan-sim-read_planner:
 	  --chains $(SCAN_CHAINS_read_planner) --partition-netlist $(SCAN_NETLIST_channel_group) \
 	  --partition-chains $(SCAN_CHAINS_channel_group) --work $(B)/scan/shift_read_planner
 
-# Four-state reset on generic netlists, written from the RTL as synthesis reads it but before flop
-# mapping and ABC. The mapped netlist folds synchronous resets into AO and OA trees, and in four
-# states the unknown old value of a flop can survive those trees where no two-valued start leaves one.
+# Four-state reset on the final netlists that are handed off. The generic netlists, written from the
+# RTL before flop mapping and ABC, can stand in with RESET_NETLIST_<level>=$(B)/resetsim/<level>/generic.v.
 RESET_WORK := $(B)/resetsim
 
 define generic_rules
@@ -43,8 +42,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call generic_rules,$(level))))
 
-RESET_NETLIST_channel_group ?= $(RESET_WORK)/channel_group/generic.v
-RESET_NETLIST_read_planner ?= $(RESET_WORK)/read_planner/generic.v
+RESET_NETLIST_channel_group ?= $(B)/channel_group/final.v
+RESET_NETLIST_read_planner ?= $(B)/read_planner/final.v
 
 reset-sim: reset-sim-channel_group reset-sim-read_planner
 
@@ -52,7 +51,7 @@ reset-sim-channel_group: $(RESET_NETLIST_channel_group)
 	$(PYTHON) scripts/reset_sim.py channel_group --netlist $(RESET_NETLIST_channel_group) \
 	  --work $(RESET_WORK)/reset_channel_group
 
-# The top's generic netlist keeps the partition as a black box, so the partition's stands in
+# The top's netlist keeps the partition as a black box, so the partition's netlist goes in beside it
 reset-sim-read_planner: $(RESET_NETLIST_read_planner) $(RESET_NETLIST_channel_group)
 	$(PYTHON) scripts/reset_sim.py read_planner --netlist $(RESET_NETLIST_read_planner) \
 	  --partition-netlist $(RESET_NETLIST_channel_group) --work $(RESET_WORK)/reset_read_planner
@@ -71,6 +70,8 @@ SCAN_CASES := tests/cases/scan
 test-scan-checks:
 	$(call refuse_scan_case,$(SCAN_CASES)/chain_broken.def,$(PYTHON) scripts/check_floorplan.py channel_group \
 	  $(SCAN_CASES)/chain_broken.def --chains $(SCAN_CASES)/chain_broken.chains)
+	$(call refuse_scan_case,$(SCAN_CASES)/chain_unbalanced.def,$(PYTHON) scripts/check_floorplan.py channel_group \
+	  $(SCAN_CASES)/chain_unbalanced.def --chains $(SCAN_CASES)/chain_unbalanced.chains)
 	$(call refuse_scan_case,$(SCAN_CASES)/shift_broken.v,$(PYTHON) scripts/scan_shift.py scan_case \
 	  --netlist $(SCAN_CASES)/shift_broken.v --chains $(SCAN_CASES)/shift_broken.chains --work $(B)/scan/cases/shift)
 	$(call refuse_scan_case,$(SCAN_CASES)/reset_unknown.v,$(PYTHON) scripts/reset_sim.py reset_case \

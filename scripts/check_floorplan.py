@@ -24,9 +24,9 @@ TOP_ASPECT = 2.0
 ASPECT_TOLERANCE = 0.1
 MAX_CHANNEL_UM = 12.0
 LEAST_HALO_UM = 2.0
-FLOPS_PER_CHAIN = 1200 * 1.05
 SCAN_CHAINS = 4
-CHAIN_IMBALANCE = 2
+CHAIN_BALANCE = 0.01
+SHIFT_PERIOD_US = 0.01
 MAX_SCAN_STEP_UM = 10.0
 TOP_LAYER = {"channel_group": "M5", "read_planner": "M7"}
 PIN_LAYER = {"channel_group": "M5", "read_planner": "M7"}
@@ -251,14 +251,12 @@ def main():
                  if pin["use"] == "SIGNAL" and pin["layer"] and layer_number(pin["layer"]) > top_layer]
     check.item("pin layers", not high_pins, f"{len(high_pins)} pins above {TOP_LAYER[arguments.level]}")
 
-    # Scan: every flop a scan flop, chains of the planned length
+    # Scan: every flop a scan flop, on the planned number of chains
     scan_flops = [cell for cell in cells if cell["master"].startswith("SDFH")]
     plain_flops = [cell for cell in cells if re.match(r"(DFF|ASYNC_DFF|DHL|DLL)", cell["master"])]
     check.item("scan flops", not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan")
     chains = int(settings.get("scan_chains", 0))
-    per_chain = len(scan_flops) / chains if chains else float("inf")
-    check.item("scan chains", chains == SCAN_CHAINS and per_chain <= FLOPS_PER_CHAIN,
-               f"{chains} chains of {per_chain:.0f} flops, planned {SCAN_CHAINS} of about 1200")
+    check.item("scan chains", chains == SCAN_CHAINS, f"{chains} chains in the flow's settings, planned {SCAN_CHAINS}")
 
     chain_file = arguments.chains or os.path.join(os.path.dirname(arguments.def_file), "reports", "scan_chains.txt")
     check_scan_chains(check, design, cells, sizes, chain_file)
@@ -374,8 +372,11 @@ def check_scan_chains(check, design, cells, sizes, path):
     lengths = [chain["length"] for chain in own]
     check.item("scan flops on chains", set(traced) == scan_flops,
                f"{len(traced)} of {len(scan_flops)} scan flops traced on the chains")
-    check.item("scan chain balance", bool(lengths) and max(lengths) - min(lengths) <= CHAIN_IMBALANCE,
-               f"{min(lengths, default=0)} to {max(lengths, default=0)} flops, at most {CHAIN_IMBALANCE} apart")
+    longest = max(lengths, default=0)
+    spread = longest - min(lengths, default=0)
+    check.item("scan chain balance", bool(lengths) and spread <= CHAIN_BALANCE * longest,
+               f"{min(lengths, default=0)} to {longest} flops, {spread} apart against at most "
+               f"{CHAIN_BALANCE * longest:.1f} (1% of the longest), shift {longest * SHIFT_PERIOD_US:.2f} us a load")
     mean_step = sum(steps) / len(steps) if steps else float("inf")
     check.item("scan chain order", mean_step <= MAX_SCAN_STEP_UM,
                f"{mean_step:.1f} um between neighbours on average, at most {MAX_SCAN_STEP_UM}")

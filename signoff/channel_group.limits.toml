@@ -27,3 +27,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# frozen outline, die 88.128 x 129.060 um, sized for 51% utilization at base
+[[goal]]
+figure = "die_area_um2"
+min = 11373.5
+max = 11374.1

@@ -91,3 +91,9 @@ min = 1000
 [[goal]]
 figure = "bench_first_read_cycles"
 max = 12
+
+# frozen outline, die 404.352 x 202.500 um
+[[goal]]
+figure = "die_area_um2"
+min = 81881.0
+max = 81881.6

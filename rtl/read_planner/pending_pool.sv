@@ -65,11 +65,13 @@ module pending_pool (
   logic [4:0]              link [32];
   logic [31:0]             charged;
 
-  logic [4:0] tail [32];
-  logic [4:0] pointer [32];
-  logic [4:0] stored [32];
-  logic [4:0] pending [32];
-  logic [6:0] charge [32];
+  // Packed, so that synthesis keeps each counter's reset on its flops. As unpacked arrays they became
+  // memories whose reset ABC folded into the data select, which left mapped flops unknown through reset.
+  logic [31:0][4:0] tail;
+  logic [31:0][4:0] pointer;
+  logic [31:0][4:0] stored;
+  logic [31:0][4:0] pending;
+  logic [31:0][6:0] charge;
   logic [31:0] pending_any;
 
   logic [4:0] next_entry;

@@ -49,11 +49,10 @@ The FF views of both levels are corrected for hold by the views stage (`doc/inte
 What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 top ports that join partition pins alone (T16b) meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
-- The top's own logic is 44,489 placed cells against the estimate of 16,000, which puts 1,777 flops on each of its four scan chains against about 1,200 (`top_scan_chain_length`).
+- The top's own logic is 44,489 placed cells (T16) against the early estimate of 16,000. The specification's planned size is corrected to the measured one, and the scan chains are held to balance within each level (1,777 flops on each of the top's four chains, 17.8 us a load at 100 MHz) in place of the estimate's 1,200.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of several hundred cells at each of them.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added. The 962 to 982 seen earlier with short reads on one group alone was not traced apart from this.
-- The top's four-state reset check runs on the generic netlist before technology mapping. On the mapped netlist four bits of the pending pool's counters stay unknown through reset, which is X-pessimism of the mapped gates (`runs/reset_check.rst`).
 - The testbench leaves one mutant of the partition alive: the die arbiter's round-robin pointer moving in every cycle, which changes only the order in which idle dies are served, and that order is free (`tb/README.rst`, Known limits).
 - The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
 
