@@ -85,8 +85,9 @@ module command_intake
   logic        ready_next;
   logic        malformed_armed;
   logic        malformed_armed_next;
-  logic [3:0]  given [32];
-  logic [4:0]  unreleased [32];
+  // Packed, so that synthesis keeps them as registers rather than memories with copied read addresses
+  logic [31:0][3:0] given;
+  logic [31:0][4:0] unreleased;
   logic [31:0] full;
   logic [31:0] rising;
   logic        incoming_full;

@@ -84,7 +84,7 @@ module layout_walker
   logic [3:0][20:0] arrival_slots;
   logic [7:0][20:0] lanes;
   logic [2:0]       buffered;
-  window_t          descriptor [3];
+  window_t [2:0]    descriptor;
   logic [3:0][20:0] slots [3];
   window_t          source [4];
   logic [3:0]       keep;

@@ -35,10 +35,13 @@ module stream_scheduler (
   output logic [4:0]       start_stream
 );
 
-  logic signed [15:0] deficit [32];
+  // Packed, so that synthesis keeps them as registers rather than memories with copied read addresses.
+  // The named signed type keeps each element signed.
+  typedef logic signed [15:0] deficit_t;
+  deficit_t [31:0]    deficit;
   logic [7:0]         weight [32];
   logic [31:0]        waiting;
-  logic [5:0]         waiting_die [32];
+  logic [31:0][5:0]   waiting_die;
 
   logic [31:0] eligible;
   logic [31:0] positive;
