@@ -21,9 +21,13 @@ all: partition top
 
 # Levels
 LEVELS := channel_group read_planner
-COMMON_SOURCES := rtl/common/planner_pkg.sv $(filter-out rtl/common/planner_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-channel_group_SOURCES := $(COMMON_SOURCES) $(sort $(wildcard rtl/channel_group/*.sv))
-read_planner_SOURCES := $(channel_group_SOURCES) $(sort $(wildcard rtl/read_planner/*.sv))
+# The final revision builds from a patched copy of the sources, in the frozen outline (mk/final.mk)
+REVISION ?= base
+SOURCE_ROOT ?= .
+RTL := $(patsubst ./%,%,$(SOURCE_ROOT)/rtl)
+COMMON_SOURCES := $(RTL)/common/planner_pkg.sv $(filter-out $(RTL)/common/planner_pkg.sv,$(sort $(wildcard $(RTL)/common/*.sv)))
+channel_group_SOURCES := $(COMMON_SOURCES) $(sort $(wildcard $(RTL)/channel_group/*.sv))
+read_planner_SOURCES := $(channel_group_SOURCES) $(sort $(wildcard $(RTL)/read_planner/*.sv))
 channel_group_BLACK_BOXES :=
 read_planner_BLACK_BOXES := channel_group
 VIEWS := $(B)/channel_group/views
@@ -66,7 +70,7 @@ output = $(B)/$(1)/$(or $(output_$(2)),$(2).odb)
 output_synth := synth.v
 output_report := placed.odb
 output_finish := final.odb
-script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+script = $(firstword $(wildcard flow/$(REVISION)/$(2).tcl flow/$(1)/$(2).tcl) flow/$(2).tcl)
 FLOW_COMMON := flow/kit.tcl flow/load.tcl flow/strict_sdc.tcl flow/run.sh
 cts_SCRIPTS := flow/clock_arrivals.tcl
 finish_SCRIPTS := flow/clock_arrivals.tcl
@@ -97,7 +101,8 @@ endef
 define stage_rules
 $(B)/$(1)/$(2).stamp: $(B)/$(1)/$(call previous,$(1),$(2)).stamp $$($(1)_BLOCK_STAMP) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(B)/$(1)/$(call previous,$(1),$(2)).stamp $$($(1)_BLOCK_STAMP) \
-	  $(call script,$(1),$(2)) $$($(2)_SCRIPTS) $$($(1)_$(2)_SCRIPTS) $(FLOW_COMMON) flow/$(1)/settings.tcl constraints/$(1).func.sdc
+	  $(call script,$(1),$(2)) $$($(2)_SCRIPTS) $$($(1)_$(2)_SCRIPTS) $$($(REVISION)_$(1)_INPUTS) $(FLOW_COMMON) flow/$(1)/settings.tcl \
+	  constraints/$(1).func.sdc
 
 $(call output,$(1),$(2)): $(B)/$(1)/$(2).stamp | $(call output,$(1),$(call previous,$(1),$(2))) $$($(1)_BLOCK_LEFS)
 	@DESIGN=$(1) BUILD=$(B)/$(1) INPUT=$(if $(filter floorplan,$(2)),,$(call output,$(1),$(call previous,$(1),$(2)))) \
@@ -176,7 +181,8 @@ early-channel_group early-read_planner: early-%: $(B)/%/$(EARLY_INPUT)
 check-floorplan: check-floorplan-channel_group check-floorplan-read_planner
 
 check-floorplan-channel_group check-floorplan-read_planner: check-floorplan-%: $(B)/%/placed.odb
-	$(PYTHON) scripts/check_floorplan.py $* $(B)/$*/placed.def
+	$(PYTHON) scripts/check_floorplan.py $* $(B)/$*/placed.def --revision $(REVISION) \
+	  --partition-lef $(VIEWS)/channel_group.lef
 
 test-floorplan:
 	@for case in tests/cases/floorplan/*.def; do \
@@ -216,10 +222,11 @@ clean-flow:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
+CONFIG_SUFFIX := $(if $(filter final,$(REVISION)),_final)
 signoff: partition top $(SIGNOFF_CHECKS)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -D build=$(B) $(SIGNOFF_FLAGS) --out $(B)/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level$(CONFIG_SUFFIX).toml -D build=$(B) $(SIGNOFF_FLAGS) --out $(B)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
 

@@ -21,7 +21,7 @@ CHECKS_TOP_LAYOUT ?= $(B)/read_planner/final.odb
 CHECKS_PARTITION_LAYOUT ?= $(B)/channel_group/final.odb
 CHECKS_PARTITION_LEF ?= $(VIEWS)/channel_group.lef
 CHECKS_CLOCKS ?= propagated
-CHECKS_REVISION ?= base
+CHECKS_REVISION ?= $(REVISION)
 CHECKS_CORNERS ?= SS FF
 CHECKS_MODES ?= func shift
 

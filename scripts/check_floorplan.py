@@ -18,7 +18,7 @@ LEFS = [
 PARTITION_LEF = "build/channel_group/views/channel_group.lef"
 
 # Figures that the floorplan must meet
-PARTITION_UTILISATION = (0.46, 0.51)
+PARTITION_UTILISATION = {"base": (0.46, 0.51), "final": (0.46, 0.56)}
 PARTITION_ASPECT = 1.5
 TOP_ASPECT = 2.0
 ASPECT_TOLERANCE = 0.1
@@ -156,18 +156,20 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("settings", nargs="?", help="flow settings (default flow/LEVEL/settings.tcl)")
     parser.add_argument("--chains", help="scan chain description (default reports/scan_chains.txt beside the DEF)")
+    parser.add_argument("--revision", choices=["base", "final"], default="base")
+    parser.add_argument("--partition-lef", default=PARTITION_LEF, help="the partition's LEF, for the top")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = [os.path.join(flow_home, KIT_LEF, name) for name in LEFS]
     if arguments.level == "read_planner":
-        lefs.append(PARTITION_LEF)
+        lefs.append(arguments.partition_lef)
     sizes, classes, layers = read_lefs(lefs)
     design = read_def(arguments.def_file)
     settings = read_settings(arguments.settings or f"flow/{arguments.level}/settings.tcl")
     dbu = design["dbu"]
     check = Check()
-    print(f"Floorplan of {arguments.level} from {arguments.def_file}")
+    print(f"Floorplan of {arguments.level}, {arguments.revision} revision, from {arguments.def_file}")
 
     # Outline and core, the core from the rows
     die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
@@ -190,7 +192,7 @@ def main():
         width, height = sizes[component["master"]]
         used += width * height
     utilisation = used / core_area
-    target = (dict(zip(("least", "most"), PARTITION_UTILISATION)) if arguments.level == "channel_group" else None)
+    target = dict(zip(("least", "most"), PARTITION_UTILISATION[arguments.revision]))
 
     aspect = die_height / die_width
     if arguments.level == "channel_group":
