@@ -99,9 +99,9 @@ Minor findings
      - Budgets are stated with the derate.
      - ``make clock-insertion``, which waits for the routed top
    * - M8
-     - In the final revision a critical read that always wins ties could starve a normal die.
-     - A normal read that has lost a set number of ties wins the next.
-     - final revision bench case, not built yet
+     - In the final revision a die that ranks critical could win every tie and starve a normal die, and at one die a run of critical reads could hold back an older normal read for ever.
+     - Each channel keeps one round-robin pointer for critical-ranked dies and one for normal-ranked dies, and a pick moves only the pointer of its rank. The channel counts its consecutive picks of a critical-ranked die made while a normal-ranked die was idle with a read ready, and a pick made while none was waiting clears the count. Once the count is 4, the next pick made while a normal-ranked die is ready goes to one by the normal pointer and clears the count. While none is ready, picks go on as usual, so the channel never stalls, and an idle die with a ready normal read is picked within 40 picks of its channel. Each die counts its consecutive picks taken from a critical read while an older normal read was in its lookahead. Once that count is 4, the die's next read is its oldest one, and the count restarts.
+     - final revision bench run ``critical_channel``, not built yet
 
 Second reading
 --------------

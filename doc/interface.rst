@@ -313,3 +313,55 @@ Test mode
 ---------
 
 ``scan_en`` and ``test_mode`` must be low in functional use. ``scan_out`` is low until the chains are inserted.
+
+Final revision
+--------------
+
+The final revision adds two classes of stream priority, normal and latency-critical. It uses the class bits that the descriptors already carry and changes no port, field or timing of the base revision.
+
+.. list-table:: Class bits
+   :header-rows: 1
+
+   * - Word
+     - Bit
+     - Meaning in the final revision
+   * - read command
+     - [63]
+     - 1 marks a latency-critical read, 0 a normal one
+   * - weight write
+     - [63]
+     - 0 writes the stream's normal weight, 1 its critical weight
+   * - die read, completion, release
+     - [52], [24], [39]
+     - class of the command, echoed as in the base revision
+
+Two-class stream scheduling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has two weights, normal and critical, two signed deficits, normal and critical, and a top-up flag, which marks a stream that has had its critical credit for the current round. A weight of 0 counts as 1. A stream competes in the class of its oldest read not yet granted, which is the read that its next grant starts, a parked read included. A read is in the pool from its acceptance until the walker has issued its last slot, the same span that decides the clearing of a deficit in the base revision, so a parked read is still in the pool.
+
+* A stream is eligible as in the base revision, when it has a read in the pool not yet granted and is not waiting for a die credit.
+* The scheduler grants the first eligible stream that competes as critical and has a positive critical deficit, searching in stream order from the stream granted last, that one included. If there is none, it grants the first eligible stream that competes as normal and has a positive normal deficit, by the same search.
+* When no eligible stream has a positive deficit in the class it competes in, the scheduler refills, and a new round starts. Every stream, eligible or waiting for a die credit, has 64 times its normal weight added to its normal deficit if it has a normal read in the pool and that deficit is not positive, and 64 times its critical weight added to its critical deficit on the same two conditions. A stream with no critical read in the pool has a positive critical deficit cleared. The top-up flag of each stream is then set when its critical deficit is positive and cleared otherwise, so it is set exactly for the streams that have a critical read in the pool. In the same cycle the first eligible stream after the one granted last is granted, and streams that compete as critical go first. A waiting stream stays ineligible, so it takes no part in the test for a positive deficit.
+* A stream that competes as critical, eligible or waiting, whose critical deficit is not positive and whose top-up flag is clear, has 64 times its critical weight added to its critical deficit at once, and its flag is set. An addition that a refill and a top-up would make in the same cycle is made once.
+* A grant charges the slot count of its read to the deficit of the read's class alone, once per read. A parked read is not charged again.
+* When a stream has no normal read left in the pool, a positive normal deficit is cleared at once. A positive critical deficit is kept until the next refill, which clears it if the stream has no critical read in the pool then. A negative deficit of either class is kept.
+
+A weight write takes effect at the next addition to the deficit of its class. Every addition is made to a deficit that is not positive, and a read is charged only from a positive deficit or in the cycle of a refill that has just added to it, so every deficit stays between -63 and 64 x 255 = 16,320 and fits 16 bits, signed.
+
+Critical streams are therefore served first within a round, and over a round the slots of each class are shared by the weights of that class. A stream gets critical credit at most once a round: kept from the round before, added by the refill or added by a top-up later in the round. A read is granted only on a positive deficit, so at a constant critical weight a stream's critical reads take at most 64 times that weight plus 63 slots in any round. For example, a stream at critical weight 2 whose reads alternate between 64-slot critical and normal ones takes 128 critical slots in every round after the first two, within the bound of 191 (reference model test ``test_final_critical_service_in_a_round_stays_within_one_top_up``).
+
+The top-up lets a critical read in as soon as it arrives, even in the middle of a long round of normal reads. What it leaves of the critical deficit serves the stream's later critical reads in the round, also when the host sends them one at a time and the stream has no critical read in the pool between them. For example, with stream 0 backlogged with 64-slot normal reads at normal weight 255, one-slot critical reads that stream 1 sends one at a time are each granted at once while stream 1's critical deficit lasts (test ``test_final_critical_reads_sent_one_at_a_time_use_the_rounds_top_up``). Once it is spent, the next critical read of the stream waits for the next refill. A stream whose critical reads wait behind a normal read has its critical deficit refilled in the same refill, so those reads compete at the critical weight as soon as the normal read is granted.
+
+Reads at one die
+~~~~~~~~~~~~~~~~
+
+The lookahead of a die holds its oldest waiting die reads, at most four (the partition's ``LOOKAHEAD_DEPTH``), and the die's later reads wait in its queue behind them. A die ranks critical when any read in its lookahead is critical. When a die that ranks critical is picked, its die read is built from its oldest critical read in the lookahead. Otherwise it is built from its oldest read, as in the base revision. Merging is unchanged and joins die reads of one command only, so reads of the two classes are never merged. The order of the reads at one die is therefore free between the classes and kept within each class.
+
+To keep a normal read from waiting at its die behind an endless run of critical reads, each die counts its consecutive picks that were built from a critical read while an older normal read was in its lookahead. Once that count reaches 4 (``TIE_LIMIT`` of the reference model), the die's next read is built from its oldest read, although the die still ranks critical, and that pick clears the count. Any pick of the die built from its oldest read clears it as well. A normal read at the front of a lookahead therefore leaves after at most four critical reads have passed it.
+
+Among the idle dies of a channel with a read ready, a die that ranks critical wins over one that does not. Each channel keeps one round-robin pointer for the critical-ranked dies and one for the normal-ranked dies, and a pick moves only the pointer of the picked die's rank, so the dies of each rank are served in turn as in the base revision. To bound the wait of the normal-ranked dies, each channel counts its consecutive picks of a critical-ranked die made while a normal-ranked die was also idle with a read ready. Every other pick clears the count, in particular a pick made while no normal-ranked die was waiting. Once the count is 4, the next pick made while a normal-ranked die is idle with a read ready goes to a normal-ranked die, by the normal pointer, and clears the count. While no normal-ranked die is ready, picks go on among the critical-ranked dies as usual, so the channel never waits. An idle die with a ready normal read is therefore picked within (4 + 1) x 8 = 40 picks of its channel.
+
+Reset clears every top-up flag and every count, sets both weights of each stream to 16 and both deficits to 0, and starts both round-robin pointers of each channel so that the first pick of each rank searches from die 0.
+
+Everything else is as in the base revision: the ports, the descriptors and tags, the release order within a stream, the bound of 12 cycles from a command to its first die read (11 by design), one die read per cycle sustained, one completion and one release per cycle, and the reset behaviour.

@@ -14,17 +14,188 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Planned cells, base and final revision
    * - top
      - ``read_planner``
      - 1
-     - 16,000 of its own
+     - about 43,000 and 46,000 of its own
    * - partition
      - ``channel_group``
      - 4, ``u_group0`` to ``u_group3`` from west to east
-     - 24,000
+     - 24,000 and 26,000
+   * - all levels, placed
+     -
+     -
+     - about 151,000 and 163,000
 
 The partition is hardened once and placed four times in the same orientation. Its lookahead depth is the module parameter ``LOOKAHEAD_DEPTH``, which is never overridden at an instance. The depth was chosen from the first synthesis as the value between 2 and 6 whose partition cell count is nearest 24,000 (see the README for the counts).
+
+Size
+~~~~
+
+The planned cells were first estimated at 16,000 for the top's own logic, 17,000 in the final revision, and about 112,000 and 121,000 placed in all. The partition met its estimate, with 23,005 cells at a lookahead depth of 4. The top did not. Its own logic synthesizes to about 43,500 cells and routes to about 48,700 (run T16b), with every unit at the size that this specification gives it. The estimate and the design part on the top's state. The top holds 7,098 flops, and most of them are per-stream or per-tag state that is read through 32-way or 512-way selects in one cycle: the 32 pool entries and their per-stream links (2,464 flops), 32 deficits and weights with the waiting state (1,062), the newly-given and done flag of each of the 512 tags (1,024), 64 credit counters (448) and the four completion boundaries (484). The pending pool, the stream scheduler and release make up about three quarters of the top. The planned size is corrected to the measured one rather than the design to the estimate, so it is about 43,000 of the top's own cells at base and about 46,000 in the final revision, and about 151,000 and 163,000 placed cells in all.
+
+The tables below count each unit with everything below it, from a synthesis with the units kept as modules (``make unit-sizes``, on the RTL of commit 7cc344b). Small wrappers (registers, clock gates, round-robin pickers and SRAM wrappers) are counted in the unit that uses them. Synthesis across unit boundaries is not the flow's, so the units add up to 0.3% more cells than the flat synthesis in the partition and about 8% more in the top, where a unit's own count moves by up to 5% with the boundaries kept. The flat totals are the flow's own synthesis.
+
+.. list-table:: Synthesized cells of ``channel_group`` by unit (``make unit-sizes``)
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Flops
+     - Share of the level
+   * - request buffer
+     - ``request_buffer``, 2 instances
+     - 740
+     - 212
+     - 3.2%
+   * - queue control and die queue
+     - ``queue_control``, 2 instances, 2 ``fakeram_256x64``
+     - 2,347
+     - 438
+     - 10.2%
+   * - lookahead
+     - ``lookahead``, 16 instances
+     - 16,311
+     - 3,456
+     - 70.7%
+   * - die arbiter
+     - ``die_arbiter``, 2 instances
+     - 790
+     - 206
+     - 3.4%
+   * - read output
+     - ``read_output``, 2 instances
+     - 1,061
+     - 338
+     - 4.6%
+   * - completion queue
+     - ``completion_queue``, 2 instances
+     - 746
+     - 268
+     - 3.2%
+   * - completion return
+     - ``completion_return``
+     - 156
+     - 29
+     - 0.7%
+   * - rest
+     - ``channel_group`` and ``channel_planner``, own cells
+     - 914
+     - 55
+     - 4.0%
+   * - total, hierarchy kept
+     - ``channel_group``, 2 ``fakeram_256x64``
+     - 23,065
+     - 5,002
+     - 100.0%
+   * - total, flat synthesis
+     - ``channel_group``, 2 ``fakeram_256x64``
+     - 23,005
+     - 5,002
+     -
+
+.. list-table:: Synthesized cells of ``read_planner`` by unit (``make unit-sizes``)
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Flops
+     - Share of the level
+   * - intake
+     - ``command_intake``
+     - 2,909
+     - 404
+     - 6.2%
+   * - pending pool
+     - ``pending_pool``
+     - 12,069
+     - 2,464
+     - 25.7%
+   * - stream scheduler
+     - ``stream_scheduler``
+     - 10,432
+     - 1,062
+     - 22.2%
+   * - layout table
+     - ``layout_table``, 4 ``fakeram_256x64``
+     - 673
+     - 44
+     - 1.4%
+   * - layout walker
+     - ``layout_walker``
+     - 3,183
+     - 387
+     - 6.8%
+   * - die credits
+     - ``die_credits``
+     - 3,480
+     - 448
+     - 7.4%
+   * - release
+     - ``tag_release``, 2 ``fakeregfile_128x64``
+     - 13,463
+     - 2,038
+     - 28.7%
+   * - completion boundary (in release)
+     - ``completion_boundary``, 4 instances
+     - 2,509
+     - 484
+     - 5.3%
+   * - walker and malformed inputs (in release)
+     - ``completion_input``, 2 instances
+     - 336
+     - 98
+     - 0.7%
+   * - completion pipeline (in release)
+     - ``completion_pipeline``
+     - 4,078
+     - 612
+     - 8.7%
+   * - release select (in release)
+     - ``release_select``
+     - 5,443
+     - 713
+     - 11.6%
+   * - release output (in release)
+     - ``release_output``
+     - 482
+     - 116
+     - 1.0%
+   * - source arbiter and tag tables (in release)
+     - ``tag_release``, own cells, 2 ``fakeregfile_128x64``
+     - 615
+     - 15
+     - 1.3%
+   * - group boundary
+     - ``group_boundary``, 4 instances
+     - 624
+     - 272
+     - 1.3%
+   * - reset synchronizer
+     - ``reset_sync``
+     - 5
+     - 2
+     - 0.0%
+   * - own glue
+     - ``read_planner``, own cells, 4 ``channel_group``
+     - 123
+     - 2
+     - 0.3%
+   * - total, hierarchy kept
+     - ``read_planner``, 4 ``channel_group``, 4 ``fakeram_256x64``, 2 ``fakeregfile_128x64``
+     - 46,961
+     - 7,123
+     - 100.0%
+   * - total, flat synthesis
+     - ``read_planner``, 4 ``channel_group``, 4 ``fakeram_256x64``, 2 ``fakeregfile_128x64``
+     - 43,529
+     - 7,098
+     -
+
+The same netlists showed one kind of cell with no function: 10 flops of the scheduler and intake that held copies of registered read addresses, because synthesis read the ``deficit`` and ``given`` arrays as memories. Those arrays are now packed, which removed the 10 flops and kept every reset on its flops (``runs/reset_check.rst``). Other cells that look idle serve the interface. Constant port bits (reserved and fixed fields, and ``scan_out`` before stitching) are each driven through a buffer from a tie cell, and four completion fields of each partition (the die and channel in ``rsp_data``) are driven although the top reads the tag alone, because the partition's ports are as specified.
 
 Clocking and reset
 ------------------
@@ -50,6 +221,30 @@ Clocking and reset
 The minimum reset length is 8 cycles. Four cycles bring the reset to the logic, and the longest pipeline that a reset must clear is the two-register boundary between the partitions and the top, which is cleared in the first reset cycle because both sides are reset together. The 8 cycles leave a margin of four.
 
 Clock gating is done in the RTL with the ``clock_gate`` wrapper around ICGx2_ASAP7_75t_R. Its test enable is ``scan_en``, and its enable is ORed with the level's reset, so that every gated register sees the synchronous reset. The ``gated_register`` module puts at most 16 flops on a gate, to hold the 60 ps clock slew limit.
+
+Every flop is a scan flop. The flow stitches four chains in each partition (``scan_in[3:0]`` to ``scan_out[3:0]``) and four in the top, by placement, so the top's ``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains that are loaded together. The four chains of a level must be within 1% of each other in length, and the longest chain of the planner sets the shift time of one load at the 100 MHz shift clock. The ASAP7 scan flop has only QN, so a chain inverts at every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chain length
+     - Shift time of one load
+   * - partition, each of four copies
+     - 5,002
+     - 1,250 or 1,251
+     - 12.5 us
+   * - top, base revision
+     - 7,098
+     - about 1,775
+     - about 17.8 us, which sets the planner's load time
+   * - top, final revision
+     - about 8,000 (estimate)
+     - about 2,000
+     - about 20 us
+
+``scripts/check_floorplan.py`` holds the chains to the 1% balance and prints the shift time, and ``make scan-sim`` shifts a pattern through every chain of the final netlists.
 
 Units and pipeline
 ------------------
@@ -274,10 +469,10 @@ The partition is sized from its synthesis. The core area is the cell area, with 
      - Partition
      - Top
    * - die
-     - 88.128 x 129.600 um
+     - 88.128 x 129.060 um
      - 404.352 x 202.500 um
    * - core
-     - 85.968 x 127.440 um
+     - 85.968 x 126.900 um
      - the die less its bottom row (0.270 um), so that the bottom ground rail lies inside the die
    * - routing layers
      - M1 to M5
@@ -291,3 +486,106 @@ In the partition the channel 0 queue SRAM is placed on the west edge, mirrored s
 The top is four partition widths and five 10.368 um channels wide (two at the sides and three between the partitions), and half as tall, which leaves a band of 72.9 um below the partitions. The partitions abut the north edge. The four layout SRAMs stand in two facing pairs in the middle of the band, with 20 um channels for the walker between them. The two tag table register files are at the south-west corner, facing the release logic. The channel ports are on M7 directly above their partition pins, the host ports on the south edge in the west half, the clock and reset at the south-west corner and the scan ports on M6 on the west edge.
 
 The partition grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, which are also its supply pins and reach the SRAMs' M4 supply bars. The top adds M5 and M6 straps and an M8 and M9 mesh of 2.0 um straps at a 5 um pitch, which drops onto the top's straps and the partitions' M5 pins. Each SRAM and tag table register file gets M5 straps of its own at a 0.54 um pitch, joined to its M4 supply bars and to the mesh, because these macros draw several milliwatts each through their supply bars. The mesh is the main part of the top's drop, since M8 and M9 are thin, and the bumps are modelled as 16 um pads on a 40 um grid with VDD and VSS alternating, each joined to the three straps of its supply under it. Note that the top's M6 straps also cross the partitions, because pdngen does not build the via stacks down to the partition pins without them.
+
+Final revision
+--------------
+
+The final revision adds the two-class stream priority given in the interface specification (section Final revision) to the base. No port changes. It changes three units of the top and two of the partition. Every other unit, the pipeline from command to first die read, the memories and the timing budgets stay as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Change
+   * - top
+     - intake
+     - passes a weight write of class 1 on to the scheduler, where the base drops it
+   * - top
+     - pending pool
+     - keeps the class of each stream's next read in a flop, and counts each stream's critical reads
+   * - top
+     - stream scheduler
+     - a critical weight, a critical deficit and a top-up flag per stream, the grant in two classes, the refill per class of spent deficits alone, the critical top-up once a round, and critical credit kept until the next refill
+   * - partition
+     - lookahead
+     - presents the read that its die sends next, counts the critical reads sent past an older normal read, and lets an entry leave from any position
+   * - partition
+     - die arbiter
+     - ranks each die by class, keeps a round-robin pointer for each rank and counts ties, inside its one-cycle loop
+
+Stream class and deficits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream competes in the class of its oldest read not yet granted. The pool already keeps, for each stream, the entry that its next grant starts and the slot count that grant charges. It keeps the class of that read in one flop per stream beside them. The scheduler's select therefore reads 32 flops and does not go through the pool's entry lookups, which are already on the start path.
+
+The class flop must give the class of the read that the stream's next grant starts in every cycle, not only once the pool's pointer has moved. It is loaded at these edges:
+
+* at a grant, with the class of the read behind the granted one, so that a grant of the same stream in the next cycle, while the first is held for the second stage, competes in the right class,
+* when intake writes a read into a stream that has no read left to grant, with the class bit of the decoded command, at the same edge as the pool entry. The scheduler then sees the class in the next cycle, and the first read still takes 11 cycles,
+* at a park, with the class of the parked read.
+
+Note that the class of the read behind a granted one is needed at the grant edge, when the granted stream is known only late in the cycle. It must therefore come from state kept for each stream ahead of the select, for example a second flop per stream with the class of the read behind its next one (32 flops that the table below does not count), and not from a lookup through the pool's links after the select. The pool also counts the critical reads that each stream holds, so that the scheduler knows which classes a stream has in the pool for the refill and for clearing a deficit.
+
+The scheduler keeps a normal and a critical weight of 8 bits, a normal and a critical deficit of 16 bits, signed, and a top-up flag for each stream. A grant charges the deficit of its read's class. A refill adds to each deficit that is not positive, for each class that the stream has in the pool, eligible or waiting, and clears a positive critical deficit of a stream that has no critical read in the pool. After a refill a stream's critical deficit is therefore positive exactly when the stream has a critical read in the pool, so the refill loads each top-up flag from the pool's count of the stream's critical reads (flag set when it is not zero) and not from the adder's result. The counts are those of the refill cycle, so a critical read written at the refill edge is not counted. A stream with no other critical read then gets its credit for the round by a top-up once it competes as critical. Each stream's critical adder, which makes the refill of its critical deficit, also makes its top-up, so a refill and a top-up in the same cycle add once, and a top-up sets the flag. When a stream's last normal read leaves the pool, its positive normal deficit is cleared as in the base. Its critical deficit is left alone until the next refill, so the critical reads of a host that sends them one at a time are served from the round's credit.
+
+The select counts a stream whose top-up is due (class flop critical, critical deficit not positive, flag clear) as having a positive critical deficit, so the top-up costs no cycle. Every addition is made to a deficit that is not positive, so the deficits stay between -63 and 16,320 and need no saturation. The select searches four sets at once, each in stream order from the last grant, and takes the first that is not empty in this order:
+
+#. eligible streams that compete as critical with a positive critical deficit or a top-up due,
+#. eligible streams that compete as normal with a positive normal deficit,
+#. on a refill, eligible streams that compete as critical, from the stream after the last grant,
+#. on a refill, eligible streams that compete as normal, from the stream after the last grant.
+
+As in the base, the refill test only selects among results that are already formed. For a stream whose grant is held, the test of the first two sets takes the held read's charge off the deficit of the held read's class, as the base does for its one deficit.
+
+Die arbiter and lookahead
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookahead keeps its entries in age order. The class is already a field of every entry (die read bit [52]), so no bit is added. It presents the read that its die sends when it is next picked: the oldest critical read when it holds one, otherwise the oldest read. Each lookahead has a pass counter of 3 bits, which counts its consecutive picks that took a critical read while an older normal read was in it. At 4 (the tie limit) the lookahead presents its oldest read instead, and a pick that takes the oldest read clears the counter. The choice depends on the lookahead's own entries and counter alone, so it is made ahead of the pick and adds nothing to the arbiter's loop. A read can therefore leave from any position, and the entries that stay keep their order.
+
+The die arbiter's pick and its busy mark must still close in one cycle. A die ranks critical when any valid entry of its lookahead is critical, whatever its pass counter says. The arbiter keeps the ranks in flops beside its registered set of idle dies with a read, formed in the same way from the lookahead entries and the read being inserted. It runs two round robins of the base's form side by side, one over the idle critical-ranked dies and one over the idle normal-ranked dies, each with its own pointer, which only a pick of its rank moves. The loop then gains only a choice between their two results and the test of the tie counter.
+
+Each channel has a tie counter of 3 bits. It counts the consecutive picks of a critical-ranked die made while a normal-ranked die was also idle with a read ready, and every other pick clears it. When it has reached the tie limit and a normal-ranked die is idle with a read ready, the pick takes the normal round robin's result and clears the counter. When no normal-ranked die is ready, the pick takes the critical result as usual and clears the counter, so the loop never waits.
+
+Added state and area
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - State
+     - Reset value
+     - Flops
+   * - top
+     - pending pool
+     - class of each stream's next read, 1 bit, and its count of critical reads, 5 bits
+     - 0
+     - 192
+   * - top
+     - stream scheduler
+     - critical weight, 8 bits, per stream
+     - 0, read as 16 with bit 4 kept inverted, as for the base's weight
+     - 256
+   * - top
+     - stream scheduler
+     - critical deficit, 16 bits, and top-up flag, 1 bit, per stream
+     - 0
+     - 544
+   * - partition
+     - lookahead
+     - pass counter, 3 bits, per die
+     - 0
+     - 48
+   * - partition
+     - die arbiter
+     - rank of each die, 1 bit, and per channel the tie counter, 3 bits, and the pointer of the second round robin, 8 bits
+     - 0 (a pointer of 0 starts its search at die 0, as the base's does)
+     - 38
+
+That is 992 flops in the top and 86 in each partition, besides whatever the class flop's timing and the lookahead's reordering need.
+
+The added logic is an estimate until the final RTL is synthesized. In the partition it comes to about 2,000 to 3,500 cells, most of it in the 16 lookaheads (about 1,000 cells each in the base) for the choice of the presented read and the reordering. That is 9% to 15% of the 23,005 synthesized cells of run P13. The two queue SRAMs (16.720 x 42.000 um each in their LEF) take 12.9 points of the 50.4% utilization of run P13 and the standard cells 37.5 points, so the frozen outline comes out at about 54% to 56%. The budget of 56% therefore holds only toward the low end of the estimate, and the partition's synthesis of the final RTL decides it. In the top the added logic comes to about 6,000 to 8,000 cells, most of it the second deficit of each stream with its adder, its tests and its select for the charge. That is 14% to 18% of the top's 43,529 synthesized cells (``make unit-sizes``). The top's own cells take about 8.8 points of its routed utilization of 68.6% (run T16, the rest being the partitions, SRAMs and register files), which would then come to about 70%.
+
+The final revision is built on the frozen outlines, pins and macros of the base, the partition die of 88.128 x 129.060 um from run P13 and the top die of 404.352 x 202.500 um from run T16b. The pin and macro positions are those saved in ``signoff/reference/``, and ``make positions`` checks a build against them. Since no port changes, no pin is added or moved.

@@ -1,7 +1,7 @@
 # Read planner reference model
 
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from typing import List, Optional
 
 STREAMS = 32
@@ -15,6 +15,12 @@ DIE_CREDITS = 32
 DEFAULT_WEIGHT = 16
 WINDOW = 4
 QUANTUM = 64
+LOOKAHEAD_DEPTH = 4
+TIE_LIMIT = 4
+
+# revisions
+BASE = "base"
+FINAL = "final"
 
 KIND_READ = 0
 KIND_LAYOUT = 1
@@ -472,12 +478,16 @@ class Grant:
     local_completions: List[Completion] = field(default_factory=list)
     waiting_die: Optional[int] = None
     finished: bool = False
+    critical: bool = False
 
 
 # Planner
 
 class ReadPlanner:
-    def __init__(self):
+    def __init__(self, revision: str = BASE):
+        if revision not in (BASE, FINAL):
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -485,6 +495,8 @@ class ReadPlanner:
         self.weights = [DEFAULT_WEIGHT] * STREAMS
         self.critical_weights = [DEFAULT_WEIGHT] * STREAMS
         self.deficits = [0] * STREAMS
+        self.critical_deficits = [0] * STREAMS
+        self.critical_topped_up = [False] * STREAMS
         self.last_granted = STREAMS - 1
         self.next_sequence = [0] * STREAMS
         self.pool = [deque() for _ in range(STREAMS)]
@@ -544,8 +556,9 @@ class ReadPlanner:
 
     # Stream scheduler and walker
 
-    def weight(self, stream: int) -> int:
-        return max(self.weights[stream], 1)
+    def weight(self, stream: int, critical: bool = False) -> int:
+        weights = self.critical_weights if critical else self.weights
+        return max(weights[stream], 1)
 
     def eligible(self, stream: int) -> bool:
         if not self.pool[stream]:
@@ -553,42 +566,106 @@ class ReadPlanner:
         die = self.waiting[stream]
         return die is None or self.credits[die] > 0
 
+    def charges_critical(self, command: Command) -> bool:
+        return self.revision == FINAL and command.read.critical
+
+    def class_deficits(self, critical: bool) -> List[int]:
+        return self.critical_deficits if critical else self.deficits
+
+    def competes_critical(self, stream: int) -> bool:
+        return self.charges_critical(self.pool[stream][0])
+
+    def holds_class(self, stream: int, critical: bool) -> bool:
+        return any(self.charges_critical(command) == critical for command in self.pool[stream])
+
+    def add_quantum(self, stream: int, critical: bool):
+        self.class_deficits(critical)[stream] += QUANTUM * self.weight(stream, critical)
+        if critical:
+            self.critical_topped_up[stream] = True
+
+    def top_up_critical(self):
+        # Give each stream that competes as critical and has spent its
+        # critical deficit one quantum a round, waiting or not
+        for stream in range(STREAMS):
+            if not self.pool[stream] or not self.competes_critical(stream):
+                continue
+            if self.critical_deficits[stream] <= 0 and not self.critical_topped_up[stream]:
+                self.add_quantum(stream, True)
+
     def grant(self) -> Optional[Grant]:
+        if self.revision == FINAL:
+            self.top_up_critical()
         eligible = [stream for stream in range(STREAMS) if self.eligible(stream)]
         if not eligible:
             return None
+        if self.revision == FINAL:
+            chosen, refilled = self.select_two_class(eligible)
+        else:
+            chosen, refilled = self.select(eligible)
 
-        # Keep serving from the last stream while deficits are positive
-        chosen = None
-        for step in range(STREAMS):
-            stream = (self.last_granted + step) % STREAMS
-            if stream in eligible and self.deficits[stream] > 0:
-                chosen = stream
-                break
-
-        # Refill every eligible stream and move past the last one
-        refilled = chosen is None
-        if refilled:
-            for stream in eligible:
-                self.deficits[stream] += QUANTUM * self.weight(stream)
-            for step in range(1, STREAMS + 1):
-                stream = (self.last_granted + step) % STREAMS
-                if stream in eligible:
-                    chosen = stream
-                    break
-
+        # Charge the class of the read, once
         command = self.pool[chosen][0]
+        deficits = self.class_deficits(self.charges_critical(command))
         charged = 0
         if not command.charged:
             charged = command.read.slot_count
-            self.deficits[chosen] -= charged
+            deficits[chosen] -= charged
             command.charged = True
         self.last_granted = chosen
         self.waiting[chosen] = None
 
-        grant = Grant(stream=chosen, tag=command.tag, charged=charged, refilled=refilled)
+        grant = Grant(stream=chosen, tag=command.tag, charged=charged, refilled=refilled,
+                      critical=command.read.critical)
         self.walk(command, grant)
         return grant
+
+    def after_last(self, streams: List[int]) -> Optional[int]:
+        for step in range(1, STREAMS + 1):
+            stream = (self.last_granted + step) % STREAMS
+            if stream in streams:
+                return stream
+        return None
+
+    def select(self, eligible: List[int]):
+        # Keep serving from the last stream while deficits are positive
+        for step in range(STREAMS):
+            stream = (self.last_granted + step) % STREAMS
+            if stream in eligible and self.deficits[stream] > 0:
+                return stream, False
+
+        # Refill every eligible stream and move past the last one
+        for stream in eligible:
+            self.deficits[stream] += QUANTUM * self.weight(stream)
+        return self.after_last(eligible), True
+
+    def select_two_class(self, eligible: List[int]):
+        # Search the critical streams, then the normal ones, each on its own deficit
+        for critical in (True, False):
+            deficits = self.class_deficits(critical)
+            for step in range(STREAMS):
+                stream = (self.last_granted + step) % STREAMS
+                if stream in eligible and self.competes_critical(stream) == critical and deficits[stream] > 0:
+                    return stream, False
+
+        # Refill each class that a stream holds and has spent, eligible or
+        # waiting, and drop the critical credit of a stream with no critical read
+        for stream in range(STREAMS):
+            for critical in (False, True):
+                if self.holds_class(stream, critical) and self.class_deficits(critical)[stream] <= 0:
+                    self.add_quantum(stream, critical)
+            if not self.holds_class(stream, True) and self.critical_deficits[stream] > 0:
+                self.critical_deficits[stream] = 0
+
+        # A stream that starts the round with critical credit gets no top-up in it
+        self.critical_topped_up = [deficit > 0 for deficit in self.critical_deficits]
+
+        # Move past the last stream, critical streams first
+        for critical in (True, False):
+            chosen = self.after_last([stream for stream in eligible
+                                      if self.competes_critical(stream) == critical])
+            if chosen is not None:
+                return chosen, True
+        raise AssertionError("no eligible stream after a refill")
 
     def walk(self, command: Command, grant: Grant):
         while command.next_group < len(command.groups):
@@ -607,11 +684,12 @@ class ReadPlanner:
                 self.count(command, completion)
             command.next_group += 1
 
-        # Retire the read from the pool
+        # Retire the read. Normal credit is dropped once the stream has no
+        # normal read left, critical credit only at the next refill.
         grant.finished = True
         stream = command.stream
         self.pool[stream].popleft()
-        if not self.pool[stream] and self.deficits[stream] > 0:
+        if self.deficits[stream] > 0 and not self.holds_class(stream, False):
             self.deficits[stream] = 0
 
     def return_credits(self, die: int, count: int = 1):
@@ -657,3 +735,85 @@ class ReadPlanner:
                     critical=command.read.critical,
                 )
         return None
+
+
+# Channel of a partition
+
+class Channel:
+    def __init__(self, revision: str = BASE, depth: int = LOOKAHEAD_DEPTH):
+        if revision not in (BASE, FINAL):
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
+        self.depth = depth
+        self.lookahead = [[] for _ in range(DIES_PER_CHANNEL)]
+        self.queue = [deque() for _ in range(DIES_PER_CHANNEL)]
+        self.busy: List[Optional[DieRead]] = [None] * DIES_PER_CHANNEL
+        self.last_picked = {False: DIES_PER_CHANNEL - 1, True: DIES_PER_CHANNEL - 1}
+        self.ties = 0
+        self.passes = [0] * DIES_PER_CHANNEL
+
+    def insert(self, die_read: DieRead):
+        die = die_read.die % DIES_PER_CHANNEL
+        if self.queue[die] or len(self.lookahead[die]) >= self.depth:
+            self.queue[die].append(die_read)
+        else:
+            self.enter(die, die_read)
+
+    def enter(self, die: int, die_read: DieRead):
+        # Merge into the first entry of the same command, block and page with
+        # other planes, while the die is busy
+        entries = self.lookahead[die]
+        if self.busy[die] is not None:
+            for index, entry in enumerate(entries):
+                same = (entry.tag, entry.block, entry.page) == (die_read.tag, die_read.block, die_read.page)
+                if same and not entry.plane_mask & die_read.plane_mask:
+                    entries[index] = replace(entry, plane_mask=entry.plane_mask | die_read.plane_mask)
+                    return
+        entries.append(die_read)
+
+    def ranks_critical(self, die: int) -> bool:
+        return self.revision == FINAL and any(entry.critical for entry in self.lookahead[die])
+
+    def idle_ready(self) -> List[int]:
+        return [die for die in range(DIES_PER_CHANNEL) if self.busy[die] is None and self.lookahead[die]]
+
+    def pick(self) -> Optional[DieRead]:
+        ready = self.idle_ready()
+        if not ready:
+            return None
+        critical = [die for die in ready if self.ranks_critical(die)]
+        normal = [die for die in ready if die not in critical]
+
+        # Critical dies win, until they have won TIE_LIMIT ties in a row.
+        # Each rank keeps its own round-robin pointer.
+        rank = bool(critical) and not (normal and self.ties >= TIE_LIMIT)
+        winners = critical if rank else normal
+        for step in range(1, DIES_PER_CHANNEL + 1):
+            die = (self.last_picked[rank] + step) % DIES_PER_CHANNEL
+            if die in winners:
+                break
+        self.last_picked[rank] = die
+        self.ties = self.ties + 1 if rank and normal else 0
+
+        # Send the oldest critical read of a critical die, else the oldest
+        # read. A die sends its oldest read once TIE_LIMIT critical reads in
+        # a row have passed an older normal one.
+        entries = self.lookahead[die]
+        index = 0
+        if die in critical and self.passes[die] < TIE_LIMIT:
+            index = next(position for position, entry in enumerate(entries) if entry.critical)
+        self.passes[die] = self.passes[die] + 1 if index > 0 else 0
+        die_read = entries.pop(index)
+        self.busy[die] = die_read
+
+        # Refill from the die queue in order
+        while self.queue[die] and len(entries) < self.depth:
+            self.enter(die, self.queue[die].popleft())
+        return die_read
+
+    def complete(self, completion: Completion) -> bool:
+        die_read = self.busy[completion.die]
+        if die_read is None or die_read.tag != completion.tag:
+            return False
+        self.busy[completion.die] = None
+        return True

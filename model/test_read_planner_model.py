@@ -1,14 +1,21 @@
 # Reference model tests
 
+import itertools
 import re
 from collections import Counter
 from pathlib import Path
+from random import Random
 
 import pytest
 
 import read_planner_model as model
 from read_planner_model import (
+    BASE,
+    FINAL,
+    TIE_LIMIT,
+    Channel,
     Completion,
+    DieRead,
     LayoutEntry,
     LayoutWrite,
     PortBusy,
@@ -511,3 +518,611 @@ def test_stream_waiting_for_a_credit_does_not_stop_others():
         planner.complete(die_read.completion())
     release = planner.release()
     assert (release.stream, release.slots_done, release.status) == (0, 64, model.STATUS_OK)
+
+
+# Final revision: two-class stream scheduling
+
+def run_mixed(planner, patterns, grants, backlog=8):
+    # Each stream in patterns repeats its list of reads, keeping up to
+    # backlog of them in the pool
+    upcoming = {stream: itertools.cycle(pattern) for stream, pattern in patterns.items()}
+    offered = {stream: next(reads) for stream, reads in upcoming.items()}
+    order = []
+    lowest = highest = 0
+    for _ in range(grants):
+        for stream in patterns:
+            while len(planner.pool[stream]) < backlog and planner.can_accept(offered[stream]):
+                planner.accept(offered[stream])
+                offered[stream] = next(upcoming[stream])
+        grant = planner.grant()
+        assert grant is not None
+        order.append((grant.stream, grant.critical, grant.charged))
+        serve(planner, grant)
+        both = planner.deficits + planner.critical_deficits
+        lowest = min(lowest, *both)
+        highest = max(highest, *both)
+    return order, lowest, highest
+
+
+def class_slots(order):
+    slots = Counter()
+    for stream, critical, charged in order:
+        slots[stream, critical] += charged
+    return slots
+
+
+def test_base_revision_schedules_critical_reads_as_normal_ones():
+    orders = []
+    for critical in (False, True):
+        planner = ReadPlanner()
+        for stream in (1, 2):
+            spread_layout(planner, stream)
+        planner.accept(WeightWrite(1, 8))
+        planner.accept(WeightWrite(2, 24))
+        planner.accept(WeightWrite(2, 200, critical=True))
+        order, _, _ = run_mixed(planner, {1: [read(1, 0, 64)],
+                                          2: [read(2, 0, 64, critical=critical), read(2, 0, 5)]}, 400)
+        orders.append([(stream, charged) for stream, _, charged in order])
+        assert planner.critical_deficits == [0] * model.STREAMS
+    assert orders[0] == orders[1]
+
+
+def test_final_weight_write_of_class_1_sets_the_critical_weight_from_the_next_top_up():
+    planner = ReadPlanner(FINAL)
+    map_slots(planner, 0, {0: on_die(0)})
+    planner.accept(WeightWrite(0, 40, critical=True))
+    planner.accept(WeightWrite(0, 3))
+    for critical in (True, True, False, False):
+        planner.accept(read(0, 0, 1, critical=critical))
+
+    # The first critical read goes on its top-up, before any refill
+    grant = planner.grant()
+    assert grant.critical and not grant.refilled
+    assert (planner.critical_deficits[0], planner.deficits[0]) == (64 * 40 - 1, 0)
+
+    # A new weight waits for the next addition. The critical credit stays
+    # until the refill, which drops it since no critical read is left.
+    planner.accept(WeightWrite(0, 7, critical=True))
+    serve(planner, grant)
+    expected = [(True, False, 64 * 40 - 2, 0), (False, True, 0, 64 * 3 - 1), (False, False, 0, 0)]
+    for critical, refilled, critical_deficit, deficit in expected:
+        grant = planner.grant()
+        assert (grant.critical, grant.refilled) == (critical, refilled)
+        assert (planner.critical_deficits[0], planner.deficits[0]) == (critical_deficit, deficit)
+        serve(planner, grant)
+
+    # The refill started a new round, so the next critical read is topped up at 7
+    planner.accept(read(0, 0, 1, critical=True))
+    planner.accept(read(0, 0, 1, critical=True))
+    grant = planner.grant()
+    assert not grant.refilled
+    assert (planner.critical_deficits[0], planner.deficits[0]) == (64 * 7 - 1, 0)
+
+
+def test_final_critical_streams_go_first_within_a_round():
+    planner = ReadPlanner(FINAL)
+    for stream in range(3):
+        map_slots(planner, stream, {0: on_die(stream)})
+    for _ in range(3):
+        planner.accept(read(0, 0, 1))
+        planner.accept(read(1, 0, 1))
+        planner.accept(read(2, 0, 1, critical=True))
+    order = []
+    for _ in range(9):
+        grant = planner.grant()
+        order.append(grant.stream)
+        serve(planner, grant)
+    assert order == [2, 2, 2, 0, 0, 0, 1, 1, 1]
+
+
+def test_final_grant_charges_the_class_of_its_read():
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    planner.accept(read(0, 0, 5))
+    planner.accept(read(0, 0, 9, critical=True))
+    planner.accept(read(0, 0, 64))
+    first = planner.grant()
+    assert (first.critical, first.charged) == (False, 5)
+    assert (planner.deficits[0], planner.critical_deficits[0]) == (1024 - 5, 1024)
+    second = planner.grant()
+    assert (second.critical, second.charged, second.refilled) == (True, 9, False)
+
+    # The last critical read has left, and its credit stays until the next refill
+    assert (planner.deficits[0], planner.critical_deficits[0]) == (1024 - 5, 1024 - 9)
+    third = planner.grant()
+    assert (third.critical, third.charged, third.refilled) == (False, 64, False)
+
+    # The last normal read has left, so the normal credit is dropped at once
+    assert (planner.deficits[0], planner.critical_deficits[0]) == (0, 1024 - 9)
+
+
+def test_final_emptied_class_keeps_debt_and_drops_credit():
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    planner.accept(WeightWrite(0, 1, critical=True))
+    planner.accept(read(0, 0, 1, critical=True))
+    planner.accept(read(0, 0, 64, critical=True))
+    planner.accept(read(0, 0, 64))
+    for _ in range(2):
+        grant = planner.grant()
+        assert grant.critical
+        serve(planner, grant)
+    assert planner.critical_deficits[0] == 64 - 1 - 64
+
+    # No refill yet, since the critical reads went on their top-up
+    assert planner.deficits[0] == 0
+    grant = planner.grant()
+    assert grant.refilled and not grant.critical
+    serve(planner, grant)
+    assert (planner.deficits[0], planner.critical_deficits[0]) == (0, -1)
+
+
+def test_final_critical_read_ahead_of_normal_reads_leaves_them_a_normal_share():
+    # Start stream 0 with a one-slot critical read at critical weight 64
+    planner = ReadPlanner(FINAL)
+    for stream in range(4):
+        spread_layout(planner, stream)
+        planner.accept(WeightWrite(stream, 16))
+    planner.accept(WeightWrite(0, 64, critical=True))
+    planner.accept(read(0, 0, 1, critical=True))
+    order, lowest, highest = run_mixed(planner, {stream: [read(stream, 0, 64)] for stream in range(4)}, 2000)
+    slots = class_slots(order)
+    normal = sum(slots[stream, False] for stream in range(4))
+    share = slots[0, False] / normal
+    print(f"stream 0: {slots[0, True]} critical slots, {slots[0, False]} of {normal} normal slots "
+          f"({share:.1%}), deficits {lowest} to {highest}")
+    assert slots[0, True] == 1
+    assert share == pytest.approx(0.25, abs=0.01)
+
+
+def test_final_critical_reads_behind_a_normal_read_follow_it_at_the_critical_weight():
+    # Queue fifteen critical reads behind a 64-slot normal read of normal weight 1
+    planner = ReadPlanner(FINAL)
+    for stream in range(4):
+        spread_layout(planner, stream)
+    planner.accept(WeightWrite(0, 1))
+    for stream in (1, 2, 3):
+        planner.accept(WeightWrite(stream, 16))
+    planner.accept(read(0, 0, 64))
+    for index in range(15):
+        planner.accept(read(0, 0, 64, cid=index, critical=True))
+    order, _, _ = run_mixed(planner, {stream: [read(stream, 0, 64)] for stream in (1, 2, 3)}, 64, backlog=5)
+    print("first grants:", order[:18])
+    assert order[0] == (0, False, 64)
+    assert order[1:16] == [(0, True, 64)] * 15
+
+    # The other streams' 3,072 slots of the round come after them
+    assert sum(charged for stream, _, charged in order[16:64] if stream != 0) == 3 * 16 * 64
+
+    # Stream 0 keeps its last 64 of critical credit until the next refill
+    assert planner.critical_deficits[0] == 64
+    grant = planner.grant()
+    assert grant.refilled
+    assert (planner.critical_deficits[0], planner.critical_topped_up[0]) == (0, False)
+
+
+def test_final_critical_stream_parked_across_a_refill_gets_its_top_up():
+    # Write critical weight 255 while stream 0 waits for die 5
+    planner = ReadPlanner(FINAL)
+    map_slots(planner, 0, {slot: on_die(5, plane=0, block=1) for slot in range(64)})
+    map_slots(planner, 1, {slot: on_die(16 + slot // 4, plane=slot % 4) for slot in range(64)})
+    map_slots(planner, 2, {slot: on_die(6, plane=0, block=1) for slot in range(64)})
+    planner.accept(WeightWrite(0, 1, critical=True))
+    planner.accept(WeightWrite(1, 1))
+    planner.accept(read(0, 0, 64, critical=True))
+    planner.accept(read(1, 0, 64))
+    planner.accept(read(1, 0, 64))
+    planner.accept(read(2, 0, 64, critical=True))
+
+    # Streams 0 and 2 use every credit of their dies and wait
+    grants = [planner.grant(), planner.grant()]
+    assert [(grant.stream, grant.waiting_die) for grant in grants] == [(0, 5), (2, 6)]
+    assert planner.critical_deficits[:3] == [0, 0, 1024 - 64]
+    planner.accept(WeightWrite(0, 255, critical=True))
+    serve(planner, planner.grant())
+    assert planner.deficits[1] == 0
+
+    # The refill tops up the waiting stream at or below zero, and not the other
+    grant = planner.grant()
+    assert (grant.stream, grant.refilled) == (1, True)
+    serve(planner, grant)
+    assert planner.critical_deficits[:3] == [64 * 255, 0, 1024 - 64]
+    assert max(planner.critical_deficits) <= 16320
+
+    # Back on its credits, stream 0 goes on uncharged and keeps its credit
+    # until the next refill
+    planner.return_credits(5, 32)
+    grant = planner.grant()
+    assert (grant.stream, grant.charged, grant.finished, len(grant.die_reads)) == (0, 0, True, 32)
+    assert planner.critical_deficits[0] == 64 * 255
+
+
+def test_final_deficits_stay_within_64_times_the_largest_weight():
+    # Streams alternating 64-slot normal and one-slot critical reads always
+    # hold a read of each class at a refill
+    planner = ReadPlanner(FINAL)
+    for stream in range(4):
+        spread_layout(planner, stream)
+    patterns = {stream: [read(stream, 0, 64), read(stream, 0, 1, critical=True)] for stream in range(4)}
+    order, lowest, highest = run_mixed(planner, patterns, 3000)
+    slots = class_slots(order)
+    print(f"critical slots {sum(slots[stream, True] for stream in range(4))}, "
+          f"normal slots {sum(slots[stream, False] for stream in range(4))}, deficits {lowest} to {highest}")
+    assert -63 <= lowest and highest <= 64 * 16
+
+
+def test_final_refill_adds_only_to_a_spent_deficit():
+    # One stream alternating 64-slot normal and one-slot critical reads spends
+    # 16 of its critical deficit in a round of its normal one
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    order, lowest, highest = run_mixed(planner, {0: [read(0, 0, 64), read(0, 0, 1, critical=True)]}, 400)
+    slots = class_slots(order)
+    print(f"critical slots {slots[0, True]}, normal slots {slots[0, False]}, "
+          f"critical deficit {planner.critical_deficits[0]}, deficits {lowest} to {highest}")
+    assert slots[0, True] == 200 and slots[0, False] == 200 * 64
+    assert -63 <= lowest and highest <= 64 * 16
+
+
+def test_final_deficits_fit_16_bits_with_random_weights_and_parks():
+    # Random classes, lengths and weights up to 255 on four dies, so that
+    # streams park on credits that return late
+    random = Random(7)
+    planner = ReadPlanner(FINAL)
+    for stream in range(8):
+        map_slots(planner, stream, {slot: on_die(random.randrange(4), plane=slot % 4, block=stream)
+                                    for slot in range(64)})
+        planner.accept(WeightWrite(stream, random.choice([0, 1, 16, 255])))
+        planner.accept(WeightWrite(stream, random.choice([0, 1, 16, 255]), critical=True))
+    held = []
+    lowest = highest = 0
+    parks = 0
+    for _ in range(4000):
+        stream = random.randrange(8)
+        command = read(stream, 0, random.choice([1, 4, 64]), critical=random.random() < 0.3)
+        if planner.can_accept(command):
+            planner.accept(command)
+        grant = planner.grant()
+        if grant is not None:
+            held.extend(grant.die_reads)
+            parks += grant.waiting_die is not None
+        random.shuffle(held)
+
+        # Complete a few die reads, and return their credits
+        for die_read in held[:3]:
+            planner.return_credits(die_read.die)
+            planner.complete(die_read.completion())
+        del held[:3]
+        while planner.release() is not None:
+            pass
+        both = planner.deficits + planner.critical_deficits
+        lowest = min(lowest, *both)
+        highest = max(highest, *both)
+    print(f"{parks} parks, deficits {lowest} to {highest}")
+    assert parks > 0
+    assert -63 <= lowest and highest <= 64 * 255
+
+
+def test_final_critical_read_is_topped_up_within_a_long_normal_round():
+    # Stream 0 starts a round of 16,320 normal slots
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    map_slots(planner, 1, {0: on_die(60)})
+    planner.accept(WeightWrite(0, 255))
+    backlog = read(0, 0, 64)
+    for _ in range(8):
+        planner.accept(backlog)
+    grant = planner.grant()
+    assert (grant.stream, grant.refilled) == (0, True)
+    assert planner.deficits[0] == 64 * 255 - 64
+    serve(planner, grant)
+
+    # A lone critical read of stream 1 comes in behind it
+    planner.accept(read(1, 0, 1, critical=True))
+    passed = 0
+    while True:
+        while len(planner.pool[0]) < 8:
+            planner.accept(backlog)
+        grant = planner.grant()
+        serve(planner, grant)
+        if grant.stream == 1:
+            break
+        passed += 1
+    print(f"stream 1 granted after {passed} grants of stream 0, "
+          f"stream 0 deficit {planner.deficits[0]}")
+    assert passed == 0 and not grant.refilled
+    assert planner.deficits[0] == 64 * 255 - 64
+
+
+def test_final_critical_top_up_comes_once_a_round():
+    # A critical backlog at critical weight 2 beside a normal one at weight 255
+    planner = ReadPlanner(FINAL)
+    for stream in (0, 1):
+        spread_layout(planner, stream)
+    planner.accept(WeightWrite(0, 255))
+    planner.accept(WeightWrite(1, 2, critical=True))
+    backlog = {0: read(0, 0, 64), 1: read(1, 0, 64, critical=True)}
+    rounds = [Counter()]
+    for _ in range(1200):
+        for stream, command in backlog.items():
+            while len(planner.pool[stream]) < 8:
+                planner.accept(command)
+        grant = planner.grant()
+        if grant.refilled:
+            rounds.append(Counter())
+        rounds[-1][grant.stream, grant.critical] += grant.charged
+        serve(planner, grant)
+    print("slots of each round:", [dict(slots) for slots in rounds])
+
+    # Before the first refill stream 1 has its top-up alone
+    assert rounds[0] == {(1, True): 128}
+    assert len(rounds) >= 4
+    for slots in rounds[1:-1]:
+        assert slots == {(1, True): 128, (0, False): 64 * 255}
+
+
+def test_final_critical_reads_sent_one_at_a_time_use_the_rounds_top_up():
+    # Stream 0 starts a round of 16,320 normal slots
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    map_slots(planner, 1, {0: on_die(60)})
+    planner.accept(WeightWrite(0, 255))
+    backlog = read(0, 0, 64)
+    for _ in range(8):
+        planner.accept(backlog)
+    serve(planner, planner.grant())
+
+    # Stream 1 sends a one-slot critical read two grants after its last one was granted
+    waits = []
+    refills = 0
+    sent_at = None
+    since = 2
+    for index in range(1600):
+        while len(planner.pool[0]) < 8:
+            planner.accept(backlog)
+        if sent_at is None and since >= 2:
+            planner.accept(read(1, 0, 1, critical=True))
+            sent_at = index
+        grant = planner.grant()
+        serve(planner, grant)
+        refills += grant.refilled
+        if grant.stream == 1:
+            waits.append(index - sent_at)
+            sent_at = None
+            since = 0
+        else:
+            since += 1
+    print(f"{len(waits)} critical reads over {refills} refills, grants passed before each: "
+          f"{Counter(waits).most_common()}")
+    assert waits == [0] * len(waits)
+    assert refills >= 4 and len(waits) >= 500
+
+
+def test_final_critical_service_in_a_round_stays_within_one_top_up():
+    # Stream 0 alternates 64-slot critical and normal reads at critical
+    # weight 2, beside a normal backlog of stream 1
+    planner = ReadPlanner(FINAL)
+    for stream in (0, 1):
+        spread_layout(planner, stream)
+    planner.accept(WeightWrite(0, 2, critical=True))
+    upcoming = itertools.cycle([read(0, 0, 64, critical=True), read(0, 0, 64)])
+    offered = next(upcoming)
+    rounds = [0]
+    for _ in range(400):
+        while len(planner.pool[0]) < 8:
+            planner.accept(offered)
+            offered = next(upcoming)
+        while len(planner.pool[1]) < 8:
+            planner.accept(read(1, 0, 64))
+        grant = planner.grant()
+        if grant.refilled:
+            rounds.append(0)
+        if grant.stream == 0 and grant.critical:
+            rounds[-1] += grant.charged
+        serve(planner, grant)
+    print("critical slots of stream 0 in each round:", rounds)
+
+    # A grant needs a positive deficit, so a round's credit of 128 can be
+    # overrun by 63 slots at most. The rounds after the first two take 128 each.
+    assert len(rounds) >= 10
+    assert max(rounds) <= 64 * 2 + 64 - 1
+    assert rounds[2:-1] == [128] * (len(rounds) - 3)
+
+
+def test_final_reset_returns_the_added_state_to_its_reset_values():
+    # Leave weights, a critical deficit and a top-up flag changed, then reset
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 3)
+    planner.accept(WeightWrite(3, 9))
+    planner.accept(WeightWrite(3, 200, critical=True))
+    planner.accept(read(3, 0, 5, critical=True))
+    planner.accept(read(3, 0, 64, critical=True))
+    serve(planner, planner.grant())
+    assert planner.critical_topped_up[3] and planner.critical_deficits[3] == 64 * 200 - 5
+    planner.reset()
+    fresh = ReadPlanner(FINAL)
+    assert (planner.weights, planner.critical_weights) == ([16] * model.STREAMS, [16] * model.STREAMS)
+    assert (planner.deficits, planner.critical_deficits) == ([0] * model.STREAMS, [0] * model.STREAMS)
+    assert planner.critical_topped_up == [False] * model.STREAMS
+    assert vars(planner) == vars(fresh)
+
+
+# Final revision: die arbiter
+
+def die_read(die, tag, critical=False, plane=0, block=0, page=0x1234):
+    return DieRead(tag=tag, die=die, plane_mask=1 << plane, block=block, page=page,
+                   slot_count=4, critical=critical)
+
+
+def test_final_critical_read_behind_a_normal_one_at_an_idle_die_goes_first():
+    # Send both reads through the scheduler into channel 0
+    for revision in (BASE, FINAL):
+        planner = ReadPlanner(revision)
+        channel = Channel(revision)
+        map_slots(planner, 0, {0: on_die(3, plane=0)})
+        map_slots(planner, 1, {0: on_die(3, plane=1)})
+        normal = planner.accept(read(0, 0, 1))
+        critical = planner.accept(read(1, 0, 1, critical=True))
+        for _ in range(2):
+            for sent in planner.grant().die_reads:
+                channel.insert(sent)
+        picked = []
+        for _ in range(2):
+            sent = channel.pick()
+            picked.append(sent.tag)
+            assert channel.pick() is None
+            assert channel.complete(sent.completion())
+        print(f"{revision}: tags {picked}")
+        expected = [critical.tag, normal.tag] if revision == FINAL else [normal.tag, critical.tag]
+        assert picked == expected
+
+
+def test_final_merges_stay_within_a_command_and_order_within_a_class():
+    channel = Channel(FINAL)
+    channel.insert(die_read(2, tag=0x10))
+    assert channel.pick().tag == 0x10
+
+    # Queue two normal commands and a critical one in two groups behind the busy die
+    channel.insert(die_read(2, tag=0x20, plane=0))
+    channel.insert(die_read(2, tag=0x30, critical=True, plane=1))
+    channel.insert(die_read(2, tag=0x21, plane=2))
+    channel.insert(die_read(2, tag=0x30, critical=True, plane=2))
+    channel.insert(die_read(2, tag=0x31, critical=True, plane=3))
+    assert channel.complete(Completion(tag=0x10, die=2, slots_done=1, status=0, slot_count=4))
+    picked = []
+    while True:
+        sent = channel.pick()
+        if sent is None:
+            break
+        picked.append((sent.tag, sent.plane_mask, sent.critical))
+        channel.complete(sent.completion())
+    assert picked == [
+        (0x30, 0b0110, True),
+        (0x31, 0b1000, True),
+        (0x20, 0b0001, False),
+        (0x21, 0b0100, False),
+    ]
+
+
+def test_final_critical_read_beyond_the_lookahead_does_not_rank():
+    channel = Channel(FINAL)
+    channel.insert(die_read(4, tag=0x40))
+    channel.pick()
+    for index in range(model.LOOKAHEAD_DEPTH):
+        channel.insert(die_read(4, tag=0x50 + index))
+    channel.insert(die_read(4, tag=0x60, critical=True))
+    channel.insert(die_read(5, tag=0x70))
+    assert not channel.ranks_critical(4)
+    channel.complete(Completion(tag=0x40, die=4, slots_done=1, status=0, slot_count=4))
+    assert channel.pick().tag == 0x70
+
+    # Die 4's oldest read leaves, and the critical read enters its lookahead
+    sent = channel.pick()
+    assert sent.tag == 0x50
+    assert channel.ranks_critical(4)
+    channel.complete(sent.completion())
+    assert channel.pick().tag == 0x60
+
+
+def renew_picks(channel, classes, picks, busy_picks):
+    # Keep every die of classes supplied with reads of its class; a picked die
+    # completes busy_picks picks later and gets a new read at once
+    tags = itertools.count(1)
+    for die, critical in classes.items():
+        channel.insert(die_read(die, next(tags) % 512, critical))
+    pending = []
+    order = []
+    waits = {die: 0 for die in classes}
+    longest = {die: 0 for die in classes}
+    for index in range(picks):
+        for due, sent in list(pending):
+            if due <= index:
+                pending.remove((due, sent))
+                channel.complete(sent.completion())
+                channel.insert(die_read(sent.die, next(tags) % 512, classes[sent.die]))
+        ready = channel.idle_ready()
+        normal_ready = [die for die in ready if not channel.ranks_critical(die)]
+        sent = channel.pick()
+        order.append(sent.die)
+        pending.append((index + busy_picks, sent))
+        for die in normal_ready:
+            waits[die] = 0 if die == sent.die else waits[die] + 1
+            longest[die] = max(longest[die], waits[die])
+    return order, longest
+
+
+def test_final_normal_die_wins_after_four_ties():
+    for revision, expected in ((BASE, [0, 1, 2] * 4), (FINAL, [1, 2, 1, 2, 0] * 2 + [1, 2])):
+        order, _ = renew_picks(Channel(revision), {0: False, 1: True, 2: True}, 12, busy_picks=0)
+        print(f"{revision}: dies {order}")
+        assert order == expected
+
+
+def test_final_idle_normal_die_is_picked_within_40_picks():
+    # Four critical dies and two normal ones, every die busy for four picks
+    classes = {0: True, 1: False, 2: False, 4: True, 5: True, 6: True}
+    order, longest = renew_picks(Channel(FINAL), classes, 400, busy_picks=4)
+    print(f"first picks {order[:20]}, longest waits of the normal dies {longest[1]} and {longest[2]}")
+    assert longest[1] <= (TIE_LIMIT + 1) * model.DIES_PER_CHANNEL
+    assert longest[2] <= (TIE_LIMIT + 1) * model.DIES_PER_CHANNEL
+
+
+def test_final_normal_read_leaves_after_four_critical_reads_pass_it():
+    # Keep die 5 busy while two normal reads queue among critical ones
+    channel = Channel(FINAL)
+    channel.insert(die_read(5, tag=0x100))
+    first = channel.pick()
+    sequence = [0x10] + [0x20 + index for index in range(6)] + [0x11] + [0x30 + index for index in range(6)]
+    for tag in sequence:
+        channel.insert(die_read(5, tag=tag, critical=tag >= 0x20))
+    channel.complete(first.completion())
+    picked = []
+    while True:
+        sent = channel.pick()
+        if sent is None:
+            break
+        picked.append(sent.tag)
+        channel.complete(sent.completion())
+    print("tags in pick order:", [hex(tag) for tag in picked])
+    assert picked == [0x20, 0x21, 0x22, 0x23, 0x10, 0x24, 0x25,
+                      0x30, 0x31, 0x32, 0x33, 0x11, 0x34, 0x35]
+
+
+def test_final_forced_picks_take_turns_among_the_normal_dies():
+    # Dies 0 to 3 critical and always ready, normal dies 4 and 7
+    classes = {0: True, 1: True, 2: True, 3: True, 4: False, 7: False}
+    order, longest = renew_picks(Channel(FINAL), classes, 400, busy_picks=0)
+    print(f"first picks {order[:20]}, longest waits of the normal dies {longest[4]} and {longest[7]}")
+    assert order[:10] == [0, 1, 2, 3, 4, 0, 1, 2, 3, 7]
+    assert longest[4] <= (TIE_LIMIT + 1) * model.DIES_PER_CHANNEL
+    assert longest[7] <= (TIE_LIMIT + 1) * model.DIES_PER_CHANNEL
+
+
+def test_final_channel_goes_on_when_no_normal_die_is_ready_for_the_forced_pick():
+    # Dies 1 and 2 critical win four ties against a normal read of die 0
+    channel = Channel(FINAL)
+    tags = itertools.count(0x40)
+    channel.insert(die_read(0, tag=0x10))
+    for die in (1, 2):
+        channel.insert(die_read(die, tag=next(tags), critical=True))
+
+    def pick_and_renew():
+        sent = channel.pick()
+        assert sent is not None, "the channel stopped with dies ready"
+        channel.complete(sent.completion())
+        if sent.die != 0:
+            channel.insert(die_read(sent.die, tag=next(tags), critical=True))
+        return sent
+
+    assert [pick_and_renew().die for _ in range(TIE_LIMIT)] == [1, 2, 1, 2]
+
+    # A critical read makes die 0 rank critical, so no normal die is ready
+    channel.insert(die_read(0, tag=0x11, critical=True))
+    sent = pick_and_renew()
+    assert (sent.die, sent.tag) == (0, 0x11)
+
+    # That pick cleared the tie count, so die 0's normal read waits four ties again
+    order = [(sent.die, sent.tag) for sent in (pick_and_renew() for _ in range(TIE_LIMIT + 1))]
+    print("picks after the critical read of die 0:", order)
+    assert [die for die, _ in order] == [1, 2, 1, 2, 0]
+    assert order[-1] == (0, 0x10)
