@@ -56,30 +56,69 @@ Floorplan and pins
 
 The four partitions abut the north edge of the block, ``u_group0`` in the west. The die read and completion ports of channels 2g and 2g+1 are on the north edge on M7, above partition g. The host command and release ports are on the south edge in the west half, and the clock and reset at the south-west corner. The scan ports are on the west edge. The block routes on M1 to M7, and M8 and M9 carry its power mesh, which you drop onto from the chip's grid.
 
+Revisions
+---------
+
+Two revisions of the block are delivered, in one outline with the same pins, partition places and macro places. The base revision carries the class bits from the command to the channel and to the release and decides nothing on them. The final revision uses them for two-class stream priority. Its ports, fields and timing budgets are those of the base. What differs is seen in behaviour only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - read command, bit [63]
+     - carried to the die read, completion and release
+     - 1 marks a latency-critical read, which its stream schedules by its critical weight and its die serves ahead of normal reads
+   * - weight write, bit [63]
+     - a write of class 1 is accepted and has no effect
+     - 0 writes the stream's normal weight, 1 its critical weight
+   * - order of reads at one die
+     - the order in which they arrived
+     - critical reads first, in their order, with a normal read passed by at most four critical reads; the order within each class is kept
+   * - slot shares
+     - by the stream weights
+     - by the weights of each class, with critical streams served first within a round
+
+The rules are given in full in the Read planner interface specification, section Final revision. A host that sends no critical read and no weight write of class 1 sees the same scheduling from both revisions, apart from the order in which streams of equal standing are served.
+
 Hand-off views
 --------------
 
-Each revision is handed over with its GDS, LEF, Liberty for SS, TT and FF, the netlist, SPEF, the SDC for both modes, the partition abstracts and the run record in ``runs/``. The Makefile builds them. The current state of each level, and what is not signed off yet, is given in the README.
+``make handoff`` collects the views of each revision and level, once ``make signoff`` has built and judged them, into ``build/handoff/REVISION/LEVEL/``, and writes ``build/handoff/REVISION/manifest.txt`` with the name, size and SHA-256 of every file. The target fails on any missing view. The current state of each level, and what is not signed off, is given in the README.
 
-.. list-table:: Files that ``make partition`` and ``make top`` write
+.. list-table:: One level's hand-off folder
    :header-rows: 1
 
    * - View
      - File
+     - How it is made
    * - GDS, merged with the cells and the SRAMs
-     - ``build/LEVEL/final.gds``
+     - ``LEVEL.gds``
+     - ``flow/gds.py`` from the routed database and the macros' GDS
    * - netlist, with scan chains and clock tree
-     - ``build/LEVEL/final.v``
-   * - DEF and OpenROAD database
-     - ``build/LEVEL/final.def``, ``build/LEVEL/final.odb``
-   * - SPEF, one extraction for every corner
-     - ``build/LEVEL/final.spef``
-   * - LEF and Liberty at SS, TT and FF of each level
-     - ``build/LEVEL/views/``
-   * - SDC for each mode
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-   * - scan chains, with length and inversion
-     - ``build/LEVEL/reports/scan_chains.txt``
+     - ``LEVEL.v``
+     - the finish stage, without physical cells
+   * - LEF
+     - ``LEVEL.lef``
+     - the views stage, from the routed database
+   * - Liberty at SS, TT and FF
+     - ``liberty/LEVEL_CORNER.lib``
+     - the views stage, one corner a session, the FF view corrected for hold as described below
+   * - SPEF at SS, TT and FF
+     - ``spef/LEVEL_CORNER.spef``
+     - sign-off's own extraction at each corner
+   * - SDC of each mode
+     - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
+     - written by hand, with a reason for every exception
+   * - partition abstracts, in the top's folder
+     - ``abstracts/channel_group.lef``, ``abstracts/channel_group_CORNER.lib``
+     - the partition's LEF and Liberty views of the same revision
+   * - run record
+     - ``record/``
+     - sign-off's report, the own checks' output and the level's rows of ``runs/signoff.csv``
+
+The top's channel ports join partition pins with no top logic between them, because the partitions abut the north edge with their channel ports on it. There are 704 such ports (``ch<c>_rd_*`` and ``ch<c>_cpl_*``). Each meets a buffer or an inverter behind the partition's pin, inside the partition. A tool that reads the partition as its timing view sees the port reach the partition cell directly. Timing through the SRAMs and the tag table register files rests on their typical views alone, with a 10% derate on their instances, so every figure on those paths is an estimate. The top's own sign-off reads each partition as its timing view.
 
 Each Liberty view is written in an OpenROAD session of its own, from the extracted layout and an SDC without a driving cell on the clock port. The top's views are timed with the partition's views of the same corner in place of the partitions.
 
