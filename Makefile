@@ -8,7 +8,9 @@ SIGNOFF ?= signoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 B ?= build
 export BUILD_ROOT := $(B)
-export THREADS ?= 8
+# Threads of each level's stages, pinned so that a rebuild repeats the layout exactly
+THREADS_channel_group ?= 6
+THREADS_read_planner ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -105,7 +107,7 @@ $(B)/$(1)/$(2).stamp: $(B)/$(1)/$(call previous,$(1),$(2)).stamp $$($(1)_BLOCK_S
 	  constraints/$(1).func.sdc
 
 $(call output,$(1),$(2)): $(B)/$(1)/$(2).stamp | $(call output,$(1),$(call previous,$(1),$(2))) $$($(1)_BLOCK_LEFS)
-	@DESIGN=$(1) BUILD=$(B)/$(1) INPUT=$(if $(filter floorplan,$(2)),,$(call output,$(1),$(call previous,$(1),$(2)))) \
+	@THREADS=$(THREADS_$(1)) DESIGN=$(1) BUILD=$(B)/$(1) INPUT=$(if $(filter floorplan,$(2)),,$(call output,$(1),$(call previous,$(1),$(2)))) \
 	  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
 	  flow/run.sh $(1) $(2) $(OPENROAD) -exit -no_init -no_splash $(call script,$(1),$(2))
 endef
@@ -136,7 +138,7 @@ $(B)/channel_group/views.stamp: $(B)/channel_group/$(views_stage).stamp FORCE
 $(VIEWS)/channel_group.lef $(VIEWS)/channel_group_SS.lib &: $(B)/channel_group/views.stamp | $(B)/channel_group/$(VIEWS_FROM).odb
 	@mkdir -p $(VIEWS)
 	@for corner in SS TT FF; do \
-	  DESIGN=channel_group BUILD=$(B)/channel_group INPUT=$(B)/channel_group/$(VIEWS_FROM).odb CORNER=$$corner \
+	  THREADS=$(THREADS_channel_group) DESIGN=channel_group BUILD=$(B)/channel_group INPUT=$(B)/channel_group/$(VIEWS_FROM).odb CORNER=$$corner \
 	    BLOCK_LEFS= BLOCK_LIBS= flow/run.sh channel_group views_$$corner \
 	    $(OPENROAD) -exit -no_init -no_splash flow/views.tcl || exit 1; \
 	done
@@ -151,7 +153,7 @@ $(B)/read_planner/views.stamp: $(B)/read_planner/finish.stamp FORCE
 $(TOP_VIEWS)/read_planner.lef $(TOP_VIEWS)/read_planner_SS.lib &: $(B)/read_planner/views.stamp | $(B)/read_planner/final.odb
 	@mkdir -p $(TOP_VIEWS)
 	@for corner in SS TT FF; do \
-	  DESIGN=read_planner BUILD=$(B)/read_planner INPUT=$(B)/read_planner/final.odb CORNER=$$corner \
+	  THREADS=$(THREADS_read_planner) DESIGN=read_planner BUILD=$(B)/read_planner INPUT=$(B)/read_planner/final.odb CORNER=$$corner \
 	    BLOCK_LEFS="$(read_planner_BLOCK_LEFS)" BLOCK_LIBS="$(read_planner_BLOCK_LIBS)" flow/run.sh read_planner views_$$corner \
 	    $(OPENROAD) -exit -no_init -no_splash flow/views.tcl || exit 1; \
 	done
@@ -217,17 +219,41 @@ clean-flow:
 # Checks and simulations of the finished levels
 -include $(sort $(wildcard mk/*.mk))
 
-# Every level to GDS, the own checks that the fragments above add to SIGNOFF_CHECKS, then sign-off
-# of the partition and of the top. Both runs are made, and the target fails if either fails.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# One revision: every level to GDS and the own checks that the fragments above add to SIGNOFF_CHECKS,
+# then sign-off of the partition and of the top. Both sign-off runs are made, and the target fails if
+# either fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 CONFIG_SUFFIX := $(if $(filter final,$(REVISION)),_final)
-signoff: partition top $(SIGNOFF_CHECKS)
+.PHONY: build-revision judge-revision signoff-revision
+build-revision: partition top
+	@$(MAKE) --no-print-directory -j1 $(SIGNOFF_CHECKS)
+
+judge-revision:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level$(CONFIG_SUFFIX).toml -D build=$(B) $(SIGNOFF_FLAGS) --out $(B)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
+
+signoff-revision: build-revision
+	@$(MAKE) --no-print-directory judge-revision
+
+# Both revisions, built side by side and then judged side by side, and their hand-off views, which are
+# collected from a level that is not signed off as well. The final revision's sign-off compares its
+# layouts with the base's, so it waits for both builds.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 build-base final-build || status=1; \
+	$(MAKE) --no-print-directory -j2 judge-base final-judge || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+.PHONY: build-base judge-base
+build-base:
+	@$(MAKE) --no-print-directory -j1 build-revision
+
+judge-base:
+	@$(MAKE) --no-print-directory -j1 judge-revision
 
 FORCE:

@@ -1,7 +1,7 @@
 # Final revision: the base sources with the patches in eco/, built in the base revision's outline
 
 .PHONY: final-sources final-partition final-top final-bench-channel_group final-bench-read_planner \
-	final-signoff final-positions
+	final-build final-judge final-signoff
 
 FINAL := $(B)/final
 FINAL_SOURCE := $(FINAL)/src
@@ -47,3 +47,14 @@ final-top: final-partition
 final-bench-channel_group final-bench-read_planner: final-bench-%: final-sources
 	$(SIGNOFF) run signoff/$*_final.toml -D build=$(FINAL) --only lock,design,bench,coverage,mutants \
 	  --out $(FINAL)/signoff/bench_$*
+
+# The final revision to GDS with its own checks, and its sign-off runs
+final-build: final-sources
+	@$(FINAL_MAKE) -j1 build-revision
+
+final-judge: final-sources
+	@$(FINAL_MAKE) -j1 judge-revision
+
+final-signoff: final-build
+	@$(FINAL_MAKE) -j1 judge-revision
+
