@@ -8,10 +8,12 @@ set block [ord::get_db_block]
 set reference [open $positions]
 set placed 0
 foreach line [split [read $reference] "\n"] {
-  if {[lindex $line 0] ne "macro"} {
+  # Split on blanks alone, since instance names keep their escaped brackets
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] ne "macro"} {
     continue
   }
-  lassign [lrange $line 1 end] name master x y orient
+  lassign [lrange $fields 1 end] name master x y orient
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "macro $name of the base layout is not in the netlist"

@@ -7,12 +7,13 @@ set block [ord::get_db_block]
 # Put every signal pin on the base layout's shape; the power grid makes the supply pins
 set reference [open $positions]
 foreach line [split [read $reference] "\n"] {
-  switch -- [lindex $line 0] {
+  set fields [regexp -all -inline {\S+} $line]
+  switch -- [lindex $fields 0] {
     dbu {
-      set unit [expr {double([lindex $line 1])}]
+      set unit [expr {double([lindex $fields 1])}]
     }
     pin {
-      lassign [lrange $line 1 end] name layer x0 y0 x1 y1
+      lassign [lrange $fields 1 end] name layer x0 y0 x1 y1
       if {$name in {VDD VSS}} {
         continue
       }
