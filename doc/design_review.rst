@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, and again later by reading the plan and the requirements with concrete cases. Each fault found is listed below with its failing case, its severity, the fix in the design or the reason for none, and the test or run that covers it. Serious faults are R1 to R11, minor ones M1 to M8, and the cases of the second reading N1 to N5. Testbench runs are named by their ``+test`` argument (see the testbench README).
+The plan was reviewed against the requirements before any design work, and again later by reading the plan and the requirements with concrete cases. Each fault found is listed below with its failing case, its severity, the fix in the design or the reason for none, and the test or run that covers it. Serious faults are R1 to R11, minor ones M1 to M8, the cases of the second reading N1 to N5, and those of the final revision F1 to F12. Testbench runs are named by their ``+test`` argument (see the testbench README).
 
 Serious findings
 ----------------
@@ -101,7 +101,7 @@ Minor findings
    * - M8
      - In the final revision a die that ranks critical could win every tie and starve a normal die, and at one die a run of critical reads could hold back an older normal read for ever.
      - Each channel keeps one round-robin pointer for critical-ranked dies and one for normal-ranked dies, and a pick moves only the pointer of its rank. The channel counts its consecutive picks of a critical-ranked die made while a normal-ranked die was idle with a read ready, and a pick made while none was waiting clears the count. Once the count is 4, the next pick made while a normal-ranked die is ready goes to one by the normal pointer and clears the count. While none is ready, picks go on as usual, so the channel never stalls, and an idle die with a ready normal read is picked within 40 picks of its channel. Each die counts its consecutive picks taken from a critical read while an older normal read was in its lookahead. Once that count is 4, the die's next read is its oldest one, and the count restarts.
-     - final revision bench run ``critical_channel``, not built yet
+     - final revision bench run ``classes``, cases ``starvation`` and ``die_order``, and the reference model tests of the tie rule
 
 Second reading
 --------------
@@ -134,3 +134,79 @@ Second reading
      - Release reads with priority on the count macro displaced completion reads, so 64-slot reads retired about 985 completions per 1000 cycles.
      - Completion reads have priority. Release reads in the free cycle that each command's first completion leaves.
      - bench run ``fullrate`` (four streams of 64-slot reads at 1000 die reads per 1000 cycles)
+
+Final revision
+--------------
+
+The two-class change was read twice against the requirements and the plan before its RTL was written, once by reading the plan and the base design as landed, and once more by reviewers who had only the requirements and the plan, working concrete cases through the change. F1 to F4 are the first reading, F5 to F12 the second. The cover of each case is a case of the final revision's bench run ``classes`` (selected by ``+case=NAME``) or a reference model test. Every model test named below fails on the rule before its amendment. The bench cases fail on the base RTL, except ``critical_head`` and ``starvation``, which the base cannot fail because it has no classes. ``starvation`` was seen to fail on copies of the final die arbiter with the tie limit raised to 5 and removed. ``critical_head`` has not been seen to fail on any design, because no design with one deficit for both classes was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 25 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - Both weights fed one deficit. Normal weights 16 on streams 0 to 3 and critical weight 64 on stream 0: a refill while stream 0's oldest read is a one-slot critical read lets its next 64 normal reads take about 57% of the slots, where 25% is due. Reversed, a normal 64-slot read at the head of a stream of normal weight 1 spends the refill, and the 15 critical reads behind it wait for the other streams' 3,072 slots.
+     - One deficit and one weight for each class and stream, each charged by its own reads, and the class of each stream's oldest read in a per-stream flop.
+     - cases ``critical_head`` (25.2%) and ``critical_behind``, ``shares``, model tests of cases A and B
+   * - F2
+     - minor
+     - The tie rule saw only each die's oldest read. Die 2 holds normal read A with critical read B behind it, die 5 holds normal read D, both idle, and B waits behind A.
+     - A die ranks critical when any read in its lookahead is critical, and its next read is built from its oldest critical read, merged as usual.
+     - case ``die_order``, model test of case C
+   * - F3
+     - minor
+     - A stream waiting for a die credit got nothing at a refill. A critical stream of weight 255 parks, and after its credit returns it waits for three normal streams' 3,072 slots.
+     - A refill also adds to a waiting stream whose deficit is not positive, which keeps it out of the positive test.
+     - case ``parked``, model test of case D
+   * - F4
+     - minor
+     - The second weights, deficits and class flops add about 1,000 flops to the top's chains, and the scan ports are frozen.
+     - None within the frozen pins. The chains stay balanced, and the specification restates the shift time.
+     - the floorplan and scan check on the final revision
+   * - F5
+     - serious
+     - A refill added to every deficit of a class with a read in the pool, positive or not. A stream alternating 64-slot normal and one-slot critical reads at weights 16 gains about 1,008 of critical deficit a refill, which overflows any counter.
+     - A refill adds only to a deficit that is not positive, so every deficit stays between -63 and 16,320.
+     - model test of the deficit bounds
+   * - F6
+     - serious
+     - A normal read inside a die that ranks critical had no bound. Die 5 holds normal read N at its head and a steady run of critical reads behind it, and N never leaves, so its stream stops releasing.
+     - Each die counts the critical reads that pass an older normal read, and after 4 its next read is its oldest.
+     - model test of the per-die count
+   * - F7
+     - serious
+     - With one round-robin pointer for both ranks, dies 0 to 3 critical and normal dies 4 and 7 ready, every forced normal pick lands on die 4, and die 7 starves.
+     - One pointer for each rank, each moved only by picks of its rank.
+     - model test of the 40-pick bound, case ``starvation``
+   * - F8
+     - minor
+     - A forced normal pick with no normal-ranked die ready, after the only one took a critical read, stops the channel.
+     - The pick is forced only while a normal-ranked die is ready, and a pick made while none waits clears the count.
+     - model tests of the tie count
+   * - F9
+     - serious
+     - A critical read arriving in the middle of a round waited for the whole round. Stream 0 at normal weight 255 gets 16,320 slots at a refill, and a critical read of stream 1 a cycle later waits for all of them.
+     - A stream that competes as critical with a deficit that is not positive gets its critical weight at once, once a round, marked by a per-stream flag. A positive critical deficit is kept until the next refill, so critical reads sent one at a time are served by that round's credit.
+     - model tests of the top-up and of reads sent one at a time
+   * - F10
+     - minor
+     - If the class flop followed a grant a cycle late, a stream with a critical read granted and a normal read behind it would compete as critical once more with a normal deficit that is not positive.
+     - The flop holds the class of the read that the next grant starts in every cycle, after a grant, a park and a write into an empty stream.
+     - case ``class_changes`` (exact grant order against the rules)
+   * - F11
+     - minor
+     - Building a die read from any lookahead entry needs a wider select than the base's head entry, about 2,900 cells in the partition by estimate, which would take its utilization near the 56% limit.
+     - None in the rules. The first synthesis of the final revision measures it, and the utilization check holds the routed partition to 56%.
+     - first synthesis counts and ``make utilization`` on the final revision
+   * - F12
+     - minor
+     - The rules gave no reset value for the new state, and an unreset count makes the first pick unknown in the four-state run.
+     - Every new flop resets to 0, and the second weights to 16.
+     - case ``reset``, ``make reset-sim`` on the final netlists
+

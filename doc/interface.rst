@@ -338,7 +338,7 @@ The final revision adds two classes of stream priority, normal and latency-criti
 Two-class stream scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream has two weights, normal and critical, two signed deficits, normal and critical, and a top-up flag, which marks a stream that has had its critical credit for the current round. A weight of 0 counts as 1. A stream competes in the class of its oldest read not yet granted, which is the read that its next grant starts, a parked read included. A read is in the pool from its acceptance until the walker has issued its last slot, the same span that decides the clearing of a deficit in the base revision, so a parked read is still in the pool.
+Each stream has two weights, normal and critical, two signed deficits, normal and critical, and a top-up flag, which marks a stream that has had its critical credit for the current round. A weight of 0 counts as 1. A stream competes in the class of its oldest read not yet granted, which is the read that its next grant starts, a parked read included. For the refill, the top-up and the clearing of a deficit, a read counts as in the pool from its acceptance until it is granted, and again from a park until it is granted once more, as the clearing of a deficit counts it in the base revision. A read that is being walked therefore no longer counts.
 
 * A stream is eligible as in the base revision, when it has a read in the pool not yet granted and is not waiting for a die credit.
 * The scheduler grants the first eligible stream that competes as critical and has a positive critical deficit, searching in stream order from the stream granted last, that one included. If there is none, it grants the first eligible stream that competes as normal and has a positive normal deficit, by the same search.

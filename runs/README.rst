@@ -424,5 +424,60 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 48,689 routed, utilization 68.6%
      - ``top_route.rst``
+   * - P14
+     - 7cc344b, clean clone
+     - channel_group
+     - release run from an empty build folder, GDS and views, ``signoff`` run: SIGNOFF PASS, 27 pass; netlist the same as P13's byte for byte
+     - +61.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 25,672 routed, utilization 50.4%
+     - ``base_closure.rst``
+   * - T17
+     - 7cc344b, clean clone, ECO and later stages of aef1ba1
+     - read_planner
+     - release run: ECO stopped at GRT-0116, went on from the ECO on the fix; GDS and views, ``signoff`` run: SIGNOFF OPEN, 27 pass, port buffers open on its tool row; every own check passes
+     - +12.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 48,909 routed, utilization 68.6%
+     - ``base_closure.rst``
+   * - F1
+     - final revision, eco/final_rtl.patch of 09:36 on aef1ba1
+     - channel_group
+     - detailed placement in the frozen outline
+     - +68.3
+     - 0
+     - -57.2
+     - not routed
+     - not routed
+     - 25,297 synthesized, 25,345 placed, utilization 51.4% placed
+     - ``final_trial.rst``
+   * - F2
+     - final revision, first RTL patch (original class rules) on df22fd9
+     - read_planner
+     - detailed placement in the frozen outline, on the placed views of the partition of the same patch
+     - -131.3
+     - -112,438
+     - +13.7
+     - not routed
+     - not routed
+     - 55,336 synthesized, 58,375 placed
+     - ``final_trial.rst``
+   * - F3
+     - final revision, eco/final_rtl.patch of 09:36 on aef1ba1
+     - read_planner
+     - detailed placement in the frozen outline, on F1's placed views
+     - -154.0
+     - -172,037
+     - +1.1
+     - not routed
+     - not routed
+     - 53,817 synthesized, 58,363 placed, utilization 70.1%
+     - ``final_trial.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

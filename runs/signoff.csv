@@ -19,16 +19,16 @@ read_planner,bench_die_reads_per_kcycle,1000
 read_planner,bench_first_read_cycles,11
 read_planner,bench_steady_end_ns,11332
 read_planner,bench_steady_start_ns,4276
-read_planner,cell_area_um2,7006.45
+read_planner,cell_area_um2,6989.37
 read_planner,core_area_um2,81772.1
 read_planner,die_area_um2,81881.3
 read_planner,excepted_endpoints,4
 read_planner,exceptions,6
-read_planner,hold_slack_ns,0.003462
+read_planner,hold_slack_ns,0.002982
 read_planner,max_delays_ns,1.176
 read_planner,period_ns,1.176
-read_planner,power_mw,97.2536
-read_planner,setup_slack_ns,0.003801
-read_planner,synth_cells,42856
-read_planner,timed_endpoints,32337
-read_planner,wire_length_um,398198
+read_planner,power_mw,96.8671
+read_planner,setup_slack_ns,0.012505
+read_planner,synth_cells,43529
+read_planner,timed_endpoints,32057
+read_planner,wire_length_um,370266

@@ -1,0 +1,115 @@
+Final revision, first synthesis and placement in the frozen outline
+===================================================================
+
+The final revision's RTL is ``eco/final_rtl.patch`` on the base RTL, and its testbench ``eco/final_tb.patch``. ``make final-sources`` applies both to a copy in ``build/final/src``, and the levels are built there with the base's rules, except that the floorplan, macro and pin stages take the outline, every macro and every signal pin from the base layout's positions (``flow/final/``). These runs went through detailed placement only, the top on views of the placed partition (``VIEWS_FROM=placed``), to time the change before routing.
+
+Cell counts
+-----------
+
+The specification plans about 26,000 cells for the partition and about 46,000 for the top's own logic in the final revision. Nothing was padded or cut to approach them.
+
+.. list-table:: Synthesized cells, the flow's synthesis
+   :header-rows: 1
+
+   * - Level
+     - Base, 7cc344b
+     - Final, first patch (original class rules)
+     - Final, patch of 09:36 (amended rules)
+     - Planned
+   * - partition
+     - 23,005
+     - 24,403
+     - 25,297 (+10.0%)
+     - about 26,000
+   * - top, own logic
+     - 43,529
+     - 55,336
+     - 53,817 (+23.6%)
+     - about 46,000
+
+The top grows by far more than the 8% of the requirements. By ``make unit-sizes`` on the patched copy, the stream scheduler goes from 10,432 to 17,008 cells (1,062 to 1,862 flops), from the second weight and deficit of each stream with their adders, tests and charge select, and the pending pool from 12,069 to 15,973 (2,464 to 2,880 flops), from the per-stream class flops and the counts of critical reads not yet granted and stored. The partition's lookaheads go from 16,311 to 18,567 cells for the choice of the read that leaves and the per-die count, and its die arbiters from 790 to 1,090. Unit figures move by about 300 cells between runs of the same RTL.
+
+Placement
+---------
+
+.. list-table:: Placed, ideal clocks, SS with derates and uncertainty
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Setup WNS
+     - TNS
+     - Utilization, placed
+   * - P14 (base)
+     - partition
+     - +95.3 ps
+     - 0
+     - 47.9%
+   * - F1
+     - partition
+     - +68.3 ps
+     - 0
+     - 51.4%
+   * - T17 (base)
+     - top
+     - -20.2 ps
+     - -761 ps
+     - 68.1%
+   * - F2, first patch
+     - top
+     - -131.3 ps
+     - -112,438 ps
+     - 70.1%
+   * - F3, patch of 09:36
+     - top
+     - -154.0 ps
+     - -172,037 ps
+     - 70.1%
+
+The partition's routed utilization at base was 2.5 points above its placed figure (47.9% to 50.4%). F1 places at 51.4%, so the final partition is expected near 54% routed, within the 56% of the specification. The frozen outline, pins and macros were taken over unchanged (``make positions`` on a final partition placed this way found the outline, every signal pin and both macros unchanged; the supply pins come with the power grid).
+
+``scripts/path_slack.tcl`` gives the worst slack of the register groups of the changed units on the placed databases:
+
+.. list-table:: Worst slack by register group, placed (ps)
+   :header-rows: 1
+
+   * - Group
+     - Base
+     - Final, first patch
+     - Final, 09:36
+   * - partition: die arbiter to die arbiter
+     - +453.8
+     - +301.2
+     - +302.8
+   * - partition: lookahead to die arbiter
+     - +519.2
+     - +291.5
+     - +289.0
+   * - partition: die arbiter to lookahead
+     - +430.7
+     - +261.1
+     - +172.3
+   * - partition: lookahead to lookahead
+     - +178.0
+     - +107.9
+     - +74.3
+   * - top: scheduler to scheduler
+     - +54.6
+     - -100.0
+     - -138.6
+   * - top: pool to scheduler
+     - +153.8
+     - -62.0
+     - -109.7
+   * - top: scheduler to pool
+     - +15.9
+     - -94.5
+     - -148.0
+   * - top: pool to pool
+     - +88.3
+     - -56.6
+     - -121.6
+
+The die arbiter's one-cycle loop keeps about 300 ps of slack with the tie rule in it. The top's scheduler does not meet its clock. Its worst path in F2 runs from a stream's ``waiting`` flop through the eligibility terms into a chain of six AND5 gates, the round-robin search for the first eligible stream after the one granted last, built as a ripple over 32 streams, and on through the choice between the class searches into ``held_select``, 1214.7 ps of arrival against 1112.7 ps required. In the synthesized netlist with ideal wires the same loop had 125 ps of slack, so the wires of a select that spans the south band cost about 250 ps. The fix belongs in the RTL patch, a search of logarithmic depth and terms taken from registered state, before the final revision is routed.
+
+What was not run: routing, the final revision's sign-off and its own checks on a routed layout.
