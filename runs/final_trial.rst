@@ -112,4 +112,18 @@ The partition's routed utilization at base was 2.5 points above its placed figur
 
 The die arbiter's one-cycle loop keeps about 300 ps of slack with the tie rule in it. The top's scheduler does not meet its clock. Its worst path in F2 runs from a stream's ``waiting`` flop through the eligibility terms into a chain of six AND5 gates, the round-robin search for the first eligible stream after the one granted last, built as a ripple over 32 streams, and on through the choice between the class searches into ``held_select``, 1214.7 ps of arrival against 1112.7 ps required. In the synthesized netlist with ideal wires the same loop had 125 ps of slack, so the wires of a select that spans the south band cost about 250 ps. The fix belongs in the RTL patch, a search of logarithmic depth and terms taken from registered state, before the final revision is routed.
 
+Testbench
+---------
+
+``make final-bench-read_planner`` and ``make final-bench-channel_group`` (the patches of 09:36 and 10:01, applied by ``make final-sources``) ran the final revision's testbench, coverage and mutants through ``signoff``. Both benches passed 15 of 15 items, with ``die_reads_per_kcycle`` 1000 and ``first_read_cycles`` 11 on the workload with both classes, and coverage passed at both levels. The partition's mutants passed. The top's did not:
+
+::
+
+   PASS  bench        15 of 15 items passed, 181 s
+   FAIL  mutants      1 of 2 items passed, 618 s
+   all      90 % (at least 85), 27 of 30 caught
+   control  55 % (at least 70), 11 of 20 caught
+
+Nine control mutants survive. Six are in the class logic of single streams (the top-up condition and the top-up of stream 16, the class flops of streams 8, 11 and 17 and the follow-class load), one in a lookahead's pass count, and two in group 3's channel 1 (the arbiter's space and the completion match). The class cases of the run ``classes`` use a few streams and dies each, so most of these streams never carry the case that would show the mutant. They need cases spread over every stream and group, and the row ``read_planner_final:mutants:control`` stands in ``signoff/pending`` until then. CI runs the final revision's bench and coverage and leaves its mutants out, since a failing check would stop every landing.
+
 What was not run: routing, the final revision's sign-off and its own checks on a routed layout.

@@ -1,0 +1,977 @@
+RTL of the final revision: two-class stream scheduling in the intake, pending pool and stream scheduler,
+and the class of each die in the lookaheads and die arbiters of the partition.
+Written by diff -ruN from the base RTL. Apply it from the repository root with patch -p1.
+
+diff -ruN a/rtl/channel_group/channel_planner.sv b/rtl/channel_group/channel_planner.sv
+--- a/rtl/channel_group/channel_planner.sv	2026-12-27 06:08:07.293419918 +0000
++++ b/rtl/channel_group/channel_planner.sv	2026-12-27 06:24:02.848822338 +0000
+@@ -90,6 +90,7 @@
+   // Lookaheads
+   logic [DIES_PER_CHANNEL-1:0]                 insert;
+   logic [DIES_PER_CHANNEL-1:0]                 ready;
++  logic [DIES_PER_CHANNEL-1:0]                 critical;
+   logic [DIES_PER_CHANNEL-1:0]                 grant;
+   logic [DIES_PER_CHANNEL-1:0][READ_BITS-1:0]  head_read;
+   logic [DIES_PER_CHANNEL-1:0][1:0]            head_count;
+@@ -111,7 +112,8 @@
+       .room           (room[die]),
+       .empty          (lookahead_empty[die]),
+       .head_read      (head_read[die]),
+-      .head_count     (head_count[die])
++      .head_count     (head_count[die]),
++      .critical       (critical[die])
+     );
+ 
+     assign insert[die] = (insert_valid && insert_die == 3'(die)) || (direct && request_die == 3'(die));
+@@ -132,6 +134,7 @@
+     .reset      (reset),
+     .scan_en    (scan_en),
+     .ready      (ready),
++    .critical   (critical),
+     .insert     (insert),
+     .space      (space),
+     .head_tag   (head_tag),
+diff -ruN a/rtl/channel_group/die_arbiter.sv b/rtl/channel_group/die_arbiter.sv
+--- a/rtl/channel_group/die_arbiter.sv	2026-12-27 06:08:07.293419918 +0000
++++ b/rtl/channel_group/die_arbiter.sv	2026-12-27 08:21:17.070659120 +0000
+@@ -7,6 +7,7 @@
+   input  logic                             reset,
+   input  logic                             scan_en,
+   input  logic [DIES_PER_CHANNEL-1:0]      ready,
++  input  logic [DIES_PER_CHANNEL-1:0]      critical,
+   input  logic [DIES_PER_CHANNEL-1:0]      insert,
+   input  logic                             space,
+   input  logic [DIES_PER_CHANNEL-1:0][8:0] head_tag,
+@@ -36,17 +37,51 @@
+     end
+   end
+ 
+-  // Pick one idle die with a read, when the issue register is free
+-  round_robin #(.WIDTH(DIES_PER_CHANNEL)) u_pick (
++  // Pick one idle die with a read, when the issue register is free. A die whose lookahead holds a
++  // critical read wins, unless critical dies have won TIE_LIMIT picks in a row over a normal one.
++  // Each rank keeps its own round-robin pointer, so that a normal die is served within eight
++  // normal picks however the critical picks fall.
++  logic [DIES_PER_CHANNEL-1:0] critical_ready;
++  logic [DIES_PER_CHANNEL-1:0] normal_ready;
++  logic [DIES_PER_CHANNEL-1:0] critical_winner;
++  logic [DIES_PER_CHANNEL-1:0] normal_winner;
++  logic [2:0]                  ties;
++  logic                        take_critical;
++  logic                        picked;
++
++  assign critical_ready = idle_ready & critical;
++  assign normal_ready = idle_ready & ~critical;
++  assign take_critical = |critical_ready && !(ties == 3'(TIE_LIMIT) && |normal_ready);
++  assign picked = space & |idle_ready;
++
++  round_robin #(.WIDTH(DIES_PER_CHANNEL)) u_pick_critical (
++    .clk    (clk),
++    .reset  (reset),
++    .request(critical_ready),
++    .advance(picked & take_critical),
++    .grant  (critical_winner)
++  );
++
++  round_robin #(.WIDTH(DIES_PER_CHANNEL)) u_pick_normal (
+     .clk    (clk),
+     .reset  (reset),
+-    .request(idle_ready),
+-    .advance(space & |idle_ready),
+-    .grant  (winner)
++    .request(normal_ready),
++    .advance(picked & ~take_critical),
++    .grant  (normal_winner)
+   );
+ 
++  assign winner = take_critical ? critical_winner : normal_winner;
+   assign grant = winner & {DIES_PER_CHANNEL{space}};
+ 
++  // Count the critical picks in a row made while a normal die waited, and restart at any other pick
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      ties <= '0;
++    end else if (picked) begin
++      ties <= take_critical && |normal_ready ? ties + 3'd1 : 3'd0;
++    end
++  end
++
+   // Keep the tag each die is busy with
+   for (genvar die = 0; die < DIES_PER_CHANNEL; die++) begin : g_tag
+     data_register #(.WIDTH(9)) u_tag (
+diff -ruN a/rtl/channel_group/lookahead.sv b/rtl/channel_group/lookahead.sv
+--- a/rtl/channel_group/lookahead.sv	2026-12-27 06:08:07.293419918 +0000
++++ b/rtl/channel_group/lookahead.sv	2026-12-27 08:21:17.070924036 +0000
+@@ -21,7 +21,8 @@
+   output logic                    room,
+   output logic                    empty,
+   output logic [READ_BITS-1:0]    head_read,
+-  output logic [1:0]              head_count
++  output logic [1:0]              head_count,
++  output logic                    critical
+ );
+ 
+   // Field positions in a read word without its die field
+@@ -34,13 +35,11 @@
+   localparam int MASK_BITS = MASK_MSB - MASK_LSB + 1;
+   localparam int BODY_BITS = READ_BITS - MASK_BITS;
+ 
+-  localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+   localparam int FILL_BITS = $clog2(DEPTH + 1);
+-  localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(DEPTH - 1);
+ 
+   logic [DEPTH-1:0]      valid;
+-  logic [INDEX_BITS-1:0] head;
+-  logic [INDEX_BITS-1:0] tail;
++  logic [DEPTH-1:0]      vacant;
++  logic [DEPTH-1:0]      chosen;
+   logic [FILL_BITS-1:0]  reserved;
+ 
+   logic [BODY_BITS-1:0]  entry_body  [DEPTH];
+@@ -57,6 +56,34 @@
+   logic [MASK_BITS-1:0] insert_mask;
+   logic [MASK_BITS-1:0] compare_mask;
+ 
++  // Lowest set bit
++  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] value);
++    logic [DEPTH-1:0] first;
++    logic             seen;
++    first = '0;
++    seen = 1'b0;
++    for (int e = 0; e < DEPTH; e++) begin
++      first[e] = value[e] & ~seen;
++      seen = seen | value[e];
++    end
++    return first;
++  endfunction
++
++  // Entry of a set that no other entry of the set is older than
++  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] set,
++                                              input logic [DEPTH-1:0][DEPTH-1:0] order);
++    logic [DEPTH-1:0] first;
++    first = set;
++    for (int i = 0; i < DEPTH; i++) begin
++      for (int j = 0; j < DEPTH; j++) begin
++        if (j != i && set[j] && order[j][i]) begin
++          first[i] = 1'b0;
++        end
++      end
++    end
++    return first;
++  endfunction
++
+   assign insert_body = {insert_read[READ_BITS-1:MASK_MSB+1], insert_read[TAG_MSB:0]};
+   assign insert_mask = insert_read[MASK_MSB:MASK_LSB];
+   assign compare_mask = compare_read[MASK_MSB:MASK_LSB];
+@@ -88,20 +115,20 @@
+   assign merge = |merge_hit;
+   assign allocate = insert & ~merge;
+ 
+-  // Entry registers. The free entry at the tail takes every insert, which
+-  // keeps the merge result off the body's clock gates.
++  // Entry registers. The vacant entry takes every insert, which keeps the
++  // merge result off the body's clock gates.
+   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+-    logic at_tail;
++    logic at_vacant;
+     logic join_planes;
+ 
+-    assign at_tail = insert && tail == INDEX_BITS'(e);
++    assign at_vacant = insert & vacant[e];
+     assign join_planes = insert & merge_hit[e];
+ 
+     data_register #(.WIDTH(BODY_BITS)) u_body (
+       .clk    (clk),
+       .reset  (reset),
+       .scan_en(scan_en),
+-      .enable (at_tail),
++      .enable (at_vacant),
+       .d      (insert_body),
+       .q      (entry_body[e])
+     );
+@@ -110,7 +137,7 @@
+       .clk    (clk),
+       .reset  (reset),
+       .scan_en(scan_en),
+-      .enable (at_tail | join_planes),
++      .enable (at_vacant | join_planes),
+       .d      (merge_hit[e] ? {entry_count[e] + 2'd1, entry_mask[e] | compare_mask} : {2'd0, insert_mask}),
+       .q      ({entry_count[e], entry_mask[e]})
+     );
+@@ -125,30 +152,79 @@
+   assign fill_more = reserve | (insert & ~insert_reserved);
+   assign reserved_next = reserved + FILL_BITS'(fill_more) - FILL_BITS'(pick) - FILL_BITS'(merged);
+ 
++  // Age order of the entries. Only the pairs i < j are stored: older[i][j] is set while entry i
++  // holds the older read, and the other order of the pair is its inverse.
++  logic [DEPTH-1:0]            allocated;
++  logic [DEPTH-1:0]            valid_next;
++  logic [DEPTH-1:0]            class_next;
++  logic [DEPTH-1:0][DEPTH-1:0] older;
++  logic [DEPTH-1:0][DEPTH-1:0] older_next;
++  logic [DEPTH-1:0][DEPTH-1:0] precedes;
++  logic [DEPTH-1:0]            urgent;
++  logic                        critical_next;
++  logic [DEPTH-1:0]            first_urgent;
++  logic [DEPTH-1:0]            first_any;
++  logic [2:0]                  passes;
++  logic [2:0]                  passes_next;
++  logic                        passing;
++  logic                        pass_next;
++
++  assign allocated = allocate ? vacant : '0;
++  assign valid_next = (valid | allocated) & ~(pick ? chosen : '0);
++
++  for (genvar e = 0; e < DEPTH; e++) begin : g_class
++    assign class_next[e] = allocated[e] ? insert_read[READ_BITS-1] : entry_body[e][BODY_BITS-1];
++  end
++
++  // A new read is younger than every entry
++  always_comb begin
++    older_next = '0;
++    precedes = '0;
++    for (int i = 0; i < DEPTH; i++) begin
++      for (int j = i + 1; j < DEPTH; j++) begin
++        if (allocated[j]) begin
++          older_next[i][j] = 1'b1;
++        end else if (allocated[i]) begin
++          older_next[i][j] = 1'b0;
++        end else begin
++          older_next[i][j] = older[i][j];
++        end
++        precedes[i][j] = older_next[i][j];
++        precedes[j][i] = !older_next[i][j];
++      end
++    end
++  end
++
++  // Count the picks in a row that took a critical read past an older normal one
++  assign passes_next = pick ? (passing ? passes + 3'd1 : 3'd0) : passes;
++
++  // Choose the read that leaves at the next pick, the oldest critical one or else the oldest. After
++  // TIE_LIMIT passes in a row the oldest goes, although the die still ranks critical.
++  assign urgent = valid_next & class_next;
++  assign critical_next = urgent != '0;
++  assign first_urgent = oldest(urgent, precedes);
++  assign first_any = oldest(valid_next, precedes);
++  assign pass_next = critical_next && passes_next != 3'(TIE_LIMIT) && first_urgent != first_any;
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       valid <= '0;
+-      head <= '0;
+-      tail <= '0;
++      vacant <= DEPTH'(1);
++      chosen <= '0;
++      older <= '0;
++      critical <= 1'b0;
++      passes <= '0;
++      passing <= 1'b0;
+       reserved <= '0;
+       merged <= 1'b0;
+     end else begin
+-      for (int e = 0; e < DEPTH; e++) begin
+-        if (allocate && tail == INDEX_BITS'(e)) begin
+-          valid[e] <= 1'b1;
+-        end else if (pick && head == INDEX_BITS'(e)) begin
+-          valid[e] <= 1'b0;
+-        end
+-      end
+-
+-      if (pick) begin
+-        head <= (head == LAST) ? '0 : head + 1'b1;
+-      end
+-
+-      if (allocate) begin
+-        tail <= (tail == LAST) ? '0 : tail + 1'b1;
+-      end
+-
++      valid <= valid_next;
++      vacant <= lowest(~valid_next);
++      chosen <= pass_next ? first_urgent : first_any;
++      older <= older_next;
++      critical <= critical_next;
++      passes <= passes_next;
++      passing <= pass_next;
+       reserved <= reserved_next;
+       merged <= insert & merge;
+     end
+@@ -170,17 +246,25 @@
+     end
+   end
+ 
+-  // Reservations keep the tail entry free for every insert
++  // Reservations keep an entry vacant for every insert, and a pick takes a held read
+   always_ff @(posedge clk) begin
+-    if (reset_seen && !reset && insert) begin
+-      assert (!valid[tail]);
++    if (reset_seen && !reset) begin
++      assert (!insert || vacant != '0 && (vacant & valid) == '0);
++      assert (!pick || (chosen & valid) != '0);
+     end
+   end
+ 
+   assign ready = |valid;
+   assign room = reserved < FILL_BITS'(DEPTH);
+   assign empty = reserved == '0;
+-  assign head_read = entry_read[head];
+-  assign head_count = entry_count[head];
++
++  always_comb begin
++    head_read = '0;
++    head_count = '0;
++    for (int e = 0; e < DEPTH; e++) begin
++      head_read = head_read | ({READ_BITS{chosen[e]}} & entry_read[e]);
++      head_count = head_count | ({2{chosen[e]}} & entry_count[e]);
++    end
++  end
+ 
+ endmodule
+diff -ruN a/rtl/common/planner_pkg.sv b/rtl/common/planner_pkg.sv
+--- a/rtl/common/planner_pkg.sv	2026-12-27 06:08:07.293905568 +0000
++++ b/rtl/common/planner_pkg.sv	2026-12-27 08:21:17.070260093 +0000
+@@ -14,6 +14,9 @@
+   localparam int DIE_CREDITS = 32;
+   localparam int DEFAULT_WEIGHT = 16;
+ 
++  // Picks of a critical read or die in a row over a waiting normal one, before the normal one goes
++  localparam int TIE_LIMIT = 4;
++
+   // command kinds
+   localparam logic [1:0] KIND_READ = 2'd0;
+   localparam logic [1:0] KIND_LAYOUT = 2'd1;
+diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake.sv
+--- a/rtl/read_planner/command_intake.sv	2026-12-27 06:53:20.229903956 +0000
++++ b/rtl/read_planner/command_intake.sv	2026-12-27 07:36:56.260146106 +0000
+@@ -39,6 +39,7 @@
+   output logic [20:0]  layout_entry,
+   output logic         weight_valid,
+   output logic [4:0]   weight_stream,
++  output logic         weight_class,
+   output logic [7:0]   weight_value,
+ 
+   // tags and malformed reads to release
+@@ -268,9 +269,9 @@
+   assign layout_slot = first;
+   assign layout_entry = entry;
+ 
+-  // Class 1 weights belong to the two-class revision and are dropped here
+-  assign weight_valid = consume && kind == KIND_WEIGHT && !read_class;
++  assign weight_valid = consume && kind == KIND_WEIGHT;
+   assign weight_stream = stream;
++  assign weight_class = read_class;
+   assign weight_value = entry[7:0];
+ 
+   // Announce every tag to release
+diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
+--- a/rtl/read_planner/pending_pool.sv	2026-12-27 06:14:59.421875164 +0000
++++ b/rtl/read_planner/pending_pool.sv	2026-12-27 08:55:39.653249675 +0000
+@@ -23,6 +23,10 @@
+   // scheduler
+   output logic [31:0]      stream_pending,
+   output logic [31:0][6:0] stream_charge,
++  output logic [31:0]      stream_class,
++  output logic [31:0]      stream_head_class,
++  output logic [31:0]      stream_normal,
++  output logic [31:0]      stream_critical,
+   input  logic             grant_valid,
+   input  logic [31:0]      grant_select,
+   input  logic [31:0]      held_select,
+@@ -63,6 +67,7 @@
+   logic [FIELDS_WIDTH-1:0] fields [32];
+   logic [7:0]              position [32];
+   logic [4:0]              link [32];
++  logic [31:0]             link_class;
+   logic [31:0]             charged;
+ 
+   // Packed, so that synthesis keeps each counter's reset on its flops. As unpacked arrays they became
+@@ -72,10 +77,18 @@
+   logic [31:0][4:0] stored;
+   logic [31:0][4:0] pending;
+   logic [31:0][6:0] charge;
++  logic [31:0][4:0] stored_critical;
++  logic [31:0][4:0] pending_critical;
+   logic [31:0] pending_any;
++  logic [31:0] head_class;
++  logic [31:0] follow_class;
+ 
+   logic [4:0] next_entry;
+   logic [6:0] next_charge;
++  logic       next_follow_class;
++  logic       park_follow_class;
++  logic [4:0] push_pointer;
++  logic       push_follows;
+ 
+   // Take the lowest free entry
+   always_comb begin
+@@ -136,14 +149,15 @@
+       .q      (position[index])
+     );
+ 
++    // Link the entry to the read behind it, and keep that read's class
+     store_register #(
+-      .WIDTH(5)
++      .WIDTH(6)
+     ) u_link (
+       .clk    (clk),
+       .scan_en(scan_en),
+       .enable (link_write && link_entry == 5'(index)),
+-      .d      (new_entry),
+-      .q      (link[index])
++      .d      ({push_class, new_entry}),
++      .q      ({link_class[index], link[index]})
+     );
+ 
+     // Mark a read once its slot count has been charged
+@@ -168,6 +182,24 @@
+   // Read the fields of the read at the issue stage
+   assign {issue_sequence, issue_page, issue_count, issue_class} = fields[issue_entry][FIELDS_WIDTH-1:6];
+ 
++  // Find the classes of the reads behind a started and a parked read. A parked read is the one at
++  // the issue stage, and so is a finished one, so issue_class is the class of both.
++  assign next_follow_class = link_class[next_entry];
++  assign park_follow_class = link_class[park_entry];
++
++  // Tell whether a pushed read lands right behind the pointer of its stream after this edge
++  always_comb begin
++    if (park_valid && park_stream == push_stream) begin
++      push_pointer = park_entry;
++    end else if (start_valid && start_stream == push_stream) begin
++      push_pointer = next_entry;
++    end else begin
++      push_pointer = pointer[push_stream];
++    end
++  end
++
++  assign push_follows = link_write && link_entry == push_pointer;
++
+   // Count each stream's reads: all stored, and those not yet granted
+   for (genvar index = 0; index < 32; index++) begin : g_stream
+     logic pushed;
+@@ -176,30 +208,51 @@
+     logic parked;
+     logic finished;
+     logic refer_new;
+-    logic kept;
+-    logic [4:0] pending_next;
++    logic critical_pushed;
++    logic [1:0][4:0] pending_after;
++    logic [1:0][4:0] critical_after;
++    logic [1:0]      pending_left;
+ 
+     assign pushed = push_valid && push_stream == 5'(index);
+     assign granted = grant_valid && grant_select[index];
+     assign started = start_valid && start_stream == 5'(index);
+     assign parked = park_valid && park_stream == 5'(index);
+     assign finished = finish_valid && finish_stream == 5'(index);
++    assign critical_pushed = pushed && push_class;
+ 
+     // Point at a new read when every older one has been started
+     assign refer_new = pushed && !pending_any[index] && (!held_select[index] || started);
+ 
++    // Count the reads not yet granted, and the critical ones among them, for either outcome of the
++    // grant, which comes late. A grant takes a read of the class the stream competes in.
+     // A stream that parks without waiting keeps its held or new grant, which then starts the parked
+     // read, so that read is not counted again. A stream that waits has that grant dropped.
+-    assign kept = park_resumes && (held_select[index] && !started || granted);
+-
+     always_comb begin
++      logic       kept_held;
++      logic       kept_grant;
++      logic [4:0] pending_base;
++      logic [4:0] critical_base;
++      logic       pending_take;
++      logic       critical_take;
++      kept_held = park_resumes && held_select[index] && !started;
++      kept_grant = park_resumes && !kept_held;
+       if (parked) begin
+-        pending_next = stored[index] + 5'(pushed) - 5'(kept);
+-      end else if (granted) begin
+-        pending_next = pending[index] + 5'(pushed) - 5'd1;
++        pending_base = stored[index] + 5'(pushed) - 5'(kept_held);
++        critical_base = stored_critical[index] + 5'(critical_pushed) - 5'(kept_held && issue_class);
++        pending_take = kept_grant;
++        critical_take = kept_grant && issue_class;
+       end else begin
+-        pending_next = pending[index] + 5'(pushed);
++        pending_base = pending[index] + 5'(pushed);
++        critical_base = pending_critical[index] + 5'(critical_pushed);
++        pending_take = 1'b1;
++        critical_take = stream_class[index];
+       end
++      pending_after[0] = pending_base;
++      pending_after[1] = pending_base - 5'(pending_take);
++      critical_after[0] = critical_base;
++      critical_after[1] = critical_base - 5'(critical_take);
++      pending_left[0] = pending_after[0] != 5'd0;
++      pending_left[1] = pending_after[1] != 5'd0;
+     end
+ 
+     // Keep the nonzero test in a flop of its own, since the scheduler's grant and deficit update start from it
+@@ -208,10 +261,14 @@
+         stored[index] <= 5'd0;
+         pending[index] <= 5'd0;
+         pending_any[index] <= 1'b0;
++        stored_critical[index] <= 5'd0;
++        pending_critical[index] <= 5'd0;
+       end else begin
+         stored[index] <= stored[index] + 5'(pushed) - 5'(finished);
+-        pending[index] <= pending_next;
+-        pending_any[index] <= pending_next != 5'd0;
++        pending[index] <= pending_after[granted];
++        pending_any[index] <= pending_left[granted];
++        stored_critical[index] <= stored_critical[index] + 5'(critical_pushed) - 5'(finished && issue_class);
++        pending_critical[index] <= critical_after[granted];
+       end
+     end
+ 
+@@ -238,10 +295,44 @@
+       end
+     end
+ 
++    // Keep the classes of the read at the pointer and of the one behind it
++    always_ff @(posedge clk) begin
++      if (reset) begin
++        head_class[index] <= 1'b0;
++        follow_class[index] <= 1'b0;
++      end else begin
++        if (parked) begin
++          head_class[index] <= issue_class;
++        end else if (refer_new) begin
++          head_class[index] <= push_class;
++        end else if (started) begin
++          head_class[index] <= follow_class[index];
++        end
++
++        if (pushed && push_follows) begin
++          follow_class[index] <= push_class;
++        end else if (parked) begin
++          follow_class[index] <= park_follow_class;
++        end else if (started) begin
++          follow_class[index] <= next_follow_class;
++        end
++      end
++    end
++
+     assign stream_busy[index] = stored[index] != 5'd0;
+     assign stream_busy_after[index] = stored[index] != 5'd0 && !(stored[index] == 5'd1 && finished);
+     assign stream_pending[index] = pending_any[index];
+     assign stream_charge[index] = charge[index];
++
++    // A stream competes in the class of its oldest read not yet granted, which is the one behind
++    // the pointer while a grant is held
++    assign stream_class[index] = held_select[index] ? follow_class[index] : head_class[index];
++    assign stream_head_class[index] = head_class[index];
++
++    // Tell which classes the stream has reads of not yet granted, a parked read included, for refills
++    // and for clearing a deficit. These come from the counters, since neither is in the grant loop.
++    assign stream_normal[index] = pending[index] != pending_critical[index];
++    assign stream_critical[index] = pending_critical[index] != 5'd0;
+   end
+ 
+ endmodule
+diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
+--- a/rtl/read_planner/read_planner.sv	2026-12-27 06:08:07.294217201 +0000
++++ b/rtl/read_planner/read_planner.sv	2026-12-27 06:25:28.066175114 +0000
+@@ -112,6 +112,7 @@
+   logic [20:0] layout_entry;
+   logic        weight_valid;
+   logic [4:0]  weight_stream;
++  logic        weight_class;
+   logic [7:0]  weight_value;
+   logic        tag_valid;
+   logic [8:0]  tag_id;
+@@ -127,6 +128,10 @@
+   // scheduler and pool
+   logic [31:0]      stream_pending;
+   logic [31:0][6:0] stream_charge;
++  logic [31:0]      stream_class;
++  logic [31:0]      stream_head_class;
++  logic [31:0]      stream_normal;
++  logic [31:0]      stream_critical;
+   logic             grant_valid;
+   logic [31:0]      grant_select;
+   logic [31:0]      held_select;
+@@ -232,6 +237,7 @@
+     .layout_entry     (layout_entry),
+     .weight_valid     (weight_valid),
+     .weight_stream    (weight_stream),
++    .weight_class     (weight_class),
+     .weight_value     (weight_value),
+     .tag_valid        (tag_valid),
+     .tag_id           (tag_id),
+@@ -264,6 +270,10 @@
+     .stream_busy_after(stream_busy_after),
+     .stream_pending   (stream_pending),
+     .stream_charge    (stream_charge),
++    .stream_class     (stream_class),
++    .stream_head_class(stream_head_class),
++    .stream_normal    (stream_normal),
++    .stream_critical  (stream_critical),
+     .grant_valid      (grant_valid),
+     .grant_select     (grant_select),
+     .held_select      (held_select),
+@@ -291,28 +301,34 @@
+ 
+   // Pick the stream walked next
+   stream_scheduler u_scheduler (
+-    .clk           (clk),
+-    .reset         (reset),
+-    .scan_en       (scan_en),
+-    .stream_pending(stream_pending),
+-    .stream_charge (stream_charge),
+-    .push_valid    (push_valid),
+-    .push_stream   (push_stream),
+-    .weight_valid  (weight_valid),
+-    .weight_stream (weight_stream),
+-    .weight_value  (weight_value),
+-    .park_valid    (park_valid),
+-    .park_stream   (park_stream),
+-    .park_die      (park_die),
+-    .return_valid  (return_valid),
+-    .return_die    (return_die),
+-    .park_resumes  (park_resumes),
+-    .grant_valid   (grant_valid),
+-    .grant_select  (grant_select),
+-    .held_select   (held_select),
+-    .start_ready   (start_ready),
+-    .start_valid   (start_valid),
+-    .start_stream  (start_stream)
++    .clk              (clk),
++    .reset            (reset),
++    .scan_en          (scan_en),
++    .stream_pending   (stream_pending),
++    .stream_charge    (stream_charge),
++    .stream_class     (stream_class),
++    .stream_head_class(stream_head_class),
++    .stream_normal    (stream_normal),
++    .stream_critical  (stream_critical),
++    .push_valid       (push_valid),
++    .push_stream      (push_stream),
++    .push_class       (push_class),
++    .weight_valid     (weight_valid),
++    .weight_stream    (weight_stream),
++    .weight_class     (weight_class),
++    .weight_value     (weight_value),
++    .park_valid       (park_valid),
++    .park_stream      (park_stream),
++    .park_die         (park_die),
++    .return_valid     (return_valid),
++    .return_die       (return_die),
++    .park_resumes     (park_resumes),
++    .grant_valid      (grant_valid),
++    .grant_select     (grant_select),
++    .held_select      (held_select),
++    .start_ready      (start_ready),
++    .start_valid      (start_valid),
++    .start_stream     (start_stream)
+   );
+ 
+   // Store the stream layouts
+diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_scheduler.sv
+--- a/rtl/read_planner/stream_scheduler.sv	2026-12-27 06:53:25.272575707 +0000
++++ b/rtl/read_planner/stream_scheduler.sv	2026-12-27 08:51:47.656829215 +0000
+@@ -8,12 +8,18 @@
+   // pool state
+   input  logic [31:0]      stream_pending,
+   input  logic [31:0][6:0] stream_charge,
++  input  logic [31:0]      stream_class,
++  input  logic [31:0]      stream_head_class,
++  input  logic [31:0]      stream_normal,
++  input  logic [31:0]      stream_critical,
+   input  logic             push_valid,
+   input  logic [4:0]       push_stream,
++  input  logic             push_class,
+ 
+   // weight writes
+   input  logic             weight_valid,
+   input  logic [4:0]       weight_stream,
++  input  logic             weight_class,
+   input  logic [7:0]       weight_value,
+ 
+   // streams waiting for a die credit
+@@ -35,29 +41,37 @@
+   output logic [4:0]       start_stream
+ );
+ 
+-  // Packed, so that synthesis keeps them as registers rather than memories with copied read addresses.
+-  // The named signed type keeps each element signed.
++  // Deficits and weights of each class, normal at index 0 and critical at index 1. Packed, so that
++  // synthesis keeps them as registers rather than memories with copied read addresses. The named
++  // signed type keeps each element signed.
+   typedef logic signed [15:0] deficit_t;
+-  deficit_t [31:0]    deficit;
+-  logic [7:0]         weight [32];
+-  logic [31:0]        waiting;
+-  logic [31:0][5:0]   waiting_die;
+-
+-  logic [31:0] eligible;
+-  logic [31:0] positive;
+-  logic [31:0] covered;
+-  logic [31:0] candidate;
+-  logic        refill;
+-  logic [31:0] last;
+-  logic [31:0] from_last;
+-  logic [31:0] after_last;
+-  logic [31:0] pick;
++  deficit_t [1:0][31:0]   deficit;
++  logic [1:0][31:0][7:0]  weight;
++  logic [31:0]            waiting;
++  logic [31:0][5:0]       waiting_die;
++  logic [31:0]            topped_up;
++
++  logic [31:0]      eligible;
++  logic [1:0][31:0] positive;
++  deficit_t [31:0]  head_deficit;
++  logic [31:0]      covered;
++  logic [31:0]      top_up;
++  logic [31:0]      candidate;
++  logic [31:0]      critical_candidate;
++  logic [31:0]      critical_eligible;
++  logic             refill;
++  logic             refilling;
++  logic [31:0]      last;
++  logic [31:0]      from_last;
++  logic [31:0]      after_last;
++  logic [31:0]      pick;
+ 
+   logic        held_valid;
+   logic [4:0]  held_stream;
+   logic        held_drop;
+   logic        held_free;
+ 
++  logic               held_class;
+   logic signed [15:0] held_deficit;
+   logic [7:0]         held_weight;
+   logic [6:0]         held_charge;
+@@ -75,6 +89,13 @@
+     return value & ~below;
+   endfunction
+ 
++  // First set bit at or after the start, wrapping round
++  function automatic logic [31:0] first_from(input logic [31:0] value, input logic [31:0] start);
++    logic [31:0] upper;
++    upper = value & start;
++    return upper != 32'd0 ? lowest(upper) : lowest(value);
++  endfunction
++
+   // Index of a one-hot vector
+   function automatic logic [4:0] encode(input logic [31:0] value);
+     logic [4:0] index;
+@@ -87,35 +108,61 @@
+     return index;
+   endfunction
+ 
+-  // Find eligible streams and their deficits
++  // Find eligible streams and their deficits in the class each competes in
+   for (genvar index = 0; index < 32; index++) begin : g_test
++    logic [1:0] covered_class;
++    logic       passed;
++    logic       competes_critical;
++
+     assign eligible[index] = stream_pending[index] && !waiting[index];
+-    assign positive[index] = deficit[index] > 16'sd0;
++    assign positive[0][index] = deficit[0][index] > 16'sd0;
++    assign positive[1][index] = deficit[1][index] > 16'sd0;
+ 
+-    // The stream held for the second stage is tested as if already charged
+-    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
+-    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
++    // The stream held for the second stage is tested as if already charged, when its next read has
++    // the class of the held one. Both classes are compared, so that the class selects a result.
++    assign covered_class[0] = deficit[0][index] > $signed({9'd0, stream_charge[index]});
++    assign covered_class[1] = deficit[1][index] > $signed({9'd0, stream_charge[index]});
++    assign covered[index] = covered_class[stream_head_class[index]];
++    assign head_deficit[index] = stream_head_class[index] ? deficit[1][index] : deficit[0][index];
++    assign passed = held_select[index] && stream_head_class[index] == stream_class[index] ? covered[index]
++                                                                                         : positive[stream_class[index]][index];
++
++    // A stream that competes as critical with its critical deficit spent is topped up once a round, and
++    // counts as positive meanwhile. A waiting stream's held grant is dropped, so it competes in the class
++    // of its parked read.
++    assign competes_critical = waiting[index] ? stream_head_class[index] : stream_class[index];
++    assign top_up[index] = stream_pending[index] && competes_critical && !positive[1][index] && !topped_up[index];
++
++    assign candidate[index] = eligible[index] && (passed || top_up[index]);
+   end
+ 
+-  // Search from the last granted stream, or from the one after it on a refill
++  // Search from the last granted stream, or from the one after it on a refill, critical streams first
++  assign critical_candidate = candidate & stream_class;
++  assign critical_eligible = eligible & stream_class;
+   assign refill = candidate == 32'd0;
++  assign refilling = grant_valid && refill;
+   assign after_last = from_last & ~last;
+ 
+   for (genvar index = 0; index < 32; index++) begin : g_from_last
+     assign from_last[index] = |last[index:0];
+   end
+ 
+-  // Search both ways at once, so that the refill test only selects the result
++  // Search every set at once, so that the class and refill tests only select the result. The normal
++  // search takes every candidate, since it is used only when no candidate competes as critical.
+   always_comb begin
+-    logic [31:0] upper_candidate;
+-    logic [31:0] upper_eligible;
+-    logic [31:0] pick_candidate;
++    logic [31:0] pick_critical;
++    logic [31:0] pick_normal;
+     logic [31:0] pick_eligible;
+-    upper_candidate = candidate & from_last;
+-    upper_eligible = eligible & after_last;
+-    pick_candidate = upper_candidate != 32'd0 ? lowest(upper_candidate) : lowest(candidate);
+-    pick_eligible = upper_eligible != 32'd0 ? lowest(upper_eligible) : lowest(eligible);
+-    pick = refill ? pick_eligible : pick_candidate;
++    pick_critical = first_from(critical_candidate, from_last);
++    pick_normal = first_from(candidate, from_last);
++    pick_eligible = first_from(critical_eligible != 32'd0 ? critical_eligible : eligible, after_last);
++    if (critical_candidate != 32'd0) begin
++      pick = pick_critical;
++    end else if (refill) begin
++      pick = pick_eligible;
++    end else begin
++      pick = pick_normal;
++    end
+   end
+ 
+   // Second stage: start the held grant, or drop it if its stream waits
+@@ -143,16 +190,27 @@
+     end
+   end
+ 
+-  // Charge the started read. Deficits stay within -63 and 16320, so no saturation is needed.
+-  assign held_deficit = deficit[held_stream];
+-  assign held_weight = weight[held_stream];
++  // Charge the started read to the deficit of its class. Every addition is made to a deficit that is not
++  // positive, so deficits stay within -63 and 16320 and need no saturation.
++  //
++  // A deficit that is added to lies within -63 and 0, so its bits 15 to 6 are all ones or all zeros.
++  // Adding 64 times the weight therefore takes the weight alone, less one for a negative deficit, into
++  // those bits, and keeps bits 5 to 0.
++  function automatic logic [15:0] refilled(input logic negative, input logic [5:0] fraction,
++                                          input logic [7:0] quantum);
++    return {{2'd0, quantum} - 10'(negative), fraction};
++  endfunction
++
++  assign held_class = stream_head_class[held_stream];
++  assign held_deficit = head_deficit[held_stream];
++  assign held_weight = held_class ? weight[1][held_stream] : weight[0][held_stream];
+   assign held_charge = stream_charge[held_stream];
+   assign charged = held_deficit - $signed({9'd0, held_charge});
+-  assign charged_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0}) - $signed({9'd0, held_charge});
++  assign charged_refilled = refilled(charged[15], charged[5:0], held_weight);
+ 
+-  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
+-  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
+-  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
++  // Clear a positive normal deficit when the stream has no normal read left to grant. The test takes
++  // the sign bit alone, which also clears a zero, to keep the zero test off the deficit update path.
++  assign emptied = !stream_normal[held_stream] && !(push_valid && push_stream == held_stream && !push_class);
+ 
+   // A credit for the parked die that returns in the cycle of the park is not seen by the walker, so the
+   // stream does not wait for it
+@@ -162,44 +220,75 @@
+   assign park_resumes = park_valid && park_returned;
+ 
+   for (genvar index = 0; index < 32; index++) begin : g_stream
+-    logic refilled;
+     logic waited;
+     logic woken;
+     logic [2:0] channel;
+ 
+-    assign refilled = grant_valid && refill && eligible[index];
+-
+-    always_ff @(posedge clk) begin
+-      if (reset) begin
+-        deficit[index] <= 16'sd0;
+-      end else if (start_valid && held_select[index]) begin
+-        if (refilled) begin
+-          deficit[index] <= charged_refilled;
+-        end else if (emptied && !charged[15]) begin
+-          deficit[index] <= 16'sd0;
+-        end else begin
+-          deficit[index] <= charged;
++    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
++      logic charging;
++      logic available;
++      logic spent;
++      logic added;
++      logic dropped;
++
++      assign charging = start_valid && held_select[index] && stream_head_class[index] == 1'(class_index);
++      assign available = class_index == 1 ? stream_critical[index] : stream_normal[index];
++
++      // Refill a spent deficit, after this cycle's charge, of each class the stream has a read of. The
++      // critical adder also makes the top-up, so both in one cycle add once.
++      assign spent = charging ? !covered[index] : !positive[class_index][index];
++      assign added = (refilling && available && spent) || (class_index == 1 && top_up[index]);
++
++      // Drop normal credit once the last normal read starts, and critical credit at a refill
++      assign dropped = class_index == 1 ? refilling && !available : emptied;
++
++      always_ff @(posedge clk) begin
++        if (reset) begin
++          deficit[class_index][index] <= 16'd0;
++        end else if (charging) begin
++          if (added) begin
++            deficit[class_index][index] <= charged_refilled;
++          end else if (dropped && !charged[15]) begin
++            deficit[class_index][index] <= 16'd0;
++          end else begin
++            deficit[class_index][index] <= charged;
++          end
++        end else if (added) begin
++          deficit[class_index][index] <= refilled(deficit[class_index][index][15], deficit[class_index][index][5:0],
++                                                  weight[class_index][index]);
++        end else if (class_index == 1 && dropped && positive[1][index]) begin
++          deficit[class_index][index] <= 16'd0;
+         end
+-      end else if (refilled) begin
+-        deficit[index] <= deficit[index] + $signed({2'd0, weight[index], 6'd0});
+       end
+-    end
+ 
+-    // Store a weight of 0 as 1. Bit 4 is kept inverted, so the gated register's reset value of 0 reads as 16.
+-    logic [7:0] weight_stored;
++      // Store a weight of 0 as 1. Bit 4 is kept inverted, so the gated register's reset value of 0 reads as 16.
++      logic [7:0] weight_stored;
+ 
+-    gated_register #(
+-      .WIDTH(8)
+-    ) u_weight (
+-      .clk    (clk),
+-      .reset  (reset),
+-      .scan_en(scan_en),
+-      .enable (weight_valid && weight_stream == 5'(index)),
+-      .d      ((weight_value == 8'd0 ? 8'd1 : weight_value) ^ 8'h10),
+-      .q      (weight_stored)
+-    );
++      gated_register #(
++        .WIDTH(8)
++      ) u_weight (
++        .clk    (clk),
++        .reset  (reset),
++        .scan_en(scan_en),
++        .enable (weight_valid && weight_stream == 5'(index) && weight_class == 1'(class_index)),
++        .d      ((weight_value == 8'd0 ? 8'd1 : weight_value) ^ 8'h10),
++        .q      (weight_stored)
++      );
++
++      assign weight[class_index][index] = weight_stored ^ 8'h10;
++    end
+ 
+-    assign weight[index] = weight_stored ^ 8'h10;
++    // Mark a top-up for the round. A refill starts the round with the flag set exactly where critical
++    // credit is left, which is where the stream has a critical read.
++    always_ff @(posedge clk) begin
++      if (reset) begin
++        topped_up[index] <= 1'b0;
++      end else if (refilling) begin
++        topped_up[index] <= stream_critical[index];
++      end else if (top_up[index]) begin
++        topped_up[index] <= 1'b1;
++      end
++    end
+ 
+     // Wait for a credit of the die that stopped the walk
+     assign waited = park_valid && park_stream == 5'(index);
