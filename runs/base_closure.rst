@@ -140,4 +140,9 @@ The top's control-mutant figure fell from 100% to 85% against the bar of 70%. On
 
 The bench parks only some streams, so it does not see these. The partition's figures are those of P13.
 
-What was not run: the make signoff run was not one unbroken run from the empty folder, as described above.
+Hand-off views
+--------------
+
+``make handoff-base`` on the same build folder collected the base revision's hand-off set: 38 files for each level (GDS, netlist, LEF, Liberty and sign-off's SPEF at SS, TT and FF, the SDC of both modes, the sign-off report, the own checks' output and the level's rows of ``runs/signoff.csv``), the partition's abstracts beside the top, and a manifest of 80 files with their sizes and SHA-256.
+
+What was not run: the ``make signoff`` run was not one unbroken run from the empty folder, as described above. The ``make signoff`` of later commits builds both revisions, and it has not been run end to end.

@@ -2,68 +2,87 @@
 
 The read planner is the block of an eight-channel NVMe SSD controller that turns host read commands into flash die reads. The host tags each read with a stream and a range of slots in that stream's superblock layout. The planner looks the slots up in its layout table, schedules the 32 streams by deficit round-robin, issues one die read per cycle to free dies across 64 dies, merges reads of one command on different planes of a die, and releases each command to the host once all of its die reads have completed, in order within its stream. It is built in ASAP7 at 850 MHz as a top level, `read_planner`, and four copies of one hardened partition, `channel_group`, each serving two channels.
 
-![Routed top level, the power mesh left out](doc/images/read_planner_routed.png)
+![Routed top level of run T17, its standard cells coloured by unit](doc/images/read_planner_units.png)
 
-The picture shows the routed top level of run T16b, with its M8 and M9 power mesh left out, the four routed partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner. The routed partition of run P6 is in `doc/images/channel_group_routed.png`, and the placed top of run T6 in `doc/images/read_planner_placed.png`.
+The picture shows the routed top level of run T17, each of its 48,909 standard cells coloured by the unit it belongs to, with the four partitions along the north edge, the four layout SRAMs in the middle of the south band and the two tag table register files at the south-west corner (`make pictures`). The top's logic fills the west and middle of the band and leaves its east end nearly empty, since the host ports, the pool, the scheduler and release sit in the west. `doc/images/read_planner_clock.png` shows the same layout's clock structure: the trunk from the south-west corner, the H-tree to the four partition clock pins, the taps and the tree below them. The routed partition of run P6 is in `doc/images/channel_group_routed.png`.
 
-## Targets and results
+The block ships in two revisions in one outline. The base revision carries the class bits of the descriptors and decides nothing on them. The final revision adds two-class stream priority: streams that the host marks latency-critical get their own weight in the scheduler and win ties in the die arbiter (interface specification, section Final revision). Its RTL and testbench are patches in `eco/`, which make applies to a copy of the sources.
 
-Figures come from the runs in `runs/` (run, commit): P13 (efb111e) for the routed partition and its sign-off run, T16b (the ECO and later stages of b7f1060 on the routed layout of T16, which is commit fa6247a on P13) for the routed top, its sign-off run and the own checks, and `make bench-read_planner` and `make bench-channel_group` (run "bench" in the table) for the testbench, coverage and mutants, which CI repeats on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
+## Base revision: targets and results
+
+The figures come from the release run of the base (`runs/base_closure.rst`): a clean clone of commit 7cc344b built into an empty build folder by `make partition` and `make signoff`, partition P14 and top T17. The run stopped once, in the top's ECO stage (GRT-0116), and went on from that stage on commit aef1ba1, which lets the ECO's incremental global route pass congestion to the detailed router. The testbench, coverage and mutants are those of the same sign-off runs, and CI repeats them on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, partition | 1.176 ns | WNS +61.0 ps routed | P13 |
-| hold at FF, partition | 0 | +7.4 ps routed | P13 |
-| core clock, setup at SS, top | 1.176 ns | +3.8 ps in sign-off, +5.6 ps in the flow after the ECO (-15.8 ps before it); +13.8 ps in flat timing | T16b |
-| hold at FF, top | 0 | +3.5 ps routed; +3.3 ps in flat timing, both modes | T16b |
-| die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | bench |
-| command to first die read, idle die | at most 12 cycles | 11 | bench |
-| partition cells | about 24,000 | 23,005 synthesized, 25,672 routed, lookahead depth 4 | P13 |
-| top cells of its own | about 16,000 | 44,489 placed, 48,689 routed | T16, T16b |
-| all placed cells | about 112,000 | 151,377 (4 x 25,672 + 48,689 routed) | P13, T16b |
-| partition utilization | 51% on the routed base | 50.4% | P13 |
-| partition outline | about 80 x 120 um, 1:1.5 | die 88.128 x 129.060 um, core 85.968 x 126.900 um | P13 |
-| top outline | about 370 x 185 um, 2:1 | die 404.352 x 202.500 um | T16b |
-| channels between partitions | at most 12 um | 10.368 um | T16b |
-| SLVT share | at most 32% | partition 0%, top 4.8% (2,345 of 48,689 cells, from setup repair) | P13, T16b |
-| scan chains | four per level, about 1,200 flops each | partition 1,251, 1,251, 1,250, 1,250; top 4 x 1,777; shift passes through all 20 on the final netlists | P13, T16b |
-| partition clock insertion at SS | at most 300 ps | 226.6 ps mean, 244.6 ps at most | P13 |
-| partition port registers from the mean | 45 ps at SS and FF | 21.9 ps at SS, 12.2 ps at FF | P13 |
-| register clock insertion at SS, flat | at most 600 ps | 460.0 to 549.7 ps | T16b |
-| port register skew, flat | at most 100 ps | 83.5 ps at SS, 48.4 ps at FF | T16b |
-| clock slew | 60 ps at TT | 57.9 ps, partition; sign-off's clocks check passes at the top | P13, T16b |
-| static IR drop | 3% per rail, shared as 1% for the partition and 2% for the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.66% on VSS, partitions in | P13, T16b |
-| testbench | every run passes | every run passes | bench |
-| line and branch coverage | 90% | 100% and 100% at both levels | bench |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 96.7% and 95% | bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 28 checks pass and port buffers is open on a tool fault (see below) | P13, T16b |
+| core clock, setup at SS, partition | 1.176 ns | WNS +61.0 ps routed | P14 |
+| hold at FF, partition | 0 | +7.4 ps routed | P14 |
+| core clock, setup at SS, top | 1.176 ns | +12.5 ps in sign-off (-54.5 ps before the ECO); +14.0 ps in flat timing | T17 |
+| hold at FF, top | 0 | +3.0 ps in sign-off, both modes; +2.9 ps in flat timing | T17 |
+| die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | T17 |
+| command to first die read, idle die | at most 12 cycles | 11 | T17 |
+| partition cells | 24,000 (specification, corrected plan and estimate alike) | 23,005 synthesized, 25,672 routed, lookahead depth 4 | P14 |
+| top cells of its own | about 43,000 (corrected plan); 16,000 (first estimate) | 43,529 synthesized, 48,909 routed | T17 |
+| all placed cells | about 151,000 (corrected plan); 112,000 (first estimate) | 151,597 (4 x 25,672 + 48,909 routed) | P14, T17 |
+| partition utilization | 51% on the routed base | 50.4% | P14 |
+| outline, frozen at RTL freeze | partition 88.128 x 129.060 um, top 404.352 x 202.500 um | the same, goals pass at both levels | P14, T17 |
+| channels between partitions | at most 12 um | 10.368 um | T17 |
+| SLVT share | at most 32% | partition 0%, top 4.3% (2,123 of 48,909 cells, from setup repair) | P14, T17 |
+| scan chains | four per level, within 1% of each other | partition 1,250 to 1,251 flops (12.5 us a load at 100 MHz); top 1,774 to 1,775 (17.8 us); shift passes through all 20 on the final netlists | P14, T17 |
+| partition clock insertion at SS | at most 300 ps | 226.6 ps mean, 244.6 ps at most | P14 |
+| partition port registers from the mean | 45 ps at SS and FF | 21.9 ps at SS, 12.2 ps at FF | P14 |
+| register clock insertion at SS, flat | at most 600 ps | 466.6 to 546.9 ps | T17 |
+| port register skew, flat | at most 100 ps | 69.5 ps at SS, 44.9 ps at FF | T17 |
+| clock slew | 60 ps | 57.9 ps in the partition, 42.9 ps at the top | P14, T17 |
+| static IR drop | 3% per rail, 1% in the partition and 2% at the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.66% on VSS, partitions in | P14, T17 |
+| power, TT | | 96.9 mW for the whole block, partitions in | T17 |
+| four-state reset on the final netlists | no control output unknown | both levels pass | P14, T17 |
+| testbench | every run passes | every run passes | P14, T17 |
+| line and branch coverage | 90% | 100% and 100% at both levels | P14, T17 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 85% (3 survivors, below); partition 96.7% and 95% | P14, T17 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 27 checks pass and port buffers is open on a tool fault (below) | P14, T17 |
+
+## Final revision: where it stands
+
+The final revision is specified, reviewed and written, and not yet routed or signed off. Its RTL patch passes the final testbench at both levels, including the run `classes` with 14 cases of the class rules and the review's cases, and the base runs, with `die_reads_per_kcycle` 1000 and `first_read_cycles` 11 on the workload with both classes. Its partition places in the frozen outline at 51.4% utilization with +68.3 ps of setup, and its top misses setup at placement by 154 ps in the scheduler's select, which the RTL patch must shorten before the final revision is routed (`runs/final_trial.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| partition cells | about 26,000 | 25,297 synthesized | F1 |
+| top cells of its own | about 46,000 | 53,817 synthesized, 23.6% over the base | F3 |
+| partition utilization in the frozen outline | at most 56% routed | 51.4% placed, about 54% expected routed | F1 |
+| setup at SS, placed | | partition +68.3 ps; top -154.0 ps | F1, F3 |
+| pins, macros and outline against the base | unchanged | unchanged at placement, both levels | F1, F3 |
+| testbench, coverage, mutants | as the base | bench 15 of 15 at both levels; coverage and mutants run in CI | CI |
+| sign-off | SIGNOFF PASS at both levels | not run | |
 
 ## What is closed and what is open
 
-The partition is signed off: run P13 gave SIGNOFF PASS in both modes, with every check of the command passing, and its own checks pass (utilization 50.4%, SLVT share 0%, scan shift through its four chains and the four-state reset on its final netlist). A rebuild from a clean clone of commit ec0a5af, with `make partition` on 6 threads as in P13, gave the same netlists, DEF and views byte for byte, and run T15 rebuilt it again from an empty build folder on a new machine, with the same figures and the same sign-off result (27 checks pass and the rest do not apply).
+The base revision's partition is signed off: run P14, the release run from an empty build folder, gave SIGNOFF PASS with 27 checks passed, its netlist the same byte for byte as P13's, and every own check passes on it.
 
-The top level is not signed off. Run T16b, on the RTL with the pending pool fix (below), reached GDS with no routing violation, at +3.8 ps setup at SS and +3.5 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 28 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Power reads 97.3 mW and IR drop 1.60% on VDD and 1.66% on VSS, with the partitions in. Every own check passes on T16b, flat timing in both modes at SS and FF among them, except the length of the top's scan chains. Run T15, the release run of `make signoff` from an empty build folder on the RTL before the fix, gave the same verdict.
+The base revision's top is not signed off. Run T17 reached GDS with no routing violation, at +12.5 ps setup at SS and +3.0 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 27 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, goals, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Every own check passes on T17: flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels.
 
-The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and in T15 and T16b the top's own hold and flat hold agree within 0.2 ps.
+The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and the top's own hold and flat hold agree within 0.1 ps in T17.
 
 What is open, each with its figure in `signoff/pending` where it is a miss:
 
-- Sign-off's port buffer check reads each partition as its timing view, so the 704 top ports that join partition pins alone (T16b) meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
-- The top's own logic is 44,489 placed cells (T16) against the early estimate of 16,000. The specification's planned size is corrected to the measured one, and the scan chains are held to balance within each level (1,777 flops on each of the top's four chains, 17.8 us a load at 100 MHz) in place of the estimate's 1,200.
-- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of several hundred cells at each of them.
+- Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again in T17, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
+- Three control mutants of the top survive on parks of streams 11 and 12 (`runs/base_closure.rst`), because the bench parks only some streams. They need a better test, and the figure of 85% is above the bar of 70%.
+- The final revision's top misses setup at placement by 154 ps (F3), and its own logic is 53,817 synthesized cells against the plan's 46,000. It is not routed, its sign-off and own checks have not run, and the hand-off set of the final revision cannot be built yet.
+- A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
-- A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added. The 962 to 982 seen earlier with short reads on one group alone was not traced apart from this.
+- A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
+- The sustained run's figure counts die reads in a 6,000-cycle window, and a window placed elsewhere in the same run counts 5,984 to 6,012, so the figure can read 997 to 1002 from a design that loses no die read (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The testbench leaves one mutant of the partition alive: the die arbiter's round-robin pointer moving in every cycle, which changes only the order in which idle dies are served, and that order is free (`tb/README.rst`, Known limits).
 - The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
 
 ## RTL freeze
 
-The RTL is frozen for the base. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. Run P13 made one, in the partition's output stage, for the flat hold misses at the ready inputs (`runs/partition_route.rst`). Commit fa6247a made a second, in the top's pending pool, for the testbench run `groupmix`, which failed with die reads for released and malformed tags after a park whose die credit returned in the park cycle (`runs/bench_findings.rst`, Parks while the die's credit returns). The partition's outline follows its synthesized area at 51% until the base is signed off, so P13 came out one row shorter than P12, and the position reference in `signoff/reference/` was saved again from P13 and T13, and T14 to T16b match it. The partition utilization is measured by the plan's one definition (standard cells without fill, taps and clock tree in, plus macros, over the core) on the routed base.
+The RTL is frozen for the base. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in `runs/`. Run P13 made one, in the partition's output stage, for the flat hold misses at the ready inputs (`runs/partition_route.rst`). Commit fa6247a made a second, in the top's pending pool, for the testbench run `groupmix`, which failed with die reads for released and malformed tags after a park whose die credit returned in the park cycle (`runs/bench_findings.rst`, Parks while the die's credit returns). Commits 232e439 and 7cc344b made a third, declaring the top's reset arrays packed: as memories, their resets were folded into data selects that left four pool counter bits unknown through reset in the mapped netlist (`runs/reset_check.rst`), and two registered read addresses were copied into 10 flops that served no function (specification, section Size). The outline is frozen as the limits give it, and the position reference in `signoff/reference/` was saved from P13 and T13. T14 to T17 match it, and the final revision's floorplan, macro and pin stages read it. The partition utilization is measured by the plan's one definition (standard cells without fill, taps and clock tree in, plus macros, over the core) on the routed base.
 
 | Level | Die | Core | Utilization |
 |---|---|---|---|
-| `channel_group` | 88.128 x 129.060 um | 85.968 x 126.900 um (1.080 um margin) | 50.4% (run P13) |
-| `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 68.1% placed (run T16), 68.6% routed (run T16b), partitions and SRAMs in |
+| `channel_group` | 88.128 x 129.060 um | 85.968 x 126.900 um (1.080 um margin) | 50.4% (run P14) |
+| `read_planner` | 404.352 x 202.500 um | 404.352 x 202.230 um (bottom row left out) | 68.1% placed, 68.6% routed (run T17), partitions and SRAMs in |
 
 ## Using the repository
 
@@ -75,13 +94,19 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad case), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit b7f1060 it took 14 min 33 s.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of both revisions, four runs side by side, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad cases), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit c2c86f7 it took 15 min 14 s, with other runs on the machine.
 
 | Target | What it does |
 |---|---|
 | `make partition` | `channel_group` from RTL to GDS, and its views for the top (LEF, Liberty at SS, TT and FF) |
 | `make top` | `read_planner` from RTL to GDS on the partition's views, with the timing ECO on the routed layout, and its own LEF and Liberty |
-| `make signoff` | every level to GDS, the own checks, then `signoff run` on each level |
+| `make signoff` | both revisions at both levels to GDS, side by side, their own checks, `signoff run` on each level, then `make handoff` |
+| `make signoff-revision` | the same for one revision, the base unless `REVISION=final` and its build folder are given |
+| `make final-sources`, `make final-partition`, `make final-top` | the final revision's patched sources in `build/final/src`, and its levels in the frozen outline |
+| `make final-bench-read_planner`, `make final-bench-channel_group` | the final revision's testbench, coverage and mutants through `signoff` |
+| `make handoff` | the hand-off views of both revisions and levels, with a manifest, in `build/handoff/` |
+| `make pictures` | the routed top's cells by unit and its clock structure, into `doc/images/` |
+| `make unit-sizes` | synthesized cells and flops of each unit of both levels |
 | `make ci` | the partition through placement and the checks that stop a landing |
 | `make check-floorplan` | the floorplan and scan check at both levels |
 | `make scan-sim`, `make reset-sim` | the scan shift through every chain, and the four-state reset simulation |
@@ -91,9 +116,9 @@ It runs the reference model tests, `signoff run --only lock,design,bench,coverag
 | `make model` | the two Murphi models and their variants that must fail, outside CI |
 | `make bench-read_planner` | the testbench, coverage and mutants through `signoff` at the top level |
 
-Every stage writes its database under `build/LEVEL/` and is redone when the content of its inputs changes. `build/` can be a link to a cache folder, `make B=DIR` builds in another folder, and a build folder can be moved or copied without being redone. `THREADS` sets the thread count of every OpenROAD stage (default 8), and runs repeat exactly at a fixed count.
+Every stage writes its database under `build/LEVEL/` and is redone when the content of its inputs changes. `build/` can be a link to a cache folder, `make B=DIR` builds in another folder, and a build folder can be moved or copied without being redone. `THREADS_channel_group` and `THREADS_read_planner` set the thread count of each level's OpenROAD stages (6 and 8, as every recorded run was made), and runs repeat exactly at a fixed count.
 
-The hand-off files of each level are `final.gds`, `final.v`, `final.spef` and `final.def` under `build/LEVEL/`, the views under `build/LEVEL/views/`, and the constraints in `constraints/` (one SDC for each level and mode). `doc/integration.rst` describes them.
+`make handoff` collects the hand-off files of each revision and level into `build/handoff/REVISION/LEVEL/`: GDS, netlist, LEF, Liberty at SS, TT and FF, sign-off's SPEF at each corner, the SDC of each mode, the partition's abstracts beside the top, and the run record, with a manifest. `doc/integration.rst` describes them.
 
 ## Documents
 
