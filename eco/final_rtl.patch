@@ -365,7 +365,7 @@ diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake
    // Announce every tag to release
 diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
 --- a/rtl/read_planner/pending_pool.sv	2026-12-27 06:14:59.421875164 +0000
-+++ b/rtl/read_planner/pending_pool.sv	2026-12-27 08:55:39.653249675 +0000
++++ b/rtl/read_planner/pending_pool.sv	2026-12-27 09:52:04.524976189 +0000
 @@ -23,6 +23,10 @@
    // scheduler
    output logic [31:0]      stream_pending,
@@ -377,7 +377,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
    input  logic             grant_valid,
    input  logic [31:0]      grant_select,
    input  logic [31:0]      held_select,
-@@ -63,6 +67,7 @@
+@@ -63,19 +67,32 @@
    logic [FIELDS_WIDTH-1:0] fields [32];
    logic [7:0]              position [32];
    logic [4:0]              link [32];
@@ -385,7 +385,10 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
    logic [31:0]             charged;
  
    // Packed, so that synthesis keeps each counter's reset on its flops. As unpacked arrays they became
-@@ -72,10 +77,18 @@
+   // memories whose reset ABC folded into the data select, which left mapped flops unknown through reset.
+   logic [31:0][4:0] tail;
+   logic [31:0][4:0] pointer;
++  logic [31:0][4:0] following;
    logic [31:0][4:0] stored;
    logic [31:0][4:0] pending;
    logic [31:0][6:0] charge;
@@ -396,6 +399,9 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
 +  logic [31:0] follow_class;
  
    logic [4:0] next_entry;
++  logic [4:0] park_following;
++  logic [4:0] new_following;
++  logic [4:0] next_following;
    logic [6:0] next_charge;
 +  logic       next_follow_class;
 +  logic       park_follow_class;
@@ -404,7 +410,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
  
    // Take the lowest free entry
    always_comb begin
-@@ -136,14 +149,15 @@
+@@ -136,14 +153,15 @@
        .q      (position[index])
      );
  
@@ -423,7 +429,14 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
      );
  
      // Mark a read once its slot count has been charged
-@@ -168,6 +182,24 @@
+@@ -162,12 +180,35 @@
+   assign start_entry = pointer[start_stream];
+   assign {start_window, start_offset} = position[start_entry];
+   assign start_last = fields[start_entry][5:0];
+-  assign next_entry = link[start_entry];
++  assign next_entry = following[start_stream];
+   assign next_charge = charged[next_entry] ? 7'd0 : fields[next_entry][13:7];
+ 
    // Read the fields of the read at the issue stage
    assign {issue_sequence, issue_page, issue_count, issue_class} = fields[issue_entry][FIELDS_WIDTH-1:6];
  
@@ -445,10 +458,15 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
 +
 +  assign push_follows = link_write && link_entry == push_pointer;
 +
++  // Find the link of each entry that a pointer can move to, as it stands after this edge
++  assign park_following = link_write && link_entry == park_entry ? new_entry : link[park_entry];
++  assign new_following = link_write && link_entry == new_entry ? new_entry : link[new_entry];
++  assign next_following = link_write && link_entry == next_entry ? new_entry : link[next_entry];
++
    // Count each stream's reads: all stored, and those not yet granted
    for (genvar index = 0; index < 32; index++) begin : g_stream
      logic pushed;
-@@ -176,30 +208,51 @@
+@@ -176,30 +217,51 @@
      logic parked;
      logic finished;
      logic refer_new;
@@ -508,7 +526,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
      end
  
      // Keep the nonzero test in a flop of its own, since the scheduler's grant and deficit update start from it
-@@ -208,10 +261,14 @@
+@@ -208,10 +270,14 @@
          stored[index] <= 5'd0;
          pending[index] <= 5'd0;
          pending_any[index] <= 1'b0;
@@ -525,10 +543,26 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
        end
      end
  
-@@ -238,10 +295,44 @@
+@@ -238,10 +304,60 @@
        end
      end
  
++    // Keep the link of the entry at the pointer, so that a start reads the entry behind it with one
++    // select less. It follows the link from the stream's first push on, before it is ever read.
++    always_ff @(posedge clk) begin
++      if (reset) begin
++        following[index] <= 5'd0;
++      end else if (parked) begin
++        following[index] <= park_following;
++      end else if (refer_new) begin
++        following[index] <= new_following;
++      end else if (started) begin
++        following[index] <= next_following;
++      end else if (link_write && link_entry == pointer[index]) begin
++        following[index] <= new_entry;
++      end
++    end
++
 +    // Keep the classes of the read at the pointer and of the one behind it
 +    always_ff @(posedge clk) begin
 +      if (reset) begin
@@ -670,8 +704,88 @@ diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
    // Store the stream layouts
 diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_scheduler.sv
 --- a/rtl/read_planner/stream_scheduler.sv	2026-12-27 06:53:25.272575707 +0000
-+++ b/rtl/read_planner/stream_scheduler.sv	2026-12-27 08:51:47.656829215 +0000
-@@ -8,12 +8,18 @@
++++ b/rtl/read_planner/stream_scheduler.sv	2026-12-27 10:46:06.404030486 +0000
+@@ -1,5 +1,79 @@
+ // Stream scheduler
+ 
++// First request at or after a start, wrapping round. The search runs over groups of four streams and
++// halves of four groups, whose summaries are kept, so that synthesis does not fold it back into a ripple
++// over all streams.
++module wrap_search (
++  input  logic [31:0] request,
++  input  logic [31:0] start,
++  output logic        found,
++  output logic [31:0] first
++);
++
++  (* keep *) logic [7:0] upper_any;
++  (* keep *) logic [7:0] group_any;
++  (* keep *) logic [1:0] upper_half;
++  (* keep *) logic [1:0] half_any;
++  logic [31:0] upper;
++  logic [7:0]  upper_group;
++  logic [7:0]  first_group;
++  logic        wrapped;
++
++  // Summarize each group and half, from the start and in all
++  assign upper = request & start;
++
++  for (genvar group = 0; group < 8; group++) begin : g_group
++    assign upper_any[group] = |upper[4 * group +: 4];
++    assign group_any[group] = |request[4 * group +: 4];
++  end
++
++  for (genvar half = 0; half < 2; half++) begin : g_half
++    assign upper_half[half] = |upper_any[4 * half +: 4];
++    assign half_any[half] = |group_any[4 * half +: 4];
++  end
++
++  assign wrapped = upper_half == 2'd0;
++  assign found = half_any != 2'd0;
++
++  // Pick the first group, with none before it in its half or in the half below
++  for (genvar group = 0; group < 8; group++) begin : g_first_group
++    localparam int BASE = group / 4 * 4;
++
++    logic upper_before;
++    logic any_before;
++
++    if (group == BASE) begin : g_head
++      assign upper_before = 1'b0;
++      assign any_before = 1'b0;
++    end else begin : g_rest
++      assign upper_before = |upper_any[group - 1:BASE];
++      assign any_before = |group_any[group - 1:BASE];
++    end
++
++    if (group < 4) begin : g_low
++      assign upper_group[group] = upper_any[group] && !upper_before;
++      assign first_group[group] = group_any[group] && !any_before;
++    end else begin : g_high
++      assign upper_group[group] = upper_any[group] && !upper_before && !upper_half[0];
++      assign first_group[group] = group_any[group] && !any_before && !half_any[0];
++    end
++  end
++
++  // Pick the first stream within the group
++  for (genvar index = 0; index < 32; index++) begin : g_first
++    localparam int GROUP = index / 4;
++    localparam int BASE = GROUP * 4;
++
++    if (index == BASE) begin : g_head
++      assign first[index] = wrapped ? first_group[GROUP] && request[index] : upper_group[GROUP] && upper[index];
++    end else begin : g_rest
++      assign first[index] = wrapped ? first_group[GROUP] && request[index] && request[index - 1:BASE] == '0
++                                    : upper_group[GROUP] && upper[index] && upper[index - 1:BASE] == '0;
++    end
++  end
++
++endmodule
++
+ module stream_scheduler (
+   input  logic             clk,
+   input  logic             reset,
+@@ -8,12 +82,18 @@
    // pool state
    input  logic [31:0]      stream_pending,
    input  logic [31:0][6:0] stream_charge,
@@ -690,7 +804,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    input  logic [7:0]       weight_value,
  
    // streams waiting for a die credit
-@@ -35,29 +41,37 @@
+@@ -35,45 +115,43 @@
    output logic [4:0]       start_stream
  );
  
@@ -721,7 +835,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +  logic [31:0]            topped_up;
 +
 +  logic [31:0]      eligible;
-+  logic [1:0][31:0] positive;
++  (* keep *) logic [1:0][31:0] positive;
 +  deficit_t [31:0]  head_deficit;
 +  logic [31:0]      covered;
 +  logic [31:0]      top_up;
@@ -730,42 +844,50 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +  logic [31:0]      critical_eligible;
 +  logic             refill;
 +  logic             refilling;
-+  logic [31:0]      last;
++  logic [4:0]       last;
 +  logic [31:0]      from_last;
 +  logic [31:0]      after_last;
 +  logic [31:0]      pick;
++  logic [31:0]      pick_critical;
++  logic [31:0]      pick_normal;
++  logic [31:0]      pick_eligible;
++  logic             critical_found;
++  logic             normal_found;
++  logic             eligible_found;
  
    logic        held_valid;
    logic [4:0]  held_stream;
    logic        held_drop;
    logic        held_free;
  
-+  logic               held_class;
-   logic signed [15:0] held_deficit;
-   logic [7:0]         held_weight;
-   logic [6:0]         held_charge;
-@@ -75,6 +89,13 @@
-     return value & ~below;
-   endfunction
+-  logic signed [15:0] held_deficit;
+-  logic [7:0]         held_weight;
+-  logic [6:0]         held_charge;
+-  logic signed [15:0] charged;
+-  logic signed [15:0] charged_refilled;
+-  logic               emptied;
+-
+-  // Lowest set bit, with the bits below it found by a prefix OR of log depth
+-  function automatic logic [31:0] lowest(input logic [31:0] value);
+-    logic [31:0] below;
+-    below = {value[30:0], 1'b0};
+-    for (int span = 1; span < 32; span = span * 2) begin
+-      below = below | (below << span);
+-    end
+-    return value & ~below;
+-  endfunction
++  deficit_t [31:0]  charged;
  
-+  // First set bit at or after the start, wrapping round
-+  function automatic logic [31:0] first_from(input logic [31:0] value, input logic [31:0] start);
-+    logic [31:0] upper;
-+    upper = value & start;
-+    return upper != 32'd0 ? lowest(upper) : lowest(value);
-+  endfunction
-+
    // Index of a one-hot vector
    function automatic logic [4:0] encode(input logic [31:0] value);
-     logic [4:0] index;
-@@ -87,35 +108,61 @@
+@@ -87,35 +165,79 @@
      return index;
    endfunction
  
 -  // Find eligible streams and their deficits
 +  // Find eligible streams and their deficits in the class each competes in
    for (genvar index = 0; index < 32; index++) begin : g_test
-+    logic [1:0] covered_class;
++    (* keep *) logic [1:0] covered_class;
 +    logic       passed;
 +    logic       competes_critical;
 +
@@ -778,11 +900,13 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
 -    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
 +    // The stream held for the second stage is tested as if already charged, when its next read has
-+    // the class of the held one. Both classes are compared, so that the class selects a result.
++    // the class of the held one. Both classes are tested and kept, so that the class selects a result
++    // rather than a deficit.
 +    assign covered_class[0] = deficit[0][index] > $signed({9'd0, stream_charge[index]});
 +    assign covered_class[1] = deficit[1][index] > $signed({9'd0, stream_charge[index]});
 +    assign covered[index] = covered_class[stream_head_class[index]];
 +    assign head_deficit[index] = stream_head_class[index] ? deficit[1][index] : deficit[0][index];
++    assign charged[index] = head_deficit[index] - $signed({9'd0, stream_charge[index]});
 +    assign passed = held_select[index] && stream_head_class[index] == stream_class[index] ? covered[index]
 +                                                                                         : positive[stream_class[index]][index];
 +
@@ -796,36 +920,56 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    end
  
 -  // Search from the last granted stream, or from the one after it on a refill
+-  assign refill = candidate == 32'd0;
+-  assign after_last = from_last & ~last;
 +  // Search from the last granted stream, or from the one after it on a refill, critical streams first
 +  assign critical_candidate = candidate & stream_class;
 +  assign critical_eligible = eligible & stream_class;
-   assign refill = candidate == 32'd0;
++  assign refill = !normal_found;
 +  assign refilling = grant_valid && refill;
-   assign after_last = from_last & ~last;
  
++  // Keep the last granted stream as an index, so that each bound is a short compare
    for (genvar index = 0; index < 32; index++) begin : g_from_last
-     assign from_last[index] = |last[index:0];
+-    assign from_last[index] = |last[index:0];
++    assign from_last[index] = {1'b0, last} <= 6'(index);
++    assign after_last[index] = {1'b0, last} + 6'd1 <= 6'(index);
    end
  
 -  // Search both ways at once, so that the refill test only selects the result
 +  // Search every set at once, so that the class and refill tests only select the result. The normal
 +  // search takes every candidate, since it is used only when no candidate competes as critical.
++  wrap_search u_critical_search (
++    .request(critical_candidate),
++    .start  (from_last),
++    .found  (critical_found),
++    .first  (pick_critical)
++  );
++
++  wrap_search u_normal_search (
++    .request(candidate),
++    .start  (from_last),
++    .found  (normal_found),
++    .first  (pick_normal)
++  );
++
++  wrap_search u_eligible_search (
++    .request(critical_eligible != 32'd0 ? critical_eligible : eligible),
++    .start  (after_last),
++    .found  (eligible_found),
++    .first  (pick_eligible)
++  );
++
    always_comb begin
 -    logic [31:0] upper_candidate;
 -    logic [31:0] upper_eligible;
 -    logic [31:0] pick_candidate;
-+    logic [31:0] pick_critical;
-+    logic [31:0] pick_normal;
-     logic [31:0] pick_eligible;
+-    logic [31:0] pick_eligible;
 -    upper_candidate = candidate & from_last;
 -    upper_eligible = eligible & after_last;
 -    pick_candidate = upper_candidate != 32'd0 ? lowest(upper_candidate) : lowest(candidate);
 -    pick_eligible = upper_eligible != 32'd0 ? lowest(upper_eligible) : lowest(eligible);
 -    pick = refill ? pick_eligible : pick_candidate;
-+    pick_critical = first_from(critical_candidate, from_last);
-+    pick_normal = first_from(candidate, from_last);
-+    pick_eligible = first_from(critical_eligible != 32'd0 ? critical_eligible : eligible, after_last);
-+    if (critical_candidate != 32'd0) begin
++    if (critical_found) begin
 +      pick = pick_critical;
 +    end else if (refill) begin
 +      pick = pick_eligible;
@@ -835,13 +979,42 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    end
  
    // Second stage: start the held grant, or drop it if its stream waits
-@@ -143,16 +190,27 @@
+@@ -124,7 +246,7 @@
+   assign start_stream = held_stream;
+   assign held_free = !held_valid || start_valid || held_drop;
+ 
+-  assign grant_valid = eligible != 32'd0 && held_free;
++  assign grant_valid = eligible_found && held_free;
+   assign grant_select = pick;
+ 
+   always_ff @(posedge clk) begin
+@@ -132,27 +254,27 @@
+       held_valid <= 1'b0;
+       held_select <= 32'd0;
+       held_stream <= 5'd0;
+-      last <= 32'h8000_0000;
++      last <= 5'd31;
+     end else if (held_free) begin
+       held_valid <= grant_valid;
+       held_select <= grant_valid ? pick : 32'd0;
+       held_stream <= encode(pick);
+       if (grant_valid) begin
+-        last <= pick;
++        last <= encode(pick);
+       end
      end
    end
  
 -  // Charge the started read. Deficits stay within -63 and 16320, so no saturation is needed.
 -  assign held_deficit = deficit[held_stream];
 -  assign held_weight = weight[held_stream];
+-  assign held_charge = stream_charge[held_stream];
+-  assign charged = held_deficit - $signed({9'd0, held_charge});
+-  assign charged_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0}) - $signed({9'd0, held_charge});
+-
+-  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
+-  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
+-  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
 +  // Charge the started read to the deficit of its class. Every addition is made to a deficit that is not
 +  // positive, so deficits stay within -63 and 16320 and need no saturation.
 +  //
@@ -852,25 +1025,10 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +                                          input logic [7:0] quantum);
 +    return {{2'd0, quantum} - 10'(negative), fraction};
 +  endfunction
-+
-+  assign held_class = stream_head_class[held_stream];
-+  assign held_deficit = head_deficit[held_stream];
-+  assign held_weight = held_class ? weight[1][held_stream] : weight[0][held_stream];
-   assign held_charge = stream_charge[held_stream];
-   assign charged = held_deficit - $signed({9'd0, held_charge});
--  assign charged_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0}) - $signed({9'd0, held_charge});
-+  assign charged_refilled = refilled(charged[15], charged[5:0], held_weight);
- 
--  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
--  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
--  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
-+  // Clear a positive normal deficit when the stream has no normal read left to grant. The test takes
-+  // the sign bit alone, which also clears a zero, to keep the zero test off the deficit update path.
-+  assign emptied = !stream_normal[held_stream] && !(push_valid && push_stream == held_stream && !push_class);
  
    // A credit for the parked die that returns in the cycle of the park is not seen by the walker, so the
    // stream does not wait for it
-@@ -162,44 +220,75 @@
+@@ -162,44 +284,87 @@
    assign park_resumes = park_valid && park_returned;
  
    for (genvar index = 0; index < 32; index++) begin : g_stream
@@ -878,6 +1036,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
      logic waited;
      logic woken;
      logic [2:0] channel;
++    logic emptied;
  
 -    assign refilled = grant_valid && refill && eligible[index];
 -
@@ -889,14 +1048,20 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -          deficit[index] <= charged_refilled;
 -        end else if (emptied && !charged[15]) begin
 -          deficit[index] <= 16'sd0;
--        end else begin
--          deficit[index] <= charged;
++    // Clear a positive normal deficit when the stream has no normal read left to grant. The test takes
++    // the sign bit alone, which also clears a zero, to keep the zero test off the deficit update path.
++    assign emptied = !stream_normal[index] && !(push_valid && push_stream == 5'(index) && !push_class);
++
 +    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
 +      logic charging;
 +      logic available;
 +      logic spent;
 +      logic added;
 +      logic dropped;
++      logic cleared;
++      deficit_t charged_refilled;
++      deficit_t added_deficit;
++      deficit_t kept_deficit;
 +
 +      assign charging = start_valid && held_select[index] && stream_head_class[index] == 1'(class_index);
 +      assign available = class_index == 1 ? stream_critical[index] : stream_normal[index];
@@ -908,23 +1073,27 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +
 +      // Drop normal credit once the last normal read starts, and critical credit at a refill
 +      assign dropped = class_index == 1 ? refilling && !available : emptied;
++      assign cleared = charging ? dropped && !charged[index][15] : class_index == 1 && dropped && positive[1][index];
++
++      // Charge and refill in one step, with this stream's own subtraction, when it is charged in this class
++      assign charged_refilled = refilled(charged[index][15], charged[index][5:0], weight[class_index][index]);
++
++      // Work out both values ahead, so that the refill, which is known last, only selects
++      assign added_deficit = charging ? charged_refilled
++                                      : refilled(deficit[class_index][index][15], deficit[class_index][index][5:0],
++                                                 weight[class_index][index]);
++      assign kept_deficit = charging ? charged[index] : deficit[class_index][index];
 +
 +      always_ff @(posedge clk) begin
 +        if (reset) begin
 +          deficit[class_index][index] <= 16'd0;
-+        end else if (charging) begin
-+          if (added) begin
-+            deficit[class_index][index] <= charged_refilled;
-+          end else if (dropped && !charged[15]) begin
-+            deficit[class_index][index] <= 16'd0;
-+          end else begin
-+            deficit[class_index][index] <= charged;
-+          end
 +        end else if (added) begin
-+          deficit[class_index][index] <= refilled(deficit[class_index][index][15], deficit[class_index][index][5:0],
-+                                                  weight[class_index][index]);
-+        end else if (class_index == 1 && dropped && positive[1][index]) begin
++          deficit[class_index][index] <= added_deficit;
++        end else if (cleared) begin
 +          deficit[class_index][index] <= 16'd0;
+         end else begin
+-          deficit[index] <= charged;
++          deficit[class_index][index] <= kept_deficit;
          end
 -      end else if (refilled) begin
 -        deficit[index] <= deficit[index] + $signed({2'd0, weight[index], 6'd0});

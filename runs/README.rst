@@ -479,5 +479,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 53,817 synthesized, 58,363 placed, utilization 70.1%
      - ``final_trial.rst``
+   * - F4
+     - final revision, eco/final_rtl.patch of 11:00 on c2c86f7
+     - read_planner
+     - detailed placement in the frozen outline, on F1's placed views, with the scheduler's searches restructured
+     - -1.0
+     - -5.7
+     - not read
+     - not routed
+     - not routed
+     - 56,338 synthesized, 59,423 placed
+     - ``final_trial.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

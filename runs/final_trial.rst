@@ -66,7 +66,7 @@ Placement
      - -172,037 ps
      - 70.1%
 
-The partition's routed utilization at base was 2.5 points above its placed figure (47.9% to 50.4%). F1 places at 51.4%, so the final partition is expected near 54% routed, within the 56% of the specification. The frozen outline, pins and macros were taken over unchanged (``make positions`` on a final partition placed this way found the outline, every signal pin and both macros unchanged; the supply pins come with the power grid).
+The partition's routed utilization at base was 2.5 points above its placed figure (47.9% to 50.4%). F1 places at 51.4%, so the final partition is expected near 54% routed, within the 56% of the specification. The frozen outline, pins and macros were taken over unchanged. ``scripts/positions.tcl`` and ``scripts/compare_positions.py``, which ``make positions`` runs, found on F1 and F3 the outline, 327 pins and both macros of the partition and the outline, 1,026 pins and 10 macros of the top unchanged from the base reference.
 
 ``scripts/path_slack.tcl`` gives the worst slack of the register groups of the changed units on the placed databases:
 
@@ -110,12 +110,52 @@ The partition's routed utilization at base was 2.5 points above its placed figur
      - -56.6
      - -121.6
 
-The die arbiter's one-cycle loop keeps about 300 ps of slack with the tie rule in it. The top's scheduler does not meet its clock. Its worst path in F2 runs from a stream's ``waiting`` flop through the eligibility terms into a chain of six AND5 gates, the round-robin search for the first eligible stream after the one granted last, built as a ripple over 32 streams, and on through the choice between the class searches into ``held_select``, 1214.7 ps of arrival against 1112.7 ps required. In the synthesized netlist with ideal wires the same loop had 125 ps of slack, so the wires of a select that spans the south band cost about 250 ps. The fix belongs in the RTL patch, a search of logarithmic depth and terms taken from registered state, before the final revision is routed.
+The die arbiter's one-cycle loop keeps about 300 ps of slack with the tie rule in it. The top's scheduler does not meet its clock. Its worst path in F2 runs from a stream's ``waiting`` flop through the eligibility terms into a chain of six AND5 gates, the round-robin search for the first eligible stream after the one granted last, built as a ripple over 32 streams, and on through the choice between the class searches into ``held_select``, 1214.7 ps of arrival against 1112.7 ps required. In the synthesized netlist with ideal wires the same loop had 125 ps of slack, so the wires of a select that spans the south band cost about 250 ps. The fix belongs in the RTL patch, before the final revision is routed.
+
+Run F4 carries that fix. The scheduler's three round-robin searches (critical, normal and eligible) now look for the first request in groups of four streams and then in halves of four groups, with the group summaries kept through synthesis, since ABC otherwise folds them back into the ripple. The last granted stream is kept as a 5-bit index, so each search's start bound is a short compare. Each stream works out its own charged deficit, which takes the 32-way select of the held stream and its fanout of 1,024 loads off the deficit update, and the late refill signal selects between two values worked out ahead of it. The pool keeps the link of each stream's next read in a register of its own. Behaviour is unchanged: the new search was proved equivalent to the old one by Yosys for all 32 grant bits, each later rewrite to the one before it, and the final testbench and the cycle-by-cycle rules check pass as before, with the same run logs.
+
+.. list-table:: Final top, placed, after the restructuring
+   :header-rows: 1
+
+   * - Run
+     - Synthesized cells
+     - Setup WNS
+     - TNS
+     - scheduler loop
+     - pool to scheduler
+     - scheduler to pool
+     - pool loop
+   * - T17 (base)
+     - 43,529
+     - -20.2 ps
+     - -761 ps
+     - +54.6 ps
+     - +153.8 ps
+     - +15.9 ps
+     - +88.3 ps
+   * - F3
+     - 53,817
+     - -154.0 ps
+     - -172,037 ps
+     - -138.6 ps
+     - -109.7 ps
+     - -148.0 ps
+     - -121.6 ps
+   * - F4
+     - 56,338
+     - -1.0 ps
+     - -5.7 ps
+     - +10.0 ps
+     - +4.2 ps
+     - +10.8 ps
+     - 0.0 ps
+
+F4's worst paths lie in the walker, at -1.0 ps, and the placement repair took 123 s. The group slacks of F4 sit just above zero because the repair works until paths pass, so they show where it stopped rather than the margin of the logic, and an intermediate trial that differed from F4 only in an equivalent rewrite of the deficit update placed at -144.2 ps, so one run each does not separate structure from placement. ``scripts/path_slack.tcl`` also misses registers named after the ports of the scheduler (``start_stream``, ``held_select``, ``stream_pending``), which carried the worst paths of F2. The restructuring added about 2,500 cells.
 
 Testbench
 ---------
 
-``make final-bench-read_planner`` and ``make final-bench-channel_group`` (the patches of 09:36 and 10:01, applied by ``make final-sources``) ran the final revision's testbench, coverage and mutants through ``signoff``. Both benches passed 15 of 15 items, with ``die_reads_per_kcycle`` 1000 and ``first_read_cycles`` 11 on the workload with both classes, and coverage passed at both levels. The partition's mutants passed. The top's did not:
+``make final-bench-read_planner`` and ``make final-bench-channel_group`` (the RTL patch of 09:36 and the testbench patch of 10:01, applied by ``make final-sources``) ran the final revision's testbench, coverage and mutants through ``signoff``. Both benches passed 15 of 15 items, with ``die_reads_per_kcycle`` 1000 and ``first_read_cycles`` 11 on the workload with both classes, and coverage passed at both levels. The partition's mutants passed. The top's did not:
 
 ::
 
@@ -124,6 +164,6 @@ Testbench
    all      90 % (at least 85), 27 of 30 caught
    control  55 % (at least 70), 11 of 20 caught
 
-Nine control mutants survive. Six are in the class logic of single streams (the top-up condition and the top-up of stream 16, the class flops of streams 8, 11 and 17 and the follow-class load), one in a lookahead's pass count, and two in group 3's channel 1 (the arbiter's space and the completion match). The class cases of the run ``classes`` use a few streams and dies each, so most of these streams never carry the case that would show the mutant. They need cases spread over every stream and group, and the row ``read_planner_final:mutants:control`` stands in ``signoff/pending`` until then. CI runs the final revision's bench and coverage and leaves its mutants out, since a failing check would stop every landing.
+Nine control mutants survive. Six are in the class logic of single streams (the top-up condition and the top-up of stream 16, the class flops of streams 8, 11 and 17 and the follow-class load), one in a lookahead's pass count, and two in group 3's channel 1 (the arbiter's space and the completion match). The class cases of the run ``classes`` use a few streams and dies each, so most of these streams never carry the case that would show the mutant. They need cases spread over every stream and group, and the row ``read_planner_final:mutants:control`` stands in ``signoff/pending`` until then. The mutants were not run again on F4's RTL, which draws other mutation points. CI runs the final revision's bench and coverage and leaves its mutants out, since a failing check would stop every landing.
 
 What was not run: routing, the final revision's sign-off and its own checks on a routed layout.

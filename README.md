@@ -43,15 +43,15 @@ The figures come from the release run of the base (`runs/base_closure.rst`): a c
 
 ## Final revision: where it stands
 
-The final revision is specified, reviewed and written, and not yet routed or signed off. Its RTL patch passes the final testbench at both levels, including the run `classes` with 14 cases of the class rules and the review's cases, and the base runs, with `die_reads_per_kcycle` 1000 and `first_read_cycles` 11 on the workload with both classes. Its partition places in the frozen outline at 51.4% utilization with +68.3 ps of setup, and its top misses setup at placement by 154 ps in the scheduler's select, which the RTL patch must shorten before the final revision is routed (`runs/final_trial.rst`).
+The final revision is specified, reviewed and written, and not yet routed or signed off. Its RTL patch passes the final testbench at both levels, including the run `classes` with 14 cases of the class rules and the review's cases, and the base runs, with `die_reads_per_kcycle` 1000 and `first_read_cycles` 11 on the workload with both classes. Its partition places in the frozen outline at 51.4% utilization with +68.3 ps of setup. Its top first missed setup at placement by 154 ps in the scheduler's round-robin searches, and with those searches restructured in the RTL patch it places at -1.0 ps against the base's -20.2 ps (`runs/final_trial.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | partition cells | about 26,000 | 25,297 synthesized | F1 |
-| top cells of its own | about 46,000 | 53,817 synthesized, 23.6% over the base | F3 |
+| top cells of its own | about 46,000 | 56,338 synthesized, 29.4% over the base | F4 |
 | partition utilization in the frozen outline | at most 56% routed | 51.4% placed, about 54% expected routed | F1 |
-| setup at SS, placed | | partition +68.3 ps; top -154.0 ps | F1, F3 |
-| pins, macros and outline against the base | unchanged | unchanged at placement, both levels | F1, F3 |
+| setup at SS, placed | as the base, which placed at +95.3 ps and -20.2 ps | partition +68.3 ps; top -1.0 ps | F1, F4 |
+| pins, macros and outline against the base | unchanged | unchanged on the placed layouts: outline, 327 pins and 2 macros of the partition, outline, 1,026 pins and 10 macros of the top | F1, F3 |
 | testbench, coverage, mutants | as the base | bench 15 of 15 at both levels; coverage and mutants run in CI | CI |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
@@ -67,7 +67,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again in T17, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - Three control mutants of the top survive on parks of streams 11 and 12 (`runs/base_closure.rst`), because the bench parks only some streams. They need a better test, and the figure of 85% is above the bar of 70%.
-- The final revision's top misses setup at placement by 154 ps (F3), and its own logic is 53,817 synthesized cells against the plan's 46,000. It is not routed, its sign-off and own checks have not run, and the hand-off set of the final revision cannot be built yet.
+- The final revision is not routed, its sign-off and own checks have not run, and its hand-off set cannot be built yet. Its top places at -1.0 ps (F4), and its own logic is 56,338 synthesized cells against the plan's 46,000, 29% over the base where the requirements expect about 8%. The top's control mutants of the final revision are caught at 55% against 70% (pending row), and the mutants were not run again on F4's RTL.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
