@@ -138,7 +138,7 @@ The top's control-mutant figure fell from 100% to 85% against the bar of 70%. On
    survivor 108 (control): rtl/read_planner/pending_pool.sv:185: 'park_stream == 5'(index)' stuck at 0, in the logic of u_pool.g_stream[11].parked
    survivor 109 (control): rtl/read_planner/stream_scheduler.sv:221: u_scheduler.g_stream[11].waited stuck at 1 as the condition of 'waiting_die[index] <= park_die;'
 
-The bench parks only some streams, so it does not see these. The partition's figures are those of P13.
+The bench parked only some streams, so it did not see these. The ``saturate`` run now ends with a phase that parks all 32 streams on 32 held dies at once, half of them while the other half wait, and lets the dies go one at a time. It catches survivor 108, whose stream loses its parked read, and the top's mutation run then catches 18 of 20 control mutants (``signoff run signoff/read_planner.toml --only bench,mutants`` after the change). Survivors 106 and 109 stay: a stream whose ``waiting_die`` follows the walker in every cycle wakes on another die's credit, walks its slot again, finds no credit and parks once more, and at the ports this shows only as walker cycles that nothing checks. The partition's figures are those of P13.
 
 Hand-off views
 --------------

@@ -1283,6 +1283,78 @@ module read_planner_tb;
     traffic_off();
     block_reads[0] = 1'b0;
     wait_quiet(4000, "channel 0 release");
+    park_every_stream();
+  endtask
+
+  // Each stream has an odd die of its own, two to a channel for each half of the streams
+  function automatic int park_die(input int stream);
+    return 8 * (stream % 8) + 2 * (stream / 8) + 1;
+  endfunction
+
+  // Park every stream on a held die of its own, streams 16 to 31 while 0 to 15 wait, then let the dies go
+  // one at a time. The last slot of every stream and the slot after it are on die 20, which is held with
+  // credits to spare, so the walker's last die is one that returns no credit whenever a die is let go. A
+  // stream whose parked read is lost then never reads its 34th slot.
+  task automatic park_every_stream();
+    int tags [STREAMS];
+    note("every stream maps 34 slots to a die of its own and a 35th to die 20");
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int slot = 0; slot < 34; slot++) begin
+        set_slot(stream, slot, layout_entry(1'b1, park_die(stream), 0, 3000 + slot));
+      end
+      set_slot(stream, 34, layout_entry(1'b1, 20, 0, 3100 + stream));
+      set_slot(stream, 35, layout_entry(1'b1, 20, 0, 3200 + stream));
+    end
+    wait_sent(5000, "park layout");
+    busy_low = 4;
+    busy_high = 4;
+    hold_die = 64'haaaaaaaaaaaaaaaa | (64'h1 << 20);
+    note("odd dies and die 20 held, streams 0 to 15 park, then streams 16 to 31 while those wait");
+    park_half(0, tags);
+    park_half(16, tags);
+
+    // Let the parked dies go one at a time
+    note("odd dies let go one at a time, each stream must resume on its own die's credit");
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      resume_stream(stream, tags[stream], 400);
+    end
+    hold_die = '0;
+    wait_quiet(4000, "park sweep");
+  endtask
+
+  // Send a 35-slot read on each stream of a half and give the walker time to park all of them. Only the
+  // die read that made each die busy shows at the ports, and the 34th slot must not be read.
+  task automatic park_half(input int low, ref int tags [STREAMS]);
+    for (int stream = low; stream < low + 16; stream++) begin
+      tags[stream] = send_read(stream, 0, 35, 1'b0);
+    end
+    wait_sent(2000, "park reads");
+    tick(800);
+    for (int stream = low; stream < low + 16; stream++) begin
+      if (u_scoreboard.read_slots[tags[stream]][33] || u_scoreboard.die_reads[tags[stream]] != 1) begin
+        fail($sformatf("stream %0d went on with %0d die reads while die %0d had no credit", stream,
+                       u_scoreboard.die_reads[tags[stream]], park_die(stream)));
+      end
+    end
+  endtask
+
+  // Let a stream's die go and wait for the die read of its parked slot
+  task automatic resume_stream(input int stream, input int tag, input int limit);
+    int waited;
+    hold_die[park_die(stream)] = 1'b0;
+    waited = 0;
+    while (!u_scoreboard.read_slots[tag][33] && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (!u_scoreboard.read_slots[tag][33]) begin
+      fail($sformatf("stream %0d did not resume within %0d cycles of die %0d being let go", stream, limit,
+                     park_die(stream)));
+    end
+    else if (stream % 8 == 7) begin
+      note($sformatf("stream %0d resumed, its parked slot read %0d cycles after die %0d was let go", stream, waited,
+                     park_die(stream)));
+    end
   endtask
 
   // Back-pressure on every port, full rings and completion bursts

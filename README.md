@@ -38,7 +38,7 @@ The figures come from the release run of the base (`runs/base_closure.rst`): a c
 | four-state reset on the final netlists | no control output unknown | both levels pass | P14, T17 |
 | testbench | every run passes | every run passes | P14, T17 |
 | line and branch coverage | 90% | 100% and 100% at both levels | P14, T17 |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 85% (3 survivors, below); partition 96.7% and 95% | P14, T17 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 85% in T17 (3 survivors), 100% and 90% with the `saturate` run that parks every stream (2 survivors, below); partition 96.7% and 95% | P14, T17, bench |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 27 checks pass and port buffers is open on a tool fault (below) | P14, T17 |
 
 ## Final revision: where it stands
@@ -66,7 +66,7 @@ The FF views of both levels are corrected for hold by the views stage (`doc/inte
 What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again in T17, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
-- Three control mutants of the top survive on parks of streams 11 and 12 (`runs/base_closure.rst`), because the bench parks only some streams. They need a better test, and the figure of 85% is above the bar of 70%.
+- Two control mutants of the top survive: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
 - The final revision is not routed, its sign-off and own checks have not run, and its hand-off set cannot be built yet. Its top places at -1.0 ps (F4), and its own logic is 56,338 synthesized cells against the plan's 46,000, 29% over the base where the requirements expect about 8%. The top's control mutants of the final revision are caught at 55% against 70% (pending row), and the mutants were not run again on F4's RTL.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
