@@ -208,12 +208,12 @@ model-test:
 bench-channel_group bench-read_planner: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/bench_$*
 
-# The test command of the README, run by CI. The benches of both revisions run side by side (the final
-# revision's without its mutants), and the top's early run takes views of the placed partition.
+# The test command of the README, run by CI. The benches of both revisions run side by side, and the
+# top's early run takes views of the placed partition.
 .PHONY: benches
 benches:
-	@$(MAKE) --no-print-directory -j4 bench-read_planner bench-channel_group final-bench-ci-read_planner \
-	  final-bench-ci-channel_group
+	@$(MAKE) --no-print-directory -j4 bench-read_planner bench-channel_group final-bench-read_planner \
+	  final-bench-channel_group
 
 test: model-test benches ci test-scan-checks early-channel_group
 	$(MAKE) --no-print-directory VIEWS_FROM=placed views

@@ -264,6 +264,8 @@ Accepted reads wait in a pool of 32 entries shared by all streams. A deficit rou
 
 Over a long run with every stream backlogged, streams are therefore served slots in proportion to their weights. A weight write takes effect at the stream's next refill. In the base revision a weight write with class 1 is accepted and has no effect.
 
+The scheduler makes its choice one cycle ahead of the walker and holds it while the walker is still busy with the read before. A grant takes effect when the walker starts the granted read: the read is charged then, and it leaves the pool then for the clearing of a deficit. A read that a stream sends while its held grant waits for the walker therefore finds the stream's credit still there.
+
 When a die has no credit, the walker leaves the command in the pool at its next slot, marks its stream as waiting for that die, and serves other streams. The stream is eligible again as soon as that die has a credit, including a credit that returned while the walker was parking the read. Die reads to free dies go on at one per cycle meanwhile.
 
 Ordering and flow control
