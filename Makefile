@@ -232,8 +232,9 @@ SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 CONFIG_SUFFIX := $(if $(filter final,$(REVISION)),_final)
 .PHONY: build-revision judge-revision signoff-revision
+# Every own check runs although one fails (F6 stopped at flat timing), and the target then fails.
 build-revision: partition top
-	@$(MAKE) --no-print-directory -j1 $(SIGNOFF_CHECKS)
+	@$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CHECKS)
 
 judge-revision:
 	@status=0; \
@@ -250,8 +251,8 @@ signoff-revision: build-revision
 # layouts with the base's, so it waits for both builds.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 build-base final-build || status=1; \
-	$(MAKE) --no-print-directory -j2 judge-base final-judge || status=1; \
+	$(MAKE) --no-print-directory -k -j2 build-base final-build || status=1; \
+	$(MAKE) --no-print-directory -k -j2 judge-base final-judge || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -490,5 +490,49 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 56,338 synthesized, 59,423 placed
      - ``final_trial.rst``
+   * - F5
+     - final revision on f153d7c
+     - channel_group
+     - GDS and sign-off, not recorded
+     - +3.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,295 synthesized, 28,115 routed, utilization 53.7%
+     - ``final_route.rst``
+   * - F6
+     - final revision on 5e8476a
+     - read_planner
+     - GDS with the ECO and sign-off, not recorded
+     - -14.8
+     - -380.5
+     - +3.3
+     - 0
+     - 0
+     - 56,338 synthesized, 64,049 routed
+     - ``final_route.rst``
+   * - F6b
+     - F6 with long wires over 20 ps split in the ECO (not kept)
+     - read_planner
+     - ECO and GDS
+     - -38.6
+     - -306.2
+     - +3.2
+     - 0
+     - 0
+     - 64,139 routed
+     - ``final_route.rst``
+   * - F6c
+     - F6 with long wires over 60 ps split in the ECO (not kept)
+     - read_planner
+     - ECO
+     - -26.5
+     - not read
+     - +3.3
+     - 0
+     - 0
+     - not read
+     - ``final_route.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

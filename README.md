@@ -43,17 +43,27 @@ The figures come from the release run of the base (`runs/base_closure.rst`): a c
 
 ## Final revision: where it stands
 
-The final revision is specified, reviewed and written, and not yet routed or signed off. Its RTL patch passes the final testbench at both levels, including the run `classes` with 14 cases of the class rules and the review's cases, and the base runs, with `die_reads_per_kcycle` 1000 and `first_read_cycles` 11 on the workload with both classes. Its partition places in the frozen outline at 51.4% utilization with +68.3 ps of setup. Its top first missed setup at placement by 154 ps in the scheduler's round-robin searches, and with those searches restructured in the RTL patch it places at -1.0 ps against the base's -20.2 ps (`runs/final_trial.rst`).
+The final revision is routed in the frozen outline at both levels, in trial runs F5 (partition, commit f153d7c) and F6 (top, commit 5e8476a) made into a build folder of their own and judged by `signoff` without `--record` (`runs/final_route.rst`). The release run from a clean clone has not been made. The partition passes every sign-off check that it ran. The top misses setup at SS by 14.8 ps in the scheduler's refill select, and its own logic is over the size limit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition cells | about 26,000 | 25,297 synthesized | F1 |
-| top cells of its own | about 46,000 | 56,338 synthesized, 29.4% over the base | F4 |
-| partition utilization in the frozen outline | at most 56% routed | 51.4% placed, about 54% expected routed | F1 |
-| setup at SS, placed | as the base, which placed at +95.3 ps and -20.2 ps | partition +68.3 ps; top -1.0 ps | F1, F4 |
-| pins, macros and outline against the base | unchanged | unchanged on the placed layouts: outline, 327 pins and 2 macros of the partition, outline, 1,026 pins and 10 macros of the top | F1, F3 |
-| testbench, coverage, mutants | as the base | bench 15 of 15 at both levels; coverage and mutants run in CI | CI |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| core clock, setup at SS, partition | 1.176 ns | +3.4 ps routed, no ECO | F5 |
+| hold at FF, partition | 0 | +9.2 ps routed | F5 |
+| core clock, setup at SS, top | 1.176 ns | -14.8 ps in sign-off on 64 endpoints (-66.8 ps before the ECO); -15.1 ps in flat timing | F6 |
+| hold at FF, top | 0 | +3.3 ps in sign-off; +3.3 ps in flat timing | F6 |
+| die reads to idle dies, both classes in the workload | 1000 per 1000 cycles | 1000 | F5, F6 |
+| command to first die read | at most 12 cycles | 11 | F5, F6 |
+| partition cells | about 26,000 | 25,295 synthesized, 28,115 routed | F5 |
+| top cells of its own | about 46,000 (plan); at most 48,000 without buffers and ties (limits) | 56,338 synthesized, 51,821 without buffers and ties, 64,049 routed | F6 |
+| partition utilization in the frozen outline | at most 56% routed | 53.7% | F5 |
+| pins, macros and outline against the base | unchanged | unchanged: outline, 327 pins and 2 macros of the partition, outline, 1,026 pins and 10 macros of the top (`make positions`) | F5, F6 |
+| channels between partitions | at most 12 um | 10.368 um | F6 |
+| SLVT share | at most 32% | partition 0%, top 6.2% (3,964 of 64,049 cells) | F5, F6 |
+| register clock insertion at SS, flat | at most 600 ps | 460.1 to 536.7 ps | F6 |
+| port register skew, flat | at most 100 ps | 66.6 ps at SS, 42.7 ps at FF | F6 |
+| power, TT | | partition 13.3 mW (base 13.0 mW) | F5 |
+| testbench, coverage, mutants | as the base | bench 15 of 15 and coverage at both levels; top mutants 100% of all and of control, partition passes | F5, F6, CI |
+| sign-off | SIGNOFF PASS at both levels | partition: every check passes except the record, since the run was not recorded; top: SIGNOFF FAIL, 26 checks pass; setup at SS and cell count miss (pending rows), port buffers as in the base (tool row), record fails because the runs were not recorded, and levels because the partition's run ended in FAIL on its record item | F5, F6 |
 
 ## What is closed and what is open
 
@@ -67,10 +77,11 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again in T17, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - Two control mutants of the top survive: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
-- The final revision is not routed, its sign-off and own checks have not run, and its hand-off set cannot be built yet. Its top places at -1.0 ps (F4), and its own logic is 56,338 synthesized cells against the plan's 46,000, 29% over the base where the requirements expect about 8%. The top's control mutants of the final revision are caught at 55% against 70% (pending row), and the mutants were not run again on F4's RTL.
+- The final revision's top misses setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing (run F6), on 64 endpoints from the scheduler's search for a stream with credit to its refill select. One buffer drives that select 135 um across the band to a group of deficit registers, with 94 ps of wire delay, and the ECO, which sizes cells and swaps threshold voltages, cannot split the wire. Splitting long wires inside the ECO made the top worse in two trials (-38.6 ps and -26.5 ps), and the flow was left as it was. Its own logic is 51,821 cells without buffers and ties against the limits' 48,000 and the plan's 46,000, 29% over the base where the requirements expect about 8%. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base. The final revision has not been built from a clean clone, its sign-off runs were not recorded, and its hand-off set has not been built from a recorded run (`runs/final_route.rst`).
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
+- In the final revision, the testbench's grant model takes a read out of the pool at its grant, while a grant takes effect when the walker starts the read (interface specification, section Stream scheduling). The sweeps avoid the difference, so no run checks when a held grant takes effect. The case `refill_guard` passes a copy of the RTL whose refill adds to a positive critical deficit too, and `class_changes` and `stream_sweep` fail that copy (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The sustained run's figure counts die reads in a 6,000-cycle window, and a window placed elsewhere in the same run counts 5,984 to 6,012, so the figure can read 997 to 1002 from a design that loses no die read (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The testbench leaves one mutant of the partition alive: the die arbiter's round-robin pointer moving in every cycle, which changes only the order in which idle dies are served, and that order is free (`tb/README.rst`, Known limits).
 - The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
@@ -94,7 +105,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of both revisions, four runs side by side, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad cases), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 045119c it took 16 min 58 s, with a layout run on the machine beside it.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of both revisions, four runs side by side, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad cases), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 5e8476a, with the final revision's mutants in, it took 15 min 36 s, with a layout run on the machine beside it.
 
 | Target | What it does |
 |---|---|
