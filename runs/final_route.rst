@@ -70,6 +70,8 @@ F6 ends with 64 failing endpoints and -380.5 ps of TNS in the flow's own timing,
    u_walker.die[12] -> cmd_ready                            slack -14.1 ps
    start_stream[0] -> u_scheduler.deficit[574]             slack -12.7 ps
 
+``doc/images/read_planner_final_units.png`` shows F6's cells by unit (``make pictures`` on F6's layout). The scheduler's 13,274 cells (blue) lie in two parts along the south edge, one west of the layout SRAMs around x = 100 um, below the pending pool, and a larger one around the SRAMs and east of them, so the select that its search makes crosses the pool and the SRAMs to reach the western deficits. The east end of the band is still nearly empty.
+
 The ECO sizes cells and swaps threshold voltages only, on the worst endpoint, and cannot split such a wire. Two trials added a step to it that split each long wire of a failing path with a buffer half way, driving the loads on the far side. Neither was kept:
 
 .. list-table:: Long-wire trials on F6's routed layout

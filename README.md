@@ -77,7 +77,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again in T17, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - Two control mutants of the top survive: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
-- The final revision's top misses setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing (run F6), on 64 endpoints from the scheduler's search for a stream with credit to its refill select. One buffer drives that select 135 um across the band to a group of deficit registers, with 94 ps of wire delay, and the ECO, which sizes cells and swaps threshold voltages, cannot split the wire. Splitting long wires inside the ECO made the top worse in two trials (-38.6 ps and -26.5 ps), and the flow was left as it was. Its own logic is 51,821 cells without buffers and ties against the limits' 48,000 and the plan's 46,000, 29% over the base where the requirements expect about 8%. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base. The final revision has not been built from a clean clone, its sign-off runs were not recorded, and its hand-off set has not been built from a recorded run (`runs/final_route.rst`).
+- The final revision's top misses setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing (run F6), on 64 endpoints from the scheduler's search for a stream with credit to its refill select. One buffer drives that select 135 um across the band to a group of deficit registers, with 94 ps of wire delay, because the scheduler is placed in two parts on either side of the pending pool and the layout SRAMs (`doc/images/read_planner_final_units.png`), and the ECO, which sizes cells and swaps threshold voltages, cannot split the wire. Splitting long wires inside the ECO made the top worse in two trials (-38.6 ps and -26.5 ps), and the flow was left as it was. Its own logic is 51,821 cells without buffers and ties against the limits' 48,000 and the plan's 46,000, 29% over the base where the requirements expect about 8%. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base. The final revision has not been built from a clean clone, its sign-off runs were not recorded, and its hand-off set has not been built from a recorded run (`runs/final_route.rst`).
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
