@@ -105,7 +105,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of both revisions, four runs side by side, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad cases), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 5e8476a, with the final revision's mutants in, it took 15 min 36 s, with a layout run on the machine beside it.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of both revisions, four runs side by side, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad cases), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 179a987, with the final revision's mutants in, it took 12 min 58 s.
 
 | Target | What it does |
 |---|---|
