@@ -71,6 +71,8 @@ The base revision's partition is signed off: run P14, the release run from an em
 
 The base revision's top is not signed off. Run T17 reached GDS with no routing violation, at +12.5 ps setup at SS and +3.0 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 27 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, goals, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Every own check passes on T17: flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels.
 
+Neither level of the final revision is signed off. Its partition, run F5, passed every check of its sign-off run except the record, because that trial run was not recorded, and every own check passes on it. Its top, run F6, misses setup at SS by 14.8 ps and the cell limit by 3,821 cells, and its levels item waits for a passing run of the partition. A recorded release run of both revisions from a clean clone has not been made (`runs/final_route.rst`).
+
 The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and the top's own hold and flat hold agree within 0.1 ps in T17.
 
 What is open, each with its figure in `signoff/pending` where it is a miss:
