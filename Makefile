@@ -239,7 +239,7 @@ build-revision: partition top
 judge-revision:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level$(CONFIG_SUFFIX).toml -D build=$(B) $(SIGNOFF_FLAGS) --out $(B)/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$${level}$(CONFIG_SUFFIX).toml -D build=$(B) $(SIGNOFF_FLAGS) --out $(B)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
 
