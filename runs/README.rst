@@ -534,5 +534,49 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - not read
      - ``final_route.rst``
+   * - R1 base partition
+     - cfe2794, clean clone
+     - channel_group
+     - release 1.0: GDS and views in ``make signoff``, ``signoff --record``: SIGNOFF PASS, 27 pass; every own check passes
+     - +61.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 23,005 synthesized, 25,672 routed, utilization 50.4%
+     - ``release_1_0.rst``
+   * - R1 base top
+     - cfe2794, clean clone
+     - read_planner
+     - release 1.0: GDS with the ECO and views, ``signoff --record``: SIGNOFF OPEN, 27 pass, port buffers open on its tool row; every own check passes
+     - +12.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 43,529 synthesized, 48,909 routed
+     - ``release_1_0.rst``
+   * - R1 final partition
+     - cfe2794, clean clone, judged on 43efb29
+     - channel_group
+     - release 1.0: GDS and views, ``signoff --record``: SIGNOFF PASS, 28 pass; every own check passes
+     - +3.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,295 synthesized, 28,115 routed, utilization 53.7%
+     - ``release_1_0.rst``
+   * - R1 final top
+     - cfe2794, clean clone, judged on 43efb29
+     - read_planner
+     - release 1.0: GDS with the ECO and views, ``signoff --record``: SIGNOFF OPEN, 26 pass, setup at SS, cell count and port buffers open on their rows; flat setup at SS fails (-15.1 ps), every other own check passes
+     - -14.8
+     - -380.5
+     - +3.3
+     - 0
+     - 0
+     - 56,338 synthesized, 64,049 routed
+     - ``release_1_0.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

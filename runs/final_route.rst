@@ -19,7 +19,7 @@ The partition routed with no violation and closed without an ECO. Its layout has
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL channel_group_final (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-Its power is 13.3 mW at TT, against 13.0 mW for the base's partition in P14.
+Its power is 13.3 mW at SS in the workload run, against 13.0 mW for the base's partition in P14 (this record said TT before release 1.0; sign-off computes power at SS).
 
 Top, run F6
 -----------
@@ -165,4 +165,4 @@ The setup and size misses are true and have rows in ``signoff/pending`` under ``
 What was not run
 ----------------
 
-The final revision was not built from a clean clone, the sign-off runs were not recorded, and its hand-off set was not built. The release run of ``make signoff``, which builds both revisions side by side and records both, is still to be made.
+F5 and F6 were not built from a clean clone, their sign-off runs were not recorded, and no hand-off set was built from them. Release run R1 has since done all three on the same inputs, with the same figures (``runs/release_1_0.rst``).

@@ -15,6 +15,22 @@ channel_group,setup_slack_ns,0.060986
 channel_group,synth_cells,23005
 channel_group,timed_endpoints,21386
 channel_group,wire_length_um,203346
+channel_group_final,bench_die_reads_per_kcycle,1000
+channel_group_final,bench_first_read_cycles,11
+channel_group_final,bench_steady_end_ns,11480
+channel_group_final,bench_steady_start_ns,4424
+channel_group_final,cell_area_um2,4410.67
+channel_group_final,core_area_um2,10909.3
+channel_group_final,die_area_um2,11373.8
+channel_group_final,excepted_endpoints,0
+channel_group_final,exceptions,4
+channel_group_final,hold_slack_ns,0.009221
+channel_group_final,period_ns,1.176
+channel_group_final,power_mw,13.2679
+channel_group_final,setup_slack_ns,0.003407
+channel_group_final,synth_cells,25295
+channel_group_final,timed_endpoints,22300
+channel_group_final,wire_length_um,225723
 read_planner,bench_die_reads_per_kcycle,1000
 read_planner,bench_first_read_cycles,11
 read_planner,bench_steady_end_ns,11332
@@ -32,3 +48,20 @@ read_planner,setup_slack_ns,0.012505
 read_planner,synth_cells,43529
 read_planner,timed_endpoints,32057
 read_planner,wire_length_um,370266
+read_planner_final,bench_die_reads_per_kcycle,1000
+read_planner_final,bench_first_read_cycles,11
+read_planner_final,bench_steady_end_ns,11480
+read_planner_final,bench_steady_start_ns,4424
+read_planner_final,cell_area_um2,8842.87
+read_planner_final,core_area_um2,81772.1
+read_planner_final,die_area_um2,81881.3
+read_planner_final,excepted_endpoints,4
+read_planner_final,exceptions,6
+read_planner_final,hold_slack_ns,0.003311
+read_planner_final,max_delays_ns,1.176
+read_planner_final,period_ns,1.176
+read_planner_final,power_mw,100.201
+read_planner_final,setup_slack_ns,-0.01476
+read_planner_final,synth_cells,56328
+read_planner_final,timed_endpoints,37549
+read_planner_final,wire_length_um,470589

@@ -8,84 +8,95 @@ The picture shows the routed top level of run T17, each of its 48,909 standard c
 
 The block ships in two revisions in one outline. The base revision carries the class bits of the descriptors and decides nothing on them. The final revision adds two-class stream priority: streams that the host marks latency-critical get their own weight in the scheduler and win ties in the die arbiter (interface specification, section Final revision). Its RTL and testbench are patches in `eco/`, which make applies to a copy of the sources.
 
+**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). Every figure below comes from R1. The commits after 43efb29 add R1's record and documents, and change no RTL, testbench, constraint, flow script or sign-off configuration.
+
 ## Base revision: targets and results
 
-The figures come from the release run of the base (`runs/base_closure.rst`): a clean clone of commit 7cc344b built into an empty build folder by `make partition` and `make signoff`, partition P14 and top T17. The run stopped once, in the top's ECO stage (GRT-0116), and went on from that stage on commit aef1ba1, which lets the ECO's incremental global route pass congestion to the detailed router. The testbench, coverage and mutants are those of the same sign-off runs, and CI repeats them on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
+The figures come from release run R1 (`runs/release_1_0.rst`). It built the same inputs as the base's closure runs P14 and T17 (`runs/base_closure.rst`) and gave the same figures at every stage, so the pictures of T17 show R1's layout. The testbench, coverage and mutants are those of R1's sign-off runs, and CI repeats them on every landing. Routed figures are on the extracted layout with the built clock tree, at SS with 5% OCV and uncertainty, hold at FF. Paths through the SRAMs are estimates at every level, since the SRAMs have a typical view alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, partition | 1.176 ns | WNS +61.0 ps routed | P14 |
-| hold at FF, partition | 0 | +7.4 ps routed | P14 |
-| core clock, setup at SS, top | 1.176 ns | +12.5 ps in sign-off (-54.5 ps before the ECO); +14.0 ps in flat timing | T17 |
-| hold at FF, top | 0 | +3.0 ps in sign-off, both modes; +2.9 ps in flat timing | T17 |
-| die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | T17 |
-| command to first die read, idle die | at most 12 cycles | 11 | T17 |
-| partition cells | 24,000 (specification, corrected plan and estimate alike) | 23,005 synthesized, 25,672 routed, lookahead depth 4 | P14 |
-| top cells of its own | about 43,000 (corrected plan); 16,000 (first estimate) | 43,529 synthesized, 48,909 routed | T17 |
-| all placed cells | about 151,000 (corrected plan); 112,000 (first estimate) | 151,597 (4 x 25,672 + 48,909 routed) | P14, T17 |
-| partition utilization | 51% on the routed base | 50.4% | P14 |
-| outline, frozen at RTL freeze | partition 88.128 x 129.060 um, top 404.352 x 202.500 um | the same, goals pass at both levels | P14, T17 |
-| channels between partitions | at most 12 um | 10.368 um | T17 |
-| SLVT share | at most 32% | partition 0%, top 4.3% (2,123 of 48,909 cells, from setup repair) | P14, T17 |
-| scan chains | four per level, within 1% of each other | partition 1,250 to 1,251 flops (12.5 us a load at 100 MHz); top 1,774 to 1,775 (17.8 us); shift passes through all 20 on the final netlists | P14, T17 |
-| partition clock insertion at SS | at most 300 ps | 226.6 ps mean, 244.6 ps at most | P14 |
-| partition port registers from the mean | 45 ps at SS and FF | 21.9 ps at SS, 12.2 ps at FF | P14 |
-| register clock insertion at SS, flat | at most 600 ps | 466.6 to 546.9 ps | T17 |
-| port register skew, flat | at most 100 ps | 69.5 ps at SS, 44.9 ps at FF | T17 |
-| clock slew | 60 ps | 57.9 ps in the partition, 42.9 ps at the top | P14, T17 |
-| static IR drop | 3% per rail, 1% in the partition and 2% at the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.66% on VSS, partitions in | P14, T17 |
-| power, TT | | 96.9 mW for the whole block, partitions in | T17 |
-| four-state reset on the final netlists | no control output unknown | both levels pass | P14, T17 |
-| testbench | every run passes | every run passes | P14, T17 |
-| line and branch coverage | 90% | 100% and 100% at both levels | P14, T17 |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 85% in T17 (3 survivors), 100% and 90% with the `saturate` run that parks every stream (2 survivors, below); partition 96.7% and 95% | P14, T17, bench |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 27 checks pass and port buffers is open on a tool fault (below) | P14, T17 |
+| core clock, setup at SS, partition | 1.176 ns | WNS +61.0 ps routed | R1 |
+| hold at FF, partition | 0 | +7.4 ps routed | R1 |
+| core clock, setup at SS, top | 1.176 ns | +12.5 ps in sign-off (-54.5 ps before the ECO); +14.0 ps in flat timing | R1 |
+| hold at FF, top | 0 | +3.0 ps in sign-off, both modes; +2.9 ps in flat timing | R1 |
+| die reads to idle dies, four or more streams | 1000 per 1000 cycles | 1000 | R1 |
+| command to first die read, idle die | at most 12 cycles | 11 | R1 |
+| partition cells | 24,000 (specification, corrected plan and estimate alike) | 23,005 synthesized, 25,672 routed, lookahead depth 4 | R1 |
+| top cells of its own | about 43,000 (corrected plan); 16,000 (first estimate) | 43,529 synthesized, 48,909 routed | R1 |
+| all placed cells | about 151,000 (corrected plan); 112,000 (first estimate) | 151,597 (4 x 25,672 + 48,909 routed) | R1 |
+| partition utilization | 51% on the routed base | 50.4% | R1 |
+| outline, frozen at RTL freeze | partition 88.128 x 129.060 um, top 404.352 x 202.500 um | the same, goals pass at both levels | R1 |
+| channels between partitions | at most 12 um | 10.368 um | R1 |
+| SLVT share | at most 32% | partition 0%, top 4.3% (2,123 of 48,909 cells, from setup repair) | R1 |
+| scan chains | four per level, within 1% of each other | partition 1,250 to 1,251 flops (12.5 us a load at 100 MHz); top 1,774 to 1,775 (17.8 us); shift passes through all 20 on the final netlists | R1 |
+| partition clock insertion at SS | at most 300 ps | 226.6 ps mean, 244.6 ps at most | R1 |
+| partition port registers from the mean | 45 ps at SS and FF | 21.9 ps at SS, 12.2 ps at FF | R1 |
+| register clock insertion at SS, flat | at most 600 ps | 466.6 to 546.9 ps | R1 |
+| port register skew, flat | at most 100 ps | 69.5 ps at SS, 44.9 ps at FF | R1 |
+| clock slew | 60 ps | 57.9 ps in the partition, 42.9 ps at the top | R1 |
+| static IR drop | 3% per rail, 1% in the partition and 2% at the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.66% on VSS, partitions in | R1 |
+| power at SS, workload run | | 96.9 mW for the whole block, partitions in | R1 |
+| four-state reset on the final netlists | no control output unknown | both levels pass | R1 |
+| testbench | every run passes | every run passes | R1 |
+| line and branch coverage | 90% | 100% and 100% at both levels | R1 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 90% (2 survivors, below); partition 96.7% and 95% (2 survivors, below) | R1 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, 27 checks pass and port buffers is open on a tool fault (below) | R1 |
 
-## Final revision: where it stands
+## Final revision: targets and results
 
-The final revision is routed in the frozen outline at both levels, in trial runs F5 (partition, commit f153d7c) and F6 (top, commit 5e8476a) made into a build folder of their own and judged by `signoff` without `--record` (`runs/final_route.rst`). The release run from a clean clone has not been made. The partition passes every sign-off check that it ran. The top misses setup at SS by 14.8 ps in the scheduler's refill select, and its own logic is over the size limit.
+The figures come from release run R1 (`runs/release_1_0.rst`), which built the same inputs as the trial runs F5 and F6 (`runs/final_route.rst`) and gave the same figures. Both levels are built in the frozen outline, the top on the routed final partition's views. The partition is signed off. The top misses setup at SS by 14.8 ps in the scheduler's refill select, and its own logic is over the size limit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, partition | 1.176 ns | +3.4 ps routed, no ECO | F5 |
-| hold at FF, partition | 0 | +9.2 ps routed | F5 |
-| core clock, setup at SS, top | 1.176 ns | -14.8 ps in sign-off on 64 endpoints (-66.8 ps before the ECO); -15.1 ps in flat timing | F6 |
-| hold at FF, top | 0 | +3.3 ps in sign-off; +3.3 ps in flat timing | F6 |
-| die reads to idle dies, both classes in the workload | 1000 per 1000 cycles | 1000 | F5, F6 |
-| command to first die read | at most 12 cycles | 11 | F5, F6 |
-| partition cells | about 26,000 | 25,295 synthesized, 28,115 routed | F5 |
-| top cells of its own | about 46,000 (plan); at most 48,000 without buffers and ties (limits) | 56,338 synthesized, 51,821 without buffers and ties, 64,049 routed | F6 |
-| partition utilization in the frozen outline | at most 56% routed | 53.7% | F5 |
-| pins, macros and outline against the base | unchanged | unchanged: outline, 327 pins and 2 macros of the partition, outline, 1,026 pins and 10 macros of the top (`make positions`) | F5, F6 |
-| channels between partitions | at most 12 um | 10.368 um | F6 |
-| SLVT share | at most 32% | partition 0%, top 6.2% (3,964 of 64,049 cells) | F5, F6 |
-| register clock insertion at SS, flat | at most 600 ps | 460.1 to 536.7 ps | F6 |
-| port register skew, flat | at most 100 ps | 66.6 ps at SS, 42.7 ps at FF | F6 |
-| power, TT | | partition 13.3 mW (base 13.0 mW) | F5 |
-| testbench, coverage, mutants | as the base | bench 15 of 15 and coverage at both levels; top mutants 100% of all and of control, partition passes | F5, F6, CI |
-| sign-off | SIGNOFF PASS at both levels | partition: every check passes except the record, since the run was not recorded; top: SIGNOFF FAIL, 26 checks pass; setup at SS and cell count miss (pending rows), port buffers as in the base (tool row), record fails because the runs were not recorded, and levels because the partition's run ended in FAIL on its record item | F5, F6 |
+| core clock, setup at SS, partition | 1.176 ns | +3.4 ps routed, no ECO | R1 |
+| hold at FF, partition | 0 | +9.2 ps routed | R1 |
+| core clock, setup at SS, top | 1.176 ns | -14.8 ps in sign-off on 64 endpoints (-66.8 ps before the ECO); -15.1 ps in flat timing | R1 |
+| hold at FF, top | 0 | +3.3 ps in sign-off; +3.3 ps in flat timing | R1 |
+| die reads to idle dies, both classes in the workload | 1000 per 1000 cycles | 1000 | R1 |
+| command to first die read | at most 12 cycles | 11 | R1 |
+| partition cells | about 26,000 | 25,295 synthesized, 28,115 routed | R1 |
+| top cells of its own | about 46,000 (plan); at most 48,000 without buffers and ties (limits) | 56,328 synthesized, 51,821 without buffers and ties, 64,049 routed | R1 |
+| partition utilization in the frozen outline | at most 56% routed | 53.7% | R1 |
+| pins, macros and outline against the base | unchanged | unchanged: outline, 327 pins and 2 macros of the partition, outline, 1,026 pins and 10 macros of the top (`make positions`) | R1 |
+| channels between partitions | at most 12 um | 10.368 um | R1 |
+| SLVT share | at most 32% | partition 0%, top 6.2% (3,964 of 64,049 cells) | R1 |
+| scan chains | four per level, within 1% of each other | partition 1,315 to 1,316 flops (13.2 us a load); top 2,111 to 2,112 (21.1 us); shift passes through all 20 on the final netlists | R1 |
+| register clock insertion at SS, flat | at most 600 ps | 460.1 to 536.7 ps | R1 |
+| port register skew, flat | at most 100 ps | 66.6 ps at SS, 42.7 ps at FF | R1 |
+| power at SS, workload run | | 100.2 mW for the whole block (base 96.9 mW); partition 13.3 mW (base 13.0 mW) | R1 |
+| four-state reset on the final netlists | no control output unknown | both levels pass | R1 |
+| testbench and coverage | every run passes; 90% of lines and branches | every run passes at both levels, the `classes` run among them; top 100% of lines and 99.8% of branches (483 of 484), partition 100% and 100% | R1 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 93.3% and 90% (4 survivors, below) | R1 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 26 checks pass, setup at SS and cell count open on true misses and port buffers on the tool fault (below) | R1 |
 
 ## What is closed and what is open
 
-The base revision's partition is signed off: run P14, the release run from an empty build folder, gave SIGNOFF PASS with 27 checks passed, its netlist the same byte for byte as P13's, and every own check passes on it.
+Release run R1 judged all four levels with `signoff --record`:
 
-The base revision's top is not signed off. Run T17 reached GDS with no routing violation, at +12.5 ps setup at SS and +3.0 ps hold at FF in sign-off's timing of the extracted layout. Its sign-off run gave SIGNOFF OPEN: 27 checks passed, slack in every mode and corner, drc, lvs, grid, routing, ir, power, levels, clocks, sdc, constrained, exceptions, rtl, equiv, gatesim, parasitics, crossings, goals, bench, coverage and mutants among them, and the port buffer item of electrical is open on a fault of the command (below). Every own check passes on T17: flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels.
+| Revision | Level | Verdict | Open items |
+|---|---|---|---|
+| base | `channel_group` | SIGNOFF PASS, 27 checks passed | none |
+| base | `read_planner` | SIGNOFF OPEN, 27 checks passed | port buffers, on a fault of the command (tool row) |
+| final | `channel_group` | SIGNOFF PASS, 28 checks passed, the frozen outline, ports, pins and pin order among them | none |
+| final | `read_planner` | SIGNOFF OPEN, 26 checks passed | setup at SS (-14.8 ps) and own cells (51,821 against 48,000), both true misses; port buffers as in the base |
 
-Neither level of the final revision is signed off. Its partition, run F5, passed every check of its sign-off run except the record, because that trial run was not recorded, and every own check passes on it. Its top, run F6, misses setup at SS by 14.8 ps and the cell limit by 3,821 cells, and its levels item waits for a passing run of the partition. A recorded release run of both revisions from a clean clone has not been made (`runs/final_route.rst`).
+Both partitions are signed off. Neither top is. The base top misses nothing that the command judges correctly: it reached GDS with no routing violation at +12.5 ps setup at SS and +3.0 ps hold at FF, and its open item is the port buffer check, which `make port-buffers` reads flat and passes. The final top misses setup and the size limit. Every own check passes on both revisions, except flat setup at SS of the final top (-15.1 ps): flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions against the base, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels. The hand-off sets of both revisions and levels were built from R1 (`make handoff`).
 
-The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and the top's own hold and flat hold agree within 0.1 ps in T17.
+The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and the top's own hold and flat hold agree within 0.1 ps in R1's base top.
 
 What is open, each with its figure in `signoff/pending` where it is a miss:
 
-- Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again in T17, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
-- Two control mutants of the top survive: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
-- The final revision's top misses setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing (run F6), on 64 endpoints from the scheduler's search for a stream with credit to its refill select. One buffer drives that select 135 um across the band to a group of deficit registers, with 94 ps of wire delay, because the scheduler is placed in two parts on either side of the pending pool and the layout SRAMs (`doc/images/read_planner_final_units.png`), and the ECO, which sizes cells and swaps threshold voltages, cannot split the wire. Splitting long wires inside the ECO made the top worse in two trials (-38.6 ps and -26.5 ps), and the flow was left as it was. Its own logic is 51,821 cells without buffers and ties against the limits' 48,000 and the plan's 46,000, 29% over the base where the requirements expect about 8%. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base. The final revision has not been built from a clean clone, its sign-off runs were not recorded, and its hand-off set has not been built from a recorded run (`runs/final_route.rst`).
+- Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again at both tops in R1, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
+- Two control mutants of the base top survive in R1: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
+- The final revision's top misses setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing (R1, as in F6), on 64 endpoints from the scheduler's search for a stream with credit to its refill select. The select drives all 64 deficit registers, which are placed along the south edge from about x = 90 um to 345 um, since they belong to per-stream slices spread by density, while the search sits by the pending pool. One buffer drives it 135 um across the band, with 94 ps of wire delay (`doc/images/read_planner_final_units.png`), and the ECO, which sizes cells and swaps threshold voltages, cannot split the wire. On global routing's worst path, where repair had stopped at -8.1 ps, detailed routing added 40 ps of data delay, 22 ps of it on that wire, and took 23 ps from the capture clock. Splitting long wires inside the ECO made the top worse in two trials (-38.6 ps and -26.5 ps), and the flow was left as it was. The fix that remains is in the RTL patch: the refill select made from copies of the search near each group of deficits, or decided a cycle ahead, followed by a full run of the final top. Neither was tried. The top's own logic is 51,821 cells without buffers and ties against the limits' 48,000 and the plan's 46,000, 29% over the base where the requirements expect about 8%. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
 - In the final revision, the testbench's grant model takes a read out of the pool at its grant, while a grant takes effect when the walker starts the read (interface specification, section Stream scheduling). The sweeps avoid the difference, so no run checks when a held grant takes effect. The case `refill_guard` passes a copy of the RTL whose refill adds to a positive critical deficit too, and `class_changes` and `stream_sweep` fail that copy (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The sustained run's figure counts die reads in a 6,000-cycle window, and a window placed elsewhere in the same run counts 5,984 to 6,012, so the figure can read 997 to 1002 from a design that loses no die read (`tb/README.rst`, Known limits, in the final revision's testbench).
-- The testbench leaves one mutant of the partition alive: the die arbiter's round-robin pointer moving in every cycle, which changes only the order in which idle dies are served, and that order is free (`tb/README.rst`, Known limits).
+- The testbench leaves two mutants of the base partition alive in R1. One moves the die arbiter's round-robin pointer in every cycle, which changes only the order in which idle dies are served, and that order is free. The other keeps a die armed once its first read has left, so that it would take a completion from before a reset as its next read's own while that read waits to be sent. The interface forbids the channel such a completion, the testbench keeps to that rule, and no case breaks it on purpose (`tb/README.rst`, Known limits).
+- The final partition's mutation run leaves four mutants alive in R1, all in the lookahead: the oldest-critical choice of one die, which would pick two critical entries at once, and three in the merge of reads on several planes of one die (`runs/release_1_0.rst`). `die_sweep` reaches five of the twelve ordered pairs of lookahead entries, and no case merges reads on those dies. Directed cases for them are not written.
 - The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
 
 ## RTL freeze
