@@ -226,6 +226,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 
      - every run passes, mutants 30 of 30 and 19 of 20 caught
      - ``bench_findings.rst``
+   * - B5
+     - 43efb29 with the testbench patch of 922e8c5
+     - channel_group bench, final revision
+     - ``signoff --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every run passes, case ``lookahead_order`` added, mutants 30 of 30 and 20 of 20 caught (R1: 28 and 18)
+     - ``release_1_0.rst``
    * - M2
      - 2e08d97
      - models

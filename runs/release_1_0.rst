@@ -142,7 +142,19 @@ The final partition's mutation run caught 28 of 30 mutants (93.3%) and 18 of 20 
    survivor 106 (control): lookahead.sv:99: 'entry_read[e][PAGE_MSB:BLOCK_LSB] == compare_read[PAGE_MSB:BLOCK_LSB]' stuck at 0, in the logic of u_channel0.g_die[7].u_lookahead.same_read
    survivor 109 (control): lookahead.sv:110: '~earlier' stuck at 1, in the logic of u_channel1.g_die[7].u_lookahead.merge_hit
 
-Survivor 14 takes every critical entry of die 6 of channel 0 as the oldest. With two critical reads waiting on that die behind an older normal read, the pick then chooses both critical entries at once, where the rule builds the die read from the oldest critical read alone. ``die_sweep`` leaves a critical read beside an older critical one in five of the twelve ordered pairs of lookahead entries, and this mutant needs one of the others. Survivors 23 and 106 stop merges into entry 3 of die 3 and into every entry of die 7 of channel 0, which costs die reads and changes no result that the bench checks on those dies. Survivor 109 lets an insert merge into every matching entry of die 7 of channel 1 instead of the first, which needs two entries of one command, block and page on that die at once. Directed cases for them, two critical reads of one die in every ordered pair of entries behind a normal read, and reads of one page on several planes of a held die with a critical read between them on every die, are not written. The merge logic is written as in the base, whose mutation run drew no mutant there, so the base bench may have the same gaps.
+Survivor 14 takes every critical entry of die 6 of channel 0 as the oldest. With two critical reads waiting on that die behind an older normal read, the pick then chooses both critical entries at once, where the rule builds the die read from the oldest critical read alone. ``die_sweep`` leaves a critical read beside an older critical one in five of the twelve ordered pairs of lookahead entries, and this mutant needs one of the others. Survivors 23 and 106 stop merges into entry 3 of die 3 and into every entry of die 7 of channel 0, which costs die reads and changes no result that the bench checks on those dies. Survivor 109 lets an insert merge into every matching entry of die 7 of channel 1 instead of the first, which needs two entries of one command, block and page on that die at once. The merge logic is written as in the base, whose mutation run drew no mutant there, so the base bench may have the same gaps.
+
+After the release run, commit 922e8c5 added the case ``lookahead_order`` to the final revision's ``classes`` run. At every die it puts two critical reads behind an older normal read in each of the twelve ordered pairs of lookahead entries, merges reads of one page into each entry, and merges a read into the first of three matching entries only. It adds 6,111 cycles to the run. Run B5, ``signoff run signoff/channel_group_final.toml --only lock,design,bench,coverage,mutants`` on 43efb29 with the new testbench patch, caught all four survivors:
+
+::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+           all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+           control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The top's bench and coverage passed with the new case as well (``--only lock,design,bench,coverage``). No build stage reads the testbench, so R1's layouts and their sign-off figures stand, and R1's own sign-off runs of the final revision ran without the case.
 
 Own checks
 ----------
@@ -226,4 +238,4 @@ What failed or was not checked
 - The port buffer item of both tops is open on a fault of the command, and ``make port-buffers`` stands in for it (``signoff/pending``).
 - The lock check does not apply in a clone outside the project's folder.
 - The release run was not one unbroken ``make signoff`` of one commit: the final revision was judged on commit 43efb29 after step 1 on commit cfe2794, as described above. The clone was not built again on 43efb29.
-- The mutation survivors above have no directed case: survivor 8 of the base partition, the four of the final partition, and the two of the base top (README, section What is closed and what is open).
+- Survivor 8 of the base partition and the two of the base top have no directed case (README, section What is closed and what is open). The four of the final partition are caught by ``lookahead_order`` in run B5, which was made after R1 and not as part of it.

@@ -8,7 +8,7 @@ The picture shows the routed top level of run T17, each of its 48,909 standard c
 
 The block ships in two revisions in one outline. The base revision carries the class bits of the descriptors and decides nothing on them. The final revision adds two-class stream priority: streams that the host marks latency-critical get their own weight in the scheduler and win ties in the die arbiter (interface specification, section Final revision). Its RTL and testbench are patches in `eco/`, which make applies to a copy of the sources.
 
-**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). Every figure below comes from R1. The commits after 43efb29 add R1's record and documents, and change no RTL, testbench, constraint, flow script or sign-off configuration.
+**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`), and the tables of both revisions below come from it. The commits after 43efb29 add R1's record and documents and one case of the final revision's testbench (`lookahead_order`, run B5), and change no RTL, constraint, flow script or sign-off configuration. No build stage reads the testbench, so R1's layouts stand for the latest commit.
 
 ## Base revision: targets and results
 
@@ -67,7 +67,7 @@ The figures come from release run R1 (`runs/release_1_0.rst`), which built the s
 | power at SS, workload run | | 100.2 mW for the whole block (base 96.9 mW); partition 13.3 mW (base 13.0 mW) | R1 |
 | four-state reset on the final netlists | no control output unknown | both levels pass | R1 |
 | testbench and coverage | every run passes; 90% of lines and branches | every run passes at both levels, the `classes` run among them; top 100% of lines and 99.8% of branches (483 of 484), partition 100% and 100% | R1 |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 93.3% and 90% (4 survivors, below) | R1 |
+| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 93.3% and 90% in R1, and 100% and 100% with the case `lookahead_order` added after it | R1, B5 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 26 checks pass, setup at SS and cell count open on true misses and port buffers on the tool fault (below) | R1 |
 
 ## What is closed and what is open
@@ -96,7 +96,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 - In the final revision, the testbench's grant model takes a read out of the pool at its grant, while a grant takes effect when the walker starts the read (interface specification, section Stream scheduling). The sweeps avoid the difference, so no run checks when a held grant takes effect. The case `refill_guard` passes a copy of the RTL whose refill adds to a positive critical deficit too, and `class_changes` and `stream_sweep` fail that copy (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The sustained run's figure counts die reads in a 6,000-cycle window, and a window placed elsewhere in the same run counts 5,984 to 6,012, so the figure can read 997 to 1002 from a design that loses no die read (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The testbench leaves two mutants of the base partition alive in R1. One moves the die arbiter's round-robin pointer in every cycle, which changes only the order in which idle dies are served, and that order is free. The other keeps a die armed once its first read has left, so that it would take a completion from before a reset as its next read's own while that read waits to be sent. The interface forbids the channel such a completion, the testbench keeps to that rule, and no case breaks it on purpose (`tb/README.rst`, Known limits).
-- The final partition's mutation run leaves four mutants alive in R1, all in the lookahead: the oldest-critical choice of one die, which would pick two critical entries at once, and three in the merge of reads on several planes of one die (`runs/release_1_0.rst`). `die_sweep` reaches five of the twelve ordered pairs of lookahead entries, and no case merges reads on those dies. Directed cases for them are not written.
+- The final partition's mutation run left four mutants alive in R1, all in the lookahead: the oldest-critical choice of one die, which would pick two critical entries at once, and three in the merge of reads on several planes of one die. The case `lookahead_order`, added after R1, reaches every ordered pair of lookahead entries and every merge entry at every die, and run B5 catches all four (`runs/release_1_0.rst`). R1's sign-off runs of the final revision were made without it. The case's script relies on the lookahead taking its lowest vacant entry (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
 
 ## RTL freeze
