@@ -340,16 +340,21 @@ The final revision adds two classes of stream priority, normal and latency-criti
 Two-class stream scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream has two weights, normal and critical, two signed deficits, normal and critical, and a top-up flag, which marks a stream that has had its critical credit for the current round. A weight of 0 counts as 1. A stream competes in the class of its oldest read not yet granted, which is the read that its next grant starts, a parked read included. For the refill, the top-up and the clearing of a deficit, a read counts as in the pool from its acceptance until it is granted, and again from a park until it is granted once more, as the clearing of a deficit counts it in the base revision. A read that is being walked therefore no longer counts.
+Each stream has two weights, normal and critical, two signed deficits, normal and critical, and a top-up flag, which marks a stream that has had its critical credit for the current round. A read belongs to the round in which it is charged. A weight of 0 counts as 1. A stream competes in the class of its oldest read not yet granted, which is the read that its next grant starts, a parked read included. For the refill, the top-up and the clearing of a deficit, a read counts as in the pool from its acceptance until it is granted, and again from a park until it is granted once more, as the clearing of a deficit counts it in the base revision. A read that is being walked therefore no longer counts.
 
 * A stream is eligible as in the base revision, when it has a read in the pool not yet granted and is not waiting for a die credit.
 * The scheduler grants the first eligible stream that competes as critical and has a positive critical deficit, searching in stream order from the stream granted last, that one included. If there is none, it grants the first eligible stream that competes as normal and has a positive normal deficit, by the same search.
-* When no eligible stream has a positive deficit in the class it competes in, the scheduler refills, and a new round starts. Every stream, eligible or waiting for a die credit, has 64 times its normal weight added to its normal deficit if it has a normal read in the pool and that deficit is not positive, and 64 times its critical weight added to its critical deficit on the same two conditions. A stream with no critical read in the pool has a positive critical deficit cleared. The top-up flag of each stream is then set when its critical deficit is positive and cleared otherwise, so it is set exactly for the streams that have a critical read in the pool. In the same cycle the first eligible stream after the one granted last is granted, and streams that compete as critical go first. A waiting stream stays ineligible, so it takes no part in the test for a positive deficit.
+* When no eligible stream has a positive deficit in the class it competes in, the first eligible stream after the one granted last is granted, streams that compete as critical first. This is the refill grant. A waiting stream stays ineligible, so it takes no part in the test for a positive deficit.
+* The refill is made in the cycle after the refill grant, the refill cycle, and a new round starts with it. It works on the deficits, weights and reads as they stand in the refill cycle. Every stream, eligible or waiting for a die credit, has 64 times its normal weight added to its normal deficit if it has a normal read in the pool and that deficit is not positive, and 64 times its critical weight added to its critical deficit on the same two conditions. A deficit is tested after the charge of a read that starts in the refill cycle. The refill grant counts as a read in the pool of its class, so its stream is always refilled in that class. A stream with no critical read in the pool has a positive critical deficit cleared. The top-up flag of each stream is then set exactly where the stream has a critical read in the pool, the refill grant included, and cleared elsewhere.
+* A stream whose grant is held is tested, while its next read has the class of the held read, with the held read's slot count taken off the deficit of that class. A parked read charges nothing.
+* In the refill cycle every eligible stream other than that of the refill grant counts as having credit, so its grant is made as if the refill had already been added. The stream of the refill grant is tested with its read charged and the refill added. If that leaves it no credit and no other stream is eligible, the refill cycle makes another refill grant, and the next cycle is a refill cycle in turn.
 * A stream that competes as critical, eligible or waiting, whose critical deficit is not positive and whose top-up flag is clear, has 64 times its critical weight added to its critical deficit at once, and its flag is set. An addition that a refill and a top-up would make in the same cycle is made once.
-* A grant charges the slot count of its read to the deficit of the read's class alone, once per read. A parked read is not charged again.
-* When a stream has no normal read left in the pool, a positive normal deficit is cleared at once. A positive critical deficit is kept until the next refill, which clears it if the stream has no critical read in the pool then. A negative deficit of either class is kept.
+* A grant charges the slot count of its read to the deficit of the read's class alone, once per read, when the walker starts the read. A refill grant that starts in its refill cycle is charged and refilled in one step. A parked read is not charged again.
+* When the walker starts a stream's normal read and the stream has no other normal read in the pool, and none arrives in that cycle, a positive normal deficit that is left after the charge is cleared, as in the base revision. A refill grant that starts in its refill cycle is cleared on the same terms after its charge and refill. A positive critical deficit is kept until the next refill, which clears it if the stream has no critical read in the pool then. A negative deficit of either class is kept.
 
-A weight write takes effect at the next addition to the deficit of its class. Every addition is made to a deficit that is not positive, and a read is charged only from a positive deficit or in the cycle of a refill that has just added to it, so every deficit stays between -63 and 64 x 255 = 16,320 and fits 16 bits, signed.
+Unlike the base revision, a stream that waits for a die credit is refilled with the eligible ones, in both classes. A grant that is held while the walker is busy is never replaced, so a critical read that arrives then waits for the held read to start. A stream that has to wait for a die credit has its held grant dropped, and the held read counts in the pool again. A weight write takes effect at the next addition to the deficit of its class that is made in the second cycle or later after the edge at which the command port takes the write. Every addition is made to a deficit that is not positive, and a read is charged only from a positive deficit or together with the refill that adds to it, so every deficit stays between -63 and 64 x 255 = 16,320 and fits 16 bits, signed.
+
+The refill cycle changes no grant while the set of reads and weights stays the same, because the grant of the refill cycle is the one that the refilled deficits would give. It differs from a refill in the grant's own cycle only where something changes between the two cycles. A read that arrives at an empty stream in the cycle of the refill grant is refilled with the others and competes with credit in the refill cycle, and a weight write in the cycle of the refill grant is used by the refill.
 
 Critical streams are therefore served first within a round, and over a round the slots of each class are shared by the weights of that class. A stream gets critical credit at most once a round: kept from the round before, added by the refill or added by a top-up later in the round. A read is granted only on a positive deficit, so at a constant critical weight a stream's critical reads take at most 64 times that weight plus 63 slots in any round. For example, a stream at critical weight 2 whose reads alternate between 64-slot critical and normal ones takes 128 critical slots in every round after the first two, within the bound of 191 (reference model test ``test_final_critical_service_in_a_round_stays_within_one_top_up``).
 
@@ -364,6 +369,6 @@ To keep a normal read from waiting at its die behind an endless run of critical 
 
 Among the idle dies of a channel with a read ready, a die that ranks critical wins over one that does not. Each channel keeps one round-robin pointer for the critical-ranked dies and one for the normal-ranked dies, and a pick moves only the pointer of the picked die's rank, so the dies of each rank are served in turn as in the base revision. To bound the wait of the normal-ranked dies, each channel counts its consecutive picks of a critical-ranked die made while a normal-ranked die was also idle with a read ready. Every other pick clears the count, in particular a pick made while no normal-ranked die was waiting. Once the count is 4, the next pick made while a normal-ranked die is idle with a read ready goes to a normal-ranked die, by the normal pointer, and clears the count. While no normal-ranked die is ready, picks go on among the critical-ranked dies as usual, so the channel never waits. An idle die with a ready normal read is therefore picked within (4 + 1) x 8 = 40 picks of its channel.
 
-Reset clears every top-up flag and every count, sets both weights of each stream to 16 and both deficits to 0, and starts both round-robin pointers of each channel so that the first pick of each rank searches from die 0.
+Reset clears every top-up flag, every count and a refill that is due, sets both weights of each stream to 16 and both deficits to 0, and starts both round-robin pointers of each channel so that the first pick of each rank searches from die 0.
 
 Everything else is as in the base revision: the ports, the descriptors and tags, the release order within a stream, the bound of 12 cycles from a command to its first die read (11 by design), one die read per cycle sustained, one completion and one release per cycle, and the reset behaviour.

@@ -506,7 +506,7 @@ The final revision adds the two-class stream priority given in the interface spe
      - keeps the class of each stream's next read in a flop, and counts each stream's critical reads
    * - top
      - stream scheduler
-     - a critical weight, a critical deficit and a top-up flag per stream, the grant in two classes, the refill per class of spent deficits alone, the critical top-up once a round, and critical credit kept until the next refill
+     - a critical weight, a critical deficit and a top-up flag per stream, the grant in two classes, the refill per class of spent deficits alone, made in the cycle after the refill grant, the critical top-up once a round, and critical credit kept until the next refill
    * - partition
      - lookahead
      - presents the read that its die sends next, counts the critical reads sent past an older normal read, and lets an entry leave from any position
@@ -525,18 +525,20 @@ The class flop must give the class of the read that the stream's next grant star
 * when intake writes a read into a stream that has no read left to grant, with the class bit of the decoded command, at the same edge as the pool entry. The scheduler then sees the class in the next cycle, and the first read still takes 11 cycles,
 * at a park, with the class of the parked read.
 
+The second flop, with the class of the read behind the next one, is loaded in the same way one read further on, and also when intake writes a read that lands right behind the read at the stream's pointer. A grant of a stream's last read at the edge at which intake writes a new read into that stream therefore leaves the new read's class in the second flop, and the stream competes in that class from the next cycle.
+
 Note that the class of the read behind a granted one is needed at the grant edge, when the granted stream is known only late in the cycle. It must therefore come from state kept for each stream ahead of the select, for example a second flop per stream with the class of the read behind its next one (32 flops that the table below does not count), and not from a lookup through the pool's links after the select. The pool also counts the critical reads that each stream holds, so that the scheduler knows which classes a stream has in the pool for the refill and for clearing a deficit.
 
-The scheduler keeps a normal and a critical weight of 8 bits, a normal and a critical deficit of 16 bits, signed, and a top-up flag for each stream. A grant charges the deficit of its read's class. A refill adds to each deficit that is not positive, for each class that the stream has in the pool, eligible or waiting, and clears a positive critical deficit of a stream that has no critical read in the pool. After a refill a stream's critical deficit is therefore positive exactly when the stream has a critical read in the pool, so the refill loads each top-up flag from the pool's count of the stream's critical reads (flag set when it is not zero) and not from the adder's result. The counts are those of the refill cycle, so a critical read written at the refill edge is not counted. A stream with no other critical read then gets its credit for the round by a top-up once it competes as critical. Each stream's critical adder, which makes the refill of its critical deficit, also makes its top-up, so a refill and a top-up in the same cycle add once, and a top-up sets the flag. When a stream's last normal read leaves the pool, its positive normal deficit is cleared as in the base. Its critical deficit is left alone until the next refill, so the critical reads of a host that sends them one at a time are served from the round's credit.
+The scheduler keeps a normal and a critical weight of 8 bits, a normal and a critical deficit of 16 bits, signed, and a top-up flag for each stream. A grant charges the deficit of its read's class. The refill is decided by the grant that finds no credit, and is made in the next cycle from a flop (``refill_due``), so that no deficit register waits in its own cycle for the search across all 32 streams. A refill adds to each deficit that is not positive, for each class that the stream has in the pool, eligible or waiting, and clears a positive critical deficit of a stream that has no critical read in the pool. After a refill a stream's critical deficit is therefore positive where the stream has a critical read in the pool, except for a critical refill grant whose charge in the refill cycle uses up the refill, so the refill loads each top-up flag from the pool's count of the stream's critical reads and the held refill grant (flag set when either is there) and not from the adder's result. The counts are those of the refill cycle, so a critical read written at the refill edge is not counted. The refill grant itself has left the pool's counts by then, so the held grant is counted in its class, and the refill grant is always charged from refilled credit. A stream with no other critical read then gets its credit for the round by a top-up once it competes as critical. Each stream's critical adder, which makes the refill of its critical deficit, also makes its top-up, so a refill and a top-up in the same cycle add once, and a top-up sets the flag. When the walker starts a stream's last normal read, the positive normal deficit left after its charge is cleared as in the base, and in the refill cycle after the charge and the refill together. Its critical deficit is left alone until the next refill, so the critical reads of a host that sends them one at a time are served from the round's credit.
 
-The select counts a stream whose top-up is due (class flop critical, critical deficit not positive, flag clear) as having a positive critical deficit, so the top-up costs no cycle. Every addition is made to a deficit that is not positive, so the deficits stay between -63 and 16,320 and need no saturation. The select searches four sets at once, each in stream order from the last grant, and takes the first that is not empty in this order:
+The select counts a stream whose top-up is due (class flop critical, critical deficit not positive, flag clear) as having a positive critical deficit, so the top-up costs no cycle. In the refill cycle it counts every eligible stream as having credit, which is what the refill is about to give it, apart from the refill grant's own stream, which is tested with its charge and the refill. The refill cycle therefore decides a second refill only when the refill grant's stream is the only eligible one and its own charge uses up the refill (weight 1 and 64-slot reads). Every addition is made to a deficit that is not positive, or together with the charge of the refill grant, so the deficits stay between -63 and 16,320 and need no saturation. The select searches four sets at once, each in stream order from the last grant, and takes the first that is not empty in this order:
 
-#. eligible streams that compete as critical with a positive critical deficit or a top-up due,
-#. eligible streams that compete as normal with a positive normal deficit,
-#. on a refill, eligible streams that compete as critical, from the stream after the last grant,
-#. on a refill, eligible streams that compete as normal, from the stream after the last grant.
+#. eligible streams that compete as critical with a positive critical deficit, a top-up due or a refill due,
+#. eligible streams that compete as normal with a positive normal deficit or a refill due,
+#. when the first two are empty, eligible streams that compete as critical, from the stream after the last grant,
+#. when the first two are empty, eligible streams that compete as normal, from the stream after the last grant.
 
-As in the base, the refill test only selects among results that are already formed. For a stream whose grant is held, the test of the first two sets takes the held read's charge off the deficit of the held read's class, as the base does for its one deficit.
+For a stream whose grant is held, the test of the first two sets takes the held read's charge off the deficit of the held read's class, as the base does for its one deficit, and in the refill cycle adds the refill to it as well. The held read's deficit, weight and charge are selected once, by the held grant's one-hot flops, and both sums are formed from them in parallel. Each stream's deficit update then only chooses between the shared charged value, its own refilled value and zero, behind a clock gate of its own, and none of its inputs comes from the search.
 
 Die arbiter and lookahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,7 +586,7 @@ Added state and area
      - 0 (a pointer of 0 starts its search at die 0, as the base's does)
      - 38
 
-That is 992 flops in the top and 86 in each partition, besides whatever the class flop's timing and the lookahead's reordering need.
+That is 992 flops in the top and 86 in each partition, besides the second class flop of each stream (32), the refill flop (1) and whatever the lookahead's reordering needs.
 
 The added logic is an estimate until the final RTL is synthesized. In the partition it comes to about 2,000 to 3,500 cells, most of it in the 16 lookaheads (about 1,000 cells each in the base) for the choice of the presented read and the reordering. That is 9% to 15% of the 23,005 synthesized cells of run P13. The two queue SRAMs (16.720 x 42.000 um each in their LEF) take 12.9 points of the 50.4% utilization of run P13 and the standard cells 37.5 points, so the frozen outline comes out at about 54% to 56%. The budget of 56% therefore holds only toward the low end of the estimate, and the partition's synthesis of the final RTL decides it. In the top the added logic comes to about 6,000 to 8,000 cells, most of it the second deficit of each stream with its adder, its tests and its select for the charge. That is 14% to 18% of the top's 43,529 synthesized cells (``make unit-sizes``). The top's own cells take about 8.8 points of its routed utilization of 68.6% (run T16, the rest being the partitions, SRAMs and register files), which would then come to about 70%.
 

@@ -3,8 +3,8 @@ and the class of each die in the lookaheads and die arbiters of the partition.
 Written by diff -ruN from the base RTL. Apply it from the repository root with patch -p1.
 
 diff -ruN a/rtl/channel_group/channel_planner.sv b/rtl/channel_group/channel_planner.sv
---- a/rtl/channel_group/channel_planner.sv	2026-12-27 06:08:07.293419918 +0000
-+++ b/rtl/channel_group/channel_planner.sv	2026-12-27 06:24:02.848822338 +0000
+--- a/rtl/channel_group/channel_planner.sv	2026-12-28 08:47:00.839516035 +0000
++++ b/rtl/channel_group/channel_planner.sv	2026-12-28 08:47:00.845972801 +0000
 @@ -90,6 +90,7 @@
    // Lookaheads
    logic [DIES_PER_CHANNEL-1:0]                 insert;
@@ -32,8 +32,8 @@ diff -ruN a/rtl/channel_group/channel_planner.sv b/rtl/channel_group/channel_pla
      .space      (space),
      .head_tag   (head_tag),
 diff -ruN a/rtl/channel_group/die_arbiter.sv b/rtl/channel_group/die_arbiter.sv
---- a/rtl/channel_group/die_arbiter.sv	2026-12-27 06:08:07.293419918 +0000
-+++ b/rtl/channel_group/die_arbiter.sv	2026-12-27 08:21:17.070659120 +0000
+--- a/rtl/channel_group/die_arbiter.sv	2026-12-28 08:47:00.839747949 +0000
++++ b/rtl/channel_group/die_arbiter.sv	2026-12-28 08:47:00.845428742 +0000
 @@ -7,6 +7,7 @@
    input  logic                             reset,
    input  logic                             scan_en,
@@ -100,8 +100,8 @@ diff -ruN a/rtl/channel_group/die_arbiter.sv b/rtl/channel_group/die_arbiter.sv
    for (genvar die = 0; die < DIES_PER_CHANNEL; die++) begin : g_tag
      data_register #(.WIDTH(9)) u_tag (
 diff -ruN a/rtl/channel_group/lookahead.sv b/rtl/channel_group/lookahead.sv
---- a/rtl/channel_group/lookahead.sv	2026-12-27 06:08:07.293419918 +0000
-+++ b/rtl/channel_group/lookahead.sv	2026-12-27 08:21:17.070924036 +0000
+--- a/rtl/channel_group/lookahead.sv	2026-12-28 08:47:00.839802622 +0000
++++ b/rtl/channel_group/lookahead.sv	2026-12-28 08:47:00.845680033 +0000
 @@ -21,7 +21,8 @@
    output logic                    room,
    output logic                    empty,
@@ -328,8 +328,8 @@ diff -ruN a/rtl/channel_group/lookahead.sv b/rtl/channel_group/lookahead.sv
  
  endmodule
 diff -ruN a/rtl/common/planner_pkg.sv b/rtl/common/planner_pkg.sv
---- a/rtl/common/planner_pkg.sv	2026-12-27 06:08:07.293905568 +0000
-+++ b/rtl/common/planner_pkg.sv	2026-12-27 08:21:17.070260093 +0000
+--- a/rtl/common/planner_pkg.sv	2026-12-28 08:47:00.840274966 +0000
++++ b/rtl/common/planner_pkg.sv	2026-12-28 08:47:00.846077547 +0000
 @@ -14,6 +14,9 @@
    localparam int DIE_CREDITS = 32;
    localparam int DEFAULT_WEIGHT = 16;
@@ -341,8 +341,8 @@ diff -ruN a/rtl/common/planner_pkg.sv b/rtl/common/planner_pkg.sv
    localparam logic [1:0] KIND_READ = 2'd0;
    localparam logic [1:0] KIND_LAYOUT = 2'd1;
 diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake.sv
---- a/rtl/read_planner/command_intake.sv	2026-12-27 06:53:20.229903956 +0000
-+++ b/rtl/read_planner/command_intake.sv	2026-12-27 07:36:56.260146106 +0000
+--- a/rtl/read_planner/command_intake.sv	2026-12-28 08:47:00.840811730 +0000
++++ b/rtl/read_planner/command_intake.sv	2026-12-28 08:47:00.846855192 +0000
 @@ -39,6 +39,7 @@
    output logic [20:0]  layout_entry,
    output logic         weight_valid,
@@ -364,8 +364,8 @@ diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake
  
    // Announce every tag to release
 diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
---- a/rtl/read_planner/pending_pool.sv	2026-12-27 06:14:59.421875164 +0000
-+++ b/rtl/read_planner/pending_pool.sv	2026-12-27 09:52:04.524976189 +0000
+--- a/rtl/read_planner/pending_pool.sv	2026-12-28 08:47:00.841294083 +0000
++++ b/rtl/read_planner/pending_pool.sv	2026-12-28 08:47:00.846925093 +0000
 @@ -23,6 +23,10 @@
    // scheduler
    output logic [31:0]      stream_pending,
@@ -377,7 +377,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
    input  logic             grant_valid,
    input  logic [31:0]      grant_select,
    input  logic [31:0]      held_select,
-@@ -63,19 +67,32 @@
+@@ -63,6 +67,7 @@
    logic [FIELDS_WIDTH-1:0] fields [32];
    logic [7:0]              position [32];
    logic [4:0]              link [32];
@@ -385,10 +385,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
    logic [31:0]             charged;
  
    // Packed, so that synthesis keeps each counter's reset on its flops. As unpacked arrays they became
-   // memories whose reset ABC folded into the data select, which left mapped flops unknown through reset.
-   logic [31:0][4:0] tail;
-   logic [31:0][4:0] pointer;
-+  logic [31:0][4:0] following;
+@@ -72,10 +77,18 @@
    logic [31:0][4:0] stored;
    logic [31:0][4:0] pending;
    logic [31:0][6:0] charge;
@@ -399,9 +396,6 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
 +  logic [31:0] follow_class;
  
    logic [4:0] next_entry;
-+  logic [4:0] park_following;
-+  logic [4:0] new_following;
-+  logic [4:0] next_following;
    logic [6:0] next_charge;
 +  logic       next_follow_class;
 +  logic       park_follow_class;
@@ -410,7 +404,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
  
    // Take the lowest free entry
    always_comb begin
-@@ -136,14 +153,15 @@
+@@ -136,14 +149,15 @@
        .q      (position[index])
      );
  
@@ -429,14 +423,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
      );
  
      // Mark a read once its slot count has been charged
-@@ -162,12 +180,35 @@
-   assign start_entry = pointer[start_stream];
-   assign {start_window, start_offset} = position[start_entry];
-   assign start_last = fields[start_entry][5:0];
--  assign next_entry = link[start_entry];
-+  assign next_entry = following[start_stream];
-   assign next_charge = charged[next_entry] ? 7'd0 : fields[next_entry][13:7];
- 
+@@ -168,6 +182,24 @@
    // Read the fields of the read at the issue stage
    assign {issue_sequence, issue_page, issue_count, issue_class} = fields[issue_entry][FIELDS_WIDTH-1:6];
  
@@ -458,15 +445,10 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
 +
 +  assign push_follows = link_write && link_entry == push_pointer;
 +
-+  // Find the link of each entry that a pointer can move to, as it stands after this edge
-+  assign park_following = link_write && link_entry == park_entry ? new_entry : link[park_entry];
-+  assign new_following = link_write && link_entry == new_entry ? new_entry : link[new_entry];
-+  assign next_following = link_write && link_entry == next_entry ? new_entry : link[next_entry];
-+
    // Count each stream's reads: all stored, and those not yet granted
    for (genvar index = 0; index < 32; index++) begin : g_stream
      logic pushed;
-@@ -176,30 +217,51 @@
+@@ -176,30 +208,51 @@
      logic parked;
      logic finished;
      logic refer_new;
@@ -526,7 +508,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
      end
  
      // Keep the nonzero test in a flop of its own, since the scheduler's grant and deficit update start from it
-@@ -208,10 +270,14 @@
+@@ -208,10 +261,14 @@
          stored[index] <= 5'd0;
          pending[index] <= 5'd0;
          pending_any[index] <= 1'b0;
@@ -543,26 +525,10 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
        end
      end
  
-@@ -238,10 +304,60 @@
+@@ -238,10 +295,44 @@
        end
      end
  
-+    // Keep the link of the entry at the pointer, so that a start reads the entry behind it with one
-+    // select less. It follows the link from the stream's first push on, before it is ever read.
-+    always_ff @(posedge clk) begin
-+      if (reset) begin
-+        following[index] <= 5'd0;
-+      end else if (parked) begin
-+        following[index] <= park_following;
-+      end else if (refer_new) begin
-+        following[index] <= new_following;
-+      end else if (started) begin
-+        following[index] <= next_following;
-+      end else if (link_write && link_entry == pointer[index]) begin
-+        following[index] <= new_entry;
-+      end
-+    end
-+
 +    // Keep the classes of the read at the pointer and of the one behind it
 +    always_ff @(posedge clk) begin
 +      if (reset) begin
@@ -605,8 +571,8 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
  
  endmodule
 diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
---- a/rtl/read_planner/read_planner.sv	2026-12-27 06:08:07.294217201 +0000
-+++ b/rtl/read_planner/read_planner.sv	2026-12-27 06:25:28.066175114 +0000
+--- a/rtl/read_planner/read_planner.sv	2026-12-28 08:47:00.841353474 +0000
++++ b/rtl/read_planner/read_planner.sv	2026-12-28 08:47:00.847391095 +0000
 @@ -112,6 +112,7 @@
    logic [20:0] layout_entry;
    logic        weight_valid;
@@ -703,8 +669,8 @@ diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
  
    // Store the stream layouts
 diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_scheduler.sv
---- a/rtl/read_planner/stream_scheduler.sv	2026-12-27 06:53:25.272575707 +0000
-+++ b/rtl/read_planner/stream_scheduler.sv	2026-12-27 10:46:06.404030486 +0000
+--- a/rtl/read_planner/stream_scheduler.sv	2026-12-28 08:47:00.841682029 +0000
++++ b/rtl/read_planner/stream_scheduler.sv	2026-12-28 08:47:00.846774512 +0000
 @@ -1,5 +1,79 @@
  // Stream scheduler
  
@@ -804,7 +770,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    input  logic [7:0]       weight_value,
  
    // streams waiting for a die credit
-@@ -35,45 +115,43 @@
+@@ -35,45 +115,53 @@
    output logic [4:0]       start_stream
  );
  
@@ -833,16 +799,15 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +  logic [31:0]            waiting;
 +  logic [31:0][5:0]       waiting_die;
 +  logic [31:0]            topped_up;
++  logic                   refill_due;
 +
 +  logic [31:0]      eligible;
 +  (* keep *) logic [1:0][31:0] positive;
-+  deficit_t [31:0]  head_deficit;
-+  logic [31:0]      covered;
++  logic [1:0][31:0] held_class_select;
 +  logic [31:0]      top_up;
 +  logic [31:0]      candidate;
 +  logic [31:0]      critical_candidate;
 +  logic [31:0]      critical_eligible;
-+  logic             refill;
 +  logic             refilling;
 +  logic [4:0]       last;
 +  logic [31:0]      from_last;
@@ -876,57 +841,103 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -    end
 -    return value & ~below;
 -  endfunction
-+  deficit_t [31:0]  charged;
++  deficit_t    held_deficit;
++  logic [7:0]  held_weight;
++  logic [6:0]  held_charge;
++  deficit_t    held_charged;
++  deficit_t    held_refilled;
++  logic        held_covered;
++  logic        held_refill_covered;
++  logic        held_added;
++  logic        held_emptied;
++  deficit_t    held_next;
++  deficit_t    held_kept;
++  logic [31:0] emptied;
  
    // Index of a one-hot vector
    function automatic logic [4:0] encode(input logic [31:0] value);
-@@ -87,35 +165,79 @@
+@@ -87,35 +175,114 @@
      return index;
    endfunction
  
 -  // Find eligible streams and their deficits
-+  // Find eligible streams and their deficits in the class each competes in
++  // Select the held read's deficit, weight and charge, in the class of that read
++  for (genvar index = 0; index < 32; index++) begin : g_held
++    assign held_class_select[0][index] = held_select[index] && !stream_head_class[index];
++    assign held_class_select[1][index] = held_select[index] && stream_head_class[index];
++  end
++
++  always_comb begin
++    held_deficit = '0;
++    held_weight = '0;
++    held_charge = '0;
++    for (int index = 0; index < 32; index++) begin
++      for (int class_index = 0; class_index < 2; class_index++) begin
++        if (held_class_select[class_index][index]) begin
++          held_deficit = held_deficit | deficit[class_index][index];
++          held_weight = held_weight | weight[class_index][index];
++        end
++      end
++      if (held_select[index]) begin
++        held_charge = held_charge | stream_charge[index];
++      end
++    end
++  end
++
++  // Charge the held read, with and without a refill of its class. Both sums start from the deficit,
++  // so the refill does not wait for the charge.
++  assign held_charged = held_deficit - $signed({9'd0, held_charge});
++  assign held_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0} - {9'd0, held_charge});
++  assign held_covered = held_charged > 16'sd0;
++  assign held_refill_covered = held_refilled > 16'sd0;
++
++  // Work out the held read's deficit after its start once, for whichever stream it is. A normal read
++  // that leaves its stream no normal read clears what credit is left after the charge and any refill.
++  assign held_added = refill_due && !held_covered || (held_class_select[1] & top_up) != 32'd0;
++  assign held_next = held_added ? held_refilled : held_charged;
++  assign held_emptied = (held_class_select[0] & emptied) != 32'd0;
++  assign held_kept = held_emptied && !held_next[15] ? 16'sd0 : held_next;
++
++  // Find eligible streams and test the deficit of the class each competes in
    for (genvar index = 0; index < 32; index++) begin : g_test
-+    (* keep *) logic [1:0] covered_class;
-+    logic       passed;
-+    logic       competes_critical;
++    logic passed;
++    logic competes_critical;
 +
      assign eligible[index] = stream_pending[index] && !waiting[index];
 -    assign positive[index] = deficit[index] > 16'sd0;
 +    assign positive[0][index] = deficit[0][index] > 16'sd0;
 +    assign positive[1][index] = deficit[1][index] > 16'sd0;
- 
--    // The stream held for the second stage is tested as if already charged
--    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
--    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
-+    // The stream held for the second stage is tested as if already charged, when its next read has
-+    // the class of the held one. Both classes are tested and kept, so that the class selects a result
-+    // rather than a deficit.
-+    assign covered_class[0] = deficit[0][index] > $signed({9'd0, stream_charge[index]});
-+    assign covered_class[1] = deficit[1][index] > $signed({9'd0, stream_charge[index]});
-+    assign covered[index] = covered_class[stream_head_class[index]];
-+    assign head_deficit[index] = stream_head_class[index] ? deficit[1][index] : deficit[0][index];
-+    assign charged[index] = head_deficit[index] - $signed({9'd0, stream_charge[index]});
-+    assign passed = held_select[index] && stream_head_class[index] == stream_class[index] ? covered[index]
-+                                                                                         : positive[stream_class[index]][index];
++
++    // The held stream is tested as if already charged, when its next read has the class of the held
++    // one. In the cycle of a refill every other deficit that is tested gets the weight, so it counts
++    // as positive.
++    always_comb begin
++      if (held_select[index] && stream_head_class[index] == stream_class[index]) begin
++        passed = refill_due ? held_refill_covered : held_covered;
++      end else begin
++        passed = refill_due || positive[stream_class[index]][index];
++      end
++    end
 +
 +    // A stream that competes as critical with its critical deficit spent is topped up once a round, and
 +    // counts as positive meanwhile. A waiting stream's held grant is dropped, so it competes in the class
 +    // of its parked read.
 +    assign competes_critical = waiting[index] ? stream_head_class[index] : stream_class[index];
 +    assign top_up[index] = stream_pending[index] && competes_critical && !positive[1][index] && !topped_up[index];
-+
+ 
+-    // The stream held for the second stage is tested as if already charged
+-    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
+-    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
 +    assign candidate[index] = eligible[index] && (passed || top_up[index]);
    end
  
 -  // Search from the last granted stream, or from the one after it on a refill
 -  assign refill = candidate == 32'd0;
 -  assign after_last = from_last & ~last;
-+  // Search from the last granted stream, or from the one after it on a refill, critical streams first
++  // Search from the last granted stream, or from the one after it when nothing has credit, critical
++  // streams first
 +  assign critical_candidate = candidate & stream_class;
 +  assign critical_eligible = eligible & stream_class;
-+  assign refill = !normal_found;
-+  assign refilling = grant_valid && refill;
  
 +  // Keep the last granted stream as an index, so that each bound is a short compare
    for (genvar index = 0; index < 32; index++) begin : g_from_last
@@ -936,8 +947,8 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    end
  
 -  // Search both ways at once, so that the refill test only selects the result
-+  // Search every set at once, so that the class and refill tests only select the result. The normal
-+  // search takes every candidate, since it is used only when no candidate competes as critical.
++  // Search every set at once, so that the class test only selects the result. The normal search takes
++  // every candidate, since it is used only when no candidate competes as critical.
 +  wrap_search u_critical_search (
 +    .request(critical_candidate),
 +    .start  (from_last),
@@ -971,7 +982,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -    pick = refill ? pick_eligible : pick_candidate;
 +    if (critical_found) begin
 +      pick = pick_critical;
-+    end else if (refill) begin
++    end else if (!normal_found) begin
 +      pick = pick_eligible;
 +    end else begin
 +      pick = pick_normal;
@@ -979,7 +990,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    end
  
    // Second stage: start the held grant, or drop it if its stream waits
-@@ -124,7 +246,7 @@
+@@ -124,7 +291,7 @@
    assign start_stream = held_stream;
    assign held_free = !held_valid || start_valid || held_drop;
  
@@ -988,7 +999,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    assign grant_select = pick;
  
    always_ff @(posedge clk) begin
-@@ -132,27 +254,27 @@
+@@ -132,27 +299,39 @@
        held_valid <= 1'b0;
        held_select <= 32'd0;
        held_stream <= 5'd0;
@@ -1011,16 +1022,27 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -  assign held_charge = stream_charge[held_stream];
 -  assign charged = held_deficit - $signed({9'd0, held_charge});
 -  assign charged_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0}) - $signed({9'd0, held_charge});
--
++  // Make the refill in the cycle after the grant that found no credit. That cycle decides another
++  // refill only if the refill grant's own charge uses up what the refill gives it.
++  assign refilling = grant_valid && !normal_found;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      refill_due <= 1'b0;
++    end else begin
++      refill_due <= refilling;
++    end
++  end
+ 
 -  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
 -  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
 -  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
-+  // Charge the started read to the deficit of its class. Every addition is made to a deficit that is not
-+  // positive, so deficits stay within -63 and 16320 and need no saturation.
++  // Every addition is made to a deficit that is not positive, or with the charge of the same cycle, so
++  // deficits stay within -63 and 16320 and need no saturation.
 +  //
-+  // A deficit that is added to lies within -63 and 0, so its bits 15 to 6 are all ones or all zeros.
-+  // Adding 64 times the weight therefore takes the weight alone, less one for a negative deficit, into
-+  // those bits, and keeps bits 5 to 0.
++  // A deficit that is added to without a charge lies within -63 and 0, so its bits 15 to 6 are all ones
++  // or all zeros. Adding 64 times the weight therefore takes the weight alone, less one for a negative
++  // deficit, into those bits, and keeps bits 5 to 0.
 +  function automatic logic [15:0] refilled(input logic negative, input logic [5:0] fraction,
 +                                          input logic [7:0] quantum);
 +    return {{2'd0, quantum} - 10'(negative), fraction};
@@ -1028,7 +1050,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
  
    // A credit for the parked die that returns in the cycle of the park is not seen by the walker, so the
    // stream does not wait for it
-@@ -162,44 +284,87 @@
+@@ -162,44 +341,86 @@
    assign park_resumes = park_valid && park_returned;
  
    for (genvar index = 0; index < 32; index++) begin : g_stream
@@ -1036,10 +1058,12 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
      logic waited;
      logic woken;
      logic [2:0] channel;
-+    logic emptied;
++    logic [1:0] counted;
  
 -    assign refilled = grant_valid && refill && eligible[index];
--
++    // Tell whether the stream has no normal read left to grant
++    assign emptied[index] = !stream_normal[index] && !(push_valid && push_stream == 5'(index) && !push_class);
+ 
 -    always_ff @(posedge clk) begin
 -      if (reset) begin
 -        deficit[index] <= 16'sd0;
@@ -1048,52 +1072,36 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -          deficit[index] <= charged_refilled;
 -        end else if (emptied && !charged[15]) begin
 -          deficit[index] <= 16'sd0;
-+    // Clear a positive normal deficit when the stream has no normal read left to grant. The test takes
-+    // the sign bit alone, which also clears a zero, to keep the zero test off the deficit update path.
-+    assign emptied = !stream_normal[index] && !(push_valid && push_stream == 5'(index) && !push_class);
++    // Count a held read for the refill until it is charged, so that a refill grant is charged from its
++    // refilled deficit
++    assign counted[0] = stream_normal[index] || held_class_select[0][index];
++    assign counted[1] = stream_critical[index] || held_class_select[1][index];
 +
 +    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
 +      logic charging;
-+      logic available;
-+      logic spent;
 +      logic added;
-+      logic dropped;
 +      logic cleared;
-+      deficit_t charged_refilled;
-+      deficit_t added_deficit;
-+      deficit_t kept_deficit;
++      deficit_t next_deficit;
 +
-+      assign charging = start_valid && held_select[index] && stream_head_class[index] == 1'(class_index);
-+      assign available = class_index == 1 ? stream_critical[index] : stream_normal[index];
++      assign charging = start_valid && held_class_select[class_index][index];
 +
-+      // Refill a spent deficit, after this cycle's charge, of each class the stream has a read of. The
-+      // critical adder also makes the top-up, so both in one cycle add once.
-+      assign spent = charging ? !covered[index] : !positive[class_index][index];
-+      assign added = (refilling && available && spent) || (class_index == 1 && top_up[index]);
++      // Refill a spent deficit of each class the stream has a read of. The critical adder also makes
++      // the top-up, so both in one cycle add once.
++      assign added = refill_due && counted[class_index] && !positive[class_index][index]
++                     || class_index == 1 && top_up[index];
 +
-+      // Drop normal credit once the last normal read starts, and critical credit at a refill
-+      assign dropped = class_index == 1 ? refilling && !available : emptied;
-+      assign cleared = charging ? dropped && !charged[index][15] : class_index == 1 && dropped && positive[1][index];
++      // Drop critical credit at a refill where the stream has no critical read
++      assign cleared = class_index == 1 && refill_due && !counted[1] && positive[1][index];
 +
-+      // Charge and refill in one step, with this stream's own subtraction, when it is charged in this class
-+      assign charged_refilled = refilled(charged[index][15], charged[index][5:0], weight[class_index][index]);
-+
-+      // Work out both values ahead, so that the refill, which is known last, only selects
-+      assign added_deficit = charging ? charged_refilled
-+                                      : refilled(deficit[class_index][index][15], deficit[class_index][index][5:0],
-+                                                 weight[class_index][index]);
-+      assign kept_deficit = charging ? charged[index] : deficit[class_index][index];
-+
-+      always_ff @(posedge clk) begin
-+        if (reset) begin
-+          deficit[class_index][index] <= 16'd0;
-+        end else if (added) begin
-+          deficit[class_index][index] <= added_deficit;
++      always_comb begin
++        if (charging) begin
++          next_deficit = held_kept;
 +        end else if (cleared) begin
-+          deficit[class_index][index] <= 16'd0;
++          next_deficit = 16'sd0;
          end else begin
 -          deficit[index] <= charged;
-+          deficit[class_index][index] <= kept_deficit;
++          next_deficit = refilled(deficit[class_index][index][15], deficit[class_index][index][5:0],
++                                  weight[class_index][index]);
          end
 -      end else if (refilled) begin
 -        deficit[index] <= deficit[index] + $signed({2'd0, weight[index], 6'd0});
@@ -1102,8 +1110,31 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
  
 -    // Store a weight of 0 as 1. Bit 4 is kept inverted, so the gated register's reset value of 0 reads as 16.
 -    logic [7:0] weight_stored;
++      // Load the deficit only when it changes, through its own clock gate
++      gated_register #(
++        .WIDTH(16)
++      ) u_deficit (
++        .clk    (clk),
++        .reset  (reset),
++        .scan_en(scan_en),
++        .enable (charging || added || cleared),
++        .d      (next_deficit),
++        .q      (deficit[class_index][index])
++      );
++
 +      // Store a weight of 0 as 1. Bit 4 is kept inverted, so the gated register's reset value of 0 reads as 16.
 +      logic [7:0] weight_stored;
++
++      gated_register #(
++        .WIDTH(8)
++      ) u_weight (
++        .clk    (clk),
++        .reset  (reset),
++        .scan_en(scan_en),
++        .enable (weight_valid && weight_stream == 5'(index) && weight_class == 1'(class_index)),
++        .d      ((weight_value == 8'd0 ? 8'd1 : weight_value) ^ 8'h10),
++        .q      (weight_stored)
++      );
  
 -    gated_register #(
 -      .WIDTH(8)
@@ -1115,28 +1146,17 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -      .d      ((weight_value == 8'd0 ? 8'd1 : weight_value) ^ 8'h10),
 -      .q      (weight_stored)
 -    );
-+      gated_register #(
-+        .WIDTH(8)
-+      ) u_weight (
-+        .clk    (clk),
-+        .reset  (reset),
-+        .scan_en(scan_en),
-+        .enable (weight_valid && weight_stream == 5'(index) && weight_class == 1'(class_index)),
-+        .d      ((weight_value == 8'd0 ? 8'd1 : weight_value) ^ 8'h10),
-+        .q      (weight_stored)
-+      );
-+
 +      assign weight[class_index][index] = weight_stored ^ 8'h10;
 +    end
  
 -    assign weight[index] = weight_stored ^ 8'h10;
-+    // Mark a top-up for the round. A refill starts the round with the flag set exactly where critical
-+    // credit is left, which is where the stream has a critical read.
++    // Mark a top-up for the round. A refill starts the round with the flag set exactly where it adds
++    // or keeps critical credit, which is where the stream has a critical read.
 +    always_ff @(posedge clk) begin
 +      if (reset) begin
 +        topped_up[index] <= 1'b0;
-+      end else if (refilling) begin
-+        topped_up[index] <= stream_critical[index];
++      end else if (refill_due) begin
++        topped_up[index] <= counted[1];
 +      end else if (top_up[index]) begin
 +        topped_up[index] <= 1'b1;
 +      end

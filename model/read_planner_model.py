@@ -2,7 +2,7 @@
 
 from collections import deque
 from dataclasses import dataclass, field, replace
-from typing import List, Optional
+from typing import Dict, List, Optional, Tuple
 
 STREAMS = 32
 SLOTS = 64
@@ -468,6 +468,14 @@ class Command:
         )
 
 
+@dataclass(frozen=True)
+class RefillGrant:
+    stream: int
+    critical: bool
+    charge: int
+    command: Command
+
+
 @dataclass
 class Grant:
     stream: int
@@ -497,6 +505,8 @@ class ReadPlanner:
         self.deficits = [0] * STREAMS
         self.critical_deficits = [0] * STREAMS
         self.critical_topped_up = [False] * STREAMS
+        self.refill_due: Optional[RefillGrant] = None
+        self.kept_credit: Dict[int, Tuple[int, int]] = {}
         self.last_granted = STREAMS - 1
         self.next_sequence = [0] * STREAMS
         self.pool = [deque() for _ in range(STREAMS)]
@@ -552,6 +562,7 @@ class ReadPlanner:
             self.count(command, command.malformed_completion())
         else:
             self.pool[stream].append(command)
+            self.keep_normal_credit(command)
         return command
 
     # Stream scheduler and walker
@@ -592,8 +603,53 @@ class ReadPlanner:
             if self.critical_deficits[stream] <= 0 and not self.critical_topped_up[stream]:
                 self.add_quantum(stream, True)
 
+    def clear_normal_credit(self, command: Command, grants: int):
+        # Drop the normal credit left when a stream's last normal read starts.
+        # A parked read is back in the pool but is the one that started, so it
+        # does not count.
+        stream = command.stream
+        others = any(not self.charges_critical(other) for other in self.pool[stream] if other is not command)
+        if self.deficits[stream] > 0 and not others:
+            self.kept_credit[stream] = (self.deficits[stream], grants)
+            self.deficits[stream] = 0
+
+    def keep_normal_credit(self, command: Command):
+        # Give the credit back to a normal read that arrives by the end of the
+        # start cycle, which cancels the clear
+        stream = command.stream
+        if self.revision == FINAL and not command.read.critical and stream in self.kept_credit:
+            self.deficits[stream] = self.kept_credit.pop(stream)[0]
+
+    def refill(self):
+        # The refill grant has left the pool, so count it in its class and
+        # charge it together with the refill
+        due = self.refill_due
+        self.refill_due = None
+        for stream in range(STREAMS):
+            counted = {critical: self.holds_class(stream, critical)
+                       or (stream, critical) == (due.stream, due.critical)
+                       for critical in (False, True)}
+            for critical in (False, True):
+                if counted[critical] and self.class_deficits(critical)[stream] <= 0:
+                    self.add_quantum(stream, critical)
+            if not counted[True] and self.critical_deficits[stream] > 0:
+                self.critical_deficits[stream] = 0
+
+            # A stream that starts the round with critical credit gets no top-up in it
+            self.critical_topped_up[stream] = counted[True]
+
+        # Charge the refill grant, then clear what the refill leaves
+        self.class_deficits(due.critical)[due.stream] -= due.charge
+        if not due.critical:
+            self.clear_normal_credit(due.command, grants=1)
+
     def grant(self) -> Optional[Grant]:
+        # Close the windows in which a read can still cancel a clear, and make the refill that is due
         if self.revision == FINAL:
+            self.kept_credit = {stream: (deficit, grants - 1)
+                                for stream, (deficit, grants) in self.kept_credit.items() if grants > 1}
+            if self.refill_due is not None:
+                self.refill()
             self.top_up_critical()
         eligible = [stream for stream in range(STREAMS) if self.eligible(stream)]
         if not eligible:
@@ -603,20 +659,29 @@ class ReadPlanner:
         else:
             chosen, refilled = self.select(eligible)
 
-        # Charge the class of the read, once
+        # Charge the class of the read, once. A refill grant of the final
+        # revision is charged in its refill cycle.
         command = self.pool[chosen][0]
-        deficits = self.class_deficits(self.charges_critical(command))
+        critical = self.charges_critical(command)
         charged = 0
         if not command.charged:
             charged = command.read.slot_count
-            deficits[chosen] -= charged
             command.charged = True
+        if refilled and self.revision == FINAL:
+            self.refill_due = RefillGrant(stream=chosen, critical=critical, charge=charged, command=command)
+        else:
+            self.class_deficits(critical)[chosen] -= charged
         self.last_granted = chosen
         self.waiting[chosen] = None
 
         grant = Grant(stream=chosen, tag=command.tag, charged=charged, refilled=refilled,
                       critical=command.read.critical)
         self.walk(command, grant)
+
+        # Clear on the charged deficit. The read starts in the next cycle, so
+        # reads accepted before either of the next two grants can still cancel it.
+        if self.revision == FINAL and not critical and not refilled:
+            self.clear_normal_credit(command, grants=2)
         return grant
 
     def after_last(self, streams: List[int]) -> Optional[int]:
@@ -647,25 +712,13 @@ class ReadPlanner:
                 if stream in eligible and self.competes_critical(stream) == critical and deficits[stream] > 0:
                     return stream, False
 
-        # Refill each class that a stream holds and has spent, eligible or
-        # waiting, and drop the critical credit of a stream with no critical read
-        for stream in range(STREAMS):
-            for critical in (False, True):
-                if self.holds_class(stream, critical) and self.class_deficits(critical)[stream] <= 0:
-                    self.add_quantum(stream, critical)
-            if not self.holds_class(stream, True) and self.critical_deficits[stream] > 0:
-                self.critical_deficits[stream] = 0
-
-        # A stream that starts the round with critical credit gets no top-up in it
-        self.critical_topped_up = [deficit > 0 for deficit in self.critical_deficits]
-
-        # Move past the last stream, critical streams first
+        # Move past the last stream, critical streams first, and refill in the next cycle
         for critical in (True, False):
             chosen = self.after_last([stream for stream in eligible
                                       if self.competes_critical(stream) == critical])
             if chosen is not None:
                 return chosen, True
-        raise AssertionError("no eligible stream after a refill")
+        raise AssertionError("no eligible stream for the refill grant")
 
     def walk(self, command: Command, grant: Grant):
         while command.next_group < len(command.groups):
@@ -684,12 +737,11 @@ class ReadPlanner:
                 self.count(command, completion)
             command.next_group += 1
 
-        # Retire the read. Normal credit is dropped once the stream has no
-        # normal read left, critical credit only at the next refill.
+        # Retire the read. The base revision drops the credit of an emptied stream here.
         grant.finished = True
         stream = command.stream
         self.pool[stream].popleft()
-        if self.deficits[stream] > 0 and not self.holds_class(stream, False):
+        if self.revision == BASE and self.deficits[stream] > 0 and not self.pool[stream]:
             self.deficits[stream] = 0
 
     def return_credits(self, die: int, count: int = 1):

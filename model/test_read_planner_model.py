@@ -581,10 +581,11 @@ def test_final_weight_write_of_class_1_sets_the_critical_weight_from_the_next_to
     assert (planner.critical_deficits[0], planner.deficits[0]) == (64 * 40 - 1, 0)
 
     # A new weight waits for the next addition. The critical credit stays
-    # until the refill, which drops it since no critical read is left.
+    # until the refill, which comes in the cycle after the refill grant and
+    # drops it since no critical read is left.
     planner.accept(WeightWrite(0, 7, critical=True))
     serve(planner, grant)
-    expected = [(True, False, 64 * 40 - 2, 0), (False, True, 0, 64 * 3 - 1), (False, False, 0, 0)]
+    expected = [(True, False, 64 * 40 - 2, 0), (False, True, 64 * 40 - 2, 0), (False, False, 0, 0)]
     for critical, refilled, critical_deficit, deficit in expected:
         grant = planner.grant()
         assert (grant.critical, grant.refilled) == (critical, refilled)
@@ -622,8 +623,10 @@ def test_final_grant_charges_the_class_of_its_read():
     planner.accept(read(0, 0, 9, critical=True))
     planner.accept(read(0, 0, 64))
     first = planner.grant()
-    assert (first.critical, first.charged) == (False, 5)
-    assert (planner.deficits[0], planner.critical_deficits[0]) == (1024 - 5, 1024)
+    assert (first.critical, first.charged, first.refilled) == (False, 5, True)
+    assert (planner.deficits[0], planner.critical_deficits[0]) == (0, 0)
+
+    # The refill cycle charges the refill grant together with its refill
     second = planner.grant()
     assert (second.critical, second.charged, second.refilled) == (True, 9, False)
 
@@ -694,10 +697,13 @@ def test_final_critical_reads_behind_a_normal_read_follow_it_at_the_critical_wei
     # The other streams' 3,072 slots of the round come after them
     assert sum(charged for stream, _, charged in order[16:64] if stream != 0) == 3 * 16 * 64
 
-    # Stream 0 keeps its last 64 of critical credit until the next refill
+    # Stream 0 keeps its last 64 of critical credit until the next refill,
+    # which is made in the cycle after the refill grant
     assert planner.critical_deficits[0] == 64
     grant = planner.grant()
-    assert grant.refilled
+    assert grant.refilled and grant.stream != 0
+    assert (planner.critical_deficits[0], planner.critical_topped_up[0]) == (64, True)
+    planner.grant()
     assert (planner.critical_deficits[0], planner.critical_topped_up[0]) == (0, False)
 
 
@@ -814,10 +820,13 @@ def test_final_critical_read_is_topped_up_within_a_long_normal_round():
         planner.accept(backlog)
     grant = planner.grant()
     assert (grant.stream, grant.refilled) == (0, True)
-    assert planner.deficits[0] == 64 * 255 - 64
+    serve(planner, grant)
+    grant = planner.grant()
+    assert grant.stream == 0 and not grant.refilled
+    assert planner.deficits[0] == 64 * 255 - 128
     serve(planner, grant)
 
-    # A lone critical read of stream 1 comes in behind it
+    # A lone critical read of stream 1 comes in after the refill cycle
     planner.accept(read(1, 0, 1, critical=True))
     passed = 0
     while True:
@@ -831,7 +840,8 @@ def test_final_critical_read_is_topped_up_within_a_long_normal_round():
     print(f"stream 1 granted after {passed} grants of stream 0, "
           f"stream 0 deficit {planner.deficits[0]}")
     assert passed == 0 and not grant.refilled
-    assert planner.deficits[0] == 64 * 255 - 64
+    assert planner.critical_topped_up[1]
+    assert planner.deficits[0] == 64 * 255 - 128
 
 
 def test_final_critical_top_up_comes_once_a_round():
@@ -929,6 +939,293 @@ def test_final_critical_service_in_a_round_stays_within_one_top_up():
     assert rounds[2:-1] == [128] * (len(rounds) - 3)
 
 
+def test_final_refill_grant_is_charged_with_its_refill_in_the_refill_cycle():
+    # Leave stream 0 a debt of 1 at normal weight 1
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    planner.accept(WeightWrite(0, 1))
+    planner.accept(read(0, 0, 1))
+    planner.accept(read(0, 0, 64))
+    serve(planner, planner.grant())
+    serve(planner, planner.grant())
+    assert planner.deficits[0] == -1
+
+    # Grant a lone read by a refill at weight 3
+    planner.accept(WeightWrite(0, 3))
+    planner.accept(read(0, 0, 5))
+    grant = planner.grant()
+    assert (grant.refilled, grant.charged, grant.finished) == (True, 5, True)
+    assert planner.deficits[0] == -1
+    serve(planner, grant)
+
+    # Charge, refill and clear it in the next cycle, since no normal read is left
+    assert planner.grant() is None
+    print(f"refill cycle: normal deficit {planner.deficits[0]}")
+    assert planner.deficits[0] == 0
+
+    # Give the credit back to a read that arrives in the refill cycle
+    planner.accept(read(0, 0, 7))
+    assert planner.deficits[0] == -1 - 5 + 64 * 3
+    grant = planner.grant()
+    assert (grant.refilled, grant.charged) == (False, 7)
+    assert planner.deficits[0] == 0
+
+    # Keep the clear for a read that comes one cycle after the refill cycle
+    planner.accept(read(0, 0, 5))
+    serve(planner, planner.grant())
+    assert planner.grant() is None
+    assert planner.deficits[0] == 0
+    assert planner.grant() is None
+    planner.accept(read(0, 0, 7))
+    assert planner.deficits[0] == 0
+    grant = planner.grant()
+    assert (grant.refilled, grant.charged) == (True, 7)
+
+
+def test_final_positive_normal_deficit_always_has_a_normal_read():
+    # Four streams send sparse reads of both classes on four dies, so that
+    # many grants are refill grants of a stream's last normal read
+    random = Random(5)
+    planner = ReadPlanner(FINAL)
+    for stream in range(4):
+        map_slots(planner, stream, {slot: on_die(random.randrange(4), plane=slot % 4, block=stream)
+                                    for slot in range(64)})
+        planner.accept(WeightWrite(stream, random.choice([1, 2, 16])))
+    held = []
+    events = Counter()
+    for cycle in range(4000):
+        if random.random() < 0.4:
+            command = read(random.randrange(4), 0, random.choice([1, 8, 64]), critical=random.random() < 0.3)
+            if planner.can_accept(command):
+                planner.accept(command)
+        grant = planner.grant()
+        if grant is not None:
+            held.extend(grant.die_reads)
+            events["parks"] += grant.waiting_die is not None
+            if grant.refilled and not grant.critical and not planner.holds_class(grant.stream, False):
+                events["refill grants of a last normal read"] += 1
+        random.shuffle(held)
+        count = random.randrange(24)
+        for die_read in held[:count]:
+            planner.return_credits(die_read.die)
+            planner.complete(die_read.completion())
+        del held[:count]
+        while planner.release() is not None:
+            pass
+
+        # Check every stream after each grant
+        for stream in range(4):
+            if planner.deficits[stream] > 0:
+                assert planner.holds_class(stream, False), \
+                    f"cycle {cycle}: stream {stream} holds normal credit {planner.deficits[stream]} without a normal read"
+    print(dict(events))
+    assert events["refill grants of a last normal read"] >= 100 and events["parks"] > 0
+
+
+@pytest.mark.parametrize("late", [0, 1, 2])
+def test_final_normal_read_arriving_by_the_start_cycle_keeps_the_credit(late):
+    # Leave stream 0 with 1,014 of normal credit on its last normal read
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    planner.accept(read(0, 0, 5))
+    planner.accept(read(0, 0, 5))
+    serve(planner, planner.grant())
+    grant = planner.grant()
+    assert (grant.refilled, grant.charged) == (False, 5)
+    serve(planner, grant)
+    assert planner.deficits[0] == 0
+
+    # Send the next normal read after the grant, after its start cycle or one cycle later
+    for _ in range(late):
+        assert planner.grant() is None
+    planner.accept(read(0, 0, 5))
+    kept = planner.deficits[0]
+    grant = planner.grant()
+    print(f"read {late} cycles after the grant: credit {kept}, refill grant {grant.refilled}")
+    if late < 2:
+        assert (kept, grant.refilled) == (1024 - 10, False)
+    else:
+        assert (kept, grant.refilled) == (0, True)
+
+
+def test_final_last_normal_read_that_parks_drops_the_credit_at_its_start():
+    # Stream 0 maps every slot to die 5 on one plane, so a 64-slot read
+    # takes the die's 32 credits and parks
+    planner = ReadPlanner(FINAL)
+    map_slots(planner, 0, {slot: on_die(5, plane=0, block=1) for slot in range(64)})
+    planner.accept(read(0, 0, 1))
+    planner.accept(read(0, 0, 64))
+    serve(planner, planner.grant())
+    grant = planner.grant()
+    assert (grant.refilled, grant.charged, grant.waiting_die) == (False, 64, 5)
+
+    # The parked read is in the pool again, but the credit left at its start is gone
+    assert planner.holds_class(0, False)
+    assert planner.deficits[0] == 0
+
+    # Back on its credits, the stream goes on by a refill grant, uncharged
+    planner.return_credits(5, 32)
+    grant = planner.grant()
+    print(f"resume: refill grant {grant.refilled}, charged {grant.charged}, finished {grant.finished}")
+    assert (grant.refilled, grant.charged, grant.finished) == (True, 0, True)
+    assert planner.grant() is None
+    assert planner.deficits[0] == 0
+
+
+def test_final_read_at_an_empty_stream_with_the_refill_grant_is_refilled():
+    # Stream 0 at normal weight 1 spends each refill on one 64-slot read
+    planner = ReadPlanner(FINAL)
+    for stream in (0, 1):
+        spread_layout(planner, stream)
+    planner.accept(WeightWrite(0, 1))
+    for _ in range(3):
+        planner.accept(read(0, 0, 64))
+    grant = planner.grant()
+    assert (grant.stream, grant.refilled) == (0, True)
+    serve(planner, grant)
+
+    # Stream 1 sends two reads in the cycle of the refill grant
+    planner.accept(read(1, 0, 64))
+    planner.accept(read(1, 0, 64))
+    grant = planner.grant()
+    print(f"refill cycle: grant of stream {grant.stream}, deficits {planner.deficits[:2]}")
+    assert (grant.stream, grant.refilled) == (1, False)
+    assert planner.deficits[:2] == [0, 1024 - 64]
+    serve(planner, grant)
+
+    # Stream 1 goes on with credit in the same round
+    grant = planner.grant()
+    assert (grant.stream, grant.refilled) == (1, False)
+
+
+@pytest.mark.parametrize("critical", [False, True])
+def test_final_weight_write_with_the_refill_grant_is_used_by_the_refill(critical):
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    planner.accept(WeightWrite(0, 1, critical=critical))
+    for _ in range(3):
+        planner.accept(read(0, 0, 64, critical=critical))
+    deficits = planner.class_deficits(critical)
+
+    # Spend the top-up of a critical stream first
+    if critical:
+        grant = planner.grant()
+        assert not grant.refilled
+        serve(planner, grant)
+    assert deficits[0] == 0
+
+    # Write weight 5 in the cycle of the refill grant
+    grant = planner.grant()
+    assert grant.refilled
+    serve(planner, grant)
+    planner.accept(WeightWrite(0, 5, critical=critical))
+    grant = planner.grant()
+    print(f"critical {critical}: deficit {deficits[0]} after the refill cycle's grant")
+    assert (grant.stream, grant.refilled, grant.charged) == (0, False, 64)
+    assert deficits[0] == -64 + 64 * 5 - 64
+
+
+def test_final_refill_cycle_decides_no_second_refill():
+    # Four streams send reads of both classes at random, weights 0 to 255
+    random = Random(11)
+    planner = ReadPlanner(FINAL)
+    for stream in range(4):
+        spread_layout(planner, stream)
+        planner.accept(WeightWrite(stream, random.randrange(256)))
+        planner.accept(WeightWrite(stream, random.randrange(256), critical=True))
+    refill_cycles = alone = 0
+    due = None
+    for _ in range(6000):
+        for stream in range(4):
+            if random.random() < 0.3 and len(planner.pool[stream]) < 4:
+                planner.accept(read(stream, 0, random.choice([1, 16, 64]),
+                                    critical=random.random() < 0.3))
+        others = [stream for stream in range(model.STREAMS) if planner.eligible(stream) and stream != due]
+        grant = planner.grant()
+
+        # Check every refill cycle with another stream eligible
+        if due is not None:
+            if others:
+                refill_cycles += 1
+                assert grant is not None and not grant.refilled
+            else:
+                alone += 1
+        due = grant.stream if grant is not None and grant.refilled else None
+        if grant is not None:
+            serve(planner, grant)
+    print(f"{refill_cycles} refill cycles with other streams eligible, {alone} without")
+    assert refill_cycles >= 100
+
+
+@pytest.mark.parametrize("critical", [False, True])
+def test_final_refill_grant_alone_without_credit_after_its_refill_starts_another_round(critical):
+    # One stream at weight 1 with 64-slot reads, which each refill pays for once
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 0)
+    planner.accept(WeightWrite(0, 1, critical=critical))
+    for _ in range(8):
+        planner.accept(read(0, 0, 64, critical=critical))
+    deficits = planner.class_deficits(critical)
+    refills = []
+    for _ in range(8):
+        grant = planner.grant()
+        refills.append(grant.refilled)
+        serve(planner, grant)
+        assert deficits[0] == 0
+    assert planner.grant() is None
+    print(f"critical {critical}: refill grants {refills}, deficit {deficits[0]}")
+    assert refills == [not critical] + [True] * 7
+    assert deficits[0] == 0 and planner.critical_topped_up[0] == critical
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_final_deficits_stay_in_range_with_weight_writes_pushes_and_parks(seed):
+    # Eight streams on four dies, so that reads park on credits that return late
+    random = Random(seed)
+    planner = ReadPlanner(FINAL)
+    for stream in range(8):
+        map_slots(planner, stream, {slot: on_die(random.randrange(4), plane=slot % 4, block=stream)
+                                    for slot in range(64)})
+    held = []
+    lowest = highest = 0
+    events = Counter()
+    refill_due = False
+    for _ in range(8000):
+        # Write weights from 0 to 255, small ones often, and push reads of both classes
+        for _ in range(random.randrange(3)):
+            weight = random.choice([random.randrange(256), random.randrange(3)])
+            planner.accept(WeightWrite(random.randrange(8), weight, critical=random.random() < 0.5))
+            events["weight writes with a refill grant"] += refill_due
+        for _ in range(random.randrange(3)):
+            stream = random.randrange(8)
+            command = read(stream, 0, random.choice([1, 4, 13, 64]), critical=random.random() < 0.4)
+            if planner.can_accept(command):
+                events["reads at an empty stream with a refill grant"] += refill_due and not planner.pool[stream]
+                planner.accept(command)
+        grant = planner.grant()
+        refill_due = grant is not None and grant.refilled
+        if grant is not None:
+            events["refill grants"] += grant.refilled
+            events["parks"] += grant.waiting_die is not None
+            held.extend(grant.die_reads)
+
+        # Complete a few die reads in random order
+        random.shuffle(held)
+        count = random.randrange(24)
+        for die_read in held[:count]:
+            planner.return_credits(die_read.die)
+            planner.complete(die_read.completion())
+        del held[:count]
+        while planner.release() is not None:
+            pass
+        both = planner.deficits + planner.critical_deficits
+        lowest = min(lowest, *both)
+        highest = max(highest, *both)
+    print(f"{dict(events)}, deficits {lowest} to {highest}")
+    assert min(events.values()) > 0 and len(events) == 4
+    assert -63 <= lowest and highest <= 64 * 255
+
+
 def test_final_reset_returns_the_added_state_to_its_reset_values():
     # Leave weights, a critical deficit and a top-up flag changed, then reset
     planner = ReadPlanner(FINAL)
@@ -945,6 +1242,30 @@ def test_final_reset_returns_the_added_state_to_its_reset_values():
     assert (planner.deficits, planner.critical_deficits) == ([0] * model.STREAMS, [0] * model.STREAMS)
     assert planner.critical_topped_up == [False] * model.STREAMS
     assert vars(planner) == vars(fresh)
+
+
+def test_final_reset_drops_a_refill_that_is_due_and_the_credit_kept_for_a_late_read():
+    # Reset with a refill due
+    planner = ReadPlanner(FINAL)
+    spread_layout(planner, 3)
+    planner.accept(read(3, 0, 5))
+    grant = planner.grant()
+    assert grant.refilled
+    serve(planner, grant)
+    planner.reset()
+    assert vars(planner) == vars(ReadPlanner(FINAL))
+
+    # Reset in the refill cycle's window, then send a normal read
+    spread_layout(planner, 3)
+    planner.accept(read(3, 0, 5))
+    serve(planner, planner.grant())
+    assert planner.grant() is None
+    planner.reset()
+    spread_layout(planner, 3)
+    planner.accept(read(3, 0, 5))
+    print(f"after reset: normal deficit {planner.deficits[3]}")
+    assert planner.deficits[3] == 0
+    assert planner.grant().refilled
 
 
 # Final revision: die arbiter
