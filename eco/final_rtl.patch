@@ -3,8 +3,8 @@ and the class of each die in the lookaheads and die arbiters of the partition.
 Written by diff -ruN from the base RTL. Apply it from the repository root with patch -p1.
 
 diff -ruN a/rtl/channel_group/channel_planner.sv b/rtl/channel_group/channel_planner.sv
---- a/rtl/channel_group/channel_planner.sv	2026-12-28 08:47:00.839516035 +0000
-+++ b/rtl/channel_group/channel_planner.sv	2026-12-28 08:47:00.845972801 +0000
+--- a/rtl/channel_group/channel_planner.sv	2026-12-28 09:23:00.801581757 +0000
++++ b/rtl/channel_group/channel_planner.sv	2026-12-28 09:23:00.808160601 +0000
 @@ -90,6 +90,7 @@
    // Lookaheads
    logic [DIES_PER_CHANNEL-1:0]                 insert;
@@ -32,8 +32,8 @@ diff -ruN a/rtl/channel_group/channel_planner.sv b/rtl/channel_group/channel_pla
      .space      (space),
      .head_tag   (head_tag),
 diff -ruN a/rtl/channel_group/die_arbiter.sv b/rtl/channel_group/die_arbiter.sv
---- a/rtl/channel_group/die_arbiter.sv	2026-12-28 08:47:00.839747949 +0000
-+++ b/rtl/channel_group/die_arbiter.sv	2026-12-28 08:47:00.845428742 +0000
+--- a/rtl/channel_group/die_arbiter.sv	2026-12-28 09:23:00.801754951 +0000
++++ b/rtl/channel_group/die_arbiter.sv	2026-12-28 09:23:00.807358810 +0000
 @@ -7,6 +7,7 @@
    input  logic                             reset,
    input  logic                             scan_en,
@@ -100,8 +100,8 @@ diff -ruN a/rtl/channel_group/die_arbiter.sv b/rtl/channel_group/die_arbiter.sv
    for (genvar die = 0; die < DIES_PER_CHANNEL; die++) begin : g_tag
      data_register #(.WIDTH(9)) u_tag (
 diff -ruN a/rtl/channel_group/lookahead.sv b/rtl/channel_group/lookahead.sv
---- a/rtl/channel_group/lookahead.sv	2026-12-28 08:47:00.839802622 +0000
-+++ b/rtl/channel_group/lookahead.sv	2026-12-28 08:47:00.845680033 +0000
+--- a/rtl/channel_group/lookahead.sv	2026-12-28 09:23:00.801850259 +0000
++++ b/rtl/channel_group/lookahead.sv	2026-12-28 09:23:00.807747598 +0000
 @@ -21,7 +21,8 @@
    output logic                    room,
    output logic                    empty,
@@ -328,8 +328,8 @@ diff -ruN a/rtl/channel_group/lookahead.sv b/rtl/channel_group/lookahead.sv
  
  endmodule
 diff -ruN a/rtl/common/planner_pkg.sv b/rtl/common/planner_pkg.sv
---- a/rtl/common/planner_pkg.sv	2026-12-28 08:47:00.840274966 +0000
-+++ b/rtl/common/planner_pkg.sv	2026-12-28 08:47:00.846077547 +0000
+--- a/rtl/common/planner_pkg.sv	2026-12-28 09:23:00.802363340 +0000
++++ b/rtl/common/planner_pkg.sv	2026-12-28 09:23:00.808262061 +0000
 @@ -14,6 +14,9 @@
    localparam int DIE_CREDITS = 32;
    localparam int DEFAULT_WEIGHT = 16;
@@ -341,8 +341,8 @@ diff -ruN a/rtl/common/planner_pkg.sv b/rtl/common/planner_pkg.sv
    localparam logic [1:0] KIND_READ = 2'd0;
    localparam logic [1:0] KIND_LAYOUT = 2'd1;
 diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake.sv
---- a/rtl/read_planner/command_intake.sv	2026-12-28 08:47:00.840811730 +0000
-+++ b/rtl/read_planner/command_intake.sv	2026-12-28 08:47:00.846855192 +0000
+--- a/rtl/read_planner/command_intake.sv	2026-12-28 09:23:00.802974894 +0000
++++ b/rtl/read_planner/command_intake.sv	2026-12-28 09:23:00.808971028 +0000
 @@ -39,6 +39,7 @@
    output logic [20:0]  layout_entry,
    output logic         weight_valid,
@@ -364,8 +364,8 @@ diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake
  
    // Announce every tag to release
 diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
---- a/rtl/read_planner/pending_pool.sv	2026-12-28 08:47:00.841294083 +0000
-+++ b/rtl/read_planner/pending_pool.sv	2026-12-28 08:47:00.846925093 +0000
+--- a/rtl/read_planner/pending_pool.sv	2026-12-28 09:23:00.803597730 +0000
++++ b/rtl/read_planner/pending_pool.sv	2026-12-28 09:23:00.809022043 +0000
 @@ -23,6 +23,10 @@
    // scheduler
    output logic [31:0]      stream_pending,
@@ -508,7 +508,7 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
      end
  
      // Keep the nonzero test in a flop of its own, since the scheduler's grant and deficit update start from it
-@@ -208,10 +261,14 @@
+@@ -208,32 +261,72 @@
          stored[index] <= 5'd0;
          pending[index] <= 5'd0;
          pending_any[index] <= 1'b0;
@@ -525,21 +525,65 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
        end
      end
  
-@@ -238,10 +295,44 @@
-       end
-     end
- 
+-    // A parked read is the oldest of its stream and was charged already
++    // Keep the tail of the stream. It is read only while the stream holds a read, so it needs no reset.
++    store_register #(
++      .WIDTH(5)
++    ) u_tail (
++      .clk    (clk),
++      .scan_en(scan_en),
++      .enable (pushed),
++      .d      (new_entry),
++      .q      (tail[index])
++    );
++
++    // Move the pointer and its charge. A parked read is the oldest of its stream and was charged already.
++    logic [11:0] pointer_next;
++
++    always_comb begin
++      if (parked) begin
++        pointer_next = {park_entry, 7'd0};
++      end else if (refer_new) begin
++        pointer_next = {new_entry, push_count};
++      end else begin
++        pointer_next = {next_entry, next_charge};
++      end
++    end
++
++    gated_register #(
++      .WIDTH(12)
++    ) u_pointer (
++      .clk    (clk),
++      .reset  (reset),
++      .scan_en(scan_en),
++      .enable (parked || refer_new || started),
++      .d      (pointer_next),
++      .q      ({pointer[index], charge[index]})
++    );
++
 +    // Keep the classes of the read at the pointer and of the one behind it
-+    always_ff @(posedge clk) begin
-+      if (reset) begin
+     always_ff @(posedge clk) begin
+       if (reset) begin
+-        tail[index] <= 5'd0;
+-        pointer[index] <= 5'd0;
+-        charge[index] <= 7'd0;
 +        head_class[index] <= 1'b0;
 +        follow_class[index] <= 1'b0;
-+      end else begin
-+        if (parked) begin
+       end else begin
+-        if (pushed) begin
+-          tail[index] <= new_entry;
+-        end
+         if (parked) begin
+-          pointer[index] <= park_entry;
+-          charge[index] <= 7'd0;
 +          head_class[index] <= issue_class;
-+        end else if (refer_new) begin
+         end else if (refer_new) begin
+-          pointer[index] <= new_entry;
+-          charge[index] <= push_count;
 +          head_class[index] <= push_class;
-+        end else if (started) begin
+         end else if (started) begin
+-          pointer[index] <= next_entry;
+-          charge[index] <= next_charge;
 +          head_class[index] <= follow_class[index];
 +        end
 +
@@ -549,11 +593,10 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
 +          follow_class[index] <= park_follow_class;
 +        end else if (started) begin
 +          follow_class[index] <= next_follow_class;
-+        end
-+      end
-+    end
-+
-     assign stream_busy[index] = stored[index] != 5'd0;
+         end
+       end
+     end
+@@ -242,6 +335,16 @@
      assign stream_busy_after[index] = stored[index] != 5'd0 && !(stored[index] == 5'd1 && finished);
      assign stream_pending[index] = pending_any[index];
      assign stream_charge[index] = charge[index];
@@ -571,8 +614,8 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
  
  endmodule
 diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
---- a/rtl/read_planner/read_planner.sv	2026-12-28 08:47:00.841353474 +0000
-+++ b/rtl/read_planner/read_planner.sv	2026-12-28 08:47:00.847391095 +0000
+--- a/rtl/read_planner/read_planner.sv	2026-12-28 09:23:00.803741669 +0000
++++ b/rtl/read_planner/read_planner.sv	2026-12-28 09:23:00.809455254 +0000
 @@ -112,6 +112,7 @@
    logic [20:0] layout_entry;
    logic        weight_valid;
@@ -669,8 +712,8 @@ diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
  
    // Store the stream layouts
 diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_scheduler.sv
---- a/rtl/read_planner/stream_scheduler.sv	2026-12-28 08:47:00.841682029 +0000
-+++ b/rtl/read_planner/stream_scheduler.sv	2026-12-28 08:47:00.846774512 +0000
+--- a/rtl/read_planner/stream_scheduler.sv	2026-12-28 09:23:00.804033295 +0000
++++ b/rtl/read_planner/stream_scheduler.sv	2026-12-28 09:23:00.808897761 +0000
 @@ -1,5 +1,79 @@
  // Stream scheduler
  
@@ -770,7 +813,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    input  logic [7:0]       weight_value,
  
    // streams waiting for a die credit
-@@ -35,45 +115,53 @@
+@@ -35,45 +115,52 @@
    output logic [4:0]       start_stream
  );
  
@@ -847,7 +890,6 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +  deficit_t    held_charged;
 +  deficit_t    held_refilled;
 +  logic        held_covered;
-+  logic        held_refill_covered;
 +  logic        held_added;
 +  logic        held_emptied;
 +  deficit_t    held_next;
@@ -856,7 +898,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
  
    // Index of a one-hot vector
    function automatic logic [4:0] encode(input logic [31:0] value);
-@@ -87,35 +175,114 @@
+@@ -87,35 +174,119 @@
      return index;
    endfunction
  
@@ -889,7 +931,6 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +  assign held_charged = held_deficit - $signed({9'd0, held_charge});
 +  assign held_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0} - {9'd0, held_charge});
 +  assign held_covered = held_charged > 16'sd0;
-+  assign held_refill_covered = held_refilled > 16'sd0;
 +
 +  // Work out the held read's deficit after its start once, for whichever stream it is. A normal read
 +  // that leaves its stream no normal read clears what credit is left after the charge and any refill.
@@ -900,6 +941,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +
 +  // Find eligible streams and test the deficit of the class each competes in
    for (genvar index = 0; index < 32; index++) begin : g_test
++    (* keep *) logic [1:0] covered_class;
 +    logic passed;
 +    logic competes_critical;
 +
@@ -907,13 +949,21 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -    assign positive[index] = deficit[index] > 16'sd0;
 +    assign positive[0][index] = deficit[0][index] > 16'sd0;
 +    assign positive[1][index] = deficit[1][index] > 16'sd0;
-+
+ 
+-    // The stream held for the second stage is tested as if already charged
+-    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
+-    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
 +    // The held stream is tested as if already charged, when its next read has the class of the held
-+    // one. In the cycle of a refill every other deficit that is tested gets the weight, so it counts
-+    // as positive.
++    // one. Each stream tests both classes against its own charge, so that the class selects a result
++    // rather than a deficit, and the held read's select stays off the search. In the refill cycle every
++    // other deficit that is tested gets the weight, so it counts as positive, and the refill grant's
++    // stream waits for the next cycle.
++    assign covered_class[0] = deficit[0][index] > $signed({9'd0, stream_charge[index]});
++    assign covered_class[1] = deficit[1][index] > $signed({9'd0, stream_charge[index]});
++
 +    always_comb begin
 +      if (held_select[index] && stream_head_class[index] == stream_class[index]) begin
-+        passed = refill_due ? held_refill_covered : held_covered;
++        passed = !refill_due && covered_class[stream_head_class[index]];
 +      end else begin
 +        passed = refill_due || positive[stream_class[index]][index];
 +      end
@@ -924,10 +974,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +    // of its parked read.
 +    assign competes_critical = waiting[index] ? stream_head_class[index] : stream_class[index];
 +    assign top_up[index] = stream_pending[index] && competes_critical && !positive[1][index] && !topped_up[index];
- 
--    // The stream held for the second stage is tested as if already charged
--    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
--    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
++
 +    assign candidate[index] = eligible[index] && (passed || top_up[index]);
    end
  
@@ -990,7 +1037,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    end
  
    // Second stage: start the held grant, or drop it if its stream waits
-@@ -124,7 +291,7 @@
+@@ -124,7 +295,7 @@
    assign start_stream = held_stream;
    assign held_free = !held_valid || start_valid || held_drop;
  
@@ -999,7 +1046,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    assign grant_select = pick;
  
    always_ff @(posedge clk) begin
-@@ -132,27 +299,39 @@
+@@ -132,27 +303,39 @@
        held_valid <= 1'b0;
        held_select <= 32'd0;
        held_stream <= 5'd0;
@@ -1023,9 +1070,12 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -  assign charged = held_deficit - $signed({9'd0, held_charge});
 -  assign charged_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0}) - $signed({9'd0, held_charge});
 +  // Make the refill in the cycle after the grant that found no credit. That cycle decides another
-+  // refill only if the refill grant's own charge uses up what the refill gives it.
++  // refill only when the refill grant's stream is the only eligible one.
 +  assign refilling = grant_valid && !normal_found;
-+
+ 
+-  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
+-  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
+-  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      refill_due <= 1'b0;
@@ -1033,10 +1083,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +      refill_due <= refilling;
 +    end
 +  end
- 
--  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
--  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
--  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
++
 +  // Every addition is made to a deficit that is not positive, or with the charge of the same cycle, so
 +  // deficits stay within -63 and 16320 and need no saturation.
 +  //
@@ -1050,7 +1097,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
  
    // A credit for the parked die that returns in the cycle of the park is not seen by the walker, so the
    // stream does not wait for it
-@@ -162,44 +341,86 @@
+@@ -162,44 +345,86 @@
    assign park_resumes = park_valid && park_returned;
  
    for (genvar index = 0; index < 32; index++) begin : g_stream
@@ -1164,3 +1211,24 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
  
      // Wait for a credit of the die that stopped the walk
      assign waited = park_valid && park_stream == 5'(index);
+@@ -216,11 +441,15 @@
+       end
+     end
+ 
+-    always_ff @(posedge clk) begin
+-      if (waited) begin
+-        waiting_die[index] <= park_die;
+-      end
+-    end
++    store_register #(
++      .WIDTH(6)
++    ) u_waiting_die (
++      .clk    (clk),
++      .scan_en(scan_en),
++      .enable (waited),
++      .d      (park_die),
++      .q      (waiting_die[index])
++    );
+   end
+ 
+ endmodule
