@@ -3,8 +3,8 @@ and the class of each die in the lookaheads and die arbiters of the partition.
 Written by diff -ruN from the base RTL. Apply it from the repository root with patch -p1.
 
 diff -ruN a/rtl/channel_group/channel_planner.sv b/rtl/channel_group/channel_planner.sv
---- a/rtl/channel_group/channel_planner.sv	2026-12-28 09:23:00.801581757 +0000
-+++ b/rtl/channel_group/channel_planner.sv	2026-12-28 09:23:00.808160601 +0000
+--- a/rtl/channel_group/channel_planner.sv	2026-12-28 11:02:38.160957882 +0000
++++ b/rtl/channel_group/channel_planner.sv	2026-12-28 11:02:38.167317937 +0000
 @@ -90,6 +90,7 @@
    // Lookaheads
    logic [DIES_PER_CHANNEL-1:0]                 insert;
@@ -32,8 +32,8 @@ diff -ruN a/rtl/channel_group/channel_planner.sv b/rtl/channel_group/channel_pla
      .space      (space),
      .head_tag   (head_tag),
 diff -ruN a/rtl/channel_group/die_arbiter.sv b/rtl/channel_group/die_arbiter.sv
---- a/rtl/channel_group/die_arbiter.sv	2026-12-28 09:23:00.801754951 +0000
-+++ b/rtl/channel_group/die_arbiter.sv	2026-12-28 09:23:00.807358810 +0000
+--- a/rtl/channel_group/die_arbiter.sv	2026-12-28 11:02:38.161207409 +0000
++++ b/rtl/channel_group/die_arbiter.sv	2026-12-28 11:02:38.166529301 +0000
 @@ -7,6 +7,7 @@
    input  logic                             reset,
    input  logic                             scan_en,
@@ -100,8 +100,8 @@ diff -ruN a/rtl/channel_group/die_arbiter.sv b/rtl/channel_group/die_arbiter.sv
    for (genvar die = 0; die < DIES_PER_CHANNEL; die++) begin : g_tag
      data_register #(.WIDTH(9)) u_tag (
 diff -ruN a/rtl/channel_group/lookahead.sv b/rtl/channel_group/lookahead.sv
---- a/rtl/channel_group/lookahead.sv	2026-12-28 09:23:00.801850259 +0000
-+++ b/rtl/channel_group/lookahead.sv	2026-12-28 09:23:00.807747598 +0000
+--- a/rtl/channel_group/lookahead.sv	2026-12-28 11:02:38.161291587 +0000
++++ b/rtl/channel_group/lookahead.sv	2026-12-28 11:02:38.166813222 +0000
 @@ -21,7 +21,8 @@
    output logic                    room,
    output logic                    empty,
@@ -328,8 +328,8 @@ diff -ruN a/rtl/channel_group/lookahead.sv b/rtl/channel_group/lookahead.sv
  
  endmodule
 diff -ruN a/rtl/common/planner_pkg.sv b/rtl/common/planner_pkg.sv
---- a/rtl/common/planner_pkg.sv	2026-12-28 09:23:00.802363340 +0000
-+++ b/rtl/common/planner_pkg.sv	2026-12-28 09:23:00.808262061 +0000
+--- a/rtl/common/planner_pkg.sv	2026-12-28 11:02:38.161600024 +0000
++++ b/rtl/common/planner_pkg.sv	2026-12-28 11:02:38.167486543 +0000
 @@ -14,6 +14,9 @@
    localparam int DIE_CREDITS = 32;
    localparam int DEFAULT_WEIGHT = 16;
@@ -341,8 +341,8 @@ diff -ruN a/rtl/common/planner_pkg.sv b/rtl/common/planner_pkg.sv
    localparam logic [1:0] KIND_READ = 2'd0;
    localparam logic [1:0] KIND_LAYOUT = 2'd1;
 diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake.sv
---- a/rtl/read_planner/command_intake.sv	2026-12-28 09:23:00.802974894 +0000
-+++ b/rtl/read_planner/command_intake.sv	2026-12-28 09:23:00.808971028 +0000
+--- a/rtl/read_planner/command_intake.sv	2026-12-28 11:02:38.162045879 +0000
++++ b/rtl/read_planner/command_intake.sv	2026-12-28 11:02:38.168330051 +0000
 @@ -39,6 +39,7 @@
    output logic [20:0]  layout_entry,
    output logic         weight_valid,
@@ -364,8 +364,8 @@ diff -ruN a/rtl/read_planner/command_intake.sv b/rtl/read_planner/command_intake
  
    // Announce every tag to release
 diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
---- a/rtl/read_planner/pending_pool.sv	2026-12-28 09:23:00.803597730 +0000
-+++ b/rtl/read_planner/pending_pool.sv	2026-12-28 09:23:00.809022043 +0000
+--- a/rtl/read_planner/pending_pool.sv	2026-12-28 11:02:38.162382930 +0000
++++ b/rtl/read_planner/pending_pool.sv	2026-12-28 11:02:38.168394672 +0000
 @@ -23,6 +23,10 @@
    // scheduler
    output logic [31:0]      stream_pending,
@@ -614,8 +614,8 @@ diff -ruN a/rtl/read_planner/pending_pool.sv b/rtl/read_planner/pending_pool.sv
  
  endmodule
 diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
---- a/rtl/read_planner/read_planner.sv	2026-12-28 09:23:00.803741669 +0000
-+++ b/rtl/read_planner/read_planner.sv	2026-12-28 09:23:00.809455254 +0000
+--- a/rtl/read_planner/read_planner.sv	2026-12-28 11:02:38.162443994 +0000
++++ b/rtl/read_planner/read_planner.sv	2026-12-28 11:02:38.168857298 +0000
 @@ -112,6 +112,7 @@
    logic [20:0] layout_entry;
    logic        weight_valid;
@@ -712,8 +712,8 @@ diff -ruN a/rtl/read_planner/read_planner.sv b/rtl/read_planner/read_planner.sv
  
    // Store the stream layouts
 diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_scheduler.sv
---- a/rtl/read_planner/stream_scheduler.sv	2026-12-28 09:23:00.804033295 +0000
-+++ b/rtl/read_planner/stream_scheduler.sv	2026-12-28 09:23:00.808897761 +0000
+--- a/rtl/read_planner/stream_scheduler.sv	2026-12-28 11:02:38.162895369 +0000
++++ b/rtl/read_planner/stream_scheduler.sv	2026-12-28 11:02:38.168234843 +0000
 @@ -1,5 +1,79 @@
  // Stream scheduler
  
@@ -813,7 +813,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    input  logic [7:0]       weight_value,
  
    // streams waiting for a die credit
-@@ -35,45 +115,52 @@
+@@ -35,45 +115,53 @@
    output logic [4:0]       start_stream
  );
  
@@ -891,14 +891,15 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +  deficit_t    held_refilled;
 +  logic        held_covered;
 +  logic        held_added;
-+  logic        held_emptied;
 +  deficit_t    held_next;
-+  deficit_t    held_kept;
++  logic [6:0]  held_low;
++  logic [9:0]  held_high;
++  logic [1:0][31:0] covered;
 +  logic [31:0] emptied;
  
    // Index of a one-hot vector
    function automatic logic [4:0] encode(input logic [31:0] value);
-@@ -87,35 +174,119 @@
+@@ -87,35 +175,129 @@
      return index;
    endfunction
  
@@ -928,16 +929,24 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +
 +  // Charge the held read, with and without a refill of its class. Both sums start from the deficit,
 +  // so the refill does not wait for the charge.
-+  assign held_charged = held_deficit - $signed({9'd0, held_charge});
-+  assign held_refilled = held_deficit + $signed({2'd0, held_weight, 6'd0} - {9'd0, held_charge});
-+  assign held_covered = held_charged > 16'sd0;
++  //
++  // The charge is at most 64, so bits 5 to 0 are subtracted alone, and the upper bits are worked out for
++  // both outcomes of their borrow, which then selects one. This keeps the 1,024 deficit loads clear of a
++  // carry over all 16 bits.
++  assign held_low = {1'b0, held_deficit[5:0]} - {1'b0, held_charge[5:0]};
++  assign held_high = held_deficit[15:6];
++  assign held_charged = {held_low[6] ? held_high - 10'(held_charge[6]) - 10'd1 : held_high - 10'(held_charge[6]),
++                         held_low[5:0]};
++  assign held_refilled = {held_low[6] ? held_high + {2'd0, held_weight} - 10'(held_charge[6]) - 10'd1
++                                      : held_high + {2'd0, held_weight} - 10'(held_charge[6]),
++                          held_low[5:0]};
 +
-+  // Work out the held read's deficit after its start once, for whichever stream it is. A normal read
-+  // that leaves its stream no normal read clears what credit is left after the charge and any refill.
++  // Take the held stream's own test of its charge, which each stream makes ahead
++  assign held_covered = ((held_class_select[0] & covered[0]) | (held_class_select[1] & covered[1])) != 32'd0;
++
++  // Work out the held read's deficit after its start once, for whichever stream it is
 +  assign held_added = refill_due && !held_covered || (held_class_select[1] & top_up) != 32'd0;
 +  assign held_next = held_added ? held_refilled : held_charged;
-+  assign held_emptied = (held_class_select[0] & emptied) != 32'd0;
-+  assign held_kept = held_emptied && !held_next[15] ? 16'sd0 : held_next;
 +
 +  // Find eligible streams and test the deficit of the class each competes in
    for (genvar index = 0; index < 32; index++) begin : g_test
@@ -949,10 +958,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 -    assign positive[index] = deficit[index] > 16'sd0;
 +    assign positive[0][index] = deficit[0][index] > 16'sd0;
 +    assign positive[1][index] = deficit[1][index] > 16'sd0;
- 
--    // The stream held for the second stage is tested as if already charged
--    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
--    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
++
 +    // The held stream is tested as if already charged, when its next read has the class of the held
 +    // one. Each stream tests both classes against its own charge, so that the class selects a result
 +    // rather than a deficit, and the held read's select stays off the search. In the refill cycle every
@@ -960,6 +966,8 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +    // stream waits for the next cycle.
 +    assign covered_class[0] = deficit[0][index] > $signed({9'd0, stream_charge[index]});
 +    assign covered_class[1] = deficit[1][index] > $signed({9'd0, stream_charge[index]});
++    assign covered[0][index] = covered_class[0];
++    assign covered[1][index] = covered_class[1];
 +
 +    always_comb begin
 +      if (held_select[index] && stream_head_class[index] == stream_class[index]) begin
@@ -968,7 +976,10 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +        passed = refill_due || positive[stream_class[index]][index];
 +      end
 +    end
-+
+ 
+-    // The stream held for the second stage is tested as if already charged
+-    assign covered[index] = deficit[index] > $signed({9'd0, stream_charge[index]});
+-    assign candidate[index] = eligible[index] && (held_select[index] ? covered[index] : positive[index]);
 +    // A stream that competes as critical with its critical deficit spent is topped up once a round, and
 +    // counts as positive meanwhile. A waiting stream's held grant is dropped, so it competes in the class
 +    // of its parked read.
@@ -1037,7 +1048,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    end
  
    // Second stage: start the held grant, or drop it if its stream waits
-@@ -124,7 +295,7 @@
+@@ -124,7 +306,7 @@
    assign start_stream = held_stream;
    assign held_free = !held_valid || start_valid || held_drop;
  
@@ -1046,7 +1057,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
    assign grant_select = pick;
  
    always_ff @(posedge clk) begin
-@@ -132,27 +303,39 @@
+@@ -132,27 +314,39 @@
        held_valid <= 1'b0;
        held_select <= 32'd0;
        held_stream <= 5'd0;
@@ -1072,10 +1083,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +  // Make the refill in the cycle after the grant that found no credit. That cycle decides another
 +  // refill only when the refill grant's stream is the only eligible one.
 +  assign refilling = grant_valid && !normal_found;
- 
--  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
--  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
--  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
++
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      refill_due <= 1'b0;
@@ -1083,7 +1091,10 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +      refill_due <= refilling;
 +    end
 +  end
-+
+ 
+-  // Clear a positive deficit when the stream has nothing left to grant. The test takes the sign
+-  // bit alone, which also clears a zero, to keep the zero test off the deficit update path.
+-  assign emptied = !stream_pending[held_stream] && !(push_valid && push_stream == held_stream);
 +  // Every addition is made to a deficit that is not positive, or with the charge of the same cycle, so
 +  // deficits stay within -63 and 16320 and need no saturation.
 +  //
@@ -1097,7 +1108,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
  
    // A credit for the parked die that returns in the cycle of the park is not seen by the walker, so the
    // stream does not wait for it
-@@ -162,44 +345,86 @@
+@@ -162,44 +356,103 @@
    assign park_resumes = park_valid && park_returned;
  
    for (genvar index = 0; index < 32; index++) begin : g_stream
@@ -1106,19 +1117,29 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
      logic woken;
      logic [2:0] channel;
 +    logic [1:0] counted;
++    logic drain;
  
 -    assign refilled = grant_valid && refill && eligible[index];
 +    // Tell whether the stream has no normal read left to grant
 +    assign emptied[index] = !stream_normal[index] && !(push_valid && push_stream == 5'(index) && !push_class);
  
--    always_ff @(posedge clk) begin
--      if (reset) begin
++    // Clear the normal credit left after the start of a stream's last normal read in the next cycle,
++    // from a flop, to keep the zero test off the held read's path to every deficit. The stream has no
++    // normal read in that cycle, so nothing can use the credit meanwhile.
+     always_ff @(posedge clk) begin
+       if (reset) begin
 -        deficit[index] <= 16'sd0;
 -      end else if (start_valid && held_select[index]) begin
 -        if (refilled) begin
 -          deficit[index] <= charged_refilled;
 -        end else if (emptied && !charged[15]) begin
 -          deficit[index] <= 16'sd0;
++        drain <= 1'b0;
++      end else begin
++        drain <= start_valid && held_class_select[0][index] && emptied[index];
++      end
++    end
++
 +    // Count a held read for the refill until it is charged, so that a refill grant is charged from its
 +    // refilled deficit
 +    assign counted[0] = stream_normal[index] || held_class_select[0][index];
@@ -1137,12 +1158,17 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
 +      assign added = refill_due && counted[class_index] && !positive[class_index][index]
 +                     || class_index == 1 && top_up[index];
 +
-+      // Drop critical credit at a refill where the stream has no critical read
-+      assign cleared = class_index == 1 && refill_due && !counted[1] && positive[1][index];
++      // Drop normal credit after the last normal read starts, and critical credit at a refill where the
++      // stream has no critical read
++      if (class_index == 0) begin : g_normal_clear
++        assign cleared = drain && positive[0][index];
++      end else begin : g_critical_clear
++        assign cleared = refill_due && !counted[1] && positive[1][index];
++      end
 +
 +      always_comb begin
 +        if (charging) begin
-+          next_deficit = held_kept;
++          next_deficit = held_next;
 +        end else if (cleared) begin
 +          next_deficit = 16'sd0;
          end else begin
@@ -1211,7 +1237,7 @@ diff -ruN a/rtl/read_planner/stream_scheduler.sv b/rtl/read_planner/stream_sched
  
      // Wait for a credit of the die that stopped the walk
      assign waited = park_valid && park_stream == 5'(index);
-@@ -216,11 +441,15 @@
+@@ -216,11 +469,15 @@
        end
      end
  
