@@ -490,7 +490,7 @@ The partition grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, which ar
 Final revision
 --------------
 
-The final revision adds the two-class stream priority given in the interface specification (section Final revision) to the base. No port changes. It changes three units of the top and two of the partition. Every other unit, the pipeline from command to first die read, the memories and the timing budgets stay as in the base.
+The final revision adds the two-class stream priority given in the interface specification (section Final revision) to the base. No port changes. It changes three units of the top and three of the partition. Every other unit, the pipeline from command to first die read, the memories and the timing budgets stay as in the base.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +538,7 @@ The select counts a stream whose top-up is due (class flop critical, critical de
 #. when the first two are empty, eligible streams that compete as critical, from the stream after the last grant,
 #. when the first two are empty, eligible streams that compete as normal, from the stream after the last grant.
 
-For a stream whose grant is held, the test of the first two sets takes the held read's charge off the deficit of the held read's class, as the base does for its one deficit, and in the refill cycle adds the refill to it as well. The held read's deficit, weight and charge are selected once, by the held grant's one-hot flops, and both sums are formed from them in parallel. Each stream's deficit update then only chooses between the shared charged value, its own refilled value and zero, behind a clock gate of its own, and none of its inputs comes from the search.
+For a stream whose grant is held, the test of the first two sets takes the held read's charge off the deficit of the held read's class, as the base does for its one deficit, and in the refill cycle adds the refill to it as well. Each stream makes both tests ahead from its own registers, and the class and the refill flop only select a result, so the held grant's select stays off the search. The refilled test needs no adder: a charge is at most 64 and a deficit at least -63, so a positive deficit or a weight of 2 or more always covers the charge, and otherwise the refilled deficit is 64 for a deficit of 0 and bits 5 to 0 of a negative one, which a 6-bit compare with the charge settles. For the update, the held read's deficit, weight and charge are selected once, by the held grant's one-hot flops, and both sums are formed from them in parallel. Each stream's deficit update then only chooses between the shared charged value, its own refilled value and zero, behind a clock gate of its own, and none of its inputs comes from the search.
 
 Die arbiter and lookahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,6 +548,11 @@ The lookahead keeps its entries in age order. The class is already a field of ev
 The die arbiter's pick and its busy mark must still close in one cycle. A die ranks critical when any valid entry of its lookahead is critical, whatever its pass counter says. The arbiter keeps the ranks in flops beside its registered set of idle dies with a read, formed in the same way from the lookahead entries and the read being inserted. It runs two round robins of the base's form side by side, one over the idle critical-ranked dies and one over the idle normal-ranked dies, each with its own pointer, which only a pick of its rank moves. The loop then gains only a choice between their two results and the test of the tie counter.
 
 Each channel has a tie counter of 3 bits. It counts the consecutive picks of a critical-ranked die made while a normal-ranked die was also idle with a read ready, and every other pick clears it. When it has reached the tie limit and a normal-ranked die is idle with a read ready, the pick takes the normal round robin's result and clears the counter. When no normal-ranked die is ready, the pick takes the critical result as usual and clears the counter, so the loop never waits.
+
+Die queue
+~~~~~~~~~
+
+The final revision keeps the order of the reads of one class at a die, so a request must not pass an older read of its die on the way into the lookahead. A refill moves the queue's head at its grant, while the refilled read still spends a cycle in the macro command register and a cycle in the read stage before it reaches the insert register. In those two cycles the die's queue reads as empty, and a request for that die could take the direct or the late bypass ahead of it. The queue control therefore keeps a die shut to both bypasses while the command register or the read stage holds a refill of that die. The test decodes the die of both stages from their own flops, beside the compare of head and tail, and adds no flop.
 
 Added state and area
 ~~~~~~~~~~~~~~~~~~~~
