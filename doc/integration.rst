@@ -14,7 +14,7 @@ Neighbours
      - What it must do
    * - host interface
      - ``cmd_*``, ``rel_*``
-     - keep valid and data stable until the transfer, keep at most 16 unreleased reads per stream, and expect releases of different streams in any order
+     - keep valid and data stable until the transfer, keep at most 16 unreleased reads per stream where the other streams must not wait, since a 17th is accepted but holds the command port until one of them is released, and expect releases of different streams in any order
    * - channel sequencer c
      - ``ch<c>_rd_*``, ``ch<c>_cpl_*``
      - answer each die read with exactly one completion that echoes the tag, the slot count and the class, reset with ``rst_n``, and deliver completions of reads issued before a reset before ``cmd_ready`` rises again
@@ -54,7 +54,7 @@ The clock insertion delay of the block is at most 600 ps, to balance with the ho
 Floorplan and pins
 ------------------
 
-The four partitions abut the north edge of the block, ``u_group0`` in the west. The die read and completion ports of channels 2g and 2g+1 are on the north edge on M7, above partition g. The host command and release ports are on the south edge in the west half, and the clock and reset at the south-west corner. The scan ports are on the west edge. The block routes on M1 to M7, and M8 and M9 carry its power mesh, which you drop onto from the chip's grid.
+The four partitions abut the north edge of the block, ``u_group0`` in the west. The die read and completion ports of channels 2g and 2g+1 are on the north edge on M7, above partition g. The host command and release ports are on the south edge in the west half, and the clock and reset at the south-west corner. The scan ports are on the west edge. The block routes on M1 to M7, and M8 and M9 carry its power mesh. The chip must feed that mesh from 16 um pads on a 40 um grid, ten across the block and five up, with VDD and VSS alternating (25 of each), each pad joined to the three M9 straps of its supply beneath it. The top's static IR drop is judged against its 2% share of the budget with this supply, and a sparser feed raises it.
 
 Revisions
 ---------
@@ -74,7 +74,7 @@ Two revisions of the block are delivered, in one outline with the same pins, par
      - a write of class 1 is accepted and has no effect
      - 0 writes the stream's normal weight, 1 its critical weight
    * - order of reads at one die
-     - the order in which they arrived
+     - free
      - critical reads first, in their order, with a normal read passed by at most four critical reads; the order within each class is kept
    * - slot shares
      - by the stream weights

@@ -165,7 +165,7 @@ The planner walks a command in windows of four slots, ``f`` to ``f+3``, then ``f
 * a run of valid slots that are consecutive, name the same die and the same block, and name different planes, as long as possible, forms one group and becomes one die read with a plane mask,
 * a run of consecutive slots that are not valid forms one group and completes at once with status unmapped, without a die read.
 
-A die read waiting for a busy die can later be merged with another die read of the same command on the same die, block and page whose planes differ. You will therefore see at the channel port die reads that carry the planes of one or more groups of one command. Each valid slot of a command is read exactly once, in exactly one die read. When a command's valid slots in one window name one die and block and different planes, and that die is idle, they leave as one die read.
+A die read waiting for a busy die can later be merged with another die read of the same command on the same die, block and page whose planes differ. You will therefore see at the channel port die reads that carry the planes of one or more groups of one command. Each valid slot of a command is read exactly once, in exactly one die read. When a command's valid slots in one window are consecutive and name one die and block and different planes, and that die is idle, they leave as one die read.
 
 Die read port
 ~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ The channel sequencer answers each die read with one completion on the same chan
    * - [31:25]
      - reserved, zero
 
-A completion for a die that is idle, or that carries another tag than the die's read, is accepted and dropped. Completions of one command can arrive in any order, on any of its channels, and on consecutive cycles, and their slots are added up in the release. This covers completions of die reads issued before a reset. ``ch<c>_cpl_ready`` can be low for a few cycles while the completions of both channels of a group queue for release. Completions never wait for ``rel_ready``.
+A completion for a die that is idle, or that carries another tag than the die's read, is accepted and dropped. Completions of one command can arrive in any order, on any of its channels, and on consecutive cycles, and their slots are added up in the release. This covers completions of die reads issued before a reset. ``ch<c>_cpl_ready`` is low for at most 11 cycles at a time while the completions of both channels of a group queue for release behind those of the other groups, the unmapped groups and the malformed reads. It can stay low longer while two commands of one stream whose sequence numbers differ by 4, 8 or 12 both have completions on their way to release. The release path then passes over a group whose oldest completion belongs to one of them while completions of the other arrive from other groups, and both channels of that group can wait for as long as those last (61 cycles in a testbench probe with one 62-slot read on another group). Completions never wait for ``rel_ready``.
 
 Release port
 ~~~~~~~~~~~~
@@ -238,7 +238,7 @@ Release port
    * - [36:30]
      - slots done
    * - [38:37]
-     - status
+     - status: 0 ok, 1 media error, 2 unmapped, 3 malformed
    * - [39]
      - class
    * - [47:40]
@@ -254,7 +254,7 @@ A read is malformed when its slot count is 0 or above 64, or when ``f+n-1`` is a
 Stream scheduling
 -----------------
 
-Accepted reads wait in a pool of 32 entries shared by all streams. A deficit round-robin scheduler picks the stream whose oldest read is walked next. Each stream has a weight (reset value 16, and a weight of 0 counts as 1) and a signed deficit (reset value 0).
+Accepted reads wait in a pool of 32 entries shared by all streams, and a read keeps its entry until the walker has issued its last die read. A deficit round-robin scheduler picks the stream whose oldest read is walked next. Each stream has a weight (reset value 16, and a weight of 0 counts as 1) and a signed deficit (reset value 0).
 
 * A stream is eligible when it has a read in the pool and is not waiting for a die credit.
 * The scheduler grants the first eligible stream with a positive deficit, searching in stream order from the stream granted last, that one included.
@@ -264,7 +264,7 @@ Accepted reads wait in a pool of 32 entries shared by all streams. A deficit rou
 
 Over a long run with every stream backlogged, streams are therefore served slots in proportion to their weights. A weight write takes effect at the stream's next refill. In the base revision a weight write with class 1 is accepted and has no effect.
 
-The scheduler makes its choice one cycle ahead of the walker and holds it while the walker is still busy with the read before. A grant takes effect when the walker starts the granted read: the read is charged then, and it leaves the pool then for the clearing of a deficit. A read that a stream sends while its held grant waits for the walker therefore finds the stream's credit still there.
+The scheduler makes its choice one cycle ahead of the walker and holds it while the walker is still busy with the read before. A grant takes effect when the walker starts the granted read: the read is charged then, and it counts as out of the pool then for the clearing of a deficit. A read that a stream sends while its held grant waits for the walker therefore finds the stream's credit still there. The walker starts a read in the cycle in which it fetches the last window of the read before. Up to three windows, that last one included, can then still be waiting to issue, so the start comes up to three windows ahead of the last die read of the read before. The scheduler makes its next choice in that cycle. The first die read of the started read leaves at least 8 cycles later, and a read takes part in a choice from the second cycle after its acceptance at the earliest, so a read accepted 9 cycles or less before that first die read is not in the choice.
 
 When a die has no credit, the walker leaves the command in the pool at its next slot, marks its stream as waiting for that die, and serves other streams. The stream is eligible again as soon as that die has a credit, including a credit that returned while the walker was parking the read. Die reads to free dies go on at one per cycle meanwhile.
 
@@ -276,6 +276,7 @@ Packets are taken in port order, one per cycle at most. Every packet is first ta
 * A read is held while the pool is full.
 * A read is held while its stream has 16 commands that are not yet released. It gets its tag only when one of them has been released, so no two unreleased commands ever share a tag. The host must keep at most 16 unreleased reads per stream if other streams are not to wait behind it.
 * A layout write for stream ``t`` is held until no read of ``t`` is in the pool or still being walked. A read is therefore always walked with the layout that was in force when it was accepted. A layout write to a stream with reads in flight stalls the port until those reads have issued their last die read.
+* A layout write is held until the layout table has written the one before, so layout writes in a row are taken one every three cycles.
 * A malformed read is held until the malformed read taken before it has been passed to release, so malformed reads in a row are taken more slowly than one per cycle.
 * A weight write is taken at once.
 
@@ -300,12 +301,12 @@ Performance
    * - releases
      - one per cycle
 
-Each channel group returns at most one completion per cycle to the top, and a malformed read takes a cycle of the completion path as well. A workload whose reads all go to the dies of one group can therefore lose die reads whenever the completion path takes another completion ahead of that group's. With one malformed read for each 64-slot read on one group the rate was 985 to 987 die reads per 1000 cycles, and with three 961 to 966 (testbench probe, dies busy for 8 cycles). Spread over all four groups, the same traffic keeps one die read per cycle.
+Each channel group returns at most one completion per cycle to the top, and a malformed read takes a cycle of the completion path as well. A workload whose reads all go to the dies of one group can therefore lose die reads whenever the completion path takes another completion ahead of that group's, or stalls for a cycle, as it can where completions of two reads of one stream with sequence numbers 4, 8 or 12 apart meet. For 64-slot reads of four streams, each slot a die read of its own on the 16 dies of one group in turn and dies busy for 8 cycles, the rate is at least 975 die reads per 1000 cycles with one malformed read for each 64-slot read and at least 940 with three, whatever the streams and places of the malformed reads. Spread over all four groups, the same traffic keeps one die read per cycle.
 
 Reset
 -----
 
-``rst_n`` is asynchronous at the pin. It is synchronized by two flip-flops and passes two more registers before it reaches the logic, so the whole planner enters reset on the fourth rising edge of ``clk`` at which ``rst_n`` is low, and leaves it on the fourth rising edge after ``rst_n`` has risen. ``rst_n`` must stay low for at least 8 cycles. In ``test_mode`` the synchronizer is bypassed.
+``rst_n`` is asynchronous at the pin. It is synchronized by two flip-flops and passes two more registers before it reaches the logic, so the whole planner enters reset on the fourth rising edge of ``clk`` at which ``rst_n`` is low, and leaves it on the fourth rising edge after ``rst_n`` has risen. ``rst_n`` must stay low for at least 8 cycles. In ``test_mode`` the synchronizer is bypassed, so the planner enters and leaves reset on the second rising edge.
 
 Reset returns every register to its reset value: the pool is empty, every tag sequence restarts at 0, deficits are 0, weights are 16, every die is idle with 32 credits, and no command is in flight. The layout table is then cleared to not valid, which takes 256 cycles after the logic leaves reset.
 
@@ -367,7 +368,7 @@ The lookahead of a die holds its oldest waiting die reads, at most four (the par
 
 To keep a normal read from waiting at its die behind an endless run of critical reads, each die counts its consecutive picks that were built from a critical read while an older normal read was in its lookahead. Once that count reaches 4 (``TIE_LIMIT`` of the reference model), the die's next read is built from its oldest read, although the die still ranks critical, and that pick clears the count. Any pick of the die built from its oldest read clears it as well. A normal read at the front of a lookahead therefore leaves after at most four critical reads have passed it.
 
-Among the idle dies of a channel with a read ready, a die that ranks critical wins over one that does not. Each channel keeps one round-robin pointer for the critical-ranked dies and one for the normal-ranked dies, and a pick moves only the pointer of the picked die's rank, so the dies of each rank are served in turn as in the base revision. To bound the wait of the normal-ranked dies, each channel counts its consecutive picks of a critical-ranked die made while a normal-ranked die was also idle with a read ready. Every other pick clears the count, in particular a pick made while no normal-ranked die was waiting. Once the count is 4, the next pick made while a normal-ranked die is idle with a read ready goes to a normal-ranked die, by the normal pointer, and clears the count. While no normal-ranked die is ready, picks go on among the critical-ranked dies as usual, so the channel never waits. An idle die with a ready normal read is therefore picked within (4 + 1) x 8 = 40 picks of its channel.
+Among the idle dies of a channel with a read ready, a die that ranks critical wins over one that does not. Each channel keeps one round-robin pointer for the critical-ranked dies and one for the normal-ranked dies, and a pick moves only the pointer of the picked die's rank, so the dies of each rank are served in turn as in the base revision. To bound the wait of the normal-ranked dies, each channel counts its consecutive picks of a critical-ranked die made while a normal-ranked die was also idle with a read ready. Every other pick clears the count, in particular a pick made while no normal-ranked die was waiting. Once the count is 4, the next pick made while a normal-ranked die is idle with a read ready goes to a normal-ranked die, by the normal pointer, and clears the count. While no normal-ranked die is ready, picks go on among the critical-ranked dies as usual, so the channel never waits. An idle die with a ready normal read is therefore picked within (4 + 1) x 8 = 40 picks of its channel. The arbiter picks while the channel's output stage has room, so up to three picked die reads wait at a stalled port, and the rules apply at each pick.
 
 Reset clears every top-up flag, every count and a refill that is due, sets both weights of each stream to 16 and both deficits to 0, and starts both round-robin pointers of each channel so that the first pick of each rank searches from die 0.
 

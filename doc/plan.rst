@@ -216,7 +216,7 @@ Clocking and reset
    * - corners
      - SS (0.63 V, 100 C) for setup and hold, FF for hold, TT for power
 
-``rst_n`` is asynchronous at the pin. A two-flop synchronizer (``reset_sync``) turns it into a synchronous reset, which passes two more registers in the top. The output of the first of these drives the ``rst_n`` port of every channel group, which registers it once. The top's own logic takes its reset from the second. The top and the four partitions therefore enter and leave reset on the same edge, four edges after ``rst_n`` is sampled. Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. In ``test_mode`` the synchronizer is bypassed, so the tester drives the reset directly.
+``rst_n`` is asynchronous at the pin. A two-flop synchronizer (``reset_sync``) turns it into a synchronous reset, which passes two more registers in the top. The output of the first of these drives the ``rst_n`` port of every channel group, which registers it once. The top's own logic takes its reset from the second. The top and the four partitions therefore enter and leave reset on the same edge, four edges after ``rst_n`` is sampled. Every flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. In ``test_mode`` the synchronizer is bypassed, so the planner enters and leaves reset on the second rising edge.
 
 The minimum reset length is 8 cycles. Four cycles bring the reset to the logic, and the longest pipeline that a reset must clear is the two-register boundary between the partitions and the top, which is cleared in the first reset cycle because both sides are reset together. The 8 cycles leave a margin of four.
 

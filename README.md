@@ -35,7 +35,7 @@ The figures come from release run R1 (`runs/release_1_0.rst`). It built the same
 | register clock insertion at SS, flat | at most 600 ps | 466.6 to 546.9 ps | R1 |
 | port register skew, flat | at most 100 ps | 69.5 ps at SS, 44.9 ps at FF | R1 |
 | clock slew | 60 ps | 57.9 ps in the partition, 42.9 ps at the top | R1 |
-| static IR drop | 3% per rail, 1% in the partition and 2% at the top | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.66% on VSS, partitions in | R1 |
+| static IR drop | 3% per rail, 1% in the partition and 2% at the top, fed by 25 VDD and 25 VSS pads of 16 um on a 40 um grid, each on the three M9 straps of its supply | partition 0.18% on VDD, 0.25% on VSS; top 1.60% on VDD, 1.66% on VSS, partitions in | R1 |
 | power at SS, workload run | | 96.9 mW for the whole block, partitions in | R1 |
 | four-state reset on the final netlists | no control output unknown | both levels pass | R1 |
 | testbench | every run passes | every run passes | R1 |
@@ -92,7 +92,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 - The final revision's top misses setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing (R1, as in F6), on 64 endpoints from the scheduler's search for a stream with credit to its refill select. The select drives all 64 deficit registers, which are placed along the south edge from about x = 90 um to 345 um, since they belong to per-stream slices spread by density, while the search sits by the pending pool. One buffer drives it 135 um across the band, with 94 ps of wire delay (`doc/images/read_planner_final_units.png`), and the ECO, which sizes cells and swaps threshold voltages, cannot split the wire. On global routing's worst path, where repair had stopped at -8.1 ps, detailed routing added 40 ps of data delay, 22 ps of it on that wire, and took 23 ps from the capture clock. Splitting long wires inside the ECO made the top worse in two trials (-38.6 ps and -26.5 ps), and the flow was left as it was. The fix that remains is in the RTL patch: the refill select made from copies of the search near each group of deficits, or decided a cycle ahead, followed by a full run of the final top. Neither was tried. The top's own logic is 51,821 cells without buffers and ties against the limits' 48,000 and the plan's 46,000, 29% over the base where the requirements expect about 8%. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
-- A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (985 to 987 per 1000 cycles at one malformed read for each 64-slot read, 961 to 966 at three). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
+- A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (at least 975 die reads per 1000 cycles at one malformed read for each 64-slot read and 940 at three, with each slot a die read of its own on the group's 16 dies in turn and dies busy for 8 cycles). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
 - In the final revision, the testbench's grant model takes a read out of the pool at its grant, while a grant takes effect when the walker starts the read (interface specification, section Stream scheduling). The sweeps avoid the difference, so no run checks when a held grant takes effect. The case `refill_guard` passes a copy of the RTL whose refill adds to a positive critical deficit too, and `class_changes` and `stream_sweep` fail that copy (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The sustained run's figure counts die reads in a 6,000-cycle window, and a window placed elsewhere in the same run counts 5,984 to 6,012, so the figure can read 997 to 1002 from a design that loses no die read (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The testbench leaves two mutants of the base partition alive in R1. One moves the die arbiter's round-robin pointer in every cycle, which changes only the order in which idle dies are served, and that order is free. The other keeps a die armed once its first read has left, so that it would take a completion from before a reset as its next read's own while that read waits to be sent. The interface forbids the channel such a completion, the testbench keeps to that rule, and no case breaks it on purpose (`tb/README.rst`, Known limits).
