@@ -301,7 +301,7 @@ Performance
    * - releases
      - one per cycle
 
-Each channel group returns at most one completion per cycle to the top, and a malformed read takes a cycle of the completion path as well. A workload whose reads all go to the dies of one group can therefore lose die reads whenever the completion path takes another completion ahead of that group's, or stalls for a cycle, as it can where completions of two reads of one stream with sequence numbers 4, 8 or 12 apart meet. For 64-slot reads of four streams, each slot a die read of its own on the 16 dies of one group in turn and dies busy for 8 cycles, the rate is at least 975 die reads per 1000 cycles with one malformed read for each 64-slot read and at least 940 with three, whatever the streams and places of the malformed reads. Spread over all four groups, the same traffic keeps one die read per cycle.
+Each channel group returns at most one completion per cycle to the top, and a malformed read takes a cycle of the completion path as well. A workload whose reads all go to the dies of one group can therefore lose die reads whenever the completion path takes another completion ahead of that group's, or stalls for a cycle, as it can where completions of two reads of one stream with sequence numbers 4, 8 or 12 apart meet. For 64-slot reads of four streams, each slot a die read of its own on the 16 dies of one group in turn and dies busy for 8 cycles, the rate is at least 975 die reads per 1000 cycles with one malformed read for each 64-slot read and at least 940 with three, whatever the streams and places of the malformed reads. These floors allow one cycle of the link for each malformed read and, for the stalls, the longest seen in 2,400 testbench probes of the final revision (20 and 54 cycles in 4,000), so the stall part is measured rather than bounded. Spread over all four groups, the same traffic keeps one die read per cycle.
 
 Reset
 -----
