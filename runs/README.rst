@@ -589,5 +589,60 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 0
      - 56,338 synthesized, 64,049 routed
      - ``release_1_0.rst``
+   * - FT1
+     - f733086
+     - read_planner
+     - global placement, trial
+     - -463.1
+     - -420,547
+     - not reported
+     - not routed
+     - not routed
+     - not reported
+     - ``final_mend.rst``
+   * - FT2
+     - d4ee26f
+     - read_planner
+     - global placement, trial
+     - -54.1
+     - -30,390
+     - not reported
+     - not routed
+     - not routed
+     - 54,875 placed, utilization 69.7%
+     - ``final_mend.rst``
+   * - FT3
+     - d4ee26f, four placement regions
+     - read_planner
+     - global placement stopped (GPL-0305, overflow 0.80)
+     - none
+     - none
+     - none
+     - not routed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - F7
+     - be40c40
+     - channel_group
+     - GDS, views, ``signoff --record``: SIGNOFF PASS, 29 pass; own checks of the partition pass
+     - +4.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,462 synthesized, 28,141 routed, utilization 53.7%
+     - ``final_mend.rst``
+   * - F8
+     - be40c40
+     - read_planner
+     - placed, then the tree; not finished when recorded
+     - -18.9 placed
+     - -319.5 placed
+     - +12.0 at SS, before hold repair
+     - not routed
+     - not routed
+     - 52,837 synthesized, 56,005 placed, utilization 69.9%
+     - ``final_mend.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -19,18 +19,18 @@ channel_group_final,bench_die_reads_per_kcycle,1000
 channel_group_final,bench_first_read_cycles,11
 channel_group_final,bench_steady_end_ns,11480
 channel_group_final,bench_steady_start_ns,4424
-channel_group_final,cell_area_um2,4410.67
+channel_group_final,cell_area_um2,4411.75
 channel_group_final,core_area_um2,10909.3
 channel_group_final,die_area_um2,11373.8
 channel_group_final,excepted_endpoints,0
 channel_group_final,exceptions,4
-channel_group_final,hold_slack_ns,0.009221
+channel_group_final,hold_slack_ns,0.006888
 channel_group_final,period_ns,1.176
-channel_group_final,power_mw,13.2679
-channel_group_final,setup_slack_ns,0.003407
-channel_group_final,synth_cells,25295
-channel_group_final,timed_endpoints,22300
-channel_group_final,wire_length_um,225723
+channel_group_final,power_mw,13.3083
+channel_group_final,setup_slack_ns,0.004859
+channel_group_final,synth_cells,25462
+channel_group_final,timed_endpoints,22334
+channel_group_final,wire_length_um,224126
 read_planner,bench_die_reads_per_kcycle,1000
 read_planner,bench_first_read_cycles,11
 read_planner,bench_steady_end_ns,11332

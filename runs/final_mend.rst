@@ -1,0 +1,96 @@
+Final revision with the die order and refill cycle mends, runs F7 and F8
+=========================================================================
+
+The final revision's RTL patch changed twice after release 1.0. First the scheduler's refill moved to the cycle after the refill grant, with the held read's test and charge reworked for timing (commits f733086, d4ee26f and 3793c07, trials FT1 to FT3 below). Then two rules of the interface specification were mended (commit be40c40):
+
+- Reads at one die. A refill moves a die queue's head at its grant, while the refilled read still spends a cycle in the macro command register and a cycle in the read stage. In those two cycles the die's queue read as empty, and a younger request of the same die took the direct or the late bypass into the lookahead ahead of the older read. With stream 7's slots 24 to 29 on dies 5, 0, 5, 1, 3 and 1 of a channel, die 1 took slot 29's die read 17 cycles after the command and slot 27's 22 cycles after it. The queue control now keeps a die shut to both bypasses while either stage holds a refill of that die.
+- The refill cycle. The held stream's test in the refill cycle was ``!refill_due && covered``, so the refill grant's stream never competed in its refill cycle, and a stream with 60 slots of refilled credit lost the grant to the next stream. Each stream now tests its own refilled deficit ahead of the search (a positive deficit or a weight of 2 or more always covers a charge of at most 64, and otherwise a 6-bit compare decides), and the refill flop selects that result.
+
+The final testbench gained the cases ``queue_order`` and ``refill_cycle`` (commit 0b14ee2). On the RTL of 3793c07 the ``classes`` run fails with 16 order errors (``ERROR cycle 56720: queue order: normal read on channel 0, slot 29 left die 1 before slot 27``, and the same on every channel in both classes) and one grant error (``ERROR cycle 62702: refill cycle: tag 423 started at cycle 62680, not after tag 404 at cycle 62684``). On be40c40 it passes in 62,523 cycles. The reference model and the bench's grant model both give stream 24 twice, 25, 26 seven times, 25 four times and 26 twice for the refill case.
+
+The final revision was then laid out once on these sources, the partition as F7 and the top as F8 on F7's views, with ``make final-partition`` and ``make final-build`` into an empty build folder, the partition on 6 threads and the top on 8. The base revision was rebuilt beside it with ``make top`` for the frozen check. The machine was a new one, and stage times were about 1.8 times R1's.
+
+Trials before the mends
+-----------------------
+
+These trials placed the final top on the RTL of the commits named, with the views of the routed final partition of R1. Their databases were lost with the machine they ran on, and the figures below are those read from their reports at the time. The commit messages of d4ee26f and 3793c07 call FT1 and FT2 "run T1" and "run T2".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Placement
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+     - Outcome
+   * - FT1
+     - f733086, the held stream's test from one shared select of its deficit, weight and charge
+     - the placer's own
+     - -463.1
+     - -420,547
+     - the held read's mux and adder sat in front of the search; the test went back to each stream's own compare (d4ee26f)
+   * - FT2
+     - d4ee26f
+     - the placer's own
+     - -54.1
+     - -30,390
+     - worst path from the held select through the held mux and the 16-bit subtract to the deficits; carry select over bits 5 to 0 and the normal credit cleared a cycle later from a flop (3793c07); 54,875 cells, 69.7%
+   * - FT3
+     - d4ee26f
+     - four placement regions (release, intake, scheduling, walker)
+     - none
+     - none
+     - global placement stopped with GPL-0305 at an overflow of 0.80, since the regions were too dense once timing-driven inflation had added 12.75%
+
+Two full runs of 3793c07, with the placer's own result and with one placement region for the pool and the scheduler, were stopped unfinished when the machine was replaced, and gave no figure. F8 uses the placer's own result, as F6 and R1 did, and no region script is in the flow.
+
+Partition, run F7
+-----------------
+
+The partition synthesized to 25,462 cells (R1: 25,295) and placed at +65.2 ps. The tree's repair gave +10.2 ps, global routing +10.8 ps with no overflow, and detailed routing ended with no violation. It closed without an ECO at +4.9 ps setup at SS and +6.9 ps hold at FF, with 28,141 cells and 53.7% utilization (R1: +3.4 ps, +9.2 ps, 28,115 cells, 53.7%). Sign-off, recorded:
+
+::
+
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  slack        36 of 36 items passed, 177 s
+   PASS  frozen       4 of 4 items passed, 287 s
+   PASS  bench        15 of 15 items passed, 648 s
+   PASS  coverage     3 of 3 items passed, 661 s
+   PASS  gatesim      24 of 24 items passed, 907 s
+   PASS  mutants      2 of 2 items passed, 993 s
+   PASS  power        3 of 3 items passed, 997 s
+   PASS  ir           2 of 2 items passed, 1069 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS channel_group_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Mutants: 30 of 30 caught (100%), 20 of 20 in control logic. Coverage: 323 of 323 lines and 143 of 143 branches. Power 13.3 mW at SS in the workload run.
+
+The partition's own checks that read it alone ran on F7's layout and netlist with ``REVISION=final``:
+
+::
+
+   PASS utilization channel_group: 53.7% of the 85.968 x 126.900 um core, at most 56% in the final revision
+   PASS slvt channel_group: 0 of 28141 cells are SLVT, 0.0%, at most 32%
+   PASS outline: 2 unchanged
+   PASS pins: 327 unchanged
+   PASS macros: 2 unchanged
+   PASS scan chain balance: 1315 to 1316 flops, 1 apart against at most 13.2 (1% of the longest), shift 13.16 us a load
+   PASS scan shift of channel_group: 4 chains
+   PASS four-state reset of channel_group
+
+Flat timing, clock insertion and port skew, channels and port buffers read both levels, so they wait for the top.
+
+Top, run F8
+-----------
+
+The top's synthesis has 52,837 cells (R1: 56,338), and sign-off's size check, run alone on it, counts 48,525 without buffers and ties against at most 48,000 (R1: 51,821):
+
+::
+
+   OPEN  size         1 of 2 items passed, 46 s
+           fail cells: 48525 cells (at most 48000), buffers and ties aside; 32000 planned
+
+It placed at -18.9 ps with ideal clocks, TNS -319.5 ps, 56,005 cells and 69.9% utilization (R1: -19.6 ps). The worst path runs from the pool's class flop of a stream (``u_pool.follow_class[21]``) through the scheduler's search to its ``last`` register, where R1's ran to the refill select of the deficits. The tree was built in 484 s, and the tree's repair was still running when this record was written. The run goes on from that stage.
+
+What is still to be done for the final revision on this RTL: the top's routing, ECO and views, its sign-off with ``--record`` (which needs the base top's final layout for the frozen check, being rebuilt beside it), the own checks that read both levels, the final revision's hand-off set, and the port buffer tool row tried again. The figures of the README's final table for the routed top are R1's until then.

@@ -8,7 +8,7 @@ The picture shows the routed top level of run T17, each of its 48,909 standard c
 
 The block ships in two revisions in one outline. The base revision carries the class bits of the descriptors and decides nothing on them. The final revision adds two-class stream priority: streams that the host marks latency-critical get their own weight in the scheduler and win ties in the die arbiter (interface specification, section Final revision). Its RTL and testbench are patches in `eco/`, which make applies to a copy of the sources.
 
-**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`), and the tables of both revisions below come from it. The commits after 43efb29 add R1's record and documents and one case of the final revision's testbench (`lookahead_order`, run B5), and change no RTL, constraint, flow script or sign-off configuration. No build stage reads the testbench, so R1's layouts stand for the latest commit.
+**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). The base revision's RTL, constraints, flow and sign-off configuration have not changed since, so R1's base layouts stand for the latest commit, and the base table below comes from R1. The final revision's RTL patch has changed: the scheduler's refill is made in the cycle after the refill grant (commits f733086 to 3793c07), and commit be40c40 mends the order of reads of one class at a die and the grant of the refill cycle (`runs/final_mend.rst`). Its partition was laid out again on be40c40 as run F7 and signed off with `--record`. Its top, run F8 on F7's views, had not finished when these figures were written, so the final table gives F7 for the partition and, for the top, F8's figures as far as it got and R1's figures on the RTL of 43efb29, each marked with its run.
 
 ## Base revision: targets and results
 
@@ -45,43 +45,40 @@ The figures come from release run R1 (`runs/release_1_0.rst`). It built the same
 
 ## Final revision: targets and results
 
-The figures come from release run R1 (`runs/release_1_0.rst`), which built the same inputs as the trial runs F5 and F6 (`runs/final_route.rst`) and gave the same figures. Both levels are built in the frozen outline, the top on the routed final partition's views. The partition is signed off. The top misses setup at SS by 14.8 ps in the scheduler's refill select, and its own logic is over the size limit.
+Both levels are built in the frozen outline, the top on the routed final partition's views. The partition's figures come from run F7 on commit be40c40, which built and judged it with `signoff --record` and ran its own checks (`runs/final_mend.rst`); it is signed off. The top's run F8 on the same commit had passed placement and was in the tree's repair when these figures were written, so the top's routed figures below are still those of release run R1 (`runs/release_1_0.rst`) on the RTL of 43efb29, where the refill select drove all 64 deficits in its own cycle. Those do not stand for the current RTL. Its own logic is over the size limit on the current RTL as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, partition | 1.176 ns | +3.4 ps routed, no ECO | R1 |
-| hold at FF, partition | 0 | +9.2 ps routed | R1 |
-| core clock, setup at SS, top | 1.176 ns | -14.8 ps in sign-off on 64 endpoints (-66.8 ps before the ECO); -15.1 ps in flat timing | R1 |
-| hold at FF, top | 0 | +3.3 ps in sign-off; +3.3 ps in flat timing | R1 |
-| die reads to idle dies, both classes in the workload | 1000 per 1000 cycles | 1000 | R1 |
-| command to first die read | at most 12 cycles | 11 | R1 |
-| partition cells | about 26,000 | 25,295 synthesized, 28,115 routed | R1 |
-| top cells of its own | about 46,000 (plan); at most 48,000 without buffers and ties (limits) | 56,328 synthesized, 51,821 without buffers and ties, 64,049 routed | R1 |
-| partition utilization in the frozen outline | at most 56% routed | 53.7% | R1 |
-| pins, macros and outline against the base | unchanged | unchanged: outline, 327 pins and 2 macros of the partition, outline, 1,026 pins and 10 macros of the top (`make positions`) | R1 |
-| channels between partitions | at most 12 um | 10.368 um | R1 |
-| SLVT share | at most 32% | partition 0%, top 6.2% (3,964 of 64,049 cells) | R1 |
-| scan chains | four per level, within 1% of each other | partition 1,315 to 1,316 flops (13.2 us a load); top 2,111 to 2,112 (21.1 us); shift passes through all 20 on the final netlists | R1 |
-| register clock insertion at SS, flat | at most 600 ps | 460.1 to 536.7 ps | R1 |
-| port register skew, flat | at most 100 ps | 66.6 ps at SS, 42.7 ps at FF | R1 |
-| power at SS, workload run | | 100.2 mW for the whole block (base 96.9 mW); partition 13.3 mW (base 13.0 mW) | R1 |
-| four-state reset on the final netlists | no control output unknown | both levels pass | R1 |
-| testbench and coverage | every run passes; 90% of lines and branches | every run passes at both levels, the `classes` run among them; top 100% of lines and 99.8% of branches (483 of 484), partition 100% and 100% | R1 |
-| mutants caught | 85% of all, 70% in control logic | top 100% and 100%; partition 93.3% and 90% in R1, and 100% and 100% with the case `lookahead_order` added after it | R1, B5 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 26 checks pass, setup at SS and cell count open on true misses and port buffers on the tool fault (below) | R1 |
+| core clock, setup at SS, partition | 1.176 ns | +4.9 ps routed, no ECO | F7 |
+| hold at FF, partition | 0 | +6.9 ps routed | F7 |
+| core clock, setup at SS, top | 1.176 ns | current RTL: -18.9 ps placed with ideal clocks (TNS -319.5 ps), not yet routed; RTL of 43efb29: -14.8 ps in sign-off on 64 endpoints, -15.1 ps in flat timing | F8, R1 |
+| hold at FF, top | 0 | RTL of 43efb29: +3.3 ps in sign-off and in flat timing | R1 |
+| die reads to idle dies, both classes in the workload | 1000 per 1000 cycles | 1000 | F7 |
+| command to first die read | at most 12 cycles | 11 | F7 |
+| partition cells | about 26,000 | 25,462 synthesized, 28,141 routed | F7 |
+| top cells of its own | about 46,000 (plan); at most 48,000 without buffers and ties (limits) | current RTL: 52,837 synthesized, 48,525 without buffers and ties, 56,005 placed; RTL of 43efb29: 51,821 without buffers and ties | F8, R1 |
+| partition utilization in the frozen outline | at most 56% routed | 53.7% | F7 |
+| pins, macros and outline against the base | unchanged | partition unchanged: outline, 327 pins and 2 macros (`make positions`); top not yet checked on the current RTL | F7 |
+| SLVT share | at most 32% | partition 0% | F7 |
+| scan chains | four per level, within 1% of each other | partition 1,315 to 1,316 flops (13.2 us a load), shift passes through all 4 chains on the final netlist | F7 |
+| power at SS, workload run | | partition 13.3 mW (base 13.0 mW) | F7 |
+| four-state reset on the final netlists | no control output unknown | partition passes | F7 |
+| testbench and coverage | every run passes; 90% of lines and branches | every run passes, the `classes` run with its cases `queue_order` and `refill_cycle` among them; partition 100% of lines and branches | F7 |
+| mutants caught | 85% of all, 70% in control logic | partition 100% and 100% (30 of 30, 20 of 20) | F7 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks; top not judged on the current RTL (R1: SIGNOFF OPEN, 26 checks pass) | F7, R1 |
 
 ## What is closed and what is open
 
-Release run R1 judged all four levels with `signoff --record`:
+Release run R1 judged the base revision's levels, and run F7 the final partition, with `signoff --record`. The final top has not been judged on the current RTL.
 
-| Revision | Level | Verdict | Open items |
-|---|---|---|---|
-| base | `channel_group` | SIGNOFF PASS, 27 checks passed | none |
-| base | `read_planner` | SIGNOFF OPEN, 27 checks passed | port buffers, on a fault of the command (tool row) |
-| final | `channel_group` | SIGNOFF PASS, 28 checks passed, the frozen outline, ports, pins and pin order among them | none |
-| final | `read_planner` | SIGNOFF OPEN, 26 checks passed | setup at SS (-14.8 ps) and own cells (51,821 against 48,000), both true misses; port buffers as in the base |
+| Revision | Level | Verdict | Open items | Run |
+|---|---|---|---|---|
+| base | `channel_group` | SIGNOFF PASS, 27 checks passed | none | R1 |
+| base | `read_planner` | SIGNOFF OPEN, 27 checks passed | port buffers, on a fault of the command (tool row) | R1 |
+| final | `channel_group` | SIGNOFF PASS, 29 checks passed, the frozen outline, ports, pins and pin order, testbench, coverage and mutants among them | none | F7 |
+| final | `read_planner` | not judged on the current RTL; R1 gave SIGNOFF OPEN with 26 checks passed on the RTL of 43efb29 | own cells (48,525 against 48,000 on the current RTL, a true miss), setup at SS (-14.8 ps in R1, not yet routed on the current RTL), port buffers as in the base | F8 (not finished), R1 |
 
-Both partitions are signed off. Neither top is. The base top misses nothing that the command judges correctly: it reached GDS with no routing violation at +12.5 ps setup at SS and +3.0 ps hold at FF, and its open item is the port buffer check, which `make port-buffers` reads flat and passes. The final top misses setup and the size limit. Every own check passes on both revisions, except flat setup at SS of the final top (-15.1 ps): flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions against the base, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels. The hand-off sets of both revisions and levels were built from R1 (`make handoff`).
+Both partitions are signed off. Neither top is. The base top misses nothing that the command judges correctly: it reached GDS with no routing violation at +12.5 ps setup at SS and +3.0 ps hold at FF, and its open item is the port buffer check, which `make port-buffers` reads flat and passes. The final top misses the size limit, and in R1 it missed setup. In R1 every own check passed on both revisions, except flat setup at SS of the final top (-15.1 ps): flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions against the base, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels. The hand-off sets of both revisions and levels were built from R1 (`make handoff`). The final revision's set has not been rebuilt on the current RTL, since its top has not finished. The final partition's own checks that read the partition alone pass on F7: utilization 53.7%, SLVT 0%, positions, the floorplan and scan check, scan shift through its 4 chains and the four-state reset. Those that read both levels (flat timing, clock insertion and port skew, channels, port buffers) wait for F8.
 
 The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and the top's own hold and flat hold agree within 0.1 ps in R1's base top.
 
@@ -89,7 +86,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b and again at both tops in R1, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - Two control mutants of the base top survive in R1: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
-- The final revision's top misses setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing (R1, as in F6), on 64 endpoints from the scheduler's search for a stream with credit to its refill select. The select drives all 64 deficit registers, which are placed along the south edge from about x = 90 um to 345 um, since they belong to per-stream slices spread by density, while the search sits by the pending pool. One buffer drives it 135 um across the band, with 94 ps of wire delay (`doc/images/read_planner_final_units.png`), and the ECO, which sizes cells and swaps threshold voltages, cannot split the wire. On global routing's worst path, where repair had stopped at -8.1 ps, detailed routing added 40 ps of data delay, 22 ps of it on that wire, and took 23 ps from the capture clock. Splitting long wires inside the ECO made the top worse in two trials (-38.6 ps and -26.5 ps), and the flow was left as it was. The fix that remains is in the RTL patch: the refill select made from copies of the search near each group of deficits, or decided a cycle ahead, followed by a full run of the final top. Neither was tried. The top's own logic is 51,821 cells without buffers and ties against the limits' 48,000 and the plan's 46,000, 29% over the base where the requirements expect about 8%. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base.
+- The final revision's top missed setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing in R1, on the RTL of 43efb29, on 64 endpoints from the scheduler's search for a stream with credit to its refill select, which drove all 64 deficit registers in the same cycle, 135 um across the band from one buffer (`runs/final_route.rst`). The current RTL makes the refill in the cycle after the refill grant, from a flop, so no deficit register waits for the search. Its top, run F8, placed at -18.9 ps with ideal clocks (R1's top placed at -19.6 ps), and its routed figures are not yet known. Its own logic is 48,525 cells without buffers and ties against the limits' 48,000 and the plan's 46,000 (51,821 in R1), a true miss. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base, which was not tried again on the current RTL.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (at least 975 die reads per 1000 cycles at one malformed read for each 64-slot read and 940 at three, with each slot a die read of its own on the group's 16 dies in turn and dies busy for 8 cycles). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
@@ -97,6 +94,8 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 - The sustained run's figure counts die reads in a 6,000-cycle window, and a window placed elsewhere in the same run counts 5,984 to 6,012, so the figure can read 997 to 1002 from a design that loses no die read (`tb/README.rst`, Known limits, in the final revision's testbench).
 - The testbench leaves two mutants of the base partition alive in R1. One moves the die arbiter's round-robin pointer in every cycle, which changes only the order in which idle dies are served, and that order is free. The other keeps a die armed once its first read has left, so that it would take a completion from before a reset as its next read's own while that read waits to be sent. The interface forbids the channel such a completion, the testbench keeps to that rule, and no case breaks it on purpose (`tb/README.rst`, Known limits).
 - The final partition's mutation run left four mutants alive in R1, all in the lookahead: the oldest-critical choice of one die, which would pick two critical entries at once, and three in the merge of reads on several planes of one die. The case `lookahead_order`, added after R1, reaches every ordered pair of lookahead entries and every merge entry at every die, and run B5 catches all four (`runs/release_1_0.rst`). R1's sign-off runs of the final revision were made without it. The case's script relies on the lookahead taking its lowest vacant entry (`tb/README.rst`, Known limits, in the final revision's testbench).
+- `ch<c>_cpl_ready` is low for at most 11 cycles at a time, except while two commands of one stream whose sequence numbers differ by 4, 8 or 12 both have completions on their way to release. The release path then passes over a group whose oldest completion belongs to one of them, and both channels of that group wait as long as completions of the other keep arriving (61 cycles in a testbench probe, interface specification, section Completion port). The same stalls set the stall part of the loaded group's rate floor above, which rests on probes rather than a bound.
+- The final testbench's cases `queue_order` and `refill_cycle` each check one timing: a younger read that reaches an idle die while the older read is on its way from the die queue, and a normal refill grant of a stream at weight 1 with a deficit of 0. The late bypass to a busy die, a critical refill grant and a refill grant of a stream in debt are not provoked, and the scoreboard checks the order at one die nowhere else (`tb/README.rst`, in the final revision's testbench).
 - The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
 
 ## RTL freeze
