@@ -8,7 +8,7 @@ The final revision's RTL patch changed twice after release 1.0. First the schedu
 
 The final testbench gained the cases ``queue_order`` and ``refill_cycle`` (commit 0b14ee2). On the RTL of 3793c07 the ``classes`` run fails with 16 order errors (``ERROR cycle 56720: queue order: normal read on channel 0, slot 29 left die 1 before slot 27``, and the same on every channel in both classes) and one grant error (``ERROR cycle 62702: refill cycle: tag 423 started at cycle 62680, not after tag 404 at cycle 62684``). On be40c40 it passes in 62,523 cycles. The reference model and the bench's grant model both give stream 24 twice, 25, 26 seven times, 25 four times and 26 twice for the refill case.
 
-The final revision was then laid out once on these sources, the partition as F7 and the top as F8 on F7's views, with ``make final-partition`` and ``make final-build`` into an empty build folder, the partition on 6 threads and the top on 8. The base revision was rebuilt beside it with ``make top`` for the frozen check. The machine was a new one, and stage times were about 1.8 times R1's.
+The final revision was then laid out once on these sources, the partition as F7 and the top as F8 on F7's views, with ``make final-partition`` and ``make final-build`` into an empty build folder, the partition on 6 threads and the top on 8. The base revision was rebuilt beside it with ``make top`` for the frozen check. The machine was a new one and slower: the partition's global routing took 659 s and its detailed routing 2,836 s, against R1's 238 s and 889 s, with both revisions' partitions side by side.
 
 Trials before the mends
 -----------------------
