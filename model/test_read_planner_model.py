@@ -1447,3 +1447,49 @@ def test_final_channel_goes_on_when_no_normal_die_is_ready_for_the_forced_pick()
     print("picks after the critical read of die 0:", order)
     assert [die for die, _ in order] == [1, 2, 1, 2, 0]
     assert order[-1] == (0, 0x10)
+
+
+def test_final_refill_grant_keeps_the_grant_in_its_refill_cycle():
+    # Stream 24 at weight 2 holds the walker with two 64-slot reads while streams 25 and 26 at weight 1
+    # queue theirs. Each window of 25 and 26 is one die read, on four planes of one die.
+    planner = ReadPlanner(FINAL)
+    first, second, third = 24, 25, 26
+    for slot in range(64):
+        planner.accept(LayoutWrite(first, slot, on_die((9 * slot) % 64, 0, first * 64 + slot)))
+        for stream, die in ((second, 0), (third, 2)):
+            planner.accept(LayoutWrite(stream, slot, on_die(8 * (slot // 4 % 8) + die + slot // 32, slot % 4,
+                                                            100 * stream + slot // 4)))
+    planner.accept(WeightWrite(first, 2))
+    planner.accept(WeightWrite(second, 1))
+    planner.accept(WeightWrite(third, 1))
+
+    # Lay the reads of one stream end to end from slot 0
+    cursor = {second: 0, third: 0}
+
+    def tiled(stream, counts):
+        reads = []
+        for count in counts:
+            start = 0 if cursor[stream] + count > 64 else cursor[stream]
+            cursor[stream] = (start + 4 * ((count + 3) // 4)) % 64
+            reads.append(read(stream, start, count))
+        return reads
+
+    order = []
+
+    def grant():
+        granted = planner.grant()
+        for die_read in granted.die_reads:
+            planner.return_credits(die_read.die)
+        order.append(granted.stream)
+
+    planner.accept(read(first, 0, 64))
+    planner.accept(read(first, 0, 64))
+    grant()
+    for queued in tiled(second, [64, 4, 4, 4, 4]) + tiled(third, [16, 16, 16, 4, 4, 4, 4, 4, 4]):
+        planner.accept(queued)
+    while any(planner.pool):
+        grant()
+
+    # The second refill grant of stream 25 starts in its refill cycle at 0 - 4 + 64 = 60 slots, so the
+    # search from stream 25 keeps it
+    assert order == [first, first, second] + [third] * 7 + [second] * 4 + [third] * 2
