@@ -10,6 +10,28 @@ The final testbench gained the cases ``queue_order`` and ``refill_cycle`` (commi
 
 The final revision was then laid out once on these sources, the partition as F7 and the top as F8 on F7's views, with ``make final-partition`` and ``make final-build`` into an empty build folder, the partition on 6 threads and the top on 8. The base revision was rebuilt beside it with ``make top`` for the frozen check. The machine was a new one and slower: the partition's global routing took 659 s and its detailed routing 2,836 s, against R1's 238 s and 889 s, with both revisions' partitions side by side.
 
+Mutants of the final top
+------------------------
+
+The clean-clone CI run of commit 3ab8e16 (``make test``, 30 min 44 s) passed, but the final top's mutation run left three mutants alive, where R1's caught 30 of 30 and 20 of 20. The mutants are drawn on the synthesized netlist, which the RTL changes after R1 changed:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1149 s
+           note: survivor 26 (all): build/final/src/rtl/common/gated_register.sv:32: u_pool.g_stream[20].u_pointer.g_gate[0].bits[2] stuck at 1 (Yosys's $dff, pin Q, bit 2 of 12)
+           note: survivor 90 (control): build/final/src/rtl/read_planner/stream_scheduler.sv:379: 'push_stream == 5'(index)' stuck at 1, in the logic of u_scheduler.emptied
+           note: survivor 106 (control): build/final/src/rtl/read_planner/pending_pool.sv:347: u_pool.stream_critical[17] stuck at 0
+
+That was 29 of 30 and 18 of 20. The first charges stream 20's reads whose slot count has bit 2 clear 4 slots more, the second keeps stream 26's normal credit when any stream sends a normal read in the cycle in which its last normal read starts, and the third hides stream 17's critical reads from the refill. Three cases of ``classes`` were added for them (``exact_charge``, ``kept_credit`` and ``last_normal``, commit d0e6047), and each fails on an RTL copy with its mutant applied by hand:
+
+::
+
+   ERROR cycle 63641: exact charge: tag 336 started at cycle 63616, not after tag 327 at cycle 63622
+   ERROR cycle 66467: last normal read: B (tag 417) started at cycle 66254, not after X (tag 448) at cycle 66320
+   ERROR cycle 65069: kept credit: tag 276 started at cycle 65044, not after tag 258 at cycle 65044
+
+``last_normal`` needs another stream's read to arrive in the cycle in which stream 26's read starts, which the ports do not show, so its delay was set from a probe of the planner's internal signals and holds for a start up to seven cycles either way. Each case covers the one stream of its mutant.
+
 Trials before the mends
 -----------------------
 
