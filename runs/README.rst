@@ -644,5 +644,16 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 52,837 synthesized, 56,005 placed, utilization 69.9%
      - ``final_mend.rst``
+   * - B6
+     - d0e6047
+     - both levels, final revision
+     - lock, design, bench, coverage, mutants: top and partition 30 of 30 and 20 of 20
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ``final_mend.rst``
 
 Hold at placement is reported before hold repair, which comes with the clock tree.

@@ -32,6 +32,8 @@ That was 29 of 30 and 18 of 20. The first charges stream 20's reads whose slot c
 
 ``last_normal`` needs another stream's read to arrive in the cycle in which stream 26's read starts, which the ports do not show, so its delay was set from a probe of the planner's internal signals and holds for a start up to seven cycles either way. Each case covers the one stream of its mutant.
 
+Run B6 ran ``make final-bench-read_planner`` and ``make final-bench-channel_group`` on commit d0e6047 (lock, design, bench, coverage and mutants). Both passed, and both caught 30 of 30 mutants and 20 of 20 in control logic. F7's recorded sign-off ran the bench before these three cases were added.
+
 Trials before the mends
 -----------------------
 

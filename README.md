@@ -64,7 +64,7 @@ Both levels are built in the frozen outline, the top on the routed final partiti
 | power at SS, workload run | | partition 13.3 mW (base 13.0 mW) | F7 |
 | four-state reset on the final netlists | no control output unknown | partition passes | F7 |
 | testbench and coverage | every run passes; 90% of lines and branches | every run passes, the `classes` run with its cases `queue_order` and `refill_cycle` among them; partition 100% of lines and branches | F7 |
-| mutants caught | 85% of all, 70% in control logic | partition 100% and 100% (30 of 30, 20 of 20); top 96.7% and 90% in the CI run of 3ab8e16 (three survivors, now caught by three cases of `classes`, below) | F7, CI |
+| mutants caught | 85% of all, 70% in control logic | partition 100% and 100% (30 of 30, 20 of 20); top 100% and 100% (30 of 30, 20 of 20) with the cases that catch the three survivors of the CI run of 3ab8e16 (below) | F7, B6 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks; top not judged on the current RTL (R1: SIGNOFF OPEN, 26 checks pass) | F7, R1 |
 
 ## What is closed and what is open
@@ -95,7 +95,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 - The testbench leaves two mutants of the base partition alive in R1. One moves the die arbiter's round-robin pointer in every cycle, which changes only the order in which idle dies are served, and that order is free. The other keeps a die armed once its first read has left, so that it would take a completion from before a reset as its next read's own while that read waits to be sent. The interface forbids the channel such a completion, the testbench keeps to that rule, and no case breaks it on purpose (`tb/README.rst`, Known limits).
 - The final partition's mutation run left four mutants alive in R1, all in the lookahead: the oldest-critical choice of one die, which would pick two critical entries at once, and three in the merge of reads on several planes of one die. The case `lookahead_order`, added after R1, reaches every ordered pair of lookahead entries and every merge entry at every die, and run B5 catches all four (`runs/release_1_0.rst`). R1's sign-off runs of the final revision were made without it. The case's script relies on the lookahead taking its lowest vacant entry (`tb/README.rst`, Known limits, in the final revision's testbench).
 - `ch<c>_cpl_ready` is low for at most 11 cycles at a time, except while two commands of one stream whose sequence numbers differ by 4, 8 or 12 both have completions on their way to release. The release path then passes over a group whose oldest completion belongs to one of them, and both channels of that group wait as long as completions of the other keep arriving (61 cycles in a testbench probe, interface specification, section Completion port). The same stalls set the stall part of the loaded group's rate floor above, which rests on probes rather than a bound.
-- The final top's mutation run in CI on commit 3ab8e16 left three mutants alive (29 of 30, 18 of 20): bit 2 of stream 20's charge stuck at 1, stream 26's test for a normal read arriving in the start cycle of its last one stuck true, and stream 17's count of critical reads read as zero (`runs/final_mend.rst`). The cases `exact_charge`, `kept_credit` and `last_normal` of `classes` fail on RTL copies with these mutants and pass on the RTL. Each covers the one stream of its mutant, a resumed parked read's charge of nothing is not checked, and `last_normal` relies on a delay set from a probe of internal signals, since the ports do not show the cycle in which a read starts.
+- The final top's mutation run in CI on commit 3ab8e16 left three mutants alive (29 of 30, 18 of 20): bit 2 of stream 20's charge stuck at 1, stream 26's test for a normal read arriving in the start cycle of its last one stuck true, and stream 17's count of critical reads read as zero (`runs/final_mend.rst`). The cases `exact_charge`, `kept_credit` and `last_normal` of `classes` fail on RTL copies with these mutants and pass on the RTL, and run B6 (`make final-bench-read_planner` and `make final-bench-channel_group` on d0e6047) catches 30 of 30 and 20 of 20 at both levels. Each covers the one stream of its mutant, a resumed parked read's charge of nothing is not checked, and `last_normal` relies on a delay set from a probe of internal signals, since the ports do not show the cycle in which a read starts.
 - The final testbench's cases `queue_order` and `refill_cycle` each check one timing: a younger read that reaches an idle die while the older read is on its way from the die queue, and a normal refill grant of a stream at weight 1 with a deficit of 0. The late bypass to a busy die, a critical refill grant and a refill grant of a stream in debt are not provoked, and the scoreboard checks the order at one die nowhere else (`tb/README.rst`, in the final revision's testbench).
 - The testbench cannot see from the ports whether a park met a returning credit, so `groupmix` provokes such parks by its traffic (`tb/README.rst`, Known limits).
 
