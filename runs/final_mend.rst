@@ -117,4 +117,9 @@ The top's synthesis has 52,837 cells (R1: 56,338), and sign-off's size check, ru
 
 It placed at -18.9 ps with ideal clocks, TNS -319.5 ps, 56,005 cells and 69.9% utilization (R1: -19.6 ps). The worst path runs from the pool's class flop of a stream (``u_pool.follow_class[21]``) through the scheduler's search to its ``last`` register, where R1's ran to the refill select of the deficits. The tree was built in 484 s, and the tree's repair was still running when this record was written. The run goes on from that stage.
 
+Base revision rebuilt
+---------------------
+
+The base revision was rebuilt with ``make top`` into the same empty build folder, for the final revision's frozen check, which compares with the base's final layouts. Every stage that it reached gave R1's figures: the partition routed with 25,672 cells, 50.4% utilization and +61.0 ps setup at SS, and the top placed at -20.2 ps, reached +8.9 ps after the tree's repair and -4.4 ps at global routing, as T17 and R1 did. Its detailed routing took 2,764 s, and its ECO stage was running at the time of this record.
+
 What is still to be done for the final revision on this RTL: the top's routing, ECO and views, its sign-off with ``--record`` (which needs the base top's final layout for the frozen check, being rebuilt beside it), the own checks that read both levels, the final revision's hand-off set, and the port buffer tool row tried again. The figures of the README's final table for the routed top are R1's until then.
