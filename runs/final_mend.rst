@@ -115,7 +115,7 @@ The top's synthesis has 52,837 cells (R1: 56,338), and sign-off's size check, ru
    OPEN  size         1 of 2 items passed, 46 s
            fail cells: 48525 cells (at most 48000), buffers and ties aside; 32000 planned
 
-It placed at -18.9 ps with ideal clocks, TNS -319.5 ps, 56,005 cells and 69.9% utilization (R1: -19.6 ps). The worst path runs from the pool's class flop of a stream (``u_pool.follow_class[21]``) through the scheduler's search to its ``last`` register, where R1's ran to the refill select of the deficits. The tree was built in 484 s. With the tree, setup read -92.5 ps on 1,261 endpoints, the worst at the enable of a split clock gate, where R1's read -54.5 ps at the same stage of the base's T17 and F6 reached +0.8 ps after repair. The repair took it to -12.0 ps on 66 endpoints, the worst at ``stream_charge[67]``, which the pool loads from the started stream:
+It placed at -18.9 ps with ideal clocks, TNS -319.5 ps, 56,005 cells and 69.9% utilization (R1: -19.6 ps). The worst path runs from the pool's class flop of a stream (``u_pool.follow_class[21]``) through the scheduler's search to its ``last`` register, where R1's ran to the refill select of the deficits. The tree was built in 484 s. With the tree, setup read -92.5 ps on 1,261 endpoints, the worst at the enable of a split clock gate (the base top rebuilt beside it read -81.8 ps on 929 endpoints here, and F6 and R1 reached +0.8 ps after this repair). The repair took it to -12.0 ps on 66 endpoints, the worst at ``stream_charge[67]``, which the pool loads from the started stream:
 
 ::
 
