@@ -118,7 +118,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of both revisions, four runs side by side, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad cases), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 3ab8e16 it took 30 min 44 s on this machine, while two layout runs of 8 threads shared it (17 min 52 s on ba3b465 on an idle machine of the same kind).
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of both revisions, four runs side by side, the partition flow through placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections, and the floorplan and scan check with its bad cases), the scan and reset checks on their bad cases, and `signoff run --early` at both levels. On a clean clone of commit 7b9aa8a it took 26 min 40 s on this machine, while two layout runs of 8 threads shared it (17 min 52 s on ba3b465 on an idle machine of the same kind).
 
 | Target | What it does |
 |---|---|
