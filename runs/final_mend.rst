@@ -123,7 +123,7 @@ It placed at -18.9 ps with ideal clocks, TNS -319.5 ps, 56,005 cells and 69.9% u
       0 |       0 |       0 |        0 |      0 |     0 | +0.0% | -92.453 | -67459.5 | -33695.4 | 1261
   final |       0 |    1668 |       46 |      2 |    10 | +0.0% | -12.013 | -56075.9 |   -111.2 |   66
 
-The hold repair that follows (1,043 endpoints, -70.9 ps at the start) was still running when this record was written, after about three hours in the stage. The run goes on from that stage, and routing's global repair meets the 66 endpoints next.
+The hold repair that follows started from -70.9 ps on 1,043 endpoints. The stage ended after 12,349 s at -12.0 ps setup at SS (TNS -106.5 ps) and +5.0 ps hold at FF, where the base's took 2,601 s. Global routing had started when this record was written, and the run goes on from that stage.
 
 Base revision rebuilt
 ---------------------
