@@ -636,11 +636,11 @@ Each run that decided something is listed here with the commit it ran on. Timing
    * - F8
      - be40c40
      - read_planner
-     - placed, then the tree; not finished when recorded
+     - the tree's repair (-12.0 ps setup, +5.0 ps hold); global routing stopped unconverged after 41 extra iterations, since the placement had diverged (GPL-0324)
      - -18.9 placed
      - -319.5 placed
      - +12.0 at SS, before hold repair
-     - not routed
+     - 2,517 tracks in a probe after 10 extra iterations
      - not routed
      - 52,837 synthesized, 56,005 placed, utilization 69.9%
      - ``final_mend.rst``

@@ -123,7 +123,22 @@ It placed at -18.9 ps with ideal clocks, TNS -319.5 ps, 56,005 cells and 69.9% u
       0 |       0 |       0 |        0 |      0 |     0 | +0.0% | -92.453 | -67459.5 | -33695.4 | 1261
   final |       0 |    1668 |       46 |      2 |    10 | +0.0% | -12.013 | -56075.9 |   -111.2 |   66
 
-The hold repair that follows started from -70.9 ps on 1,043 endpoints. The stage ended after 12,349 s at -12.0 ps setup at SS (TNS -106.5 ps) and +5.0 ps hold at FF, where the base's took 2,601 s. Global routing had started when this record was written, and the run goes on from that stage.
+The hold repair that follows started from -70.9 ps on 1,043 endpoints. The stage ended after 12,349 s at -12.0 ps setup at SS (TNS -106.5 ps) and +5.0 ps hold at FF, where the base's took 2,601 s. Global routing did not converge. After the first pass it was still removing overflow in its 41st of 50 extra iterations, 2 h 24 min after its last start, each iteration slower than the last, when it was stopped (the base top's needed 4). A probe on the same database with 4 threads, which lets the router end with congestion after 10 extra iterations, left 2,517 overflowed tracks, 2,491 of them horizontal, 1,812 on M6, and 834,896 um of wire, where the base top's first pass routes 458,057 um with no overflow. Every overflowed track lay between x = 175 and 275 um and below y = 100 um, over and around the row of four layout SRAMs (x = 144 to 261 um), which block M1 to M4, so horizontal wires there have M6 alone.
+
+The cause is in the placement. The stage's log shows the routability mode ending short of its target (weighted congestion 1.117 against 1.01; the base's reached 1.007), and then, after the second timing-driven iteration had kept 6,541 buffers inserted and 5,346 removed at an overflow of 0.19, a divergence:
+
+::
+
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.181956, HPWL increase: 36.71%.
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [WARNING GPL-0999] Revert to iter: 1234 overflow: 0.193 HPWL: 433990475
+
+The placement was thus left at an overflow of 0.19 and legalized from there. After the tree's repair its half-perimeter wire length was 483,708 um against the base top's 311,267 um (55% more for 20% more standard cell area), and the scheduler's flops were spread from x = 100 to beyond x = 300 um, 741 of them east of x = 250 um against 298 in the base, with 226 of the pool's, so that their nets cross the SRAM row. F8 was stopped there and gives no routed figure.
+
+Top, run F9
+-----------
+
+F9 takes F8's inputs from global placement on, with one change (commit 4a1871d): the final top's global placement keeps no resizer change of the timing-driven iterations (``-keep_resize_below_overflow 0``), so that those iterations weight the nets without changing the netlist and the density under the placer. The script is ``flow/final/read_planner/global_place.tcl``; the Makefile now takes a stage script from ``flow/REVISION/LEVEL/`` first, so the base revision and the final partition keep their scripts and their stamps.
 
 Base revision rebuilt
 ---------------------
