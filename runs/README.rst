@@ -644,6 +644,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 52,837 synthesized, 56,005 placed, utilization 69.9%
      - ``final_mend.rst``
+   * - F9
+     - 4a1871d
+     - read_planner
+     - detailed placement, stopped before the tree; global placement without the timing-driven iterations' resizing converged but spread the cells further
+     - -163.1 placed
+     - -112,932.2 placed
+     - +8.6 at SS, before hold repair
+     - not routed
+     - not routed
+     - 55,595 placed, utilization 70.0%, half-perimeter wire length 572,383 um
+     - ``final_mend.rst``
    * - B6
      - d0e6047
      - both levels, final revision

@@ -140,6 +140,8 @@ Top, run F9
 
 F9 takes F8's inputs from global placement on, with one change (commit 4a1871d): the final top's global placement keeps no resizer change of the timing-driven iterations (``-keep_resize_below_overflow 0``), so that those iterations weight the nets without changing the netlist and the density under the placer. The script is ``flow/final/read_planner/global_place.tcl``; the Makefile now takes a stage script from ``flow/REVISION/LEVEL/`` first, so the base revision and the final partition keep their scripts and their stamps.
 
+Global placement converged this time (overflow 0.099 at iteration 1,008, where F8 stopped at 0.193), but its routability mode ran 615 iterations without reaching its target (weighted congestion 1.189 against 1.01) and spread the cells further: the placement ended at a half-perimeter wire length of 534,141 um, against 433,990 um at F8's snapshot and 269,534 um in the base top's placement. Without the timing-driven iterations' resizing, the repair stage found 2,979 endpoints missing setup, and the placed top read -163.1 ps (TNS -112.9 ns) with ideal clocks, against F8's -18.9 ps. F9 was stopped before the tree, and its setting taken out again. The timing-driven resizing is needed, and the divergence was not what spread F8's cells.
+
 Base revision rebuilt
 ---------------------
 
