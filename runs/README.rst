@@ -655,6 +655,28 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - 55,595 placed, utilization 70.0%, half-perimeter wire length 572,383 um
      - ``final_mend.rst``
+   * - FT4
+     - 653f284
+     - read_planner
+     - global placement with the global router's congestion estimate; the placer stopped with a floating point exception
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ``final_mend.rst``
+   * - F10
+     - 77e3576
+     - read_planner
+     - F8's database after the tree, global routing with the overflow left to the detailed router; not finished when recorded
+     - -12.0 after the tree's repair
+     - -106.5 after the tree's repair
+     - +5.0
+     - not yet known
+     - not routed
+     - as F8
+     - ``final_mend.rst``
    * - B6
      - d0e6047
      - both levels, final revision

@@ -142,9 +142,16 @@ F9 takes F8's inputs from global placement on, with one change (commit 4a1871d):
 
 Global placement converged this time (overflow 0.099 at iteration 1,008, where F8 stopped at 0.193), but its routability mode ran 615 iterations without reaching its target (weighted congestion 1.189 against 1.01) and spread the cells further: the placement ended at a half-perimeter wire length of 534,141 um, against 433,990 um at F8's snapshot and 269,534 um in the base top's placement. Without the timing-driven iterations' resizing, the repair stage found 2,979 endpoints missing setup, and the placed top read -163.1 ps (TNS -112.9 ns) with ideal clocks, against F8's -18.9 ps. F9 was stopped before the tree, and its setting taken out again. The timing-driven resizing is needed, and the divergence was not what spread F8's cells.
 
+Trial FT4 placed the same database with F8's settings and the global router's congestion estimate in the routability mode (``-routability_use_grt``), since the overflow is on the horizontal layers over the SRAMs, which the placer's own estimate does not tell apart. Its congestion figure fell from 1.062 to 1.036 over 17 routability iterations without reaching the target, and the placer then stopped with a floating point exception in its Nesterov placement, 1,912 iterations in, giving no placement.
+
+Top, run F10
+------------
+
+F10 takes F8's database after the tree and routes it with the final top's own global routing script (commit 77e3576): the first pass ends after 10 extra iterations, and the incremental routing after the repair ends, with whatever overflow remains, which the detailed router then has to remove, as the ECO stage's incremental routing already allowed. It runs in a build folder of its own, a copy of F8's, whose content stamps up to the tree's repair were computed anew from the committed inputs and match F8's (the global routing stamp of F8's inputs came out the same, 666e98aa). That folder holds F9's placement databases ahead of the tree, which no later stage reads, and F8's ``placed.def``, which the floorplan and scan check reads. F10 had not finished global routing when this record was written.
+
 Base revision rebuilt
 ---------------------
 
 The base revision was rebuilt with ``make top`` into the same empty build folder, for the final revision's frozen check, which compares with the base's final layouts. Every stage that it reached gave R1's figures: the partition routed with 25,672 cells, 50.4% utilization and +61.0 ps setup at SS, and the top placed at -20.2 ps, reached +8.9 ps after the tree's repair and -4.4 ps at global routing, as T17 and R1 did. Its detailed routing took 2,764 s, and its ECO stage was running at the time of this record.
 
-What is still to be done for the final revision on this RTL: the top's routing, ECO and views, its sign-off with ``--record`` (which needs the base top's final layout for the frozen check, being rebuilt beside it), the own checks that read both levels, the final revision's hand-off set, and the port buffer tool row tried again. The figures of the README's final table for the routed top are R1's until then.
+What is still to be done for the final revision on this RTL: the top's routing (F10), ECO and views, its sign-off with ``--record`` (which needs the base top's final layout for the frozen check, being rebuilt beside it), the own checks that read both levels, the final revision's hand-off set, and the port buffer tool row tried again. The figures of the README's final table for the routed top are R1's until then.
