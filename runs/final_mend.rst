@@ -142,7 +142,7 @@ F9 takes F8's inputs from global placement on, with one change (commit 4a1871d):
 
 Global placement converged this time (overflow 0.099 at iteration 1,008, where F8 stopped at 0.193), but its routability mode ran 615 iterations without reaching its target (weighted congestion 1.189 against 1.01) and spread the cells further: the placement ended at a half-perimeter wire length of 534,141 um, against 433,990 um at F8's snapshot and 269,534 um in the base top's placement. Without the timing-driven iterations' resizing, the repair stage found 2,979 endpoints missing setup, and the placed top read -163.1 ps (TNS -112.9 ns) with ideal clocks, against F8's -18.9 ps. F9 was stopped before the tree, and its setting taken out again. The timing-driven resizing is needed, and the divergence was not what spread F8's cells.
 
-Trial FT4 placed the same database with F8's settings and the global router's congestion estimate in the routability mode (``-routability_use_grt``), since the overflow is on the horizontal layers over the SRAMs, which the placer's own estimate does not tell apart. Its congestion figure fell from 1.062 to 1.036 over 17 routability iterations without reaching the target, and the placer then stopped with a floating point exception in its Nesterov placement, 1,912 iterations in, giving no placement.
+Trial FT4 placed the same database with F8's settings and the global router's congestion estimate in the routability mode (``-routability_use_grt``), since the overflow is on the horizontal layers over the SRAMs, which the placer's own estimate does not tell apart. Its congestion figure fell from 1.062 to 1.036 over 17 routability iterations without reaching the target, and at iteration 1,912, in the second timing-driven iteration, the placer stopped on a floating point exception (signal 8) in the detailed placer's legality test of a buffer that the repair inserted (``dpl::Opendp::pointOffMacro`` under ``rsz::RepairDesign::makeRepeater``), giving no placement.
 
 Top, run F10
 ------------
