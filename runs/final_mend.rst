@@ -144,6 +144,12 @@ Global placement converged this time (overflow 0.099 at iteration 1,008, where F
 
 Trial FT4 placed the same database with F8's settings and the global router's congestion estimate in the routability mode (``-routability_use_grt``), since the overflow is on the horizontal layers over the SRAMs, which the placer's own estimate does not tell apart. Its congestion figure fell from 1.062 to 1.036 over 17 routability iterations without reaching the target, and at iteration 1,912, in the second timing-driven iteration, the placer stopped on a floating point exception (signal 8) in the detailed placer's legality test of a buffer that the repair inserted (``dpl::Opendp::pointOffMacro`` under ``rsz::RepairDesign::makeRepeater``), giving no placement.
 
+Placement trials FT5 to FT7 ran beside F10 on 3 threads each, from F8's database ahead of placement, each followed by stitching, repair, detailed placement and a probe of global routing without the tree (rounds of 3 extra iterations, ending with congestion):
+
+- FT5, F8's settings: global placement repeated F8's on 3 threads to the digit (the same divergence at iteration 1,234, half-perimeter wire length 433,990,475 nm), so placement does not depend on the thread count. Its probe left 8,077 overflowed tracks. This is the reference for the trials below.
+- FT6, one timing-driven iteration alone, at an overflow of 0.64: the placement diverged as well, and went back to a snapshot at an overflow of 0.248. It was stopped before its probe.
+- FT7, a placement blockage of at most 40% density over the SRAM row (x = 144 to 261 um across the band): the placer's wire length rose to about 15,000,000 um with the overflow still at 0.38 after 2,770 iterations, and it was stopped.
+
 Top, run F10
 ------------
 
