@@ -677,6 +677,61 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - as F8
      - ``final_mend.rst``
+   * - FT5
+     - 41c207a
+     - read_planner
+     - F8's placement repeated on 3 threads, then a probe of global routing without the tree
+     - none
+     - none
+     - none
+     - 8,077 tracks in the probe
+     - not routed
+     - legalized wire length 467,494 um
+     - ``final_mend.rst``
+   * - FT6
+     - 41c207a
+     - read_planner
+     - one timing-driven iteration alone; placement diverged, stopped before the probe
+     - none
+     - none
+     - none
+     - not probed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - FT7
+     - 41c207a
+     - read_planner
+     - a placement blockage of at most 40% over the SRAM row; placement did not converge, stopped
+     - none
+     - none
+     - none
+     - not probed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - FT8
+     - 41c207a
+     - read_planner
+     - F8's settings without the routability mode; placement diverged
+     - none
+     - none
+     - none
+     - 7,632 tracks in the probe
+     - not routed
+     - legalized wire length 453,661 um
+     - ``final_mend.rst``
+   * - FT9
+     - 41c207a
+     - read_planner
+     - target density 0.7; placement converged, +0.1 ps after the repair with ideal clocks
+     - none
+     - none
+     - none
+     - 9,019 tracks in the probe
+     - not routed
+     - legalized wire length 432,975 um
+     - ``final_mend.rst``
    * - B6
      - d0e6047
      - both levels, final revision

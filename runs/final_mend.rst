@@ -144,11 +144,16 @@ Global placement converged this time (overflow 0.099 at iteration 1,008, where F
 
 Trial FT4 placed the same database with F8's settings and the global router's congestion estimate in the routability mode (``-routability_use_grt``), since the overflow is on the horizontal layers over the SRAMs, which the placer's own estimate does not tell apart. Its congestion figure fell from 1.062 to 1.036 over 17 routability iterations without reaching the target, and at iteration 1,912, in the second timing-driven iteration, the placer stopped on a floating point exception (signal 8) in the detailed placer's legality test of a buffer that the repair inserted (``dpl::Opendp::pointOffMacro`` under ``rsz::RepairDesign::makeRepeater``), giving no placement.
 
-Placement trials FT5 to FT7 ran beside F10 on 3 threads each, from F8's database ahead of placement, each followed by stitching, repair, detailed placement and a probe of global routing without the tree (rounds of 3 extra iterations, ending with congestion):
+Placement trials FT5 to FT9 ran beside F10 on 3 threads each, from F8's database ahead of placement, each followed by stitching, repair, detailed placement and a probe of global routing without the tree (rounds of 3 extra iterations, ending with congestion):
 
 - FT5, F8's settings: global placement repeated F8's on 3 threads to the digit (the same divergence at iteration 1,234, half-perimeter wire length 433,990,475 nm), so placement does not depend on the thread count. Its probe left 8,077 overflowed tracks. This is the reference for the trials below.
 - FT6, one timing-driven iteration alone, at an overflow of 0.64: the placement diverged as well, and went back to a snapshot at an overflow of 0.248. It was stopped before its probe.
 - FT7, a placement blockage of at most 40% density over the SRAM row (x = 144 to 261 um across the band): the placer's wire length rose to about 15,000,000 um with the overflow still at 0.38 after 2,770 iterations, and it was stopped.
+
+- FT8, F8's settings without the routability mode: the placement diverged after its second timing-driven iteration as well (back to an overflow of 0.194 at iteration 414). Its probe left 7,632 overflowed tracks on 709,886 um of wire.
+- FT9, F8's settings at a target density of 0.7 instead of 0.6: global placement converged (overflow 0.0999 at iteration 885, 401,779 um), the repair after placement met setup with ideal clocks (+0.1 ps, where F8's ended at -12.5 ps), and the legalized wire length was 432,975 um against FT5's 467,494 um. Its probe left 9,019 overflowed tracks on 698,673 um of wire, more than FT5, all of them between x = 150 and 300 um.
+
+No setting of placement tried here removes the overflow over the SRAM row: FT5, FT8 and FT9 leave 7,600 to 9,000 tracks in the same probe, nearly all on M2, M4 and M6, the horizontal layers, between x = 150 and 300 um. The final top's logic needs more horizontal tracks across the row than the fixed macros leave, and the remedy has to reduce the wires that cross it or give them tracks, which none of these trials did.
 
 Top, run F10
 ------------
