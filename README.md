@@ -86,7 +86,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b, at both tops in R1, and again on the base top rebuilt beside run F8, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - Two control mutants of the base top survive in R1: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
-- The final revision's top missed setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing in R1, on the RTL of 43efb29, on 64 endpoints from the scheduler's search for a stream with credit to its refill select, which drove all 64 deficit registers in the same cycle, 135 um across the band from one buffer (`runs/final_route.rst`). The current RTL makes the refill in the cycle after the refill grant, from a flop, so no deficit register waits for the search. Its top, run F8, placed at -18.9 ps with ideal clocks (R1's top placed at -19.6 ps) and reached -12.0 ps on 66 endpoints after the tree's repair (R1: +0.8 ps). Its global routing was still removing overflow after 41 extra iterations and was stopped, and a probe of 10 iterations left 2,517 overflowed tracks, nearly all horizontal over the row of layout SRAMs, which block M1 to M4 (`runs/final_mend.rst`). Its placement carries 55% more half-perimeter wire than the base top's for 20% more cell area: the scheduler's flops spread from x = 100 um to beyond the SRAM row, and placement's routability mode ended short of its target. Run F9 kept no timing-driven resize in global placement, converged, and spread the cells further at -163.1 ps, and was dropped; a trial with the global router's own congestion estimate in placement stopped on a floating point exception in the placer's timing-driven repair. Run F10 routes F8's database after the tree with the overflow left to the detailed router, and its routed figures are not yet known. Its own logic is 48,525 cells without buffers and ties against the limits' 48,000 and the plan's 46,000 (51,821 in R1), a true miss. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base, which could not be tried again on the current RTL, since its top has no routed layout yet.
+- The final revision's top missed setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing in R1, on the RTL of 43efb29, on 64 endpoints from the scheduler's search for a stream with credit to its refill select, which drove all 64 deficit registers in the same cycle, 135 um across the band from one buffer (`runs/final_route.rst`). The current RTL makes the refill in the cycle after the refill grant, from a flop, so no deficit register waits for the search. Its top, run F8, placed at -18.9 ps with ideal clocks (R1's top placed at -19.6 ps) and reached -12.0 ps on 66 endpoints after the tree's repair (R1: +0.8 ps). Its global routing was still removing overflow after 41 extra iterations and was stopped, and a probe of 10 iterations left 2,517 overflowed tracks, nearly all horizontal over the row of layout SRAMs, which block M1 to M4 (`runs/final_mend.rst`). Its placement carries 55% more half-perimeter wire than the base top's for 20% more cell area: the scheduler's flops spread from x = 100 um to beyond the SRAM row, and placement's routability mode ended short of its target. Run F9 kept no timing-driven resize in global placement, converged, and spread the cells further at -163.1 ps, and was dropped; a trial with the global router's own congestion estimate in placement stopped on a floating point exception in the placer's timing-driven repair. Placement trials FT5 to FT9 (F8's settings on 3 threads, which repeat F8 to the digit; one timing-driven iteration; a partial blockage over the SRAM row; no routability mode; a target density of 0.7) left 7,600 to 9,000 overflowed tracks in the same probe without the tree, or did not converge, so no placement setting tried removes the overflow: the remedy has to reduce the wires that cross the SRAM row or give them tracks. Run F10 routes F8's database after the tree with the overflow left to the detailed router, and its routed figures are not yet known. Its own logic is 48,525 cells without buffers and ties against the limits' 48,000 and the plan's 46,000 (51,821 in R1), a true miss. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base, which could not be tried again on the current RTL, since its top has no routed layout yet.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (at least 975 die reads per 1000 cycles at one malformed read for each 64-slot read and 940 at three, with each slot a die read of its own on the group's 16 dies in turn and dies busy for 8 cycles). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
