@@ -8,7 +8,7 @@ The picture shows the routed top level of run T17, each of its 48,909 standard c
 
 The block ships in two revisions in one outline. The base revision carries the class bits of the descriptors and decides nothing on them. The final revision adds two-class stream priority: streams that the host marks latency-critical get their own weight in the scheduler and win ties in the die arbiter (interface specification, section Final revision). Its RTL and testbench are patches in `eco/`, which make applies to a copy of the sources.
 
-**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). The base revision's RTL, constraints, flow and sign-off configuration have not changed since, so R1's base layouts stand for the latest commit, and the base table below comes from R1. The final revision's RTL patch has changed: the scheduler's refill is made in the cycle after the refill grant (commits f733086 to 3793c07), and commit be40c40 mends the order of reads of one class at a die and the grant of the refill cycle (`runs/final_mend.rst`). Its partition was laid out again on be40c40 as run F7 and signed off with `--record`. Its top, run F8 on F7's views, reached the tree's repair, and its global routing did not converge over the row of layout SRAMs. Run F10 routes F8's database after the tree with the overflow left to the detailed router (commit 77e3576) and had not finished at this commit. The final table therefore gives F7 for the partition and, for the top, F8's figures as far as it got and R1's figures on the RTL of 43efb29, each marked with its run.
+**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). The base revision's RTL, constraints, flow and sign-off configuration have not changed since (the Makefile now takes a stage script from `flow/REVISION/LEVEL/` first, for the final top alone, and the base top's global placement and global routing stamps computed at commit 4d6bf71 equal those of its rebuild), so R1's base layouts stand for the latest commit, and the base table below comes from R1. The final revision's RTL patch has changed: the scheduler's refill is made in the cycle after the refill grant (commits f733086 to 3793c07), and commit be40c40 mends the order of reads of one class at a die and the grant of the refill cycle (`runs/final_mend.rst`). Its partition was laid out again on be40c40 as run F7 and signed off with `--record`. Its top, run F8 on F7's views, reached the tree's repair, and its global routing did not converge over the row of layout SRAMs. Run F10 routes F8's database after the tree with the overflow left to the detailed router (commit 77e3576) and had not finished at this commit. The final table therefore gives F7 for the partition and, for the top, F8's figures as far as it got and R1's figures on the RTL of 43efb29, each marked with its run.
 
 ## Base revision: targets and results
 
