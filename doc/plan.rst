@@ -596,3 +596,5 @@ That is 992 flops in the top and 86 in each partition, besides the second class 
 The added logic is an estimate until the final RTL is synthesized. In the partition it comes to about 2,000 to 3,500 cells, most of it in the 16 lookaheads (about 1,000 cells each in the base) for the choice of the presented read and the reordering. That is 9% to 15% of the 23,005 synthesized cells of run P13. The two queue SRAMs (16.720 x 42.000 um each in their LEF) take 12.9 points of the 50.4% utilization of run P13 and the standard cells 37.5 points, so the frozen outline comes out at about 54% to 56%. The budget of 56% therefore holds only toward the low end of the estimate, and the partition's synthesis of the final RTL decides it. In the top the added logic comes to about 6,000 to 8,000 cells, most of it the second deficit of each stream with its adder, its tests and its select for the charge. That is 14% to 18% of the top's 43,529 synthesized cells (``make unit-sizes``). The top's own cells take about 8.8 points of its routed utilization of 68.6% (run T16, the rest being the partitions, SRAMs and register files), which would then come to about 70%.
 
 The final revision is built on the frozen outlines, pins and macros of the base, the partition die of 88.128 x 129.060 um from run P13 and the top die of 404.352 x 202.500 um from run T16b. The pin and macro positions are those saved in ``signoff/reference/``, and ``make positions`` checks a build against them. Since no port changes, no pin is added or moved.
+
+The top's own logic of the final revision is placed differently. Its pending pool and stream scheduler have grown most, and left to the placer they spread over the row of layout SRAMs and into the walker channel and the gap between the SRAMs, where the SRAMs block M1 to M4 and horizontal wires have M6 alone. Global placement therefore starts the cells of these two units in the south band east of the SRAMs, from about 4 um past the SRAMs' east edge to about 2 um short of the core's east edge, and goes on from there. The intake's pushes and its reads of the pool's stream state, the walker's issue and the local completions to release then cross the SRAM row instead.

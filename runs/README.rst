@@ -669,11 +669,11 @@ Each run that decided something is listed here with the commit it ran on. Timing
    * - F10
      - 77e3576
      - read_planner
-     - F8's database after the tree, global routing with the overflow left to the detailed router; not finished when recorded
+     - F8's database after the tree, global routing with the overflow left to the detailed router; stopped in the repair after the first pass when the machine was replaced
      - -12.0 after the tree's repair
      - -106.5 after the tree's repair
      - +5.0
-     - not yet known
+     - 2,458 tracks after the first pass
      - not routed
      - as F8
      - ``final_mend.rst``
@@ -731,6 +731,72 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - 9,019 tracks in the probe
      - not routed
      - legalized wire length 432,975 um
+     - ``final_mend.rst``
+   * - FT10
+     - 01cec74
+     - read_planner
+     - a placement region east of the SRAM row for the pool and the scheduler; placement diverged, stopped
+     - none
+     - none
+     - none
+     - not probed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - FT11
+     - 01cec74
+     - read_planner
+     - the same region, timing-driven mode alone; placement diverged, stopped
+     - none
+     - none
+     - none
+     - not probed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - FT12
+     - 01cec74
+     - read_planner
+     - the same region, neither mode; the placer stopped on GPL-0305
+     - none
+     - none
+     - none
+     - not probed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - FT13
+     - 01cec74
+     - read_planner
+     - the pool and the scheduler started east of the SRAM row; detailed placement, then a probe of global routing
+     - -54.5 placed
+     - -2,217.2 placed
+     - +9.1 at SS, before hold repair
+     - 4 tracks in the probe (F8's placement: 8,128)
+     - not routed
+     - 56,132 placed, utilization 69.9%
+     - ``final_mend.rst``
+   * - FT14
+     - 01cec74
+     - read_planner
+     - hard blockages over the gap and the middle of both walker channels; placement diverged, stopped
+     - none
+     - none
+     - none
+     - not probed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - FT15
+     - 01cec74
+     - read_planner
+     - a hard blockage over the gap; placement converged, legalization failed on the taps in the gap
+     - none
+     - none
+     - none
+     - 10,980 tracks in the probe
+     - not routed
+     - none
      - ``final_mend.rst``
    * - B6
      - d0e6047

@@ -158,7 +158,105 @@ No setting of placement tried here removes the overflow over the SRAM row: FT5, 
 Top, run F10
 ------------
 
-F10 takes F8's database after the tree and routes it with the final top's own global routing script (commit 77e3576): the first pass ends after 10 extra iterations, and the incremental routing after the repair ends, with whatever overflow remains, which the detailed router then has to remove, as the ECO stage's incremental routing already allowed. It runs in a build folder of its own, a copy of F8's, whose content stamps up to the tree's repair were computed anew from the committed inputs and match F8's (the global routing stamp of F8's inputs came out the same, 666e98aa). That folder holds F9's placement databases ahead of the tree, which no later stage reads, and F8's ``placed.def``, which the floorplan and scan check reads. F10 had not finished global routing when this record was written.
+F10 takes F8's database after the tree and routes it with the final top's own global routing script (commit 77e3576): the first pass ends after 10 extra iterations, and the incremental routing after the repair ends, with whatever overflow remains, which the detailed router then has to remove, as the ECO stage's incremental routing already allowed. It runs in a build folder of its own, a copy of F8's, whose content stamps up to the tree's repair were computed anew from the committed inputs and match F8's (the global routing stamp of F8's inputs came out the same, 666e98aa). That folder holds F9's placement databases ahead of the tree, which no later stage reads, and F8's ``placed.def``, which the floorplan and scan check reads. F10 stopped when the machine it ran on was replaced. Its first pass had left 2,458 overflowed tracks on 835,160 um of wire after 64 minutes, and the repair that follows was still in its first iteration after about 100 minutes. It gives no routed figure.
+
+Rebuild on a new machine
+------------------------
+
+The machine was replaced once more, and the build folder was lost with it. Both revisions were rebuilt from commit 01cec74 into an empty build folder, the partitions side by side on 6 threads and then the tops on 8. This machine is faster: a partition took about 30 minutes to its views, and the base top 2 h 7 min, 27 minutes of it in detailed routing. Every figure repeated the earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Routing violations
+     - Same as
+   * - base ``channel_group``
+     - 25,672, utilization 50.4%
+     - +61.0
+     - +6.7
+     - 0
+     - R1
+   * - final ``channel_group``
+     - 28,141, utilization 53.7%
+     - +4.9
+     - +6.9
+     - 0
+     - F7
+   * - base ``read_planner``
+     - 48,909, utilization 68.6%
+     - +12.6 in the flow's own report
+     - +3.0
+     - 0
+     - R1, T17
+   * - final ``read_planner``, placed
+     - 56,005, utilization 69.9%
+     - -18.9 with ideal clocks
+     - +12.0 at SS
+     - not routed
+     - F8
+
+The final top's global placement repeated F8's to the digit, with the same divergence at iteration 1,234.
+
+Where the final top's wire goes
+-------------------------------
+
+A probe of global routing was run on each top's placed database, with the top's layer adjustments and three extra iterations, which may end with congestion (4 threads, under a minute of routing each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Wire (um)
+     - Overflowed tracks
+     - M2, M4, M6
+   * - base top
+     - 438,304
+     - 0
+     - 0, 0, 0
+   * - final top, F8's placement
+     - 725,795
+     - 8,128
+     - 1,385, 4,074, 2,610
+
+In the final top's probe, 8,093 of the 8,128 overflowed tracks lie between x = 180 and 260 um, in the second half of the SRAM row: over SRAM 1 (x = 180.7 to 197.4 um), in the 10 um gap after it, over SRAM 2, in the walker channel between SRAMs 2 and 3 (x = 224.2 to 244.2 um) and over SRAM 3. Within the SRAMs' height, the gap and that channel are closed in on both sides by SRAMs, which block M1 to M4, so a horizontal wire that leaves them there runs on M6 over at least one SRAM, 16.7 um wide.
+
+Each standard cell was given the unit of most of its neighbours on nets of at most 24 pins, starting from the registers, whose names keep their unit. The pending pool and the scheduler have grown most, and the scheduler lies over the SRAM row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base: area (um2), x at 10%, 50%, 90% of its cells (um)
+     - Final, F8's placement
+   * - stream scheduler
+     - 1,541; 165, 227, 274
+     - 2,578; 142, 229, 295
+   * - pending pool
+     - 1,812; 110, 137, 200
+     - 2,260; 100, 143, 282
+   * - release
+     - 1,849; 41, 74, 108
+     - 1,826; 43, 66, 90
+
+Nets across vertical lines through the band count the horizontal demand. At x = 200, 235 and 255 um the base top has 1,052, 1,091 and 734 nets, the final top 1,766, 2,180 and 1,845. The final top carries 5,059 more nets of three or four pins than the base, 10.6 um long on average against 7.0 um, which add 97,000 um of half-perimeter wire, most of the difference.
+
+Placement trials FT10 to FT15
+-----------------------------
+
+The trials ran on commit 01cec74 from the final top's database ahead of global placement, each with a trial copy of the global placement script, on 4 threads, and each placed one probe as above where it got that far:
+
+- FT10, a placement region of x = 265 to 402 um across the band for the cells of the pool and the scheduler (29,827 cells, 48% of the region), with F8's settings: the placer diverged. Its overflow stayed near 0.60 at 7,200,000 um of wire up to iteration 3,860 and then rose to 0.95, and it was stopped.
+- FT11, the same region, timing-driven without the routability mode: the same divergence, the overflow near 0.43 at 7,150,000 um. It was stopped.
+- FT12, the same region, with neither mode: the placer stopped on GPL-0305 (an invalid step length).
+- FT13, no region. The initial placement's positions of the same 29,827 cells were scaled into the same box, keeping their order, and the placement went on from there with F8's settings. It converged as F8 did, reverting to an overflow of 0.189 at iteration 1,315. The pool's median cell came to x = 270 um and the scheduler's to x = 298 um, east of the SRAM row. It placed at -54.5 ps with ideal clocks (TNS -2,217.2 ps), the worst path from ``cmd_data[10]`` to ``cmd_ready``, whose decision reads the pool's stream state, now across the SRAM row from the intake. Its probe left 4 overflowed tracks on 663,012 um of wire.
+- FT14, hard placement blockages over the gap and over the middle 12 um of both walker channels, with F8's settings: the placer diverged (10,800,000 um at an overflow of 0.37), and it was stopped.
+- FT15, a hard blockage over the gap alone: the placement converged (routability congestion 1.112), but the taps placed in the gap's rows failed the detailed placer's row check (DPL-0033), since the blockage came after the taps stage. Its probe, on the repaired placement ahead of legalization, left 10,980 overflowed tracks, more than F8's placement.
+
+The placer's regions and blockages make it diverge on this top, as FT7's partial blockage did, so the final top's global placement now starts from FT13's seed (commit 8d2ea52, ``flow/final/read_planner/global_place.tcl``), which the base revision does not read. The pool and the scheduler then sit in the east of the band, where no macro stands, and only the intake's pushes and stream state, the walker's issue and the release's local completions cross the SRAM row.
 
 Base revision rebuilt
 ---------------------
