@@ -798,6 +798,17 @@ Each run that decided something is listed here with the commit it ran on. Timing
      - not routed
      - none
      - ``final_mend.rst``
+   * - F11
+     - 8d2ea52
+     - read_planner
+     - the pool and the scheduler started east of the SRAM row; global routing with no overflow, detailed routing with no violation, the ECO's repair (-45.9 ps on 308 endpoints, +3.2 ps hold); the ECO's routing not finished when recorded
+     - -72.0 routed before the ECO
+     - -1,098.1 at the endpoints after the ECO's repair
+     - -7.5 before the ECO, +3.2 after its repair
+     - 0 (693,996 um)
+     - 0 before the ECO
+     - 52,837 synthesized, 56,132 placed
+     - ``final_mend.rst``
    * - B6
      - d0e6047
      - both levels, final revision

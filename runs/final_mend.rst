@@ -261,6 +261,57 @@ The placer's regions and blockages make it diverge on this top, as FT7's partial
 Base revision rebuilt
 ---------------------
 
-The base revision was rebuilt with ``make top`` into the same empty build folder, for the final revision's frozen check, which compares with the base's final layouts. Every stage that it reached gave R1's figures: the partition routed with 25,672 cells, 50.4% utilization and +61.0 ps setup at SS, and the top placed at -20.2 ps, reached +8.9 ps after the tree's repair and -4.4 ps at global routing, as T17 and R1 did. Its detailed routing took 2,764 s, and its ECO stage was running at the time of this record.
+Before the machine was replaced, the base revision had been rebuilt once more with ``make top``, for the final revision's frozen check, which compares with the base's final layouts. Every stage that it reached gave R1's figures. Its rebuild on the new machine, above, reached the views and gave R1's figures at every stage.
 
-What is still to be done for the final revision on this RTL: the top's routing (F10), ECO and views, its sign-off with ``--record`` (which needs the base top's final layout for the frozen check, being rebuilt beside it), the own checks that read both levels, the final revision's hand-off set, and the port buffer tool row tried again. The figures of the README's final table for the routed top are R1's until then.
+Top, run F11
+------------
+
+F11 built the final top with the seeded placement of commit 8d2ea52, in the rebuilt build folder, on the views of the rebuilt final partition, with ``make final-build`` on 8 threads. Global placement repeated FT13's on 8 threads to the digit (the same revert at iteration 1,315). The stages gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Overflow
+     - Time (s)
+   * - placed, ideal clocks
+     - -54.5, TNS -2,217.2
+     - +9.1 at SS
+     - 4 tracks in FT13's probe
+     - 605 for global placement
+   * - the tree's repair
+     - -65.5 on 301 endpoints, TNS -1,775.2
+     - +5.5 at FF
+     -
+     - 1,099
+   * - global routing
+     - -50.9, TNS -1,083.3
+     - +5.0 at FF
+     - 0 after 4 extra iterations, 693,996 um
+     - 3,544
+
+F8's first pass had left 2,458 overflowed tracks on 835,160 um after 10 extra iterations. The repair at global routing started from -180.3 ps on 1,524 endpoints on the routed estimate and ended at -47.1 ps on 201 endpoints:
+
+::
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin   | Area  | WNS      | StTNS    | EnTNS    | Viol
+      0*|       0 |       0 |        0 |      0 |     0 | +0.0% | -180.299 | -72029.6 | -83738.9 | 1524
+  final |       0 |    1675 |       30 |      0 |     9 | +0.0% |  -47.063 | -58250.6 |  -1087.7 |  201
+
+The move has a cost in timing. The pool's per-entry state went back west during placement, towards the intake's pushes (the 1,088 field flops at a median x = 87 um, the positions at 111 um and the links at 128 um), while its per-stream counters, pointers and classes stayed east with the scheduler (medians x = 287 to 327 um). Two kinds of path now cross the SRAM row, and they are the worst: the intake's test of the pool's stream state for ``cmd_ready``, which starts at an input port (-50.9 ps at global routing), and the read of a started read's pool entry, from the started stream through its pointer to the entry's position, link and charge and back to the per-stream pointers (-31 ps placed). Release's own path from a completion boundary's read pointer to its newly-given flag comes next (-41.4 ps at global routing).
+
+Detailed routing took 3,237 s and ended with no violation and no antenna violation. The ECO stage read the extracted layout at -72.0 ps setup at SS and -7.5 ps hold before its repair, and its repair ended at -45.9 ps on 308 endpoints (worst at ``cmd_ready``) and +3.2 ps hold:
+
+::
+
+   Before: worst setup -72.0 ps at SS, worst hold -7.5 ps
+   [INFO RSZ-0094] Found 961 endpoints with setup violations.
+    final |       0 |     912 |        0 |      0 |     0 |    +0.0% |  -45.898 |   -57410.1 |    -1098.1 |    308 | cmd_ready$_SDFF_PP0_/D
+
+The ECO's routing was still running when this record was written, so F11 has no final layout yet, and its views, own checks that read both levels, sign-off run, the port buffer tool row and the hand-off set were not made. Its setup miss is a true miss of this placement, and the row of ``signoff/pending`` gives it.
+
+What is still to be done for the final revision: the top's finish, views and sign-off with ``--record``, the own checks that read both levels, the hand-off set and the port buffer tool row, and a placement that keeps the pool's entries with its per-stream state, so that neither the intake's ``cmd_ready`` test nor the walk of a started read's entry crosses the SRAM row. The README's routed figures for the final top are F11's as far as it got, and R1's elsewhere.
+
+
