@@ -801,13 +801,46 @@ Each run that decided something is listed here with the commit it ran on. Timing
    * - F11
      - 8d2ea52
      - read_planner
-     - the pool and the scheduler started east of the SRAM row; global routing with no overflow, detailed routing with no violation, the ECO's repair (-45.9 ps on 308 endpoints, +3.2 ps hold); the ECO's routing not finished when recorded
-     - -72.0 routed before the ECO
-     - -1,098.1 at the endpoints after the ECO's repair
-     - -7.5 before the ECO, +3.2 after its repair
+     - the pool and the scheduler started east of the SRAM row; global routing with no overflow, detailed routing with no violation, ECO, GDS and views; ``signoff --record``: SIGNOFF OPEN, 27 pass, setup at SS, cell count and port buffers open; flat setup at SS fails (-92.3 ps), every other own check passes
+     - -44.0
+     - -1,115.0
+     - +5.8
      - 0 (693,996 um)
-     - 0 before the ECO
-     - 52,837 synthesized, 56,132 placed
+     - 0
+     - 52,837 synthesized, 60,619 routed
+     - ``final_mend.rst``
+   * - FT16
+     - 0410681, scheduler alone started east
+     - read_planner
+     - detailed placement, then a probe of global routing; the scheduler ended west of the SRAM row and the pool east of it
+     - -11.8 placed
+     - -192.6 placed
+     - -6.6 at SS, before hold repair
+     - 98 tracks in the probe
+     - not routed
+     - 56,804 placed, utilization 70.0%
+     - ``final_mend.rst``
+   * - FT17
+     - 0410681, pool, scheduler and intake started east
+     - read_planner
+     - stopped in the repair after global placement, to free the cores for F12
+     - none
+     - none
+     - none
+     - not probed
+     - not routed
+     - none
+     - ``final_mend.rst``
+   * - F12
+     - 92e0840
+     - read_planner
+     - placement as FT16; the tree's repair (-53.0 ps setup, +5.9 ps hold at FF); global routing running when recorded
+     - -53.0 after the tree's repair
+     - -5,226.1 after the tree's repair
+     - +5.9
+     - not yet routed
+     - not yet routed
+     - 52,837 synthesized, 56,804 placed
      - ``final_mend.rst``
    * - B6
      - d0e6047

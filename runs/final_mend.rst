@@ -310,8 +310,81 @@ Detailed routing took 3,237 s and ended with no violation and no antenna violati
    [INFO RSZ-0094] Found 961 endpoints with setup violations.
     final |       0 |     912 |        0 |      0 |     0 |    +0.0% |  -45.898 |   -57410.1 |    -1098.1 |    308 | cmd_ready$_SDFF_PP0_/D
 
-The ECO's routing was still running when this record was written, so F11 has no final layout yet, and its views, own checks that read both levels, sign-off run, the port buffer tool row and the hand-off set were not made. Its setup miss is a true miss of this placement, and the row of ``signoff/pending`` gives it.
+The ECO was taken up again from the routed database in the same build folder (``make final-build`` resumes from the first stage whose output is missing). Its routing ended with no violation, and the stage took 4,047 s in all. The finish stage found no antenna violation, and the extracted layout read:
 
-What is still to be done for the final revision: the top's finish, views and sign-off with ``--record``, the own checks that read both levels, the hand-off set and the port buffer tool row, and a placement that keeps the pool's entries with its per-stream state, so that neither the intake's ``cmd_ready`` test nor the walk of a started read's entry crosses the SRAM row. The README's routed figures for the final top are F11's as far as it got, and R1's elsewhere.
+::
 
+   SS setup WNS -44.0 ps, TNS -1115.0 ps, hold WNS 23.2 ps, TNS 0.0 ps
+   FF setup WNS 143.9 ps, TNS 0.0 ps, hold WNS 5.8 ps, TNS 0.0 ps
+   cells 60619, cell area 8778.7 um2, macro area 48866.0 um2, utilisation 70.5%
 
+Sign-off of F11 with ``--record`` (``signoff run signoff/read_planner_final.toml -D build=build/final --record``, signoff 1.6d) ended ``SIGNOFF OPEN``, with 27 groups passed and three open:
+
+::
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 48525 cells (at most 48000), buffers and ties aside
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: 705 ports meet logic with no buffer or pad between
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.044149 ns (at least 0), cmd_data[10] to cmd_ready$_SDFF_PP0_/D;
+              119 of 18315 endpoints miss, by 1.115 ns in all
+
+The frozen group compared the layout with the base top's and passed, and so did DRC, LVS, IR drop, the bench, coverage and mutants on this RTL. The port buffer item is the tool row of the base top, tried again here on the current RTL, with 705 ports where the base reads 704. The own checks of ``make final-build`` ran on F11 and the final partition of F7. Every one passed except flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on F11
+   * - flat timing
+     - fails setup at SS in ``func``: -92.3 ps, TNS -1,254.5 ps; hold +22.8 ps at SS, +5.7 ps at FF in ``func`` and +1.2 ps at FF in ``shift``
+   * - clock insertion, flat
+     - 464.2 to 547.2 ps at SS, at most 600 ps
+   * - port register skew, flat
+     - 52.9 ps at SS, 33.9 ps at FF, at most 100 ps
+   * - SLVT share
+     - 6.7% at the top, 0% in the partition
+   * - utilization and channels
+     - 53.7% in the partition, channels 10.368 um
+   * - positions against the base
+     - outline, 327 pins and 2 macros of the partition, outline, 1,026 pins and 10 macros of the top, all unchanged
+   * - port buffers, flat through the partitions
+     - 913 ports
+   * - floorplan and scan, scan shift, four-state reset
+     - pass at both levels, 20 chains shifted at the top
+
+The worst flat path is not one that the top's own timing sees. It runs from ``scan_in[12]`` on the west edge to a scan input in ``u_group3``, through one top wire of 191.8 ps that arrives with a 586 ps slew at the partition's pin, and the top's own timing, which reads the partition's timing view, does not report it. Why the two differ at this pin was not examined. Scan inputs are timed in ``func`` as well, since the SDC gives the scan ports their budget in both modes. The top's own worst flat path is the next, from the read pointer of the completion boundary of ``u_group3`` to the release pipeline's newly-given flag (-43.6 ps). The hand-off set of the final revision was made from F11 with ``make handoff-final`` (80 files and a manifest), so that the current RTL has one. F11 is not signed off.
+
+Top, trial FT16 and run F12
+---------------------------
+
+F11's placement had kept the pool's stream state with the scheduler east of the SRAM row and its entries west of it. Two trials on the scripts of 0410681, with the seeded units named by an environment variable in a scratch copy, each with its own build folder and 3 threads, started fewer or more units east. FT16 started the scheduler alone in the east band and left the pool free. FT17 started the pool, the scheduler and the intake there, and was stopped in its repair, once FT16 had placed, to free the cores for the full run.
+
+FT16's placement did not keep the scheduler east. Its 1,024 deficit flops ended at x = 59 to 138 um (median 100 um), west of the SRAM row, and the pool moved east as a whole, entries with their stream state, and took the intake's stream state with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - F11, median x (um)
+     - FT16, median x (um)
+   * - scheduler deficits
+     - 304
+     - 100
+   * - pool fields of each entry
+     - 87
+     - 318
+   * - pool positions of each entry
+     - 111
+     - 305
+   * - pool pointers of each stream
+     - 287
+     - 234
+   * - intake's unreleased counts
+     - 208
+     - 258
+
+The two units still lie on either side of the row, which is what keeps its tracks free, and each unit now holds together. FT16 read -11.8 ps placed with ideal clocks (TNS -192.6 ps), against -54.5 ps for F11's placement and -18.9 ps for F8's, and the ``cmd_ready`` and entry paths left the worst list. A global routing probe with 3 extra iterations left 98 overflowed tracks on 649,191 um, in the strip under the west SRAM (x = 147 to 158 um, y = 4 to 13 um), where F8's placement left 8,128.
+
+Commit 92e0840 seeds the scheduler alone. Run F12 built it with ``make final-build`` on 8 threads in a build folder of its own, on F11's synthesis, floorplan and partition views, and its placement repeated FT16's to the digit. After the tree its setup at SS read -53.0 ps (TNS -5,226.1 ps), with +5.9 ps hold at FF. The worst path is now the walk of a started read's entry, from ``start_stream`` through 25 levels of logic to a stream's charge flop, and the clock costs it about 85 ps: the launch flop is reached at 491.6 ps late and the charge flop, behind its clock gate, at 373 ps early, with 33.7 ps of that given back by clock reconvergence pessimism removal. The repair after the tree works on the worst endpoint alone.

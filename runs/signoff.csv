@@ -52,16 +52,16 @@ read_planner_final,bench_die_reads_per_kcycle,1000
 read_planner_final,bench_first_read_cycles,11
 read_planner_final,bench_steady_end_ns,11480
 read_planner_final,bench_steady_start_ns,4424
-read_planner_final,cell_area_um2,8842.87
+read_planner_final,cell_area_um2,8529.26
 read_planner_final,core_area_um2,81772.1
 read_planner_final,die_area_um2,81881.3
 read_planner_final,excepted_endpoints,4
 read_planner_final,exceptions,6
-read_planner_final,hold_slack_ns,0.003311
+read_planner_final,hold_slack_ns,0.005817
 read_planner_final,max_delays_ns,1.176
 read_planner_final,period_ns,1.176
-read_planner_final,power_mw,100.201
-read_planner_final,setup_slack_ns,-0.01476
-read_planner_final,synth_cells,56328
-read_planner_final,timed_endpoints,37549
-read_planner_final,wire_length_um,470589
+read_planner_final,power_mw,98.1832
+read_planner_final,setup_slack_ns,-0.044149
+read_planner_final,synth_cells,52837
+read_planner_final,timed_endpoints,37617
+read_planner_final,wire_length_um,576746

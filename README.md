@@ -8,7 +8,7 @@ The picture shows the routed top level of run T17, each of its 48,909 standard c
 
 The block ships in two revisions in one outline. The base revision carries the class bits of the descriptors and decides nothing on them. The final revision adds two-class stream priority: streams that the host marks latency-critical get their own weight in the scheduler and win ties in the die arbiter (interface specification, section Final revision). Its RTL and testbench are patches in `eco/`, which make applies to a copy of the sources.
 
-**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). The base revision's RTL, constraints, flow and sign-off configuration have not changed since (the Makefile now takes a stage script from `flow/REVISION/LEVEL/` first, for the final top alone, and the base top's global placement and global routing stamps computed at commit 4d6bf71 equal those of its rebuild), so R1's base layouts stand for the latest commit, and the base table below comes from R1. The final revision's RTL patch has changed: the scheduler's refill is made in the cycle after the refill grant (commits f733086 to 3793c07), and commit be40c40 mends the order of reads of one class at a die and the grant of the refill cycle (`runs/final_mend.rst`). Its partition was laid out again on be40c40 as run F7 and signed off with `--record`. Its top did not route with the placer's own result (runs F8 to F10), since the pending pool and the scheduler spread over the row of layout SRAMs and global routing overflowed there. Commit 8d2ea52 starts those two units east of the SRAMs in global placement, and run F11 built the top so on the rebuilt partition's views: its global routing ended with no overflow, detailed routing with no violation, and the extracted layout read -72.0 ps setup at SS before the ECO, whose repair took it to -45.9 ps on 308 endpoints. The ECO's routing was running at this commit, so F11 has no final layout, views or sign-off run yet. The final table therefore gives F7 for the partition and F11 for the top, with R1's figures on the RTL of 43efb29 where F11 gives none, each marked with its run.
+**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). The base revision's RTL, constraints, flow and sign-off configuration have not changed since (the Makefile now takes a stage script from `flow/REVISION/LEVEL/` first, for the final top alone, and the base top's global placement and global routing stamps computed at commit 4d6bf71 equal those of its rebuild), so R1's base layouts stand for the latest commit, and the base table below comes from R1. The final revision's RTL patch has changed: the scheduler's refill is made in the cycle after the refill grant (commits f733086 to 3793c07), and commit be40c40 mends the order of reads of one class at a die and the grant of the refill cycle (`runs/final_mend.rst`). Its partition was laid out again on be40c40 as run F7 and signed off with `--record`. Its top did not route with the placer's own result (runs F8 to F10), since the pending pool and the scheduler spread over the row of layout SRAMs and global routing overflowed there. Commit 8d2ea52 starts those two units east of the SRAMs in global placement, and run F11 built the top so on the rebuilt partition's views to GDS, with no routing violation, and judged it with `--record`: SIGNOFF OPEN at -44.1 ps setup at SS, with the cell count and the port buffer tool row also open. Commit 92e0840 starts the scheduler alone east, and run F12 placed it at -11.8 ps with ideal clocks and was in global routing at this commit. The final table therefore gives F7 for the partition and F11 for the top, each figure marked with its run.
 
 ## Base revision: targets and results
 
@@ -45,40 +45,42 @@ The figures come from release run R1 (`runs/release_1_0.rst`). It built the same
 
 ## Final revision: targets and results
 
-Both levels are built in the frozen outline, the top on the routed final partition's views. The partition's figures come from run F7 on commit be40c40, which built and judged it with `signoff --record` and ran its own checks (`runs/final_mend.rst`); it is signed off. The partition was rebuilt from commit 01cec74 on a new machine and gave F7's figures again, and its sign-off run with `--record` gave SIGNOFF PASS with the same figures. The top's figures come from run F11 on the same RTL with the seeded placement of commit 8d2ea52 (`runs/final_mend.rst`). It reached the ECO stage with no routing violation, and was still in that stage at this commit. Figures of release run R1 (`runs/release_1_0.rst`) on the RTL of 43efb29, where the refill select drove all 64 deficits in its own cycle, are given where F11 has none, and do not stand for the current RTL. The top's own logic is over the size limit.
+Both levels are built in the frozen outline, the top on the routed final partition's views. The partition's figures come from run F7 on commit be40c40, which built and judged it with `signoff --record` and ran its own checks (`runs/final_mend.rst`); it is signed off. The partition was rebuilt from commit 01cec74 on a new machine and gave F7's figures again, and its sign-off run with `--record` gave SIGNOFF PASS with the same figures. The top's figures come from run F11 on the same RTL with the seeded placement of commit 8d2ea52, built to GDS and judged with `signoff --record`, with its own checks (`runs/final_mend.rst`). It misses setup at SS and the size limit. Run F12, on commit 92e0840, had not reached routing at this commit, and its figures so far are in the run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS, partition | 1.176 ns | +4.9 ps routed, no ECO | F7 |
 | hold at FF, partition | 0 | +6.9 ps routed | F7 |
-| core clock, setup at SS, top | 1.176 ns | current RTL: -54.5 ps placed with ideal clocks, -65.5 ps on 301 endpoints after the tree's repair, -50.9 ps at global routing with no overflow (TNS -1,083.3 ps), -72.0 ps on the extracted layout after detailed routing with no violation, -45.9 ps on 308 endpoints after the ECO's repair, whose routing had not ended; RTL of 43efb29: -14.8 ps in sign-off on 64 endpoints, -15.1 ps in flat timing | F11, R1 |
-| hold at FF, top | 0 | current RTL: +5.0 ps at global routing, -7.5 ps on the extracted layout before the ECO and +3.2 ps after its repair; RTL of 43efb29: +3.3 ps in sign-off and in flat timing | F11, R1 |
+| core clock, setup at SS, top | 1.176 ns | -44.1 ps in sign-off on 119 endpoints (TNS -1,115 ps; -72.0 ps before the ECO); flat timing -92.3 ps, from a scan input port to a partition's scan input, and -43.6 ps on the top's own paths | F11 |
+| hold at FF, top | 0 | +5.8 ps in sign-off; flat +5.7 ps in `func`, +1.2 ps in `shift` | F11 |
 | die reads to idle dies, both classes in the workload | 1000 per 1000 cycles | 1000 | F7 |
 | command to first die read | at most 12 cycles | 11 | F7 |
 | partition cells | about 26,000 | 25,462 synthesized, 28,141 routed | F7 |
-| top cells of its own | about 46,000 (plan); at most 48,000 without buffers and ties (limits) | current RTL: 52,837 synthesized, 48,525 without buffers and ties, 56,132 placed; RTL of 43efb29: 51,821 without buffers and ties | F8, F11, R1 |
+| top cells of its own | about 46,000 (plan); at most 48,000 without buffers and ties (limits) | 52,837 synthesized, 48,525 without buffers and ties, 60,619 routed | F11 |
 | partition utilization in the frozen outline | at most 56% routed | 53.7% | F7 |
-| pins, macros and outline against the base | unchanged | partition unchanged: outline, 327 pins and 2 macros (`make positions`); top not yet checked on the current RTL | F7 |
-| SLVT share | at most 32% | partition 0% | F7 |
-| scan chains | four per level, within 1% of each other | partition 1,315 to 1,316 flops (13.2 us a load), shift passes through all 4 chains on the final netlist | F7 |
-| power at SS, workload run | | partition 13.3 mW (base 13.0 mW) | F7 |
-| four-state reset on the final netlists | no control output unknown | partition passes | F7 |
+| pins, macros and outline against the base | unchanged | unchanged: partition outline, 327 pins and 2 macros; top outline, 1,026 pins and 10 macros (`make positions`, and sign-off's frozen check on the top) | F7, F11 |
+| register clock insertion at SS, flat | at most 600 ps | 464.2 to 547.2 ps | F11 |
+| port register skew, flat | at most 100 ps | 52.9 ps at SS, 33.9 ps at FF | F11 |
+| SLVT share | at most 32% | partition 0%, top 6.7% | F7, F11 |
+| scan chains | four per level, within 1% of each other | partition 1,315 to 1,316 flops (13.2 us a load); top 2,080 flops in each chain (20.8 us); shift passes through all 20 chains on the final netlists | F7, F11 |
+| power at SS, workload run | | partition 13.3 mW (base 13.0 mW); 98.2 mW for the whole block, partitions in | F7, F11 |
+| four-state reset on the final netlists | no control output unknown | both levels pass | F7, F11 |
 | testbench and coverage | every run passes; 90% of lines and branches | every run passes, the `classes` run with its cases `queue_order` and `refill_cycle` among them; partition 100% of lines and branches | F7 |
 | mutants caught | 85% of all, 70% in control logic | partition 100% and 100% (30 of 30, 20 of 20); top 100% and 100% (30 of 30, 20 of 20) with the cases that catch the three survivors of the CI run of 3ab8e16 (below) | F7, B6 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks; top not judged on the current RTL (R1: SIGNOFF OPEN, 26 checks pass) | F7, R1 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks; top SIGNOFF OPEN, 27 checks pass, setup, size and port buffers open | F7, F11 |
 
 ## What is closed and what is open
 
-Release run R1 judged the base revision's levels, and run F7 the final partition, with `signoff --record`, and the final partition's rebuild on a new machine was judged again with the same result. The final top has not been judged on the current RTL.
+Release run R1 judged the base revision's levels, run F7 the final partition and run F11 the final top, with `signoff --record`, and the final partition's rebuild on a new machine was judged again with the same result.
 
 | Revision | Level | Verdict | Open items | Run |
 |---|---|---|---|---|
 | base | `channel_group` | SIGNOFF PASS, 27 checks passed | none | R1 |
 | base | `read_planner` | SIGNOFF OPEN, 27 checks passed | port buffers, on a fault of the command (tool row) | R1 |
 | final | `channel_group` | SIGNOFF PASS, 29 checks passed, the frozen outline, ports, pins and pin order, testbench, coverage and mutants among them | none | F7 |
-| final | `read_planner` | not judged on the current RTL; R1 gave SIGNOFF OPEN with 26 checks passed on the RTL of 43efb29 | own cells (48,525 against 48,000 on the current RTL, a true miss), setup at SS (-14.8 ps in R1; -72.0 ps routed before the ECO and -45.9 ps after its repair in F11 on the current RTL), port buffers as in the base | F11, R1 |
+| final | `read_planner` | SIGNOFF OPEN, 27 checks passed | own cells (48,525 against 48,000, a true miss), setup at SS (-44.1 ps), port buffers as in the base (tool row); flat setup at SS (-92.3 ps) in the own checks | F11 |
 
-Both partitions are signed off. Neither top is. The base top misses nothing that the command judges correctly: it reached GDS with no routing violation at +12.5 ps setup at SS and +3.0 ps hold at FF, and its open item is the port buffer check, which `make port-buffers` reads flat and passes. The final top misses the size limit, and in R1 it missed setup. In R1 every own check passed on both revisions, except flat setup at SS of the final top (-15.1 ps): flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions against the base, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels. The hand-off sets of both revisions and levels were built from R1 (`make handoff`). The final revision's set has not been rebuilt on the current RTL, since its top has not been judged. The final partition's own checks that read the partition alone pass on F7: utilization 53.7%, SLVT 0%, positions, the floorplan and scan check, scan shift through its 4 chains and the four-state reset. Those that read both levels (flat timing, clock insertion and port skew, channels, port buffers) wait for the final top's routed layout.
+Both partitions are signed off. Neither top is. The base top misses nothing that the command judges correctly: it reached GDS with no routing violation at +12.5 ps setup at SS and +3.0 ps hold at FF, and its open item is the port buffer check, which `make port-buffers` reads flat and passes. The final top misses the size limit and setup at SS. In R1 every own check passed on both revisions, except flat setup at SS of the final top (-15.1 ps): flat timing in both modes at SS and FF, clock insertion and port skew, SLVT share, utilization and channels, positions against the base, port buffers read flat, the floorplan and scan check at both levels, scan shift through all 20 chains, and the four-state reset on the final netlists of both levels. On the current RTL the same own checks ran on F7 and F11, and every one passed except flat setup at SS (-92.3 ps, worst from `scan_in[12]` to a scan input of `u_group3`, then -43.6 ps on the top's own paths). The hand-off sets of both revisions and levels were built from R1 (`make handoff`), and the final revision's set was built again from F7 and F11 (`make handoff-final`), which are not signed off.
 
 The FF views of both levels are corrected for hold by the views stage (`doc/integration.rst`, Hand-off views), so the top reads the partitions' earliest clock-to-output, and the top's own hold and flat hold agree within 0.1 ps in R1's base top.
 
@@ -86,7 +88,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b, at both tops in R1, and again on the base top rebuilt beside run F8 and on its rebuild on a new machine, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - Two control mutants of the base top survive in R1: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
-- The final revision's top missed setup at SS by 14.8 ps in sign-off and 15.1 ps in flat timing in R1, on the RTL of 43efb29, on 64 endpoints from the scheduler's search to its refill select, which drove all 64 deficit registers in the same cycle (`runs/final_route.rst`). The current RTL makes the refill in the cycle after the refill grant, from a flop. With the placer's own result its top did not route: the pending pool and the scheduler, which have grown most, spread over the row of layout SRAMs and into the walker channel and the gap between them, which the SRAMs close in at M1 to M4, and global routing and its probes left 2,458 to 10,980 overflowed tracks there, where the base top has none (runs F8 to F10, trials FT4 to FT15, `runs/final_mend.rst`). The placer's regions and blockages make it diverge on this top. Commit 8d2ea52 therefore starts the pool and the scheduler east of the SRAM row in global placement, and run F11's global routing ended with no overflow on 693,996 um of wire. The move costs setup: the pool's per-entry state went back west towards the intake during placement, so the intake's test of the pool's stream state for `cmd_ready`, which starts at an input port, and the read of a started read's pool entry cross the SRAM row. F11 read -54.5 ps placed and -50.9 ps at global routing, -72.0 ps extracted after detailed routing with no violation, and -45.9 ps on 308 endpoints after the ECO's repair, whose routing had not ended at this commit. Keeping the pool's entries with its per-stream state is the next step. Its own logic is 48,525 cells without buffers and ties against the limits' 48,000 and the plan's 46,000 (51,821 in R1), a true miss. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base, which could not be tried again on the current RTL, since its top has not been judged.
+- The final revision's top misses setup at SS. In R1, on the RTL of 43efb29, it missed by 14.8 ps on 64 endpoints from the scheduler's search to its refill select, which drove all 64 deficit registers in the same cycle (`runs/final_route.rst`); the current RTL makes the refill in the cycle after the refill grant, from a flop. With the placer's own result the current top did not route: the pending pool and the scheduler, which have grown most, spread over the row of layout SRAMs and into the walker channel and the gap between them, which the SRAMs close in at M1 to M4, and global routing and its probes left 2,458 to 10,980 overflowed tracks there, where the base top has none (runs F8 to F10, trials FT4 to FT15, `runs/final_mend.rst`). The placer's regions and blockages make it diverge on this top. Commit 8d2ea52 started the pool and the scheduler east of the SRAM row, and run F11 routed with no overflow and no violation, but placement split the pool across the row and F11 read -44.1 ps in sign-off on 119 endpoints, worst from `cmd_data` to `cmd_ready`. Commit 92e0840 starts the scheduler alone east. The placer then moved the scheduler west of the row and the whole pool east of it, and run F12 read -11.8 ps placed with ideal clocks and -53.0 ps after the tree, on the walk of a started read's entry, which the clock's derates cost about 85 ps. F12 was in global routing at this commit. Its own logic is 48,525 cells without buffers and ties against the limits' 48,000 and the plan's 46,000 (51,821 in R1), a true miss. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base (705 ports on F11) and the flat timing row of the own checks.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (at least 975 die reads per 1000 cycles at one malformed read for each 64-slot read and 940 at three, with each slot a die read of its own on the group's 16 dies in turn and dies busy for 8 cycles). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
