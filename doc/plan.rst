@@ -597,4 +597,4 @@ The added logic is an estimate until the final RTL is synthesized. In the partit
 
 The final revision is built on the frozen outlines, pins and macros of the base, the partition die of 88.128 x 129.060 um from run P13 and the top die of 404.352 x 202.500 um from run T16b. The pin and macro positions are those saved in ``signoff/reference/``, and ``make positions`` checks a build against them. Since no port changes, no pin is added or moved.
 
-The top's own logic of the final revision is placed differently. Its pending pool and stream scheduler have grown most, and left to the placer they spread over the row of layout SRAMs and into the walker channel and the gap between the SRAMs, where the SRAMs block M1 to M4 and horizontal wires have M6 alone. Global placement therefore starts the scheduler's cells in the south band east of the SRAMs, from about 4 um past the SRAMs' east edge to about 2 um short of the core's east edge, and goes on from there with the pool free. The placer then keeps the two units apart on either side of the row, each whole: the scheduler ends west of the row and the pool, with the intake's stream state, east of it. The scheduler's reads of the pool's stream state and its start of a read then cross the row. A pool split across the row, with its entries west and its stream state east, cost more setup than this.
+The top's own logic of the final revision is placed differently. Its pending pool and stream scheduler have grown most, and left to the placer they spread over the row of layout SRAMs and into the walker channel and the gap between the SRAMs, where the SRAMs block M1 to M4 and horizontal wires have M6 alone. Global placement therefore starts the cells of these two units in the south band east of the SRAMs, from about 4 um past the SRAMs' east edge to about 2 um short of the core's east edge, and goes on from there. The intake's pushes and its reads of the pool's stream state, the walker's issue and the local completions to release then cross the SRAM row instead.

@@ -823,8 +823,8 @@ Each run that decided something is listed here with the commit it ran on. Timing
    * - FT17
      - 0410681, pool, scheduler and intake started east
      - read_planner
-     - stopped in the repair after global placement, to free the cores for F12
-     - none
+     - repair before the tree ended at -5,880.1 ps on 8,391 endpoints; detailed placement ran 3 h 30 min without ending, stopped
+     - -5,880.1 after the repair
      - none
      - none
      - not probed
@@ -834,13 +834,24 @@ Each run that decided something is listed here with the commit it ran on. Timing
    * - F12
      - 92e0840
      - read_planner
-     - placement as FT16; the tree's repair (-53.0 ps setup, +5.9 ps hold at FF); global routing running when recorded
-     - -53.0 after the tree's repair
-     - -5,226.1 after the tree's repair
-     - +5.9
-     - not yet routed
-     - not yet routed
+     - placement as FT16; the tree's repair (-53.0 ps); global routing with 4 overflowed tracks left to the detailed router, repair to -53.5 ps, then hold repair short by 40.2 ps at a scan input; stopped after global routing
+     - -97.8 at global routing
+     - -8,653.0 at global routing
+     - -40.1 at FF
+     - 4 tracks (697,220 um)
+     - not routed
      - 52,837 synthesized, 56,804 placed
+     - ``final_mend.rst``
+   * - FT18
+     - 6a7f4ba, F12's placement, repair before the tree with a 40 ps setup margin
+     - read_planner
+     - the tree's repair, trial
+     - -13.4 placed
+     - -47.0 placed
+     - -6.6 at SS, before hold repair
+     - not routed
+     - not routed
+     - 56,835 placed
      - ``final_mend.rst``
    * - B6
      - d0e6047

@@ -359,7 +359,7 @@ The worst flat path is not one that the top's own timing sees. It runs from ``sc
 Top, trial FT16 and run F12
 ---------------------------
 
-F11's placement had kept the pool's stream state with the scheduler east of the SRAM row and its entries west of it. Two trials on the scripts of 0410681, with the seeded units named by an environment variable in a scratch copy, each with its own build folder and 3 threads, started fewer or more units east. FT16 started the scheduler alone in the east band and left the pool free. FT17 started the pool, the scheduler and the intake there, and was stopped in its repair, once FT16 had placed, to free the cores for the full run.
+F11's placement had kept the pool's stream state with the scheduler east of the SRAM row and its entries west of it. Two trials on the scripts of 0410681, with the seeded units named by an environment variable in a scratch copy, each with its own build folder and 3 threads, started fewer or more units east. FT16 started the scheduler alone in the east band and left the pool free. FT17 started the pool, the scheduler and the intake there. Its repair before the tree ended at -5,880.1 ps on 8,391 endpoints, and its detailed placement then ran for 3 h 30 min without ending and was stopped. Stopping its make had left that stage running unseen, on one core beside the runs below.
 
 FT16's placement did not keep the scheduler east. Its 1,024 deficit flops ended at x = 59 to 138 um (median 100 um), west of the SRAM row, and the pool moved east as a whole, entries with their stream state, and took the intake's stream state with it:
 
@@ -388,3 +388,17 @@ FT16's placement did not keep the scheduler east. Its 1,024 deficit flops ended 
 The two units still lie on either side of the row, which is what keeps its tracks free, and each unit now holds together. FT16 read -11.8 ps placed with ideal clocks (TNS -192.6 ps), against -54.5 ps for F11's placement and -18.9 ps for F8's, and the ``cmd_ready`` and entry paths left the worst list. A global routing probe with 3 extra iterations left 98 overflowed tracks on 649,191 um, in the strip under the west SRAM (x = 147 to 158 um, y = 4 to 13 um), where F8's placement left 8,128.
 
 Commit 92e0840 seeds the scheduler alone. Run F12 built it with ``make final-build`` on 8 threads in a build folder of its own, on F11's synthesis, floorplan and partition views, and its placement repeated FT16's to the digit. After the tree its setup at SS read -53.0 ps (TNS -5,226.1 ps), with +5.9 ps hold at FF. The worst path is now the walk of a started read's entry, from ``start_stream`` through 25 levels of logic to a stream's charge flop, and the clock costs it about 85 ps: the launch flop is reached at 491.6 ps late and the charge flop, behind its clock gate, at 373 ps early, with 33.7 ps of that given back by clock reconvergence pessimism removal. The repair after the tree works on the worst endpoint alone.
+
+Global routing ended its 10 extra iterations with 4 overflowed tracks on 697,220 um, as good as F11's. Its timing was not. On the routed estimate setup at SS read -233.2 ps on 1,664 endpoints before the repair (F11: -180.3 ps on 1,524), and the repair of the worst endpoint took it to -53.5 ps on 395. Hold repair then met a scan input path that it could not mend within its margin (-40.2 ps at ``local_data[23]``'s scan input, FF), and the stage ended at:
+
+::
+
+   SS setup WNS -97.8 ps, TNS -8653.0 ps, hold WNS 16.3 ps, TNS 0.0 ps
+   FF setup WNS 166.2 ps, TNS 0.0 ps, hold WNS -40.1 ps, TNS -625.3 ps
+
+F12 was stopped there, after 6,982 s of global routing, since its detailed routing could only start from a worse database than F11's. Its placement moved the cost and did not remove it: the scheduler's search reads the pool's stream state and starts a read in the pool in one cycle, and with the two units on either side of the SRAM row those paths detour round the SRAMs once routed.
+
+The commit after F12 returns the final top's global placement to commit 8d2ea52's script, which seeds the pool and the scheduler, so that the flow rebuilds F11, the best routed database of this RTL.
+
+Trial FT18 repeated F12's repair before the tree with a setup margin of 40 ps, in a scratch copy and on 4 threads, to take the tree's cost into the repair that can still work on every endpoint. It placed at -13.4 ps with ideal clocks (TNS -47.0 ps, against -192.6 ps without the margin), worst at ``cmd_ready``.
+

@@ -100,14 +100,13 @@ set east_x1 [expr {floor([$core xMax] / double($dbu) - 2.0)}]
 set east_y0 [expr {[$core yMin] / double($dbu)}]
 set east_y1 $band_top
 
-# Start the stream scheduler in the east band. Left to the placer, it and the pending pool spread over
-# the row of layout SRAMs, which block M1 to M4, and into the walker channel and the gap between them,
-# and the nets between them then need more horizontal tracks there than M6 gives (runs F8 to F10).
-# The placer's regions and blockages make it diverge on this top, so the initial placement's positions
-# of these cells are scaled into the east band, keeping their order, and the placement goes on from
-# there. The pool is left free, since its entries, its stream state and the intake's test of that
-# state must stay together (run F11 seeded the pool as well and missed setup on those paths).
-set seeded_units {u_scheduler}
+# Start the pending pool and the stream scheduler in the east band. Left to the placer, both
+# spread over the row of layout SRAMs, which block M1 to M4, and into the walker channel and the gap
+# between them, and the nets between them then need more horizontal tracks there than M6 gives
+# (runs F8 to F10). The placer's regions and blockages make it diverge on this top, so the initial
+# placement's positions of these cells are scaled into the east band, keeping their order, and the
+# placement goes on from there.
+set seeded_units {u_pool u_scheduler}
 global_placement -density $placement_density -skip_nesterov_place
 set seeded {}
 set xs {}

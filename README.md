@@ -8,7 +8,7 @@ The picture shows the routed top level of run T17, each of its 48,909 standard c
 
 The block ships in two revisions in one outline. The base revision carries the class bits of the descriptors and decides nothing on them. The final revision adds two-class stream priority: streams that the host marks latency-critical get their own weight in the scheduler and win ties in the die arbiter (interface specification, section Final revision). Its RTL and testbench are patches in `eco/`, which make applies to a copy of the sources.
 
-**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). The base revision's RTL, constraints, flow and sign-off configuration have not changed since (the Makefile now takes a stage script from `flow/REVISION/LEVEL/` first, for the final top alone, and the base top's global placement and global routing stamps computed at commit 4d6bf71 equal those of its rebuild), so R1's base layouts stand for the latest commit, and the base table below comes from R1. The final revision's RTL patch has changed: the scheduler's refill is made in the cycle after the refill grant (commits f733086 to 3793c07), and commit be40c40 mends the order of reads of one class at a die and the grant of the refill cycle (`runs/final_mend.rst`). Its partition was laid out again on be40c40 as run F7 and signed off with `--record`. Its top did not route with the placer's own result (runs F8 to F10), since the pending pool and the scheduler spread over the row of layout SRAMs and global routing overflowed there. Commit 8d2ea52 starts those two units east of the SRAMs in global placement, and run F11 built the top so on the rebuilt partition's views to GDS, with no routing violation, and judged it with `--record`: SIGNOFF OPEN at -44.1 ps setup at SS, with the cell count and the port buffer tool row also open. Commit 92e0840 starts the scheduler alone east, and run F12 placed it at -11.8 ps with ideal clocks and was in global routing at this commit. The final table therefore gives F7 for the partition and F11 for the top, each figure marked with its run.
+**Release 1.0 is commit 43efb29.** Release run R1 built both revisions at both levels from a clean clone into an empty build folder, ran every own check and judged every level with `signoff --record` (`runs/release_1_0.rst`). The base revision's RTL, constraints, flow and sign-off configuration have not changed since (the Makefile now takes a stage script from `flow/REVISION/LEVEL/` first, for the final top alone, and the base top's global placement and global routing stamps computed at commit 4d6bf71 equal those of its rebuild), so R1's base layouts stand for the latest commit, and the base table below comes from R1. The final revision's RTL patch has changed: the scheduler's refill is made in the cycle after the refill grant (commits f733086 to 3793c07), and commit be40c40 mends the order of reads of one class at a die and the grant of the refill cycle (`runs/final_mend.rst`). Its partition was laid out again on be40c40 as run F7 and signed off with `--record`. Its top did not route with the placer's own result (runs F8 to F10), since the pending pool and the scheduler spread over the row of layout SRAMs and global routing overflowed there. Commit 8d2ea52 starts those two units east of the SRAMs in global placement, and run F11 built the top so on the rebuilt partition's views to GDS, with no routing violation, and judged it with `--record`: SIGNOFF OPEN at -44.1 ps setup at SS, with the cell count and the port buffer tool row also open. Commit 92e0840 starts the scheduler alone east, and run F12 placed it at -11.8 ps with ideal clocks but read -97.8 ps at global routing and was stopped there, and the flow now seeds both units again, as for F11. The final table therefore gives F7 for the partition and F11 for the top, each figure marked with its run.
 
 ## Base revision: targets and results
 
@@ -45,7 +45,7 @@ The figures come from release run R1 (`runs/release_1_0.rst`). It built the same
 
 ## Final revision: targets and results
 
-Both levels are built in the frozen outline, the top on the routed final partition's views. The partition's figures come from run F7 on commit be40c40, which built and judged it with `signoff --record` and ran its own checks (`runs/final_mend.rst`); it is signed off. The partition was rebuilt from commit 01cec74 on a new machine and gave F7's figures again, and its sign-off run with `--record` gave SIGNOFF PASS with the same figures. The top's figures come from run F11 on the same RTL with the seeded placement of commit 8d2ea52, built to GDS and judged with `signoff --record`, with its own checks (`runs/final_mend.rst`). It misses setup at SS and the size limit. Run F12, on commit 92e0840, had not reached routing at this commit, and its figures so far are in the run record.
+Both levels are built in the frozen outline, the top on the routed final partition's views. The partition's figures come from run F7 on commit be40c40, which built and judged it with `signoff --record` and ran its own checks (`runs/final_mend.rst`); it is signed off. The partition was rebuilt from commit 01cec74 on a new machine and gave F7's figures again, and its sign-off run with `--record` gave SIGNOFF PASS with the same figures. The top's figures come from run F11 on the same RTL with the seeded placement of commit 8d2ea52, built to GDS and judged with `signoff --record`, with its own checks (`runs/final_mend.rst`). It misses setup at SS and the size limit. Run F12, on commit 92e0840, was stopped after global routing at -97.8 ps, so F11 is the best routed database of the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,7 +88,7 @@ What is open, each with its figure in `signoff/pending` where it is a miss:
 
 - Sign-off's port buffer check reads each partition as its timing view, so the 704 channel ports of the top, which join partition pins with no top logic between them because the partitions abut the north edge with their channel ports on it, meet the partition cell, although a buffer or an inverter sits behind each of those pins inside the partition. The row's reason starts with 'tool:', signoff 1.6d gives the same result in every run since T10b, at both tops in R1, and again on the base top rebuilt beside run F8 and on its rebuild on a new machine, and `make port-buffers`, which reads both netlists flat, stands in for it and passes (913 ports).
 - Two control mutants of the base top survive in R1: `waiting_die` of stream 11 or 12 written in every cycle instead of at a park (`runs/base_closure.rst`). Such a stream wakes on another die's credit, walks its slot again, finds no credit and parks once more, which costs walker cycles that no check reads at the ports. The `saturate` run now parks all 32 streams on 32 dies at once and catches the third survivor of T17, a lost park of stream 11. With it the top catches 18 of 20 control mutants (90%), against 17 of 20 in T17's sign-off run.
-- The final revision's top misses setup at SS. In R1, on the RTL of 43efb29, it missed by 14.8 ps on 64 endpoints from the scheduler's search to its refill select, which drove all 64 deficit registers in the same cycle (`runs/final_route.rst`); the current RTL makes the refill in the cycle after the refill grant, from a flop. With the placer's own result the current top did not route: the pending pool and the scheduler, which have grown most, spread over the row of layout SRAMs and into the walker channel and the gap between them, which the SRAMs close in at M1 to M4, and global routing and its probes left 2,458 to 10,980 overflowed tracks there, where the base top has none (runs F8 to F10, trials FT4 to FT15, `runs/final_mend.rst`). The placer's regions and blockages make it diverge on this top. Commit 8d2ea52 started the pool and the scheduler east of the SRAM row, and run F11 routed with no overflow and no violation, but placement split the pool across the row and F11 read -44.1 ps in sign-off on 119 endpoints, worst from `cmd_data` to `cmd_ready`. Commit 92e0840 starts the scheduler alone east. The placer then moved the scheduler west of the row and the whole pool east of it, and run F12 read -11.8 ps placed with ideal clocks and -53.0 ps after the tree, on the walk of a started read's entry, which the clock's derates cost about 85 ps. F12 was in global routing at this commit. Its own logic is 48,525 cells without buffers and ties against the limits' 48,000 and the plan's 46,000 (51,821 in R1), a true miss. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base (705 ports on F11) and the flat timing row of the own checks.
+- The final revision's top misses setup at SS. In R1, on the RTL of 43efb29, it missed by 14.8 ps on 64 endpoints from the scheduler's search to its refill select, which drove all 64 deficit registers in the same cycle (`runs/final_route.rst`); the current RTL makes the refill in the cycle after the refill grant, from a flop. With the placer's own result the current top did not route: the pending pool and the scheduler, which have grown most, spread over the row of layout SRAMs and into the walker channel and the gap between them, which the SRAMs close in at M1 to M4, and global routing and its probes left 2,458 to 10,980 overflowed tracks there, where the base top has none (runs F8 to F10, trials FT4 to FT15, `runs/final_mend.rst`). The placer's regions and blockages make it diverge on this top. Commit 8d2ea52 started the pool and the scheduler east of the SRAM row, and run F11 routed with no overflow and no violation, but placement split the pool across the row and F11 read -44.1 ps in sign-off on 119 endpoints, worst from `cmd_data` to `cmd_ready`. Commit 92e0840 starts the scheduler alone east. The placer then moved the scheduler west of the row and the whole pool east of it, and run F12 read -11.8 ps placed with ideal clocks and -53.0 ps after the tree, but -233.2 ps on the routed estimate and -97.8 ps after the repair at global routing, since the scheduler's paths to the pool detour round the SRAMs once routed; F12 was stopped there. Neither seeding keeps every path of the pool, the scheduler and the intake off the SRAM row. The flow seeds both units again, as for F11, which is the best routed database of this RTL and the one that `make final-build` rebuilds. Its own logic is 48,525 cells without buffers and ties against the limits' 48,000 and the plan's 46,000 (51,821 in R1), a true miss. Both are rows of `signoff/pending`, with the port buffer check's tool row as for the base (705 ports on F11) and the flat timing row of the own checks.
 - A timing update of the top with the tree takes seconds, because of clock reconvergence pessimism removal over its cells, so its setup repair works on the worst endpoint alone after the tree, at global routing and in the ECO stage. SLVT cells are free for these repairs at the top, which swapped the threshold voltage of about 170 cells in T17's ECO.
 - A run of die reads to one channel, one per cycle, holds that channel's lookahead refills for its length, because the queue SRAM has one port and die reads have no ready (interface specification, section Ordering and flow control, and review item M3). A probe with 104 such reads left a die idle for 58 cycles.
 - A workload whose reads all go to one group's dies runs below one die read per cycle when malformed reads are mixed in (at least 975 die reads per 1000 cycles at one malformed read for each 64-slot read and 940 at three, with each slot a die read of its own on the group's 16 dies in turn and dies busy for 8 cycles). A group returns one completion per cycle at most, and each cycle in which the completion path takes a malformed read instead costs that link a cycle for good (`runs/bench_findings.rst`, One loaded group with malformed reads). The interface specification states the limit. Eight boundary entries would remove it, at an estimated 113 ps of setup, and were not added.
