@@ -845,10 +845,10 @@ Each run that decided something is listed here with the commit it ran on. Timing
    * - FT18
      - 6a7f4ba, F12's placement, repair before the tree with a 40 ps setup margin
      - read_planner
-     - the tree's repair, trial
+     - the tree's repair, trial (-43.4 ps setup, TNS -2,189.0 ps, +5.9 ps hold at FF)
      - -13.4 placed
      - -47.0 placed
-     - -6.6 at SS, before hold repair
+     - +5.9 at FF after the tree's repair
      - not routed
      - not routed
      - 56,835 placed

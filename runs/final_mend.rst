@@ -400,5 +400,5 @@ F12 was stopped there, after 6,982 s of global routing, since its detailed routi
 
 The commit after F12 returns the final top's global placement to commit 8d2ea52's script, which seeds the pool and the scheduler, so that the flow rebuilds F11, the best routed database of this RTL.
 
-Trial FT18 repeated F12's repair before the tree with a setup margin of 40 ps, in a scratch copy and on 4 threads, to take the tree's cost into the repair that can still work on every endpoint. It placed at -13.4 ps with ideal clocks (TNS -47.0 ps, against -192.6 ps without the margin), worst at ``cmd_ready``.
+Trial FT18 repeated F12's repair before the tree with a setup margin of 40 ps, in a scratch copy and on 4 threads, to take the tree's cost into the repair that can still work on every endpoint. It placed at -13.4 ps with ideal clocks (TNS -47.0 ps, against -192.6 ps without the margin), worst at ``cmd_ready``. After the tree and its repair it read -43.4 ps at SS (TNS -2,189.0 ps), against F12's -53.0 ps (TNS -5,226.1 ps), with +5.9 ps hold at FF. The margin is not in the flow. It is the next thing to try on F11's placement, judged at global routing, where F12 showed that a placement that looks better with ideal clocks can read worse.
 
